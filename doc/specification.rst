@@ -1,0 +1,555 @@
+.. ============================================================================
+.. specification.rst  Lifou-SMC stress map codec specification
+.. ============================================================================
+
+=========================================
+Lifou-SMC stress map codec: specification
+=========================================
+
+1 Design
+========
+
+Lifou-SMC is the OLED burn-in stress map codec of the cluster timing controller.
+The panel is 1920 x 720 at 60 Hz with 2080 x 750 total pixels, and the
+controller keeps one 32-bit stress counter per subpixel in external memory, as
+a compressed map. Every frame the block streams the map in, sends each decoded
+counter to the compensation block, adds the luminance-weighted stress of the
+frame's subpixels, re-encodes the map and streams it back.
+
+The block is the single level ``lifou_smc``, built in sky130hd at 75 MHz. It
+holds ``LANES`` lanes (default 5, range 4 to 6), eight 512 x 32 SRAMs and three
+asynchronous clock domains. Each lane takes one subpixel per ``core_clk``
+cycle. The compensation port takes four values a cycle, so the block handles
+300 M subpixels/s with any tile mix against the panel's peak of 280.8 M/s.
+
+2 Map format
+============
+
+2.1 Tiles
+---------
+
+A tile holds the counters of 16 subpixels of one color from 16 consecutive
+pixels of one line (a span). Tiles follow raster order, line by line and span
+by span, with red, green and blue tiles in that order within a span. Tile ``n``
+of a frame of ``S`` spans and ``L`` lines is tile ``n = 3 (l S + s) + c`` for
+line ``l``, span ``s`` and color ``c``, and a frame holds ``3 S L`` tiles.
+
+The fields of a tile are packed LSB first, as the following table gives.
+
+========== ============ ===================================================
+Field      Bits         Content
+========== ============ ===================================================
+mode       1:0          0 flat, 1 four-bit, 2 eight-bit, 3 twelve-bit
+drop       6:2          low bits dropped, 0 to 22 (23 to 31 are a map error)
+base       38:7         counter of subpixel 0, exact
+residual k 39+(k-1)w .. residual of subpixel k (k = 1 to 15), w bits,
+                        two's complement, w = 0, 4, 8 or 12
+========== ============ ===================================================
+
+A tile is therefore 39, 99, 159 or 219 bits long. Tiles are packed without
+gaps. Bit ``b`` of a frame's map is bit ``b mod 32`` of word ``b div 32``. A
+64-bit beat ``k`` carries word ``2k`` in bits 31:0 and word ``2k+1`` in bits
+63:32. A map ends on a beat boundary and is zero-padded.
+
+2.2 Decoding
+------------
+
+A tile decodes to ``v0 = base`` and, for ``k = 1`` to 15,
+``vk = clamp(base + (rk << drop), 0, 2^32 - 1)`` with ``rk`` sign-extended.
+A flat tile decodes to 16 copies of ``base``. The decoder accepts any drop from
+0 to 22 in every mode.
+
+2.3 Encoding
+------------
+
+The encoder takes the 16 updated counters ``u0`` to ``u15`` of a tile and forms
+the 33-bit signed residuals ``dk = uk - u0`` (k = 1 to 15) with their maximum
+``dmax`` and minimum ``dmin``. The mode and drop are chosen as follows.
+
+1. Flat (mode 0, drop 0) when ``dmax = dmin = 0``.
+2. Four-bit (mode 1, drop 0) when ``-8 <= dmin`` and ``dmax <= 7``.
+3. Eight-bit (mode 2, drop 0) when ``-128 <= dmin`` and ``dmax <= 127``.
+4. Otherwise twelve-bit (mode 3) with the smallest drop ``d`` from 0 to 22 for
+   which ``(dmax + 2^d - 1) >> d <= 2047`` and ``dmin >> d >= -2048``
+   (arithmetic shift). Drop 22 always qualifies. A drop above the programmed
+   error bound is held at the bound, and the tile is counted as clamped.
+
+Residual ``k`` is coded as ``rk = sat_w((dk + tk) >> d)``, where ``tk`` is the
+dither, ``>>`` is an arithmetic shift and ``sat_w`` saturates to
+``-2^(w-1)`` .. ``2^(w-1) - 1``. Saturation only acts on a clamped tile. The
+dither ``tk`` is the low ``d`` bits of the lane's dither generator (section
+2.5), which advances once after each of the 15 residuals of every tile that is
+not flat. With ``d = 0`` the dither is zero.
+
+Residuals span 33 bits, so only a bound of 22 never clamps:
+``(2^32 - 1 + 2^22 - 1) >> 22 = 1024``, while at 21 the same spread gives 2048.
+
+2.4 Weighting
+-------------
+
+The increment of a subpixel is a piecewise-linear function of its 10-bit code
+with 8 segments for each color. Segment ``s`` of color ``c`` has a start code,
+an offset in units of 1/256 stress and a slope of the form ``+-2^a +-2^b``
+in units of 1/256 stress per code step. The shift-and-add form follows the
+quantized twiddle factors of "A Simple Approach to OFDM" (section III).
+
+1. The segment is the highest ``s`` whose start is at most the code. The start
+   of segment 0 is taken as 0.
+2. ``x = code - start_s`` (0 to 1023).
+3. ``inc = offset_s + (+-(x << a_s)) + (+-(x << b_s))``, with the signs of the
+   segment, computed exactly (28 bits signed is enough).
+4. A negative ``inc`` is clamped to 0, so a counter never falls.
+5. The stress added is ``(inc >> 8) + (inc[7:0] > q ? 1 : 0)``, where ``q`` is
+   bits 7:0 of the lane's stress generator (section 2.5). A blank subpixel
+   (section 4.3) adds 0.
+6. The updated counter is ``min(v + added, 2^32 - 1)``.
+
+The stress generator advances once after every subpixel of every tile that the
+lane processes, blank or not, so results never depend on stalls.
+
+2.5 Pseudo-random generators
+----------------------------
+
+Each lane ``i`` has two Galois generators that shift right. Each is loaded with
+its seed by ``core_rst_n`` only and runs on across frames.
+
+=========== ====== ================= ===========================
+Generator   Bits   Feedback mask     Seed
+=========== ====== ================= ===========================
+stress      16     ``16'hB400``      ``16'hACE1 ^ (i << 8)``
+dither      32     ``32'h80200003``  ``32'h9E3779B9 ^ i``
+=========== ====== ================= ===========================
+
+One step is ``state = (state >> 1) ^ (state[0] ? mask : 0)``. The value used
+for a subpixel or a residual is the state before its step.
+
+2.6 Compensation values
+-----------------------
+
+Each decoded counter ``v`` goes to the compensation stream as
+``min(v >> out_shift, 65535)``.
+
+3 Configuration
+===============
+
+3.1 Packets
+-----------
+
+Configuration arrives on the pixel bus as packets, one 32-bit word in
+``pix_data[31:0]`` of each pair that has ``pix_valid`` and ``pix_cfg`` high.
+Bits 59:32 of a packet word are ignored. A packet is a header word, ``N`` data
+words and a check word, on consecutive packet words.
+
+============ ====================================================
+Header bits  Content
+============ ====================================================
+31:24        8'hC5
+23:16        ``N``, the count of data words, 1 to 16
+15:8         0
+7:0          address of the first register word
+============ ====================================================
+
+The check word makes the 32-bit sum of all ``N + 2`` words zero. A packet is
+rejected, and flag ``packet_rejected`` is raised, when its header is malformed
+(marker, count, or an address range past the last register), its sum is not
+zero, a pixel pair or a frame start arrives before its last word, any of its
+words carries a drop count (section 4.2), or it arrives between a frame's first
+pixel and its last. A rejected packet changes no register. After a rejected
+header, packet words are skipped until the next pixel pair or frame start.
+
+3.2 Registers
+-------------
+
+The registers are written only by packets. They are given in the following
+table. Reset values are zero except where the table says otherwise.
+
+============ =========================================================
+Word         Content
+============ =========================================================
+0x00-0x2F    stress table: word ``2 (8c + s)`` holds ``start[9:0]`` in
+             bits 9:0 and ``offset[15:0]`` in bits 31:16; word
+             ``2 (8c + s) + 1`` holds ``a[3:0]`` in 3:0, the sign of the
+             ``a`` term in 4 (1 negative), ``b[3:0]`` in 11:8 and the sign
+             of the ``b`` term in 12
+0x30         ``bound[4:0]``, error bound; values above 22 are held at 22;
+             reset value 22
+0x31         geometry: spans minus one in 6:0, lines minus one in 25:16
+0x32         ``out_shift[4:0]``; values above 16 are held at 16
+0x33         ``map_clear`` in bit 0, for the next frame only
+0x34         interrupt mask in 7:0
+0x35         status clear in 7:0, one bit per flag
+============ =========================================================
+
+3.3 Staging and commit
+----------------------
+
+A packet is buffered whole and checked, and its words are then written to the
+staged register set. The staged set is committed to the active set at the
+first frame start (``pix_sof``) after the previous frame has drained from every
+unit. ``map_clear`` and the status clear act on that commit only and are then
+cleared in the staged set. The fetch and the compensation stream of a frame
+start only after its commit, so a frame never mixes two configurations.
+
+After ``core_rst_n`` the geometry is invalid. A frame whose commit leaves the
+geometry invalid is skipped: its pixels are discarded, no map is read or
+written, and flag ``frame_skipped`` is raised. The first geometry committed
+after a reset is not a change. A later commit that changes the geometry applies
+``map_clear`` to its frame. Under ``map_clear`` the frame's read map is
+consumed to its last beat and discarded, and every tile decodes as zero.
+
+4 Frames
+========
+
+4.1 Frame sequence
+------------------
+
+A frame starts with the pair that has ``pix_sof``, which is the frame's first
+pair. Pixel pairs are counted from there. Pair ``j`` of line ``l`` holds pixels
+``2j`` and ``2j + 1``, and a line holds ``8 S`` pairs. A frame is complete
+when its ``8 S L`` pairs have been counted. Pixels beyond the geometry are
+dropped and flag ``overlong`` is raised. A frame start before the frame is
+complete, or a pixel-domain reset, ends the frame early: the rest of the frame
+is completed with blank pixels, and flag ``ended_early`` is raised.
+
+4.2 Full pixel FIFO
+-------------------
+
+A pixel pair or packet word that finds the pixel FIFO full is dropped. Every
+FIFO entry carries the count of pairs dropped ahead of it (saturating at
+``2^21 - 1``) and a pending frame-start flag, so a full FIFO loses only the pairs
+that met it and later pixels keep their positions. When a pair with ``pix_sof``
+is dropped, the count restarts at one and the next entry carries the frame
+start. A dropped pixel is blank. Flag ``pixels_dropped`` is raised for every
+drop.
+
+4.3 Blank pixels
+----------------
+
+A blank pixel adds no stress to any of its subpixels, whatever the stress table
+gives for its code. Dropped pixels and the pixels that complete a frame that
+ended early are blank. Their counters are still decoded, sent to the
+compensation stream and written back.
+
+4.4 Map errors
+--------------
+
+A map error is a tile with a drop above 22, a map whose last beat arrives
+before the last bit of the frame's last tile (short), or one that runs past the
+beat that holds that bit (long). The tile at which an error is found and every
+later tile of the frame decode as zero, the rest of the read map is consumed to
+its last beat, flag ``map_error`` is raised, and the frame's write map is closed
+with ``mwr_abort`` so that the memory keeps the previous map. A frame under
+``map_clear`` has no map errors.
+
+5 Interfaces
+============
+
+5.1 Ports
+---------
+
+The ports are given in the following table. Port budgets count from the mean
+clock arrival at the port registers.
+
+============================ ===== ========= ======== ===========================
+Port                         Dir   Clock     Side     Budget
+============================ ===== ========= ======== ===========================
+``core_clk``                 in              south    middle of the edge
+``core_rst_n``, ``scan_clk`` in              south
+``pix_clk``, ``pix_rst_n``   in              west
+``mem_clk``, ``mem_rst_n``   in              north
+``pix_valid``, ``pix_sof``,  in    pix_clk   west     input 11.5 ns
+``pix_cfg``, ``pix_data``
+``mrd_valid``, ``mrd_data``, in    mem_clk   north    input 6.0 ns
+``mrd_last``, ``mrd_first``
+``mrd_ready``                out   mem_clk   north    output 6.0 ns
+``mwr_valid``, ``mwr_data``, out   mem_clk   north    output 6.0 ns
+``mwr_last``, ``mwr_abort``,
+``mwr_first``
+``mwr_ready``                in    mem_clk   north    input 6.0 ns
+``comp_valid``, ``comp_data``, out core_clk  east     output 6.0 ns
+``comp_sof``
+``comp_ready``               in    core_clk  east     input 6.0 ns
+``stat_irq``, ``stat_flags`` out   core_clk  east     output 6.0 ns
+``scan_mode``, ``scan_en``,  in    scan_clk  south    input 10.0 ns in shift
+``scan_in[15:0]``
+``scan_out[15:0]``           out   scan_clk  south    output 10.0 ns in shift
+============================ ===== ========= ======== ===========================
+
+``pix_data`` holds pixel 0 of the pair in bits 29:0 and pixel 1 in bits 59:30,
+each with red in its low 10 bits, green in the next 10 and blue in the top 10.
+
+5.2 Memory streams
+------------------
+
+Both streams transfer a beat when valid and ready are high at a rising edge of
+``mem_clk``. Each frame that is not skipped reads one map and writes one map.
+The first beat of a map has ``mrd_first`` (``mwr_first``) and the last has
+``mrd_last`` (``mwr_last``). The memory controller must keep these rules.
+
+1. It offers a frame's map only after it has accepted the previous frame's
+   ``mwr_last``, aborted or not.
+2. When ``mwr_last`` comes with ``mwr_abort``, it keeps the previous map.
+3. When ``mwr_first`` arrives, it drops any unfinished write map.
+
+After any reset, read beats are discarded until one with ``mrd_first``.
+
+5.3 Compensation stream
+-----------------------
+
+A tile's 16 values leave in four beats, in tile order. Beat ``j`` holds values
+``4j`` to ``4j + 3``, the lowest in bits 15:0. ``comp_sof`` marks the first beat
+of a frame. A beat transfers when ``comp_valid`` and ``comp_ready`` are high at
+a rising edge of ``core_clk``. With ``comp_ready`` high, each beat leaves at
+most 6 cycles after the edge at which the input-bank SRAMs capture its tile's
+first read address.
+
+5.4 Status
+----------
+
+``stat_flags`` holds eight sticky flags, set by the events below and cleared by
+a committed status clear. ``stat_irq`` is high while any flag that the mask
+enables is set. Both are registered.
+
+===== ================== ===================================================
+Bit   Flag               Set when
+===== ================== ===================================================
+0     packet_rejected    a packet is rejected (section 3.1)
+1     pixels_dropped     a pixel pair or packet word meets a full FIFO
+2     map_error          a map error is found (section 4.4)
+3     tile_clamped       a tile's drop is held at the bound
+4     ended_early        a frame ends early (section 4.1)
+5     overlong           pixels beyond the geometry are dropped
+6     stream_abandoned   a memory-domain reset abandons a frame's streams
+7     frame_skipped      a frame is skipped for want of a geometry
+===== ================== ===================================================
+
+6 Units and pipeline
+====================
+
+6.1 Units
+---------
+
+The units, their modules and clock regions are given in the following table.
+
+======================================= ================ =========
+Unit                                    Module           Region
+======================================= ================ =========
+pixel input and configuration parser    ``smc_front``    front
+input banks and fetch sequencer         ``smc_inbank``   inbank
+decoder lane                            ``smc_dec``      lane_i
+weighting lane                          ``smc_wgt``      lane_i
+encoder lane                            ``smc_enc``      lane_i
+lane (decoder, weighting, encoder)      ``smc_lane``     lane_i
+packer with bank allocator              ``smc_packer``   packer
+output banks and write-back reader      ``smc_outbank``  outbank
+compensation output                     ``smc_comp``     front
+clock-domain crossings                  ``smc_afifo``    pix, mem, core
+reset control                           ``smc_rstctl``   each domain
+======================================= ================ =========
+
+SRAMs (``smc_sram``), clock gates (``smc_icg``), clock muxes (``smc_clkmux``),
+synchronizers (``smc_sync``) and reset synchronizers (``smc_rstsync``) stand
+behind wrappers.
+
+Tile ``n`` goes to lane ``n mod LANES``. The front, the fetch sequencer, the
+compensation output and the packer each take tiles in tile order, so no unit
+reorders.
+
+6.2 Decode path
+---------------
+
+The fetch sequencer reads a tile in two 4-word accesses, one word from each
+bank per access, into the window of its lane. Word ``w`` of a map sits in bank
+``w mod 4`` of the input ring. The first access holds the header, so the next
+tile's start is known one cycle after it and the header walk is a two-cycle
+loop. The SRAM's own input register is the address register. A tile's first
+access is issued only when its lane has a free map slot, the compensation
+output has room for its four beats, the tile's words have been filled (or the
+map has ended) and at least four cycles have passed since the previous tile's
+first access. The stages are given in the following table, from edge E0, at
+which the input-bank SRAMs capture a tile's first read address.
+
+====== ======================================================================
+Edge   Stage
+====== ======================================================================
+E0     first access address captured by the SRAMs
+E1     words 0 to 3 (half-cycle read, rotated) in the lane window; second
+       access address captured
+E2     values 0 to 3 unpacked from words 0 to 3 and decoded to 32 bits;
+       words 4 to 7 in the window
+E3     beat 0 (shift by ``out_shift``, saturate, lane select) in the port
+       register; values 4 to 7 decoded; unpacked tile in the map slot
+E4-E6  beats 1 to 3 in the port register, one a cycle
+====== ======================================================================
+
+Values 0 to 3 end at window bit 105 at the latest (offset 31, then
+``7 + 32 + 3 x 12`` bits), so words 0 to 3 always hold them.
+
+6.3 Lane pass
+-------------
+
+A lane holds two pixel slots and two map slots. A tile's pass starts when its
+pixel slot and map slot are both full. The pass takes one subpixel a cycle:
+the one-value decoder gives ``vk``, the weighting lane computes the update,
+and the encoder lane stores it in the filling one of its two 16 x 32-bit
+buffers and tracks ``dmax`` and ``dmin``. The other buffer is coded one
+residual a cycle, and the finished tile (mode, drop, base and residuals,
+LSB-aligned) waits for the packer. The map slot and pixel slot are freed at
+the end of the pass.
+
+6.4 Packer
+----------
+
+The packer accepts at most one tile a cycle, in tile order. Its pointer loop
+holds only a length lookup from the tile's mode, the staging-full stall and a
+16-bit add, and closes in one cycle. Each tile is aligned to the pointer by a
+250-bit shifter and merged into a word staging sized for the three tiles of a
+span finishing together. The bank allocator writes up to four words a cycle to
+the output ring. After a frame's last tile the tail word is flushed and the map
+is padded to an even word count. The write-back reader sends the ring's words
+in beats to the write FIFO.
+
+6.5 Unit interfaces
+-------------------
+
+All core units use valid/ready handshakes unless the table says otherwise. The
+interfaces between the core units are given in the following table.
+
+========================= ============== ====================================
+Signal                    From -> to     Meaning
+========================= ============== ====================================
+``frame_start``           front -> all   one-cycle pulse at commit
+``frame_map_clear``       front -> all   the frame decodes as zero
+``frame_tiles[18:0]``     front -> all   ``3 S L``
+``cfg_table[863:0]``      front -> lanes segment ``(8c + s)`` at
+                                         ``36 (8c + s)``: start[9:0], offset
+                                         [25:10], a[29:26], sign a [30],
+                                         b[34:31], sign b [35]
+``cfg_bound[4:0]``,       front -> lanes active error bound, output shift
+``cfg_out_shift[4:0]``    and comp
+``tile_pixel_valid[i]``,  front -> lane  one tile of codes for lane ``i``
+``tile_pixel_ready[i]``
+``tile_codes[159:0]``,    front -> lanes code ``k`` in bits ``10k+9:10k``,
+``tile_blank[15:0]``,                    blank mask, color (shared bus)
+``tile_color[1:0]``
+``read_words[127:0]``     inbank -> lanes the current access, word 0 in 31:0,
+                                         zero for a zero tile
+``read_first[i]``,        inbank -> lane words 0 to 3 (4 to 7) of lane
+``read_second[i]``                       ``i``'s tile are on the bus
+``read_offset[4:0]``      inbank -> lanes bit offset of the tile in word 0
+``read_zero_late[i]``     inbank -> lane the tile found past the map end
+                                         after its header: decode it as zero
+``slot_release[i]``       lane -> inbank pulse: a map slot is free again
+``comp_reserve``          inbank -> comp pulse at E0: four beats reserved
+``comp_room``             comp -> inbank room for four more beats
+``value_valid[i]``,       lane -> comp   four decoded values of the lane's
+``value_data[i][127:0]``                 tile, one group a cycle
+``coded_valid[i]``,       lane -> packer one coded tile, bits LSB first, zero
+``coded_ready[i]``,                      above its length
+``coded_bits[i][218:0]``,
+``coded_mode[i][1:0]``
+``tile_clamped[i]``       lane -> front  pulse per clamped tile
+``bank_write[3:0]``,      packer ->      word writes to the output ring
+``bank_row[3:0][8:0]``,   outbank
+``bank_data[3:0][31:0]``
+``words_committed[11:0]`` packer ->      complete words in the ring (mod
+                          outbank        4096)
+``map_end``,              packer ->      pulse: the frame's words are all in
+``map_abort``             outbank        the ring, abort the write map
+``words_read[11:0]``      outbank ->     words sent (mod 4096)
+                          packer
+``frame_error``           inbank -> all  a map error in this frame
+``pix_down``, ``mem_down`` reset control the far domain is in reset
+                          -> core
+========================= ============== ====================================
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks and their targets are given in the following table. All targets
+are at the slow corner (ss, 1.60 V, 100 C).
+
+========== ======== =========== =================== =========
+Clock      Period   Setup unc.  Insertion           Skew
+========== ======== =========== =================== =========
+core_clk   13.333   0.400       2.6 to 3.4 ns       0.6 ns
+pix_clk    21.367   0.641       at most 3.5 ns      0.5 ns
+mem_clk    14.992   0.450       at most 3.5 ns      0.5 ns
+scan_clk   40.0     1.200       not bound           per tree
+========== ======== =========== =================== =========
+
+Hold uncertainty is 0.05 ns for every clock. Each functional clock root is a
+clock mux that selects ``scan_clk`` in shift mode.
+
+7.2 Regional clock gates
+------------------------
+
+Each region (``front``, ``inbank``, ``outbank``, ``packer`` and each lane)
+sits behind its own gate near the ``core_clk`` root. A gate's enable is a
+register on the ungated root clock that holds the region's request, so the
+region is clocked one cycle after its request rises. A transfer into a region
+is accepted only in a cycle in which the region's enable register is high. The
+lanes and the packer run from one cycle before a frame's commit until the frame
+has drained, so they stop in every blanking interval. The front also runs while
+the pixel FIFO holds an entry or a packet is open, the input banks while the
+read FIFO holds a beat, and the output banks while the write-back has beats to
+send. The synchronizers of each FIFO's core half run on the ungated root clock,
+so a waiting entry can wake its region. At least 92% of ``core_clk`` flops sit
+behind a regional gate.
+
+7.3 Resets
+----------
+
+Each domain has its own reset input (``core_rst_n``, ``pix_rst_n``,
+``mem_rst_n``). A reset touches the far half of every FIFO of its domain
+through a handshake, so that no logic in a running domain sees an asynchronous
+edge.
+
+1. The reset input is synchronized into its own domain as a request.
+2. From the request on, the domain's ports accept no transfer.
+3. The far half of each FIFO of the domain synchronizes the request, blocks its
+   own port and stops taking or giving entries, and returns an acknowledge.
+4. Once every acknowledge is back, the domain's internal reset is asserted, at
+   a clock edge.
+5. When the reset input rises, the request falls and the internal reset is
+   released. Each far half then clears its pointers and drops its acknowledge,
+   and the domain's ports accept transfers again once every acknowledge has
+   fallen.
+
+A far half in reset acknowledges at once, so resets asserted together cannot
+wait on each other. The effect of each reset alone is as follows.
+
+``core_rst_n``
+   Clears the core logic, the configuration and the status, and flushes the
+   three FIFOs. A write map in progress is closed by one beat with ``mwr_last``
+   and ``mwr_abort``, so the memory keeps the previous map. The read stream is
+   discarded until the next ``mrd_first``. No frame starts until a geometry is
+   committed.
+``pix_rst_n``
+   Ends the frame in progress early (section 4.1) and rejects an open packet.
+   Both map streams of that frame close normally.
+``mem_rst_n``
+   Abandons both streams of the frame in progress, which completes inside the
+   block with zero tiles and writes no further beat, and raises
+   ``stream_abandoned``. Traffic resumes with the next frame, whose maps start
+   with ``mrd_first`` and ``mwr_first``.
+
+Each reset must be held low for at least 16 cycles of the slowest clock it
+touches: 342 ns for ``core_rst_n`` and ``pix_rst_n`` (16 x 21.367 ns) and
+240 ns for ``mem_rst_n`` (16 x 14.992 ns). The handshake takes at most
+``2 + 1 + 2`` cycles of its own clock and ``2 + 1`` of the far clock, so 16 cycles of the
+slowest clock leave the internal reset asserted for several cycles of every
+clock. Every clock must run while a reset is asserted.
+
+7.4 Modes
+---------
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
+are 1, every functional clock root selects ``scan_clk``, every clock gate is
+forced on through its test enable, and every internal reset is held inactive.
+Only ``scan_clk`` is defined in ``shift``. Scan is full scan over 16 chains,
+each within one clock domain, balanced within each domain, stitched by
+placement, and never ending on a synchronizer's first stage.
