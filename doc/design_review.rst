@@ -1,0 +1,165 @@
+.. ============================================================================
+.. design_review.rst  Lifou-SMC design review findings and their cover
+.. ============================================================================
+
+=======================
+Lifou-SMC design review
+=======================
+
+1 Review
+========
+
+The architecture plan of Lifou-SMC was reviewed before any design work by
+readers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Only faults that could be shown
+with a failing case were reported. Every finding was fixed in the plan, and
+the fixes now stand in *Lifou-SMC stress map codec: specification*, whose
+sections the tables cite.
+
+A run named ``+test=NAME`` is a run of the top-level testbench. The records of
+placed and routed runs are kept in runs/.
+
+2 Findings on the plan
+======================
+
+The twelve findings on the plan are given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 1   | A tile of base 0 beside a saturated  | serious  | Drop and bound run 0 to 22, drops 23 | ``+test=clamp`` with spreads   |
+|     | counter needs 4,095 at drop 20,      |          | to 31 are a map error, and only a    | of 2^31 and 2^32 - 1 at bounds |
+|     | above the 2,047 that twelve bits     |          | bound of 22 never clamps             | 20, 21 and 22, and             |
+|     | hold, so it clamped every frame      |          | (specification, sections 2.1 and     | ``+test=map_errors`` for drops |
+|     | although the plan said a bound of 20 |          | 2.3).                                | above 22.                      |
+|     | never clamps. Drop 21 still          |          |                                      |                                |
+|     | overflows with the rounding          |          |                                      |                                |
+|     | headroom.                            |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 2   | The plan sent the last compensation  | serious  | Values 0 to 3 always lie in words 0  | The latency assertion in       |
+|     | beat of a tile at E7, one cycle past |          | to 3, so they are decoded at E2 and  | ``smc_comp``, in every bench   |
+|     | the six allowed after its first read |          | the beats leave at E3 to E6 (section | run, with every tile mode at   |
+|     | address, although a flat tile needs  |          | 6.2).                                | bit offsets 0 and 31 in        |
+|     | only that first access.              |          |                                      | ``+test=basic``. Setup slack   |
+|     |                                      |          |                                      | of the E1 to E3 stages in      |
+|     |                                      |          |                                      | every placed and routed run    |
+|     |                                      |          |                                      | (runs/).                       |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 3   | Lane select, residual shift, 32-bit  | serious  | Two stages. The lane unpacks,        | Setup slack of the lane decode |
+|     | add, two saturations, the output     |          | shifts, adds and saturates (about    | stage and the port stage in    |
+|     | shift and 2.5 mm of wire came to     |          | 9.5 ns), and the port stage shifts,  | every placed and routed run    |
+|     | about 15 ns in one cycle of about 12 |          | saturates, selects the lane and      | (runs/).                       |
+|     | ns.                                  |          | crosses to the east edge (about 8    |                                |
+|     |                                      |          | ns).                                 |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 4   | The header walk issued a tile every  | serious  | A first access waits for room for    | The latency assertion in       |
+|     | two cycles while the port drains one |          | four beats in the compensation       | ``smc_comp`` at frame start    |
+|     | every four, so at frame start tile 9 |          | output and a free map slot in its    | and in steady traffic, and     |
+|     | left 25 cycles after its first       |          | lane (section 6.2).                  | ``+test=capacity`` (at least   |
+|     | access.                              |          |                                      | 281 M subpixels/s).            |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 5   | A pixel reset at line 360 left half  | serious  | A pixel reset ends the frame early   | ``+test=resets``, each reset   |
+|     | of frame N's map in the read FIFO as |          | with blank pixels. A core reset      | alone in mid-frame, checking   |
+|     | the first tiles of frame N + 1, and  |          | closes the write map with            | the written map, the last      |
+|     | the write map of frame N got no      |          | ``mwr_last`` and ``mwr_abort`` and   | flags and the first frame      |
+|     | ``mwr_last``.                        |          | discards the read stream (section    | after the reset.               |
+|     |                                      |          | 7.3).                                |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 6   | With the pixel FIFO full at pair 100 | serious  | Every entry carries the count of     | ``+test=fifo_full``, checking  |
+|     | and pairs arriving at full rate,     |          | pairs dropped ahead of it and a      | that only the pairs that met a |
+|     | every freed slot went to a new gap   |          | pending frame start (section 4.2).   | full FIFO are lost and         |
+|     | entry, so pairs 100 to 959 were      |          |                                      | counted, and that the frame    |
+|     | lost, and a ``pix_sof`` pair could   |          |                                      | start survives.                |
+|     | be lost too.                         |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 7   | An ``out_shift`` packet late in      | moderate | The staged set is committed at the   | ``+test=packets``, with        |
+|     | blanking split the first ten tiles   |          | first ``pix_sof`` after the previous | packets early and late in      |
+|     | from the rest, and a geometry change |          | frame has drained, and the fetch and | blanking and during active     |
+|     | came after tiles 0 to 9 had been     |          | the compensation stream start after  | pixels.                        |
+|     | decoded from the old map.            |          | the commit (section 3.3).            |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 8   | A flush passed through a             | moderate | The internal reset is asserted only  | ``+test=resets``, asserting    |
+|     | synchronizer, so ``mrd_ready``       |          | after every far half has closed its  | that ``mrd_ready``,            |
+|     | stayed high for two or three         |          | port, by the handshake of section    | ``mwr_valid`` and              |
+|     | ``mem_clk`` edges after              |          | 7.3 (case c below), which replaced   | ``comp_valid`` are low and no  |
+|     | ``core_rst_n`` fell, while the core  |          | the plan's asynchronous flush.       | pixel is taken while the logic |
+|     | was already in reset.                |          |                                      | behind them is in reset, and   |
+|     |                                      |          |                                      | ``+test=reset_min``.           |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 9   | The falling slope 2^0 - 2^2 from     | moderate | A negative increment is clamped to   | ``+test=basic``, with a stress |
+|     | code 768 gave an increment of -465,  |          | zero (section 2.4).                  | table that holds a falling     |
+|     | and a counter cleared by             |          |                                      | segment.                       |
+|     | ``map_clear`` wrapped to             |          |                                      |                                |
+|     | 4,294,966,831.                       |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 10  | The die equalled the core at 46%     | moderate | A core of about 3,075 x 2,050 um.    | The utilization script in      |
+|     | utilization without its taps (about  |          | The cell count that sets ``LANES``   | every placed and routed run    |
+|     | 51,000, 0.064 mm2), and the bands    |          | excludes taps, fill and decap.       | (runs/), and the outline goal  |
+|     | summed to 2,033 um in a die of 2,030 |          |                                      | at RTL freeze.                 |
+|     | um.                                  |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11  | After mirroring, the read-port pins  | moderate | Those nets reach the banks on        | The pin-access and congestion  |
+|     | ``addr1[7:8]`` (bottom edge of the   |          | reserved tracks in the 60 um gaps    | map at global route of the     |
+|     | LEF) and ``addr1[2:6]`` and ``csb1`` |          | between the SRAMs.                   | first floorplan (runs/).       |
+|     | (east edge) face away from the       |          |                                      |                                |
+|     | middle band.                         |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12  | Four words a cycle give 0.57         | moderate | A 16-bit pointer, the staging-full   | ``+test=workload``, with spans |
+|     | worst-case tiles a cycle (about 700  |          | stall inside the one-cycle loop, and | of three twelve-bit tiles      |
+|     | M subpixels/s), not 1,200 M. A       |          | staging sized for three tiles        | finishing together, and setup  |
+|     | 14-bit pointer spans only 512 of the |          | finishing together (section 6.4).    | slack of the packer pointer    |
+|     | 2,048 words, and three tiles of a    |          |                                      | loop in every placed and       |
+|     | span can finish in consecutive       |          |                                      | routed run (runs/).            |
+|     | cycles.                              |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+3 Findings of a second reading
+==============================
+
+A second reading of the plan found the five faults in the following table.
+Each is settled in the specification.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| a   | Programming the geometry after a     | serious  | The geometry is invalid after a      | ``+test=packets`` (a skipped   |
+|     | core reset erased the stored map,    |          | reset, frames are skipped until one  | frame) and ``+test=resets``.   |
+|     | because the first commit counted as  |          | is committed, and the first commit   |                                |
+|     | a geometry change. A frame could     |          | after a reset is not a change        |                                |
+|     | also start with the reset geometry.  |          | (section 3.3).                       |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| b   | After a reset of one domain alone,   | serious  | The flags ``mrd_first`` and          | ``+test=resets``.              |
+|     | the block and the memory controller  |          | ``mwr_first`` mark the first beat of |                                |
+|     | disagreed on where a map starts.     |          | every map (section 5.2). Read beats  |                                |
+|     |                                      |          | are discarded until ``mrd_first``    |                                |
+|     |                                      |          | after a reset, and the controller    |                                |
+|     |                                      |          | drops an unfinished write map on     |                                |
+|     |                                      |          | ``mwr_first``.                       |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| c   | A reset was asserted asynchronously  | serious  | The request and acknowledge          | ``+test=resets`` and           |
+|     | into the logic of a domain whose     |          | handshake of section 7.3. The        | ``+test=reset_min``.           |
+|     | clock was running.                   |          | minimum reset lengths include its    |                                |
+|     |                                      |          | time.                                |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| d   | A truncated or corrupt read map was  | serious  | Every map error closes the write map | ``+test=map_errors``.          |
+|     | written back as a good map.          |          | with ``mwr_abort``, so the memory    |                                |
+|     |                                      |          | keeps the previous map (section      |                                |
+|     |                                      |          | 4.4).                                |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| e   | The next frame's map could be read   | serious  | The memory controller offers a map   | Every bench run, since the     |
+|     | before the current frame's map had   |          | only after it has taken the previous | bench's memory keeps the rule, |
+|     | been written.                        |          | ``mwr_last`` (section 5.2, rule 1).  | and ``+test=stalls``.          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+4 Clock trunk estimate
+======================
+
+The trunk to the input banks is the longest of the ``core_clk`` tree, about
+1.9 mm, and its insertion was estimated at 3.3 ns against the ceiling of
+3.4 ns. It is not a fault and needed no change. The trunk uses the
+strongest clock buffers on met4, and the nearer regions are padded to it. The
+per-region clock latency report must show the input banks inside the window on
+the first clock tree, and the insertion-window script checks it in every
+placed and routed run (runs/).
