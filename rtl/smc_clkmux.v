@@ -1,0 +1,19 @@
+// ============================================================================
+// smc_clkmux.v   functional or scan clock select
+// ============================================================================
+
+module smc_clkmux (
+  input  wire func_clk,
+  input  wire scan_clk,
+  input  wire scan_mode,
+  output wire clk_out
+);
+
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (func_clk),
+    .A1 (scan_clk),
+    .S  (scan_mode),
+    .X  (clk_out)
+  );
+
+endmodule
