@@ -1,0 +1,293 @@
+.. ============================================================================
+.. integration.rst  Lifou-SMC chip integration notes
+.. ============================================================================
+
+================================
+Lifou-SMC chip integration notes
+================================
+
+1 Design
+========
+
+Lifou-SMC (``lifou_smc``) is the OLED burn-in stress map codec of the cluster
+timing controller. It is delivered as one hard block in sky130hd, placed and
+routed flat, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` SRAMs and
+``LANES`` codec lanes. It runs at 75 MHz in ``core_clk`` and has two more
+asynchronous clock domains, ``pix_clk`` for the pixel input and ``mem_clk``
+for the two memory streams. What is seen at the ports and in the registers is
+given in *Lifou-SMC interface datasheet*, and the codec itself in *Lifou-SMC
+stress map codec: specification*.
+
+The main figures of the block are given in the following table. Figures not
+yet measured are to be filled from the first routed run.
+
+======================== ============================= ============================
+Figure                   Plan                          Measured
+======================== ============================= ============================
+``LANES``                5 (4 to 6)                    to be filled
+placed cells             about 38,000, without taps,   to be filled
+                         fill and decap
+core                     about 3,075 x 2,050 um (3:2)  to be filled
+utilization              46%, cells, taps and SRAMs    to be filled
+SRAM area                8 x 284,538 um2               2,276,304 um2
+power, tt_025C_1v80      from the workload activity    to be filled
+======================== ============================= ============================
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+2 Hand-off views
+================
+
+The views handed to chip integration are given in the following table. The
+project's Makefile builds them from the final routed database.
+
+===================== ============================================ ===========================
+View                  Content                                      Corners or modes
+===================== ============================================ ===========================
+GDS                   full layout, cells and SRAMs merged          one
+LEF                   outline, pins, obstructions on met1 to       one
+                      met4, supply pins on met5
+Liberty               timing model of the ports                    ss_100C_1v60,
+                                                                   ff_n40C_1v95,
+                                                                   tt_025C_1v80
+netlist               routed Verilog with the scan chains          one
+SPEF                  parasitics of the routed block               each corner above
+SDC                   the block's constraints                      ``func``, ``shift``
+clock latency report  insertion of each clock region               slow and fast corners
+===================== ============================================ ===========================
+
+Each Liberty view is written with only its own corner loaded, so that the fast
+view carries the fast clock-to-output and hides no hold miss at the chip
+level.
+
+The clock latency report gives, for every region, the smallest, mean and
+largest ``core_clk`` insertion at its flop and SRAM clock pins. It also gives
+the mean insertion of ``pix_clk`` and ``mem_clk`` at their port registers,
+because the port budgets count from that mean.
+
+3 Pins
+======
+
+The pins of each interface stand on one edge, as given in the following table.
+Pin layers and positions are to be filled from the first routed run, and the
+LEF is the reference for them.
+
+============== ===================================================================
+Edge           Pins
+============== ===================================================================
+west           ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sof``,
+               ``pix_cfg``, ``pix_data``
+north, west    ``mem_clk``, ``mem_rst_n``, ``mrd_valid``, ``mrd_data``,
+half           ``mrd_first``, ``mrd_last``, ``mrd_ready``
+north, east    ``mwr_valid``, ``mwr_data``, ``mwr_first``, ``mwr_last``,
+half           ``mwr_abort``, ``mwr_ready``
+east           ``comp_valid``, ``comp_data``, ``comp_sof``, ``comp_ready``,
+               ``stat_irq``, ``stat_flags``
+south          ``core_clk`` at the middle of the edge, ``core_rst_n``,
+               ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+               ``scan_out``
+============== ===================================================================
+
+Every input is budgeted with a ``sky130_fd_sc_hd__buf_2`` driver and every
+output with a 15 fF load. The port budgets are given in the interface
+datasheet, section 2.
+
+4 Clocks
+========
+
+4.1 Clock targets
+-----------------
+
+The clocks are given in the following table. Targets hold at the slow corner
+(ss, 1.60 V, 100 C), and insertion counts from the block's clock pin.
+
+=========== ============ =========== ========================= ==========
+Clock       Period (ns)  Frequency   Insertion                 Skew
+=========== ============ =========== ========================= ==========
+core_clk    13.333       75 MHz      2.6 to 3.4 ns             0.6 ns
+pix_clk     21.367       46.8 MHz    at most 3.5 ns            0.5 ns
+mem_clk     14.992       66.7 MHz    at most 3.5 ns            0.5 ns
+scan_clk    40.0         25 MHz      not bound                 per tree
+=========== ============ =========== ========================= ==========
+
+``pix_clk`` comes from the video receiver and ``mem_clk`` is the memory
+controller's user clock. Both are asynchronous to ``core_clk`` and to each
+other. Every crossing is inside the block, so the chip needs no timing between
+the three domains.
+
+4.2 core_clk
+------------
+
+``core_clk`` comes from the chip clock generator and enters at the middle of
+the south edge. The insertion window holds at every flop and SRAM clock pin of
+the block. The compensation block's port flops hang off the same ``core_clk``
+spine and are balanced to 3.0 ns, so the flops on the two sides of the
+compensation port are within 0.4 ns of each other. Both insertions count from
+the same point of the spine, so the chip clock owner must connect the block's
+pin at that point with no delay of its own.
+
+Inside the block the pin feeds a clock mux and a root buffer. The regional
+clock gates sit within 150 um of the pin, and a placed buffer chain carries
+each gated clock to its region. The regions and their insertion are given in
+the following table.
+
+=============== ============================================== =========== ============
+Region          Content                                        Plan (ns)   Measured
+=============== ============================================== =========== ============
+lane ``i``      ``g_lane[i].u_lane``                           padded      to be filled
+inbank          ``u_inbank``, core half of ``u_rd_fifo``       about 3.3   to be filled
+outbank         ``u_outbank``, core half of ``u_wr_fifo``      padded      to be filled
+packer          ``u_packer``                                   padded      to be filled
+front           ``u_front``, ``u_comp``, core half of          padded      to be filled
+                ``u_pix_fifo``
+root            synchronizers and gate enables on the          padded      to be filled
+                ungated clock
+=============== ============================================== =========== ============
+
+The input-bank trunk is the longest, about 1.9 mm, and the nearer regions are
+padded to it. At least 92% of the ``core_clk`` flops sit behind a regional
+gate, and the lanes and the packer stop in every blanking interval, so the
+load on the chip's clock source changes with the frame.
+
+4.3 Test clock
+--------------
+
+Each functional clock root is a mux that selects ``scan_clk`` while
+``scan_mode`` is 1. The chip must hold ``scan_mode`` and ``scan_en`` at 0 in
+functional operation. ``scan_clk`` is defined only in ``shift`` mode.
+
+5 Resets
+========
+
+``core_rst_n``, ``pix_rst_n`` and ``mem_rst_n`` are active low and
+asynchronous, and each belongs to one domain. The block synchronizes both
+edges itself, so the chip may assert and release them at any time and in any
+order. Every clock must run while a reset is low, and each reset must be held
+for its minimum length, given in the interface datasheet, section 8.2. At power
+on, holding all three low together for 342 ns with the clocks running is
+enough.
+
+After ``core_rst_n`` the geometry is invalid and frames are skipped until the
+host commits one (section 9). ``mem_rst_n`` is expected to reset the memory
+controller's stream logic as well, as the interface datasheet, section 5.3,
+assumes.
+
+6 Supplies
+==========
+
+The block has one supply and one ground, named in the LEF, and the SRAMs'
+``vccd1`` and ``vssd1`` are joined to them inside. The grid has met1 rails,
+met4 vertical straps and met5 horizontal straps, and the met5 straps cross the
+SRAMs to their met4 pins. The chip grid must feed both ends of every met5
+strap, at the west and east edges. Those points are the sources of the block's
+IR analysis.
+
+The static drop inside the block is at most 3% of the supply per rail, from
+the strap ends to every cell, with 6 mW for each SRAM because the macros have
+no characterized power. The chip's own drop up to the strap ends adds to the
+block's, so the chip must keep that drop within its own share of the total
+budget. The measured figures are given in the following table.
+
+=============================== ============== ==============
+Figure                          Limit          Measured
+=============================== ============== ==============
+static drop, supply rail        3%             to be filled
+static drop, ground rail        3%             to be filled
+met5 strap pitch and width                     to be filled
+total current at tt_025C_1v80                  to be filled
+=============================== ============== ==============
+
+Signals route on met1 to met4 only. The block fills those layers, and met5
+carries its straps, so no chip signal should cross the block.
+
+7 Scan
+======
+
+The block has full scan over 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``, clocked by ``scan_clk`` at the south edge. The modes are
+given in the following table.
+
+========== ============== ============ ==============================================
+Mode       ``scan_mode``  ``scan_en``  Behaviour
+========== ============== ============ ==============================================
+``func``   0              0            functional clocks, scan ports unused
+``shift``  1              1            every root on ``scan_clk``, every gate forced
+                                       on, every internal reset held inactive
+========== ============== ============ ==============================================
+
+Each chain stays within one clock domain, the chains of a domain are balanced,
+and they are stitched by placement. No chain ends on a synchronizer's first
+stage. The chain lengths and their split between the domains are to be filled
+from the first routed run.
+
+Open point: the specification defines only ``func`` and ``shift``. Capture,
+with ``scan_mode`` at 1 and ``scan_en`` at 0, clocks every domain from
+``scan_clk``, but it is not timed, and it is not stated whether the internal
+resets are held inactive in it. Patterns should capture at the ``scan_clk``
+period until a capture mode is signed off.
+
+8 Memory controller
+===================
+
+The memory controller connects to the read and write streams on the north
+edge, in ``mem_clk``. It must meet the following obligations.
+
+1. It transfers beats by valid and ready, marks the first and last beat of
+   every map, and keeps the three controller rules of the interface datasheet,
+   section 5.3.
+2. It keeps two maps, the last good one and the one being written, because an
+   aborted or dropped write map must leave the previous map in place. A panel
+   map takes at most 1,773,900 words (7,095,600 bytes).
+3. It offers the map just written as the next frame's read map, and offers a
+   read map for every frame that is not skipped, also under ``map_clear``.
+   For a new panel with no stored map it offers a one-beat map of zeros with
+   first and last, and the host sets ``map_clear`` for that frame.
+4. It sustains each stream at the worst-case rate of the interface datasheet,
+   section 5.2, which is about 83% of ``mem_clk`` cycles during active lines,
+   on both streams at once.
+5. Its stream logic is reset by ``mem_rst_n`` together with the block. This
+   is an open point of the interface datasheet, section 5.3.
+6. It drives the stream inputs within the 6.0 ns input budget and samples the
+   block's outputs within the 6.0 ns output budget.
+
+A stored map keeps the panel's ageing across power cycles, so the first frame
+after a reset reads it unchanged. The first geometry committed after a reset
+does not clear it.
+
+9 Compensation block
+====================
+
+The compensation block receives the decoded stress on the east edge, in
+``core_clk``. It must meet the following obligations.
+
+1. Its port flops hang off the ``core_clk`` spine and are balanced to 3.0 ns.
+2. It keeps ``comp_ready`` low for no longer than the stall limit of the
+   interface datasheet, section 6.3, and takes the average rate given there
+   over every line. A longer stall loses pixels, which then add no stress.
+3. It treats ``comp_sof`` as the start of a frame and drops an unfinished
+   frame when one arrives, as it will after a core reset.
+4. It maps values to pixels in tile order, as the interface datasheet,
+   section 6.2, gives. The stream runs ahead of the pixels, so the block must
+   not assume that a value arrives with its pixel.
+
+Values are zero for every tile of a frame under ``map_clear`` and for the tiles
+of a frame with a map error, from the failing tile on. The status flags say
+which case occurred.
+
+10 Video source and host
+========================
+
+The video receiver sends pixel pairs in ``pix_clk`` with no back-pressure and
+marks the first pair of each frame with ``pix_sof``. The host configures the
+block only through packets on the same bus, sent in vertical blanking between
+a frame's last pair and the next ``pix_sof``. After every ``core_rst_n`` it
+must send the geometry and the stress table again, and it must not send a
+``pix_sof`` within 8 ``pix_clk`` cycles after a pixel or core reset ends.
+
+A frame's commit waits until the previous frame has drained. The drain time is
+to be filled from the bench, and the vertical blanking of 30 lines
+(about 667 us) must exceed it, or the first pairs of the frame are dropped.
+
+``stat_irq`` is a level in ``core_clk``, so a receiver in another clock domain
+must synchronize it. The flags are cleared only by a status clear packet,
+which acts at the next frame start.
