@@ -145,23 +145,27 @@ Header bits  Content
 ============ ====================================================
 31:24        8'hC5
 23:16        ``N``, the count of data words, 1 to 16
-15:8         0
+15:8         0 (any other value rejects the packet)
 7:0          address of the first register word
 ============ ====================================================
 
 The check word makes the 32-bit sum of all ``N + 2`` words zero. A packet is
 rejected, and flag ``packet_rejected`` is raised, when its header is malformed
 (marker, count, or an address range past the last register), its sum is not
-zero, a pixel pair or a frame start arrives before its last word, any of its
-words carries a drop count (section 4.2), or it arrives between a frame's first
-pixel and its last. A rejected packet changes no register. After a rejected
-header, packet words are skipped until the next pixel pair or frame start.
+zero, a pixel pair or a frame start arrives before its last word, a packet
+word was lost to a full FIFO (section 4.2), or it arrives between a frame's
+first pixel and its last. Packets are accepted at any other time, also while
+frames are skipped and while the previous frame drains. A pair with both
+``pix_sof`` and ``pix_cfg`` is a frame start, and its ``pix_cfg`` is ignored.
+A rejected packet changes no register. After a rejected header, packet words
+are skipped until the next pixel pair or frame start.
 
 3.2 Registers
 -------------
 
 The registers are written only by packets. They are given in the following
-table. Reset values are zero except where the table says otherwise.
+table. Reset values are zero except where the table says otherwise, and bits
+that the table does not name are ignored. The offset is unsigned.
 
 ============ =========================================================
 Word         Content
@@ -170,7 +174,8 @@ Word         Content
              bits 9:0 and ``offset[15:0]`` in bits 31:16; word
              ``2 (8c + s) + 1`` holds ``a[3:0]`` in 3:0, the sign of the
              ``a`` term in 4 (1 negative), ``b[3:0]`` in 11:8 and the sign
-             of the ``b`` term in 12
+             of the ``b`` term in 12; reset value ``0x1000``, a slope of
+             ``2^0 - 2^0 = 0``, so the reset table adds no stress
 0x30         ``bound[4:0]``, error bound; values above 22 are held at 22;
              reset value 22
 0x31         geometry: spans minus one in 6:0, lines minus one in 25:16
@@ -186,15 +191,18 @@ Word         Content
 A packet is buffered whole and checked, and its words are then written to the
 staged register set. The staged set is committed to the active set at the
 first frame start (``pix_sof``) after the previous frame has drained from every
-unit. ``map_clear`` and the status clear act on that commit only and are then
-cleared in the staged set. The fetch and the compensation stream of a frame
+unit. A packet that completes before the frame-start pair in the stream is staged
+before that commit. The status clear acts at every commit. ``map_clear`` acts
+at the first commit of a frame that is not skipped, and is then cleared in the
+staged set. A frame start that arrives before the previous frame has drained
+waits at the head of the pixel FIFO. The fetch and the compensation stream of a frame
 start only after its commit, so a frame never mixes two configurations.
 
 After ``core_rst_n`` the geometry is invalid. A frame whose commit leaves the
 geometry invalid is skipped: its pixels are discarded, no map is read or
 written, and flag ``frame_skipped`` is raised. The first geometry committed
-after a reset is not a change. A later commit that changes the geometry applies
-``map_clear`` to its frame. Under ``map_clear`` the frame's read map is
+after a reset is not a change. A later commit that changes the geometry to a
+different value applies ``map_clear`` to its frame. Under ``map_clear`` the frame's read map is
 consumed to its last beat and discarded, and every tile decodes as zero.
 
 4 Frames
@@ -206,8 +214,10 @@ consumed to its last beat and discarded, and every tile decodes as zero.
 A frame starts with the pair that has ``pix_sof``, which is the frame's first
 pair. Pixel pairs are counted from there. Pair ``j`` of line ``l`` holds pixels
 ``2j`` and ``2j + 1``, and a line holds ``8 S`` pairs. A frame is complete
-when its ``8 S L`` pairs have been counted. Pixels beyond the geometry are
-dropped and flag ``overlong`` is raised. A frame start before the frame is
+when its ``8 S L`` pairs have been counted. Pairs after a complete frame
+and before the next frame start are dropped and flag ``overlong`` is raised.
+Pairs before the first frame start after a reset, and the pairs of a skipped
+frame, are dropped without a flag. A frame start before the frame is
 complete, or a pixel-domain reset, ends the frame early: the rest of the frame
 is completed with blank pixels, and flag ``ended_early`` is raised.
 
@@ -215,12 +225,13 @@ is completed with blank pixels, and flag ``ended_early`` is raised.
 -------------------
 
 A pixel pair or packet word that finds the pixel FIFO full is dropped. Every
-FIFO entry carries the count of pairs dropped ahead of it (saturating at
-``2^21 - 1``) and a pending frame-start flag, so a full FIFO loses only the pairs
-that met it and later pixels keep their positions. When a pair with ``pix_sof``
-is dropped, the count restarts at one and the next entry carries the frame
-start. A dropped pixel is blank. Flag ``pixels_dropped`` is raised for every
-drop.
+FIFO entry carries the count of pixel pairs dropped ahead of it (saturating at
+``2^21 - 1``), a pending frame-start flag and a lost-word flag, so a full FIFO
+loses only the pairs that met it and later pixels keep their positions. When a
+pair with ``pix_sof`` is dropped, the count restarts at one and the next entry
+carries the frame start. A dropped packet word does not count as a pair. It sets
+the lost-word flag of the next entry, which rejects the open packet. A dropped
+pixel is blank. Flag ``pixels_dropped`` is raised for every drop.
 
 4.3 Blank pixels
 ----------------
@@ -250,30 +261,30 @@ with ``mwr_abort`` so that the memory keeps the previous map. A frame under
 The ports are given in the following table. Port budgets count from the mean
 clock arrival at the port registers.
 
-============================ ===== ========= ======== ===========================
-Port                         Dir   Clock     Side     Budget
-============================ ===== ========= ======== ===========================
-``core_clk``                 in              south    middle of the edge
-``core_rst_n``, ``scan_clk`` in              south
-``pix_clk``, ``pix_rst_n``   in              west
-``mem_clk``, ``mem_rst_n``   in              north
-``pix_valid``, ``pix_sof``,  in    pix_clk   west     input 11.5 ns
+================================== ===== ========= ======= ========================
+Port                               Dir   Clock     Side    Budget
+================================== ===== ========= ======= ========================
+``core_clk``                       in              south   middle of the edge
+``core_rst_n``, ``scan_clk``       in              south
+``pix_clk``, ``pix_rst_n``         in              west
+``mem_clk``, ``mem_rst_n``         in              north
+``pix_valid``, ``pix_sof``,        in    pix_clk   west    input 11.5 ns
 ``pix_cfg``, ``pix_data``
-``mrd_valid``, ``mrd_data``, in    mem_clk   north    input 6.0 ns
+``mrd_valid``, ``mrd_data``,       in    mem_clk   north   input 6.0 ns
 ``mrd_last``, ``mrd_first``
-``mrd_ready``                out   mem_clk   north    output 6.0 ns
-``mwr_valid``, ``mwr_data``, out   mem_clk   north    output 6.0 ns
+``mrd_ready``                      out   mem_clk   north   output 6.0 ns
+``mwr_valid``, ``mwr_data``,       out   mem_clk   north   output 6.0 ns
 ``mwr_last``, ``mwr_abort``,
 ``mwr_first``
-``mwr_ready``                in    mem_clk   north    input 6.0 ns
-``comp_valid``, ``comp_data``, out core_clk  east     output 6.0 ns
+``mwr_ready``                      in    mem_clk   north   input 6.0 ns
+``comp_valid``, ``comp_data``,     out   core_clk  east    output 6.0 ns
 ``comp_sof``
-``comp_ready``               in    core_clk  east     input 6.0 ns
-``stat_irq``, ``stat_flags`` out   core_clk  east     output 6.0 ns
-``scan_mode``, ``scan_en``,  in    scan_clk  south    input 10.0 ns in shift
+``comp_ready``                     in    core_clk  east    input 6.0 ns
+``stat_irq``, ``stat_flags``       out   core_clk  east    output 6.0 ns
+``scan_mode``, ``scan_en``,        in    scan_clk  south   input 10.0 ns in shift
 ``scan_in[15:0]``
-``scan_out[15:0]``           out   scan_clk  south    output 10.0 ns in shift
-============================ ===== ========= ======== ===========================
+``scan_out[15:0]``                 out   scan_clk  south   output 10.0 ns in shift
+================================== ===== ========= ======= ========================
 
 ``pix_data`` holds pixel 0 of the pair in bits 29:0 and pixel 1 in bits 59:30,
 each with red in its low 10 bits, green in the next 10 and blue in the top 10.
@@ -291,7 +302,13 @@ The first beat of a map has ``mrd_first`` (``mwr_first``) and the last has
 2. When ``mwr_last`` comes with ``mwr_abort``, it keeps the previous map.
 3. When ``mwr_first`` arrives, it drops any unfinished write map.
 
-After any reset, read beats are discarded until one with ``mrd_first``.
+The controller must not send ``mrd_first`` inside a map, and the block ignores
+it there. The controller's stream logic is reset with ``mem_rst_n``. After a
+core or memory reset, read beats are discarded until one with ``mrd_first``.
+
+Once ``mwr_valid`` or ``comp_valid`` is high, the beat and its flags stay
+unchanged until it is taken, except under reset. ``mwr_data`` and ``comp_data``
+have no defined value while valid is low.
 
 5.3 Compensation stream
 -----------------------
@@ -307,7 +324,7 @@ first read address.
 ----------
 
 ``stat_flags`` holds eight sticky flags, set by the events below and cleared by
-a committed status clear. ``stat_irq`` is high while any flag that the mask
+a committed status clear. A set in the cycle of a clear wins. ``stat_irq`` is high while any flag that the mask
 enables is set. Both are registered.
 
 ===== ================== ===================================================
@@ -415,53 +432,84 @@ in beats to the write FIFO.
 All core units use valid/ready handshakes unless the table says otherwise. The
 interfaces between the core units are given in the following table.
 
-========================= ============== ====================================
-Signal                    From -> to     Meaning
-========================= ============== ====================================
-``frame_start``           front -> all   one-cycle pulse at commit
-``frame_map_clear``       front -> all   the frame decodes as zero
-``frame_tiles[18:0]``     front -> all   ``3 S L``
-``cfg_table[863:0]``      front -> lanes segment ``(8c + s)`` at
-                                         ``36 (8c + s)``: start[9:0], offset
-                                         [25:10], a[29:26], sign a [30],
-                                         b[34:31], sign b [35]
-``cfg_bound[4:0]``,       front -> lanes active error bound, output shift
-``cfg_out_shift[4:0]``    and comp
-``tile_pixel_valid[i]``,  front -> lane  one tile of codes for lane ``i``
-``tile_pixel_ready[i]``
-``tile_codes[159:0]``,    front -> lanes code ``k`` in bits ``10k+9:10k``,
-``tile_blank[15:0]``,                    blank mask, color (shared bus)
-``tile_color[1:0]``
-``read_words[127:0]``     inbank -> lanes the current access, word 0 in 31:0,
-                                         zero for a zero tile
-``read_first[i]``,        inbank -> lane words 0 to 3 (4 to 7) of lane
-``read_second[i]``                       ``i``'s tile are on the bus
-``read_offset[4:0]``      inbank -> lanes bit offset of the tile in word 0
-``read_zero_late[i]``     inbank -> lane the tile found past the map end
-                                         after its header: decode it as zero
-``slot_release[i]``       lane -> inbank pulse: a map slot is free again
-``comp_reserve``          inbank -> comp pulse at E0: four beats reserved
-``comp_room``             comp -> inbank room for four more beats
-``value_valid[i]``,       lane -> comp   four decoded values of the lane's
-``value_data[i][127:0]``                 tile, one group a cycle
-``coded_valid[i]``,       lane -> packer one coded tile, bits LSB first, zero
-``coded_ready[i]``,                      above its length
-``coded_bits[i][218:0]``,
-``coded_mode[i][1:0]``
-``tile_clamped[i]``       lane -> front  pulse per clamped tile
-``bank_write[3:0]``,      packer ->      word writes to the output ring
-``bank_row[3:0][8:0]``,   outbank
-``bank_data[3:0][31:0]``
-``words_committed[11:0]`` packer ->      complete words in the ring (mod
-                          outbank        4096)
-``map_end``,              packer ->      pulse: the frame's words are all in
-``map_abort``             outbank        the ring, abort the write map
-``words_read[11:0]``      outbank ->     words sent (mod 4096)
-                          packer
-``frame_error``           inbank -> all  a map error in this frame
-``pix_down``, ``mem_down`` reset control the far domain is in reset
-                          -> core
-========================= ============== ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``frame_start``
+     - front, all
+     - one-cycle pulse at commit
+   * - ``frame_map_clear``
+     - front, all
+     - the frame decodes as zero
+   * - ``frame_tiles[18:0]``
+     - front, all
+     - ``3 S L``
+   * - ``cfg_table[863:0]``
+     - front, lanes
+     - segment ``8c + s`` at bit ``36 (8c + s)``: start[9:0], offset[25:10], a[29:26], sign a[30], b[34:31], sign b[35]
+   * - ``cfg_bound[4:0]``
+     - front, lanes
+     - active error bound
+   * - ``cfg_out_shift[4:0]``
+     - front, comp
+     - active output shift
+   * - ``tile_pixel_valid[i]``, ``tile_pixel_ready[i]``
+     - front, lane
+     - one tile of codes for lane ``i``
+   * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
+     - front, lanes
+     - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus)
+   * - ``read_words[127:0]``
+     - inbank, lanes
+     - the current access, word 0 in 31:0, zero for a zero tile
+   * - ``read_first[i]``, ``read_second[i]``
+     - inbank, lane
+     - words 0 to 3 (4 to 7) of lane ``i``'s tile are on the bus
+   * - ``read_offset[4:0]``
+     - inbank, lanes
+     - bit offset of the tile in word 0
+   * - ``read_zero_late[i]``
+     - inbank, lane
+     - the tile was found past the map end after its header, so it decodes as zero
+   * - ``slot_release[i]``
+     - lane, inbank
+     - pulse when a map slot is free again
+   * - ``comp_reserve``
+     - inbank, comp
+     - pulse at E0, four beats reserved
+   * - ``comp_room``
+     - comp, inbank
+     - room for four more beats
+   * - ``value_valid[i]``, ``value_data[i][127:0]``
+     - lane, comp
+     - four decoded values of the lane's tile, one group a cycle
+   * - ``coded_valid[i]``, ``coded_ready[i]``, ``coded_bits[i][218:0]``, ``coded_mode[i][1:0]``
+     - lane, packer
+     - one coded tile, bits LSB first, zero above its length
+   * - ``tile_clamped[i]``
+     - lane, front
+     - pulse for each clamped tile
+   * - ``bank_write[3:0]``, ``bank_row[3:0][8:0]``, ``bank_data[3:0][31:0]``
+     - packer, outbank
+     - word writes to the output ring
+   * - ``words_committed[11:0]``
+     - packer, outbank
+     - complete words in the ring (mod 4096)
+   * - ``map_end``, ``map_abort``
+     - packer, outbank
+     - pulse when the frame's words are all in the ring, with the abort
+   * - ``words_read[11:0]``
+     - outbank, packer
+     - words sent (mod 4096)
+   * - ``frame_error``
+     - inbank, all
+     - a map error in this frame
+   * - ``pix_down``, ``mem_down``
+     - reset control, core
+     - the far domain is in reset
 
 7 Clocks, resets and modes
 ==========================
@@ -524,8 +572,13 @@ wait on each other. The effect of each reset alone is as follows.
 
 ``core_rst_n``
    Clears the core logic, the configuration and the status, and flushes the
-   three FIFOs. A write map in progress is closed by one beat with ``mwr_last``
-   and ``mwr_abort``, so the memory keeps the previous map. The read stream is
+   three FIFOs. The memory half then closes the write map of every read map
+   whose ``mrd_first`` it has taken and whose ``mwr_last`` has not left, with
+   one zero-data beat that has ``mwr_last`` and ``mwr_abort`` (and
+   ``mwr_first`` when no beat of that map has left), so the memory keeps the
+   previous map and the controller is never left waiting. The acknowledge does
+   not wait for this beat to be taken. It is the only beat offered while the
+   core is in reset. The read stream is
    discarded until the next ``mrd_first``. No frame starts until a geometry is
    committed.
 ``pix_rst_n``
@@ -533,8 +586,10 @@ wait on each other. The effect of each reset alone is as follows.
    Both map streams of that frame close normally.
 ``mem_rst_n``
    Abandons both streams of the frame in progress, which completes inside the
-   block with zero tiles and writes no further beat, and raises
-   ``stream_abandoned``. Traffic resumes with the next frame, whose maps start
+   block and writes no further beat. Every tile not yet fetched when the core
+   sees the reset decodes as zero, without a map error, and flag
+   ``stream_abandoned`` is raised. The controller's stream logic is reset
+   together with the block's memory domain. Traffic resumes with the next frame, whose maps start
    with ``mrd_first`` and ``mwr_first``.
 
 Each reset must be held low for at least 16 cycles of the slowest clock it
@@ -542,7 +597,11 @@ touches: 342 ns for ``core_rst_n`` and ``pix_rst_n`` (16 x 21.367 ns) and
 240 ns for ``mem_rst_n`` (16 x 14.992 ns). The handshake takes at most
 ``2 + 1 + 2`` cycles of its own clock and ``2 + 1`` of the far clock, so 16 cycles of the
 slowest clock leave the internal reset asserted for several cycles of every
-clock. Every clock must run while a reset is asserted.
+clock. Every clock must run while a reset is asserted. A port stays closed for a few
+cycles after its reset input rises, until the handshake has ended: about
+126 ns after ``pix_rst_n`` and 118 ns after ``core_rst_n`` on the pixel port.
+Pairs in that window are dropped without a flag, so the video source must send
+no ``pix_sof`` within 8 ``pix_clk`` cycles of a reset's end.
 
 7.4 Modes
 ---------
@@ -550,6 +609,7 @@ clock. Every clock must run while a reset is asserted.
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1, every functional clock root selects ``scan_clk``, every clock gate is
 forced on through its test enable, and every internal reset is held inactive.
-Only ``scan_clk`` is defined in ``shift``. Scan is full scan over 16 chains,
+Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
+``scan_en`` 0) is not a timed mode of this block. Scan is full scan over 16 chains,
 each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage.
