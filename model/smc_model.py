@@ -264,7 +264,10 @@ def maps_from_entries(entries):
     maps = []
     current = None
     for entry in entries:
+        # mrd_first inside a map ends that map short, before this beat
         if (entry >> 65) & 1:
+            if current:
+                maps.append(current)
             current = []
         if current is None:
             raise ValueError("read beat before the first mrd_first")
@@ -478,9 +481,8 @@ class Model:
         sof = (entry >> 62) & 1
         cfg = (entry >> 61) & 1
         data = entry & ((1 << 60) - 1)
-        if cfg:
-            if sof:
-                raise ValueError("pix_sof on a packet word is not defined")
+        # pix_cfg with pix_sof is a frame start carrying pixels
+        if cfg and not sof:
             self.packet_word(data & WORD_MASK)
             return
 
@@ -542,15 +544,16 @@ class Model:
         # commit
         previous_geometry = self.active.geometry
         self.active = copy.deepcopy(self.staged)
-        self.staged.map_clear = 0
         self.staged.status_clear = 0
         self.flags &= ~self.active.status_clear & 0xFF
 
+        # A skipped frame leaves map_clear staged for the next frame.
         if self.active.geometry is None:
             self.flags |= FLAG_FRAME_SKIPPED
             self.frame_state = "skipped"
             self.skipped += 1
             return
+        self.staged.map_clear = 0
 
         changed = previous_geometry is not None and self.active.geometry != previous_geometry
         spans, lines = self.active.geometry

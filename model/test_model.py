@@ -463,6 +463,23 @@ class FrameTest(unittest.TestCase):
         result = model.run(stimulus[:-8], [flat_map()])
         self.assertEqual((result.flags, result.irq), (1, 1))
 
+    def test_sof_with_cfg_is_a_frame_start(self):
+        stimulus = GEOMETRY_1X1 + frame()
+        stimulus[len(GEOMETRY_1X1)] |= 1 << 61
+        result = model.run(stimulus, [flat_map()])
+        self.assertEqual((len(result.comp), result.flags), (12, 0))
+
+    def test_skipped_frame_keeps_map_clear(self):
+        stimulus = (packet(model.REG_MAP_CLEAR, [1]) + frame() + GEOMETRY_1X1 + frame()
+                    + frame())
+        result = model.run(stimulus, [flat_map(), flat_map()])
+        self.assertEqual([record.map_clear for record in result.frames], [True, False])
+
+    def test_first_inside_map_ends_it(self):
+        entries = model.map_entries([[1, 2, 3], [4]])
+        entries[1] |= 1 << 65
+        self.assertEqual(model.maps_from_entries(entries), [[1], [2, 3], [4]])
+
     def test_open_frame_at_end_is_an_error(self):
         with self.assertRaises(ValueError):
             model.run(GEOMETRY_1X1 + frame()[:7], [flat_map()])
