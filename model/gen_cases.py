@@ -333,10 +333,10 @@ def case_packets():
     stimulus = Stimulus(rng)
     stimulus.idle(16)
 
-    # frame 0, no geometry yet
+    # frame start without a geometry
     stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
 
-    # blanking before frame 1
+    # blanking before frame 0
     configure(stimulus, stress_table(),
               config_registers(bound=22, geometry=(spans, lines), out_shift=20, mask=0),
               noise=True)
@@ -347,7 +347,7 @@ def case_packets():
     stimulus.idle(200)
     stimulus.packet(model.REG_OUT_SHIFT, [5], noise=True)
 
-    # frame 1 with packets inside it
+    # frame 0 with packets inside it
     def interrupted_packet(target):
         target.words(model.packet_words(model.REG_OUT_SHIFT, [2, 0])[:2])
 
@@ -375,28 +375,31 @@ def case_packets():
     stimulus.idle(200)
     stimulus.words(model.packet_words(model.REG_OUT_SHIFT, [9])[:2])
 
-    # frame 2 ends early, so the blanking after it is still inside the frame
+    # frame 1 ends early, so the blanking after it is still inside the frame
     stimulus.frame(random_pixels(rng, spans, lines), hblank=4, pairs=11)
     stimulus.idle(100)
     stimulus.packet(model.REG_OUT_SHIFT, [7])
     stimulus.idle(300)
 
-    # frame 3
-    stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
+    # frame 2 waits after its first pair while frame 1 is completed and drains
+    stimulus.frame(random_pixels(rng, spans, lines), hblank=4,
+                   inserts={1: lambda target: target.idle(400)})
     stimulus.idle(300)
 
     first_map = [random_tile(rng, mode, 0, rng.getrandbits(19)) for mode in (1, 2, 3, 0, 3, 2)]
-    notes = ["Geometry 1 span x 2 lines. Frame start 0 comes before any geometry and is",
-             "skipped. Before frame 1: the table and registers (out_shift 20, held at 16),",
-             "out_shift 0 with a bad check word, and out_shift 5 just before pix_sof.",
-             "Inside frame 1: out_shift 2 cut by a pixel pair and out_shift 1 between two",
-             "pairs, both rejected. Right after frame 1: out_shift 3 and mask 0x10, then three",
+    notes = ["Geometry 1 span x 2 lines. The first frame start comes before any geometry",
+             "and is skipped. Before frame 0: the table and registers (out_shift 20, held at",
+             "16), out_shift 0 with a bad check word, and out_shift 5 just before pix_sof.",
+             "Inside frame 0: out_shift 2 cut by a pixel pair and out_shift 1 between two",
+             "pairs, both rejected. Right after frame 0: out_shift 3 and mask 0x10, then three",
              "overlong pairs. Then a header past the last register and one with a bad marker,",
              "each followed by a valid packet (bound 10, bound 11) that is skipped up to the",
              "next pair, a change of table word 0, and out_shift 9 cut by the next frame start.",
-             "Frame 2 ends early after 11 of 16 pairs, and out_shift 7 after its last pair is",
-             "rejected. Frames 1 to 3 use out_shift 5, 3 and 3. Bits 59:32 of some packet words",
-             "are random. Frame 1 reads a crafted map, later frames the map written before."]
+             "Frame 1 ends early after 11 of 16 pairs, and out_shift 7 after its last pair is",
+             "rejected. Frame 2 pauses 400 cycles after its first pair, because the pixel FIFO",
+             "holds only 8 pairs while frame 1 is completed. Frames 0 to 2 use out_shift 5, 3",
+             "and 3. Bits 59:32 of some packet words are random. Frame 0 reads a crafted map,",
+             "frames 1 and 2 the map written before them."]
     return stimulus.entries, Memory({0: model.pack_map(first_map)}), notes
 
 
@@ -405,9 +408,20 @@ def case_map_errors():
     spans, lines = 2, 1
     stimulus = Stimulus(rng)
     stimulus.idle(16)
-    configure(stimulus, stress_table(),
-              config_registers(bound=22, geometry=(spans, lines), out_shift=8, mask=0x24))
+
+    # map_clear staged across a frame start without a geometry
+    configure(stimulus, None, {model.REG_MAP_CLEAR: 1})
+    stimulus.idle(16)
+    stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
     stimulus.idle(64)
+    configure(stimulus, stress_table())
+    configure(stimulus, None, {model.REG_BOUND: 22,
+                               model.REG_GEOMETRY: model.geometry_word(spans, lines),
+                               model.REG_OUT_SHIFT: 8})
+    configure(stimulus, None, {model.REG_MASK: 0x24})
+    stimulus.idle(64)
+    stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
+    stimulus.idle(300)
 
     def mixed_tiles(modes, drops=None):
         drops = drops or [0] * len(modes)
@@ -426,7 +440,8 @@ def case_map_errors():
     clear_tiles = mixed_tiles([1, 2, 3], [31, 0, 0])
     clear_map = model.pack_map(clear_tiles) + [rng.getrandbits(64) for _ in range(5)]
 
-    crafted = {0: short_map, 1: long_map, 2: drop_map, 3: clear_map}
+    first_map = model.pack_map(mixed_tiles([3, 2, 1, 0, 3, 2]))
+    crafted = {0: first_map, 1: short_map, 2: long_map, 3: drop_map, 4: clear_map}
     for _ in range(3):
         stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
         stimulus.idle(300)
@@ -448,13 +463,15 @@ def case_map_errors():
     stimulus.pair(extra[2], extra[3])
     stimulus.idle(300)
 
-    notes = ["Geometry 2 spans x 1 line, mask 0x24. Frame 0 reads a short map (tile 3 runs",
-             "past its end), frame 1 a map two beats too long, frame 2 a map with drop 23 in",
-             "tile 2; each raises map_error and ends its write map with mwr_abort. Frame 3",
-             "commits map_clear with a status clear and reads a bad map without error.",
-             "Frame 4 changes the geometry to 3 spans x 1 line (map_clear implied) and reads",
-             "the map written by frame 3. Frame 5 reads the map written by frame 4 normally",
-             "and is followed by two overlong pairs."]
+    notes = ["Geometry 2 spans x 1 line, mask 0x24. map_clear is staged before the first",
+             "frame start, which has no geometry and is skipped, so map_clear acts on frame 0",
+             "and its valid map is discarded. Frame 1 reads a short map (tile 3 runs past its",
+             "end), frame 2 a map two beats too long, frame 3 a map with drop 23 in tile 2;",
+             "each raises map_error and ends its write map with mwr_abort. Frame 4 commits",
+             "map_clear with a status clear and reads a bad map without error. Frame 5",
+             "changes the geometry to 3 spans x 1 line (map_clear implied) and reads the map",
+             "written by frame 4. Frame 6 reads the map written by frame 5 normally and is",
+             "followed by two overlong pairs."]
     return stimulus.entries, Memory(crafted), notes
 
 
