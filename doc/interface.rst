@@ -115,9 +115,10 @@ the values in the following table.
 Output                          Value while closed          Closed by
 =============================== =========================== =================
 ``mrd_ready``                   0                           core, mem
-``mwr_valid``                   0, except the closing beat  core, mem
-                                of section 8.3
-``mwr_first``, ``mwr_last``,    0, except the closing beat  core, mem
+``mwr_valid``                   0, except a beat held from  core, mem
+                                before a core reset and the
+                                closing beat (section 8.3)
+``mwr_first``, ``mwr_last``,    0, except those two beats   core, mem
 ``mwr_abort``
 ``mwr_data``                    not defined                 core, mem
 ``comp_valid``, ``comp_sof``    0                           core
@@ -128,10 +129,9 @@ Output                          Value while closed          Closed by
 
 A pixel port closed by a core or pixel reset ignores every pair. A closed
 memory port ignores ``mrd_valid`` and ``mwr_ready``, and a closed compensation
-port ignores ``comp_ready``. Data outputs carry meaning only with their valid. Open point:
-the specification gives no reset value for ``mwr_data`` and ``comp_data``.
-This datasheet leaves them undefined, so a four-state check covers only the
-control outputs.
+port ignores ``comp_ready``. ``mwr_data`` and ``comp_data`` have no defined
+value while their valid is low, in reset or not, so a four-state check covers
+only the control outputs.
 
 3 Pixel input
 =============
@@ -150,13 +150,9 @@ pix_valid   pix_cfg   pix_sof   Pair
 1           0         0         pixel pair
 1           0         1         first pixel pair of a frame
 1           1         0         packet word in ``pix_data[31:0]``
-1           1         1         first pixel pair of a frame (open point)
+1           1         1         first pixel pair of a frame, ``pix_cfg``
+                                ignored
 =========== ========= ========= ==========================================
-
-Open point: the specification does not say what a pair with both ``pix_cfg``
-and ``pix_sof`` is. This datasheet takes it as a frame start carrying pixels,
-with ``pix_cfg`` ignored, so an open packet is rejected. The video source
-should never send it.
 
 The fields of a pixel pair are given in the following table. Bits 59:32 of a
 packet word are ignored.
@@ -185,18 +181,13 @@ pairs. Horizontal and vertical blanking carry no pairs and are not counted.
 A frame ends early when a ``pix_sof`` pair arrives before it is complete, or on
 a ``pix_rst_n``. Its remaining pixels are then blank, every one of its tiles is
 still decoded, sent and written back, and flag ``ended_early`` is raised. The
-new frame's ``pix_sof`` pair waits at the head of the pixel FIFO until the
-early frame has drained, so the pairs behind it fill the FIFO and are then
-dropped and counted. Open point: the specification commits at "the first frame
-start after the previous frame has drained", which could also be read as
-ignoring a ``pix_sof`` that comes before the drain. This datasheet holds that
-``pix_sof`` until the drain ends.
+new frame's ``pix_sof`` pair waits until the early frame has drained (section
+4.4), so the pairs behind it fill the FIFO and are then dropped and counted.
 
 Pairs after a complete frame and before the next ``pix_sof`` are dropped and
 raise ``overlong``. Pairs before the first ``pix_sof`` after a core or pixel
 reset, and pairs of a skipped frame (section 4.5), are discarded without a
-flag. Open point: the specification does not cover pairs outside a frame other
-than those beyond the geometry.
+flag.
 
 A blank pixel adds no stress, whatever the stress table gives for its code.
 Dropped pixels and the pixels that complete an early frame are blank.
@@ -206,16 +197,14 @@ Dropped pixels and the pixels that complete an early frame are blank.
 
 The pixel FIFO holds 8 pairs. A pixel pair or packet word that finds it full is
 dropped, and flag ``pixels_dropped`` is raised. The next entry carries the
-count of pairs dropped ahead of it, saturating at ``2^21 - 1``, and a pending
-frame start when a ``pix_sof`` pair was among them. When a ``pix_sof`` pair is
-dropped, the count restarts at one with it. Later pixels therefore keep their positions,
-and only the pairs that met a full FIFO are lost.
+count of pixel pairs dropped ahead of it, saturating at ``2^21 - 1``, and a
+pending frame start when a ``pix_sof`` pair was among them. When a ``pix_sof``
+pair is dropped, the count restarts at one with it. Later pixels therefore
+keep their positions, and only the pairs that met a full FIFO are lost.
 
-A packet that loses a word is rejected. Open point: the specification counts
-"pairs dropped" and also drops packet words. A dropped packet word must not
-advance the pixel position, so this datasheet counts pixel pairs only and
-marks the next entry with a separate lost-word bit that rejects the open
-packet.
+A dropped packet word is not counted as a pair, so it never moves a pixel
+position. It sets a lost-word flag on the next entry instead, and the open
+packet is rejected.
 
 4 Configuration
 ===============
@@ -244,12 +233,11 @@ cases. A rejected packet changes no register.
 
 1. Its marker is not ``8'hC5``, ``N`` is 0 or above 16, or ``A + N - 1`` is
    above ``0x35``.
-2. Its header bits 15:8 are not zero. Open point: the specification lists
-   these bits as 0 but does not name them among the rejection causes. This
-   datasheet rejects them.
+2. Its header bits 15:8 are not zero.
 3. Its sum is not zero.
-4. A pixel pair or a frame start arrives before its last word.
-5. One of its words carries a drop count or a lost word (section 3.3).
+4. A pixel pair or a frame start arrives before its last word, dropped or
+   not.
+5. One of its words was lost to a full pixel FIFO (section 3.3).
 6. It arrives between a frame's first pair and its last.
 7. A ``pix_rst_n`` arrives before its last word.
 
@@ -257,37 +245,33 @@ After a rejected header, packet words are skipped until the next pixel pair or
 frame start. In vertical blanking no pixel pair arrives, so one bad header
 loses every later packet up to the next frame start.
 
-Packets are accepted from a frame's last pair to the next ``pix_sof``, and at
-any time while frames are skipped for want of a geometry. Open point: the
-specification rejects packets "between a frame's first pixel and its last",
-which has no end for a skipped frame. Taken literally, a block without a
-geometry could never receive one. This datasheet accepts packets during a
-skipped frame.
+Packets are accepted at every other time, so also while frames are skipped
+for want of a geometry and while the previous frame drains.
 
 4.2 Registers
 -------------
 
 The registers are written only by packets and cannot be read back. Every
 register has a staged copy, written by packets, and an active copy, used by
-the frame. The register words are given in the following table. Open point:
-the specification does not say what happens to unused bits. This datasheet
-ignores them.
+the frame. The register words are given in the following table. Bits that
+the table does not name are ignored.
 
-=========== ============== ======= ======= ======================================
-Word        Field          Bits    Reset   Meaning
-=========== ============== ======= ======= ======================================
-0x00-0x2F   stress table           0       section 4.3
-0x30        ``bound``      4:0     22      error bound, values above 22 act
-                                           as 22
-0x31        spans - 1      6:0     none    ``S - 1``, 1 to 128 spans
-0x31        lines - 1      25:16   none    ``L - 1``, 1 to 1024 lines
-0x32        ``out_shift``  4:0     0       compensation shift, values above
-                                           16 act as 16
-0x33        ``map_clear``  0       0       the next frame decodes as zero
-0x34        mask           7:0     0       interrupt mask, bit ``i`` enables
-                                           flag ``i``
-0x35        status clear   7:0     0       bit ``i`` clears flag ``i``
-=========== ============== ======= ======= ======================================
+============== ============== ======= ======== ======================================
+Word           Field          Bits    Reset    Meaning
+============== ============== ======= ======== ======================================
+0x00-0x2E even stress table           0        start and offset, section 4.3
+0x01-0x2F odd  stress table           0x1000   slope, section 4.3
+0x30           ``bound``      4:0     22       error bound, values above 22 act
+                                               as 22
+0x31           spans - 1      6:0     none     ``S - 1``, 1 to 128 spans
+0x31           lines - 1      25:16   none     ``L - 1``, 1 to 1024 lines
+0x32           ``out_shift``  4:0     0        compensation shift, values above
+                                               16 act as 16
+0x33           ``map_clear``  0       0        the next frame decodes as zero
+0x34           mask           7:0     0        interrupt mask, bit ``i`` enables
+                                               flag ``i``
+0x35           status clear   7:0     0        bit ``i`` clears flag ``i``
+============== ============== ======= ======== ======================================
 
 The geometry has no reset value. It is invalid after ``core_rst_n`` and becomes
 valid when a packet writes word ``0x31``.
@@ -304,18 +288,16 @@ is in words ``0x16`` and ``0x17``.
 Word        Bits       Field
 =========== ========== ================================================
 even        9:0        ``start``, the first code of the segment
-even        31:16      ``offset``, in 1/256 stress units
+even        31:16      ``offset``, unsigned, in 1/256 stress units
 odd         3:0        ``a``, the first shift of the slope
 odd         4          sign of the ``a`` term, 1 for negative
 odd         11:8       ``b``, the second shift of the slope
 odd         12         sign of the ``b`` term, 1 for negative
 =========== ========== ================================================
 
-The increment is computed as in the specification, section 2.4. Open point:
-the specification does not say whether ``offset`` is signed. This datasheet
-takes it as unsigned, 0 to 65,535. Note that the reset table (every field
-zero) gives a slope of ``2^0 + 2^0 = 2``, so it adds stress. A zero slope is
-written as ``+2^a - 2^a``.
+The increment is computed as in the specification, section 2.4. A zero slope
+is written as ``+2^a - 2^a``. The reset table has zero offsets and the slope
+``2^0 - 2^0`` in every segment, so it adds no stress.
 
 4.4 Commit
 ----------
@@ -325,12 +307,13 @@ the previous frame has drained from every unit, the output banks included. The f
 commit, so a frame never mixes two configurations. Whether a packet joins a
 commit is decided by stream order alone. A packet whose last word comes
 before the frame's ``pix_sof`` pair is part of that commit, and the commit waits
-until the packet has been checked and staged. Open point: the specification
-does not say that the commit waits for a packet still being staged.
+until the packet has been checked and staged. A ``pix_sof`` pair that comes
+before the previous frame has drained waits at the head of the pixel FIFO.
 
-``map_clear`` and the status clear act on one commit and are then cleared in
-the staged set. The interrupt mask, the bound, ``out_shift`` and the stress
-table act from the commit on.
+The status clear acts at the next commit, skipped or not. ``map_clear`` acts at
+the next commit of a frame that is not skipped, so a skipped frame leaves it
+staged. Each is cleared in the staged set once it has acted. The interrupt
+mask, the bound, ``out_shift`` and the stress table act from the commit on.
 
 4.5 Geometry and skipped frames
 -------------------------------
@@ -339,14 +322,8 @@ A frame whose commit leaves the geometry invalid is skipped. Its pairs are
 discarded, no map is read or written, no compensation beat is sent, and
 ``frame_skipped`` is raised. The first geometry committed after a reset is not
 a change, so the stored map is kept. A later commit that changes the geometry
-applies ``map_clear`` to its frame. Open point: "changes" is read here as a
-different value, so a packet that writes the same geometry again is not a
-change.
-
-A skipped frame does not use up a staged ``map_clear``, which stays staged
-until a frame that is not skipped commits. The status clear acts at every
-commit, skipped or not. Open point: the specification does not say which
-staged fields a skipped frame's commit clears.
+to a different value applies ``map_clear`` to its frame. A packet that writes
+the same geometry again is not a change.
 
 5 Memory streams
 ================
@@ -381,8 +358,7 @@ A beat transfers when valid and ready are high at a rising edge of
 raise ``mrd_ready`` without ``mrd_valid``, and a beat that the controller
 withdraws before ``mrd_ready`` is not a transfer. Once the block raises
 ``mwr_valid`` it holds the beat and its flags unchanged until it is taken,
-except when a memory-domain reset ends the stream. Open point: the
-specification does not state this hold rule.
+except when a memory-domain reset ends the stream.
 
 A map holds the ``3 S L`` tiles of a frame, packed as the specification gives
 in section 2.1. It ends on a beat boundary and is padded with zeros. The write
@@ -410,16 +386,14 @@ Each frame that is not skipped reads one map and writes one map, under
    ``mwr_last``, aborted or not.
 2. When ``mwr_last`` comes with ``mwr_abort``, it keeps the previous map.
 3. When ``mwr_first`` arrives, it drops any unfinished write map.
+4. It sends ``mrd_first`` only on the first beat of a map.
+5. Its stream logic is reset with ``mem_rst_n``, so after a memory-domain
+   reset it starts its next read map with ``mrd_first`` and does not wait for
+   an ``mwr_last`` that will never come (section 8.3).
 
 After a core or memory-domain reset the block takes read beats and discards
 them until one with ``mrd_first``, which starts a map. A pixel-domain reset
-touches neither stream. Open point: the specification says "after any reset",
-which would include ``pix_rst_n``.
-
-Open point: with rule 1 alone, the controller would wait after a
-``mem_rst_n`` for an ``mwr_last`` that never comes (section 8.3). This datasheet
-assumes that ``mem_rst_n`` also resets the controller's stream logic, which
-then starts its next read map with ``mrd_first`` without waiting.
+touches neither stream.
 
 5.4 Map errors and cleared maps
 -------------------------------
@@ -443,16 +417,12 @@ the last bit of the last tile)   and every later tile decode as zero,
 long map (the beat with the      every tile decodes normally, the map   ``mwr_abort``
 last bit lacks ``mrd_last``)     is taken to ``mrd_last`` and the
                                  rest discarded, ``map_error``
-``mrd_first`` inside a map       as a short map ending on the beat      ``mwr_abort``
-                                 before it, and the beat is kept as
-                                 the first of the next map
+``mrd_first`` inside a map       the flag is ignored and the beat is    normal
+                                 taken as part of the map
 ================================ ====================================== =============
 
 Every map error is known before the write map's last beat leaves, because the
 last tile is fetched only after the beat that holds its last bit has arrived.
-Open point: the specification does not cover ``mrd_first`` inside a map, which
-only a controller that breaks rule 1 can cause. The last row is the behaviour
-this datasheet recommends.
 
 6 Compensation stream
 =====================
@@ -477,7 +447,7 @@ Port           Dir Meaning
 
 A beat transfers when ``comp_valid`` and ``comp_ready`` are high at a rising
 edge of ``core_clk``. The block holds an offered beat unchanged until it is
-taken, except on a core reset (the same open point as in section 5.2).
+taken, except on a core reset.
 
 Tiles leave in tile order, four beats a tile, so a frame sends ``12 S L``
 beats (1,036,800 for the panel). Beat ``j`` of tile ``n`` holds values ``4 j``
@@ -541,8 +511,7 @@ fill and pixels are lost.
 ``stat_flags`` holds eight sticky flags, and ``stat_irq`` is high while a flag
 that the mask enables is set. Both are registered. A flag is set by the events
 in the following table and cleared only by a committed status clear. If an
-event comes in the cycle of its flag's clear, the flag stays set. Open point:
-the specification does not order a clear against a set.
+event comes in the cycle of its flag's clear, the flag stays set.
 
 ===== ================== ======================================================
 Bit   Flag               Set when
@@ -598,9 +567,8 @@ Reset           R, F             Ports open after the rise       Time (ns)
 
 Pairs that reach the pixel port before it opens are discarded without a
 count or a flag, and a ``pix_sof`` among them is lost with its frame. The
-video source should therefore send no ``pix_sof`` within 8 ``pix_clk``
-cycles after ``pix_rst_n`` or ``core_rst_n`` rises. Open point: the
-specification gives the handshake but not this window at the pixel port.
+video source must therefore send no ``pix_sof`` within 8 ``pix_clk`` cycles
+after ``pix_rst_n`` or ``core_rst_n`` rises.
 
 8.2 Minimum lengths
 -------------------
@@ -635,8 +603,8 @@ read stream     closed, then beats discarded      no effect, the map is read to 
 write stream    open write map closed by one      no effect, the map closes         no further beat of the frame,
                 beat with ``mwr_last`` and        with ``mwr_last``                 next map starts with
                 ``mwr_abort``                                                       ``mwr_first``
-compensation    closed, an unfinished tile is     no effect                         tiles not yet in the input banks
-                lost, next frame starts with                                        decode as zero
+compensation    closed, an unfinished tile is     no effect                         tiles not yet fetched decode as
+                lost, next frame starts with                                        zero
                 ``comp_sof``
 status          cleared                           ``ended_early``,                  ``stream_abandoned``
                                                   ``packet_rejected``
@@ -647,25 +615,20 @@ generators
 =============== ================================= ================================= =================================
 
 After ``core_rst_n`` the memory half of the write FIFO closes the write map of
-every read map whose ``mrd_first`` it has taken and whose write map has not
-ended. It offers one beat with ``mwr_last`` and ``mwr_abort`` (and
-``mwr_first`` when no beat of that write map has left), with zero data. This
-closing beat is the only beat offered while the core is in reset, and the
-acknowledge does not wait for it to be taken. A beat already offered when the
-reset arrives stays offered until it is taken, and the closing beat follows
-it unless that beat carried ``mwr_last``. Open point: the specification
-closes "a write map in progress", which leaves the controller waiting under
-rule 1 when the core reset comes after a read map has started and before its
-write map has sent a beat. The specification also has the far half block its
-port, which this beat overrides.
+every read map whose ``mrd_first`` it has taken and whose ``mwr_last`` has not
+left. It offers one beat with zero data, ``mwr_last`` and ``mwr_abort``, and
+also ``mwr_first`` when no beat of that write map has left. The acknowledge
+does not wait for this beat to be taken. No other beat is newly offered while
+the core is in reset. A beat already offered when the reset arrives stays
+offered until it is taken (section 5.2), and the closing beat follows it
+unless that beat carried ``mwr_last``.
 
 After ``mem_rst_n`` the frame in progress completes inside the block. Tiles
-whose words are already in the input banks decode normally, every later tile
-decodes as zero, and no map error is raised. The switch comes at one tile,
-which the bench takes from the output. A frame is in progress from its commit
-to its ``mwr_last``. A map that was being read ahead of its frame's commit is
-discarded and read again from its ``mrd_first``. Open point: the specification
-says the frame completes "with zero tiles" and does not place the switch.
+fetched before the core sees the reset decode normally, every later tile
+decodes as zero, and no map error is raised. The switch tile depends on the
+crossing delay, so the testbench takes it from the output. A frame is in
+progress from its commit to its ``mwr_last``. A map that was being read ahead
+of its frame's commit is discarded and read again from its ``mrd_first``.
 
 8.4 Resets together
 -------------------
@@ -719,11 +682,6 @@ write FIFO full                     ``mwr_valid`` stays high, the write-back
 a reset against traffic in another  section 8.3
 domain
 =================================== =================================================
-
-Open point: the specification bounds the fill by "the tile's words have been
-filled" but gives neither how many words a tile waits for before its header
-is read, nor when the fill may reuse a row. The fill row above is the rule
-this datasheet recommends.
 
 10 Test ports
 =============
