@@ -168,9 +168,8 @@ on, holding all three low together for 342 ns with the clocks running is
 enough.
 
 After ``core_rst_n`` the geometry is invalid and frames are skipped until the
-host commits one (section 9). ``mem_rst_n`` is expected to reset the memory
-controller's stream logic as well, as the interface datasheet, section 5.3,
-assumes.
+host commits one (section 10). ``mem_rst_n`` must also reset the memory
+controller's stream logic, as the interface datasheet, section 5.3, requires.
 
 6 Supplies
 ==========
@@ -220,11 +219,9 @@ and they are stitched by placement. No chain ends on a synchronizer's first
 stage. The chain lengths and their split between the domains are to be filled
 from the first routed run.
 
-Open point: the specification defines only ``func`` and ``shift``. Capture,
-with ``scan_mode`` at 1 and ``scan_en`` at 0, clocks every domain from
-``scan_clk``, but it is not timed, and it is not stated whether the internal
-resets are held inactive in it. Patterns should capture at the ``scan_clk``
-period until a capture mode is signed off.
+Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a timed mode of
+the block, so neither the block's constraints nor its sign-off cover capture
+cycles.
 
 8 Memory controller
 ===================
@@ -233,7 +230,7 @@ The memory controller connects to the read and write streams on the north
 edge, in ``mem_clk``. It must meet the following obligations.
 
 1. It transfers beats by valid and ready, marks the first and last beat of
-   every map, and keeps the three controller rules of the interface datasheet,
+   every map, and keeps the controller rules of the interface datasheet,
    section 5.3.
 2. It keeps two maps, the last good one and the one being written, because an
    aborted or dropped write map must leave the previous map in place. A panel
@@ -245,10 +242,12 @@ edge, in ``mem_clk``. It must meet the following obligations.
 4. It sustains each stream at the worst-case rate of the interface datasheet,
    section 5.2, which is about 83% of ``mem_clk`` cycles during active lines,
    on both streams at once.
-5. Its stream logic is reset by ``mem_rst_n`` together with the block. This
-   is an open point of the interface datasheet, section 5.3.
-6. It drives the stream inputs within the 6.0 ns input budget and samples the
+5. It drives the stream inputs within the 6.0 ns input budget and samples the
    block's outputs within the 6.0 ns output budget.
+
+After a core reset the block closes every open write map with one aborted
+beat, so the controller is never left waiting for an ``mwr_last`` (interface
+datasheet, section 8.3).
 
 A stored map keeps the panel's ageing across power cycles, so the first frame
 after a reset reads it unchanged. The first geometry committed after a reset
@@ -270,9 +269,10 @@ The compensation block receives the decoded stress on the east edge, in
    section 6.2, gives. The stream runs ahead of the pixels, so the block must
    not assume that a value arrives with its pixel.
 
-Values are zero for every tile of a frame under ``map_clear`` and for the tiles
-of a frame with a map error, from the failing tile on. The status flags say
-which case occurred.
+Values are zero for every tile of a frame under ``map_clear``, for the tiles
+of a frame with a map error from the failing tile on, and for the tiles not
+yet fetched when a memory-domain reset abandons the streams. The status flags
+say which case occurred.
 
 10 Video source and host
 ========================
