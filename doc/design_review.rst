@@ -68,9 +68,9 @@ The twelve findings on the plan are given in the following table.
 |     |                                      |          | 7.3).                                |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | 6   | With the pixel FIFO full at pair 100 | serious  | Every entry carries the count of     | ``+test=fifo_full``, checking  |
-|     | and pairs arriving at full rate,     |          | pairs dropped ahead of it and a      | that only the pairs that met a |
-|     | every freed slot went to a new gap   |          | pending frame start (section 4.2).   | full FIFO are lost and         |
-|     | entry, so pairs 100 to 959 were      |          |                                      | counted, and that the frame    |
+|     | and pairs arriving at full rate,     |          | pixel pairs dropped ahead of it, a   | that only the pairs that met a |
+|     | every freed slot went to a new gap   |          | pending frame start and a lost-word  | full FIFO are lost and         |
+|     | entry, so pairs 100 to 959 were      |          | flag (section 4.2).                  | counted, and that the frame    |
 |     | lost, and a ``pix_sof`` pair could   |          |                                      | start survives.                |
 |     | be lost too.                         |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -134,9 +134,9 @@ Each is settled in the specification.
 |     | the block and the memory controller  |          | ``mwr_first`` mark the first beat of |                                |
 |     | disagreed on where a map starts.     |          | every map (section 5.2). Read beats  |                                |
 |     |                                      |          | are discarded until ``mrd_first``    |                                |
-|     |                                      |          | after a reset, and the controller    |                                |
-|     |                                      |          | drops an unfinished write map on     |                                |
-|     |                                      |          | ``mwr_first``.                       |                                |
+|     |                                      |          | after a core or memory reset, and    |                                |
+|     |                                      |          | the controller drops an unfinished   |                                |
+|     |                                      |          | write map on ``mwr_first``.          |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | c   | A reset was asserted asynchronously  | serious  | The request and acknowledge          | ``+test=resets`` and           |
 |     | into the logic of a domain whose     |          | handshake of section 7.3. The        | ``+test=reset_min``.           |
