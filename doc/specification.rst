@@ -192,9 +192,9 @@ A packet is buffered whole and checked, and its words are then written to the
 staged register set. The staged set is committed to the active set at the
 first frame start (``pix_sof``) after the previous frame has drained from every
 unit. A packet that completes before the frame-start pair in the stream is staged
-before that commit. The status clear acts at every commit. ``map_clear`` acts
-at the first commit of a frame that is not skipped, and is then cleared in the
-staged set. A frame start that arrives before the previous frame has drained
+before that commit. The status clear acts at the next commit, skipped or not,
+and ``map_clear`` at the next commit of a frame that is not skipped. Each is
+cleared in the staged set once it has acted. A frame start that arrives before the previous frame has drained
 waits at the head of the pixel FIFO. The fetch and the compensation stream of a frame
 start only after its commit, so a frame never mixes two configurations.
 
@@ -577,8 +577,9 @@ wait on each other. The effect of each reset alone is as follows.
    one zero-data beat that has ``mwr_last`` and ``mwr_abort`` (and
    ``mwr_first`` when no beat of that map has left), so the memory keeps the
    previous map and the controller is never left waiting. The acknowledge does
-   not wait for this beat to be taken. It is the only beat offered while the
-   core is in reset. The read stream is
+   not wait for this beat to be taken. No other beat is newly offered while the
+   core is in reset. A beat already offered stays until it is taken, and the
+   closing beat follows it unless that beat had ``mwr_last``. The read stream is
    discarded until the next ``mrd_first``. No frame starts until a geometry is
    committed.
 ``pix_rst_n``
