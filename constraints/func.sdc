@@ -1,0 +1,151 @@
+# ============================================================================
+# func.sdc   functional mode constraints for lifou_smc
+# ============================================================================
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode: the clock muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Functional mode: scan shift is off and the clock gates follow their enables.
+# The layout flow may set ::scan_en_free to keep the shift paths in its hold
+# repair, since chains are stitched within each functional clock domain.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+set_clock_uncertainty -setup 0.400 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
+
+create_clock -name pix_clk  -period 21.367 [get_ports pix_clk]
+set_clock_uncertainty -setup 0.641 [get_clocks pix_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks pix_clk]
+
+create_clock -name mem_clk  -period 14.992 [get_ports mem_clk]
+set_clock_uncertainty -setup 0.450 [get_clocks mem_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks mem_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM has only a typical view, so its own delays carry 10%.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ============================================================================
+# Drivers, loads and pin limits
+# ============================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# The SRAM view limits its address and mask pins to 0.04 ns, the end of its
+# own tables, which no cell of the kit can drive. Its other inputs allow
+# 0.5 ns, so the whole design is held to 0.5 ns and those pins with it.
+set_max_transition 0.5 [current_design]
+
+# ============================================================================
+# Interfaces
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+foreach clock {core_clk pix_clk mem_clk} {
+    set outside($clock) [at_mean_arrival $clock]
+}
+
+# Pixel input
+set pixel_inputs [get_ports {pix_valid pix_sof pix_cfg pix_data[*]}]
+set_input_delay {*}$outside(pix_clk) -max 11.5 $pixel_inputs
+set_input_delay {*}$outside(pix_clk) -min 0.0  $pixel_inputs
+
+# Memory read and write streams
+set memory_inputs [get_ports {mrd_valid mrd_data[*] mrd_last mrd_first mwr_ready}]
+set memory_outputs [get_ports {mrd_ready mwr_valid mwr_data[*] mwr_last mwr_abort mwr_first}]
+set_input_delay  {*}$outside(mem_clk) -max 6.0 $memory_inputs
+set_input_delay  {*}$outside(mem_clk) -min 0.0 $memory_inputs
+set_output_delay {*}$outside(mem_clk) -max 6.0 $memory_outputs
+set_output_delay {*}$outside(mem_clk) -min 0.0 $memory_outputs
+
+# Compensation stream and status
+set core_inputs [get_ports comp_ready]
+set core_outputs [get_ports {comp_valid comp_data[*] comp_sof stat_irq stat_flags[*]}]
+set_input_delay  {*}$outside(core_clk) -max 6.0 $core_inputs
+set_input_delay  {*}$outside(core_clk) -min 0.0 $core_inputs
+set_output_delay {*}$outside(core_clk) -max 6.0 $core_outputs
+set_output_delay {*}$outside(core_clk) -min 0.0 $core_outputs
+
+# Scan ports
+# They are idle in this mode, and each chain stays in one clock domain, so a
+# port is timed on the clock of the flop at its end of the chain. Ports that
+# no chain reaches yet get no delay.
+proc chain_clock {cells} {
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            foreach clock [get_property $pin clocks] {
+                return [get_name $clock]
+            }
+        }
+    }
+    return ""
+}
+foreach port [get_ports {scan_in[*]}] {
+    set clock [chain_clock [get_fanout -from $port -endpoints_only -only_cells]]
+    if {$clock ne ""} {
+        set_input_delay {*}$outside($clock) -max 6.0 $port
+        set_input_delay {*}$outside($clock) -min 0.0 $port
+    }
+}
+foreach port [get_ports {scan_out[*]}] {
+    set clock [chain_clock [get_fanin -to $port -startpoints_only -only_cells]]
+    if {$clock ne ""} {
+        set_output_delay {*}$outside($clock) -max 6.0 $port
+        set_output_delay {*}$outside($clock) -min 0.0 $port
+    }
+}
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# The reset inputs are asserted at any time and reach only the reset
+# synchronizers, whose release is timed inside each domain. Bound the wire to
+# those synchronizers and drop the hold check, which has no clock to refer to.
+set reset_inputs [get_ports {core_rst_n pix_rst_n mem_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+# Each synchronizer's first stage samples a signal of another clock: a Gray
+# pointer, a far reset request or its acknowledge. Bound these paths below
+# the shortest period, so that the bits of a pointer land within one cycle of
+# each other, and drop the hold check, which has no common edge to refer to.
+set first_stages [get_pins -hierarchical *first_stage*/D]
+set_max_delay 10.0 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# A FIFO word is read in the other domain only after its Gray write pointer
+# has passed the reader's synchronizer, two read cycles after the write.
+# Bound the word to the same 10 ns, well inside those cycles, and drop the
+# hold check.
+set fifo_words [get_cells {u_pix_fifo.store* u_rd_fifo.store* u_wr_fifo.store*}]
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words
+set_false_path -hold -from $fifo_words

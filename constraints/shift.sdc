@@ -1,0 +1,85 @@
+# ============================================================================
+# shift.sdc   scan shift mode constraints for lifou_smc
+# ============================================================================
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode: every clock root selects scan_clk through its clock mux.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Shift mode: the flops take scan data and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM has only a typical view, so its own delays carry 10%.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ============================================================================
+# Drivers, loads and pin limits
+# ============================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# The SRAM view limits its address and mask pins to 0.04 ns, the end of its
+# own tables, which no cell of the kit can drive. Its other inputs allow
+# 0.5 ns, so the whole design is held to 0.5 ns and those pins with it.
+set_max_transition 0.5 [current_design]
+
+# ============================================================================
+# Interfaces
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+# Scan chains
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$scan_clock -max 10.0 $scan_inputs
+set_input_delay  {*}$scan_clock -min 0.0  $scan_inputs
+set_output_delay {*}$scan_clock -max 10.0 $scan_outputs
+set_output_delay {*}$scan_clock -min 0.0  $scan_outputs
+
+# Functional ports, which the tester holds or samples on scan_clk
+set data_inputs [get_ports {pix_valid pix_sof pix_cfg pix_data[*] mrd_valid mrd_data[*] mrd_last
+                            mrd_first mwr_ready comp_ready}]
+set data_outputs [get_ports {mrd_ready mwr_valid mwr_data[*] mwr_last mwr_abort mwr_first
+                             comp_valid comp_data[*] comp_sof stat_irq stat_flags[*]}]
+set_input_delay  {*}$scan_clock -max 6.0 $data_inputs
+set_input_delay  {*}$scan_clock -min 0.0 $data_inputs
+set_output_delay {*}$scan_clock -max 6.0 $data_outputs
+set_output_delay {*}$scan_clock -min 0.0 $data_outputs
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# The reset inputs are asserted at any time and reach only the reset
+# synchronizers. Bound the wire to them and drop the hold check, which has no
+# clock to refer to.
+set reset_inputs [get_ports {core_rst_n pix_rst_n mem_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
