@@ -1,0 +1,52 @@
+# ============================================================================
+# lifou_smc.toml   sign-off configuration of the flat block
+# ============================================================================
+
+include = ["signoff/lifou_smc.limits.toml", "signoff/lifou_smc.sources.toml"]
+design = "design.json"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[files]
+synth = "build/synth/lifou_smc.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# The layout reads a copy of the SRAM abstract with a gate area on each input
+# pin, so that antenna repair protects the nets into the macros.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["signoff/sram_model.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, its own table range, which no cell of the kit can drive; the SDC holds them to 0.5 ns"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains into scan_in and scan_out, which the RTL ties low"
