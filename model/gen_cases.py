@@ -54,6 +54,11 @@ def stress_table():
     return words
 
 
+def rising_table():
+    """Every segment starts at code 0 with the slope 2^0 + 2^0."""
+    return [0] * model.TABLE_WORDS
+
+
 # -----------------------------------------------------------------------------
 # Pixel-clock stimulus
 # -----------------------------------------------------------------------------
@@ -310,7 +315,7 @@ def case_clamp():
         registers = {model.REG_BOUND: bound}
         if number == 0:
             registers[model.REG_GEOMETRY] = model.geometry_word(spans, lines)
-            configure(stimulus, None, registers)
+            configure(stimulus, rising_table(), registers)
             configure(stimulus, None, {model.REG_MASK: 0x08})
         else:
             configure(stimulus, None, registers)
@@ -319,7 +324,8 @@ def case_clamp():
         stimulus.idle(300)
 
     notes = ["Geometry 2 spans x 1 line, the same read map in three frames at bounds 20, 21",
-             "and 31 (held at 22). The stress table and out_shift keep their reset values.",
+             "and 31 (held at 22). Every segment of the stress table starts at code 0 with",
+             "the slope 2^0 + 2^0 (2/256 stress a code), and out_shift keeps its reset value.",
              "Tile 0 has a spread of exactly 2^31 and tile 1 of exactly 2^32 - 1; tile 3 falls",
              "by 2^32 - 1, tile 4 spans both ways. Tile 2 is flat at 2^32 - 1 with full codes, so",
              "its counters saturate. Bound 20 clamps tiles 0, 1, 3 and 4, bound 21 clamps",
@@ -414,14 +420,17 @@ def case_map_errors():
     stimulus.idle(16)
     stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
     stimulus.idle(64)
-    configure(stimulus, stress_table())
     configure(stimulus, None, {model.REG_BOUND: 22,
                                model.REG_GEOMETRY: model.geometry_word(spans, lines),
                                model.REG_OUT_SHIFT: 8})
     configure(stimulus, None, {model.REG_MASK: 0x24})
     stimulus.idle(64)
+
+    # frame 0 on the reset stress table
     stimulus.frame(random_pixels(rng, spans, lines), hblank=4)
     stimulus.idle(300)
+    configure(stimulus, stress_table())
+    stimulus.idle(64)
 
     def mixed_tiles(modes, drops=None):
         drops = drops or [0] * len(modes)
@@ -465,7 +474,9 @@ def case_map_errors():
 
     notes = ["Geometry 2 spans x 1 line, mask 0x24. map_clear is staged before the first",
              "frame start, which has no geometry and is skipped, so map_clear acts on frame 0",
-             "and its valid map is discarded. Frame 1 reads a short map (tile 3 runs past its",
+             "and its valid map is discarded. Frame 0 runs on the reset stress table, so its",
+             "pixels add no stress and it writes back six flat zero tiles. The stress table",
+             "is programmed after it. Frame 1 reads a short map (tile 3 runs past its",
              "end), frame 2 a map two beats too long, frame 3 a map with drop 23 in tile 2;",
              "each raises map_error and ends its write map with mwr_abort. Frame 4 commits",
              "map_clear with a status clear and reads a bad map without error. Frame 5",

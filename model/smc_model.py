@@ -261,16 +261,14 @@ def map_entries(maps):
 
 
 def maps_from_entries(entries):
+    """Read maps from map_in entries; mrd_first inside a map is ignored."""
     maps = []
     current = None
     for entry in entries:
-        # mrd_first inside a map ends that map short, before this beat
-        if (entry >> 65) & 1:
-            if current:
-                maps.append(current)
-            current = []
         if current is None:
-            raise ValueError("read beat before the first mrd_first")
+            if not (entry >> 65) & 1:
+                raise ValueError("read beat outside a map without mrd_first")
+            current = []
         current.append(entry & BEAT_MASK)
         if (entry >> 64) & 1:
             maps.append(current)
@@ -285,6 +283,7 @@ def maps_from_entries(entries):
 # -----------------------------------------------------------------------------
 
 TABLE_WORDS = 0x30
+SLOPE_RESET = 0x1000
 REG_BOUND = 0x30
 REG_GEOMETRY = 0x31
 REG_OUT_SHIFT = 0x32
@@ -296,7 +295,8 @@ LAST_REGISTER = REG_STATUS_CLEAR
 
 class Registers:
     def __init__(self):
-        self.table = [0] * TABLE_WORDS
+        # Odd words reset to 2^0 - 2^0, so the reset table adds no stress.
+        self.table = [0, SLOPE_RESET] * (TABLE_WORDS // 2)
         self.bound = MAX_DROP
         self.geometry = None
         self.out_shift = 0
@@ -510,7 +510,8 @@ class Model:
                 self.packet_state = "skip"
                 return
             # Judge the packet by the frame state at its header, because a pair
-            # or frame start between its words rejects it anyway.
+            # or frame start between its words rejects it anyway. A frame that
+            # ends early stays open up to the frame start that ends it.
             self.packet = [word]
             self.packet_in_frame = self.frame_state == "open"
             self.packet_state = "collect"

@@ -231,9 +231,18 @@ class WeightingTest(unittest.TestCase):
         self.assertEqual(model.stress_added(0x100, 0), 1)
         self.assertEqual(model.stress_added(0xFF, 0xFE), 1)
 
-    def test_reset_table(self):
-        segments = model.color_segments(model.Registers().table, 0)
-        self.assertEqual(model.increment(1023, segments), 2046)
+    def test_reset_table_adds_no_stress(self):
+        table = model.Registers().table
+        self.assertEqual(table[0::2], [0] * 24)
+        self.assertEqual(table[1::2], [0x1000] * 24)
+        for color in range(3):
+            segments = model.color_segments(table, color)
+            for segment in segments:
+                self.assertEqual((segment.a, segment.a_negative, segment.b, segment.b_negative),
+                                 (0, False, 0, True))
+            for code in range(1024):
+                self.assertEqual(model.increment(code, segments), 0)
+                self.assertEqual(model.stress_added(model.increment(code, segments), 0), 0)
 
     def test_table_words(self):
         segment = model.Segment(0x2A5, 0xBEEF, 9, True, 3, False)
@@ -346,6 +355,10 @@ def flat_map(spans=1, lines=1, base=1000):
 
 GEOMETRY_1X1 = packet(model.REG_GEOMETRY, [model.geometry_word(1, 1)])
 
+RISING_TABLE = []
+for _address in range(0, model.TABLE_WORDS, 16):
+    RISING_TABLE += packet(_address, gen_cases.rising_table()[_address:_address + 16])
+
 
 class FrameTest(unittest.TestCase):
     def test_packet_commits_at_next_frame_start(self):
@@ -381,6 +394,25 @@ class FrameTest(unittest.TestCase):
             result = model.run(stimulus, [flat_map(), flat_map()])
             self.assertEqual(result.flags, model.FLAG_PACKET_REJECTED)
             self.assertEqual(result.comp[12][1] & 0xFFFF, 1000)
+
+    def test_packet_after_early_end_rejected(self):
+        geometry = packet(model.REG_GEOMETRY, [model.geometry_word(1, 2)])
+        late = packet(model.REG_OUT_SHIFT, [4])
+        stimulus = geometry + frame(1, 2)[:11] + late + frame(1, 2)
+        result = model.run(stimulus, [flat_map(1, 2), flat_map(1, 2)])
+        self.assertEqual(result.flags, model.FLAG_ENDED_EARLY | model.FLAG_PACKET_REJECTED)
+        self.assertEqual(result.comp[24][1] & 0xFFFF, 1000)
+
+        stimulus = geometry + frame(1, 2) + late + frame(1, 2)
+        result = model.run(stimulus, [flat_map(1, 2), flat_map(1, 2)])
+        self.assertEqual(result.flags, 0)
+        self.assertEqual(result.comp[24][1] & 0xFFFF, 1000 >> 4)
+
+    def test_packet_while_skipped_accepted(self):
+        stimulus = frame()[:3] + GEOMETRY_1X1 + frame()[3:] + frame()
+        result = model.run(stimulus, [flat_map()])
+        self.assertEqual((result.flags, result.skipped), (model.FLAG_FRAME_SKIPPED, 1))
+        self.assertEqual(len(result.comp), 12)
 
     def test_malformed_header_skips_to_next_pair(self):
         skipped = words([0xC4010032]) + packet(model.REG_OUT_SHIFT, [4])
@@ -423,8 +455,8 @@ class FrameTest(unittest.TestCase):
     def test_blank_pixels_add_nothing(self):
         bright = (1023, 1023, 1023)
         short = frame(1, 2, bright)[:8]
-        stimulus = (packet(model.REG_GEOMETRY, [model.geometry_word(1, 2)]) + short
-                    + frame(1, 2, bright))
+        stimulus = (RISING_TABLE + packet(model.REG_GEOMETRY, [model.geometry_word(1, 2)])
+                    + short + frame(1, 2, bright))
         result = model.run(stimulus, [flat_map(1, 2, 0), flat_map(1, 2, 0)])
         beats = result.writes[:result.frames[0].written_beats]
         bits = model.map_bits([data for _, _, _, data in beats])
@@ -475,10 +507,24 @@ class FrameTest(unittest.TestCase):
         result = model.run(stimulus, [flat_map(), flat_map()])
         self.assertEqual([record.map_clear for record in result.frames], [True, False])
 
-    def test_first_inside_map_ends_it(self):
-        entries = model.map_entries([[1, 2, 3], [4]])
+    def test_reset_table_frame_keeps_counters(self):
+        bright = (1023, 1023, 1023)
+        read_map = model.pack_map([model.Tile(1, 0, 5000, [k - 8 for k in range(15)])] * 3)
+        result = model.run(GEOMETRY_1X1 + frame(1, 1, bright), [read_map])
+        self.assertEqual([data for _, _, _, data in result.writes], read_map)
+        self.assertEqual(result.flags, 0)
+
+        result = model.run(RISING_TABLE + GEOMETRY_1X1 + frame(1, 1, bright), [read_map])
+        self.assertNotEqual([data for _, _, _, data in result.writes], read_map)
+
+    def test_first_inside_map_ignored(self):
+        maps = [[1, 2, 3], [4]]
+        entries = model.map_entries(maps)
         entries[1] |= 1 << 65
-        self.assertEqual(model.maps_from_entries(entries), [[1], [2, 3], [4]])
+        entries[2] |= 1 << 65
+        self.assertEqual(model.maps_from_entries(entries), maps)
+        with self.assertRaises(ValueError):
+            model.maps_from_entries([entries[0] & ~(1 << 65)])
 
     def test_open_frame_at_end_is_an_error(self):
         with self.assertRaises(ValueError):
@@ -519,6 +565,14 @@ class CasesTest(unittest.TestCase):
             self.assertIn((mode, 31), starts)
             self.assertIn((mode, 0), drops)
             self.assertIn((mode, 22), drops)
+
+    def test_map_errors_reset_table_frame(self):
+        _, result, _ = gen_cases.run_case(gen_cases.case_map_errors)
+        first = result.frames[0]
+        self.assertTrue(first.map_clear)
+        self.assertEqual(first.written_modes, [0] * 6)
+        beats = [data for _, _, _, data in result.writes[:first.written_beats]]
+        self.assertEqual(beats, [0] * 4)
 
     def test_clamp_case_counts(self):
         _, result, _ = gen_cases.run_case(gen_cases.case_clamp)
