@@ -1,0 +1,1572 @@
+// ============================================================================
+// lifou_smc_tb.sv   self-checking top-level testbench of lifou_smc
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lifou_smc_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int LANES          = 5;
+  localparam int STIMULUS_SIZE  = 65536;
+  localparam int BEATS_SIZE     = 32768;
+  localparam int MAP_SIZE       = 4096;
+  localparam int TILES_SIZE     = 1024;
+  localparam int PAIRS_SIZE     = 8192;
+  localparam int ERRORS_SHOWN   = 20;
+
+  // Stated in the interface datasheet: pairs taken after comp_ready falls
+  localparam int STALL_PAIRS    = 8 * LANES + 9;
+
+  // Required capacity in M subpixels/s
+  localparam real CAPACITY_GOAL = 281.0;
+
+  // Pair states of an own frame's written map
+  localparam int PAIR_BLANK     = 0;
+  localparam int PAIR_FULL      = 1;
+  localparam int PAIR_BAD       = 2;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        pix_clk    = 1'b0;
+  logic        mem_clk    = 1'b0;
+  logic        scan_clk   = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        pix_rst_n  = 1'b0;
+  logic        mem_rst_n  = 1'b0;
+
+  logic        pix_valid  = 1'b0;
+  logic        pix_sof    = 1'b0;
+  logic        pix_cfg    = 1'b0;
+  logic [59:0] pix_data   = '0;
+
+  logic        mrd_valid  = 1'b0;
+  logic [63:0] mrd_data   = '0;
+  logic        mrd_last   = 1'b0;
+  logic        mrd_first  = 1'b0;
+  wire         mrd_ready;
+
+  wire         mwr_valid;
+  wire  [63:0] mwr_data;
+  wire         mwr_last;
+  wire         mwr_abort;
+  wire         mwr_first;
+  logic        mwr_ready  = 1'b0;
+
+  wire         comp_valid;
+  wire  [63:0] comp_data;
+  wire         comp_sof;
+  logic        comp_ready = 1'b0;
+
+  wire         stat_irq;
+  wire  [7:0]  stat_flags;
+
+  logic        scan_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [15:0] scan_in    = '0;
+  wire  [15:0] scan_out;
+
+  lifou_smc dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_clk   (scan_clk),
+    .pix_clk    (pix_clk),
+    .pix_rst_n  (pix_rst_n),
+    .mem_clk    (mem_clk),
+    .mem_rst_n  (mem_rst_n),
+    .pix_valid  (pix_valid),
+    .pix_sof    (pix_sof),
+    .pix_cfg    (pix_cfg),
+    .pix_data   (pix_data),
+    .mrd_valid  (mrd_valid),
+    .mrd_ready  (mrd_ready),
+    .mrd_data   (mrd_data),
+    .mrd_last   (mrd_last),
+    .mrd_first  (mrd_first),
+    .mwr_valid  (mwr_valid),
+    .mwr_ready  (mwr_ready),
+    .mwr_data   (mwr_data),
+    .mwr_last   (mwr_last),
+    .mwr_abort  (mwr_abort),
+    .mwr_first  (mwr_first),
+    .comp_valid (comp_valid),
+    .comp_ready (comp_ready),
+    .comp_data  (comp_data),
+    .comp_sof   (comp_sof),
+    .stat_irq   (stat_irq),
+    .stat_flags (stat_flags),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       test_name    = "";
+  string       case_name    = "";
+  int          seed         = 1;
+  real         core_period  = 13.333;
+  real         pix_period   = 21.367;
+  real         mem_period   = 14.992;
+  real         watchdog_ns  = 1.0e6;
+
+  bit          own_mode     = 1'b0;
+  bit          comp_random  = 1'b0;
+  bit          mem_random   = 1'b0;
+  int          read_duty    = 100;
+  bit          stretch      = 1'b0;
+  bit          pace_check   = 1'b0;
+
+  int          errors       = 0;
+  string       first_error  = "";
+  int unsigned random_state = 32'h1234_5678;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic error(input string text);
+    errors++;
+    if (errors == 1)
+      first_error = text;
+    if (errors <= ERRORS_SHOWN)
+      $display("BENCH ERROR at %0.3f ns: %s", $realtime, text);
+  endtask
+
+  task automatic fatal(input string text);
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, text);
+    $display("BENCH FAIL %s: %s", test_name, text);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit clocks_started = 1'b0;
+
+  task automatic start_clocks();
+    clocks_started = 1'b1;
+    fork
+      begin
+        #1.7;
+        forever #(core_period / 2.0) core_clk = ~core_clk;
+      end
+      begin
+        #0.9;
+        forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+      end
+      begin
+        #3.1;
+        forever #(mem_period / 2.0) mem_clk = ~mem_clk;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  real core_fall = 0.0;
+  real pix_fall  = 0.0;
+  real mem_fall  = 0.0;
+  real core_rise = 0.0;
+  real pix_rise  = 0.0;
+  real mem_rise  = 0.0;
+
+  // Marks of a reset seen between two edges, one per consumer
+  bit  core_mark_comp = 1'b1;
+  bit  core_mark_mem  = 1'b1;
+  bit  mem_mark       = 1'b1;
+
+  always @(negedge core_rst_n) begin
+    core_fall      = $realtime;
+    core_mark_comp = 1'b1;
+    core_mark_mem  = 1'b1;
+  end
+
+  always @(posedge core_rst_n) core_rise = $realtime;
+  always @(negedge pix_rst_n) pix_fall = $realtime;
+  always @(posedge pix_rst_n) pix_rise = $realtime;
+
+  always @(negedge mem_rst_n) begin
+    mem_fall = $realtime;
+    mem_mark = 1'b1;
+  end
+
+  always @(posedge mem_rst_n) mem_rise = $realtime;
+
+  // A port must be closed once its reset's request has crossed; one cycle of
+  // slack is given over the handshake's 2 R and 2 R + 2 F.
+  function automatic bit core_closed_own();
+    return !core_rst_n && ($realtime > core_fall + 3.0 * core_period);
+  endfunction
+
+  function automatic bit core_closed_mem();
+    return !core_rst_n && ($realtime > core_fall + 3.0 * core_period + 3.0 * mem_period);
+  endfunction
+
+  function automatic bit mem_closed_own();
+    return !mem_rst_n && ($realtime > mem_fall + 3.0 * mem_period);
+  endfunction
+
+  task automatic pulse_core_reset(input real length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_pix_reset(input real length);
+    pix_rst_n = 1'b0;
+    #(length);
+    pix_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_mem_reset(input real length);
+    mem_rst_n = 1'b0;
+    #(length);
+    mem_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [63:0] stimulus [0:STIMULUS_SIZE-1];
+  logic [79:0] map_in   [0:BEATS_SIZE-1];
+  logic [79:0] comp_out [0:BEATS_SIZE-1];
+  logic [79:0] map_out  [0:BEATS_SIZE-1];
+  logic [7:0]  flags_in [0:3];
+
+  int stimulus_count = 0;
+  int map_in_count   = 0;
+  int comp_count     = 0;
+  int map_out_count  = 0;
+
+  function automatic int checked_count(input logic [79:0] first, input int size);
+    if (first == 0 || first >= size)
+      return -1;
+    return int'(first);
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    stimulus[0] = '0;
+    map_in[0]   = '0;
+    comp_out[0] = '0;
+    map_out[0]  = '0;
+    flags_in[0] = '0;
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "map_in.hex"}, map_in);
+    $readmemh({folder, "comp_out.hex"}, comp_out);
+    $readmemh({folder, "map_out.hex"}, map_out);
+    $readmemh({folder, "flags.hex"}, flags_in);
+    stimulus_count = checked_count({16'h0, stimulus[0]}, STIMULUS_SIZE);
+    map_in_count   = checked_count(map_in[0], BEATS_SIZE);
+    comp_count     = checked_count(comp_out[0], BEATS_SIZE);
+    map_out_count  = checked_count(map_out[0], BEATS_SIZE);
+    if (stimulus_count < 0 || map_in_count < 0 || comp_count < 0 || map_out_count < 0 || flags_in[0] != 8'd2)
+      fatal({"case ", name, " is missing or has a bad entry count"});
+    $display("case %s: %0d stimulus entries, %0d read beats, %0d compensation beats, %0d written beats",
+             name, stimulus_count, map_in_count, comp_count, map_out_count);
+  endtask
+
+  // ==========================================================================
+  // Own frames: pixel codes, stress table and packets
+  // ==========================================================================
+
+  int own_spans = 1;
+  int own_lines = 1;
+  int own_tiles = 3;
+
+  // Codes vary with position, so a pixel that lands in the wrong place adds
+  // the wrong stress.
+  function automatic logic [9:0] pixel_code(input int salt, input int line, input int pixel, input int color);
+    int unsigned mixed;
+    mixed = 32'(salt) * 32'd40503 + 32'(line) * 32'd1031 + 32'(pixel) * 32'd97 + 32'(color) * 32'd389 + 32'd12345;
+    mixed = mixed ^ (mixed >> 7);
+    mixed = mixed * 32'd2654435761;
+    mixed = mixed ^ (mixed >> 13);
+    return mixed[9:0];
+  endfunction
+
+  // The own table has flat segments with whole offsets: segment s of color c
+  // adds exactly 1 + c + s, so no fraction meets the stress generator.
+  function automatic int stress_of(input int color, input logic [9:0] code);
+    return 1 + color + int'(code[9:7]);
+  endfunction
+
+  function automatic logic [31:0] table_word(input int index);
+    int segment = (index / 2) % 8;
+    int color   = index / 16;
+    if (index % 2 == 0)
+      return {16'(256 * (1 + color + segment)), 6'h0, 10'(128 * segment)};
+    return 32'h0000_1000;
+  endfunction
+
+  function automatic logic [59:0] own_pair(input int salt, input int line, input int pair);
+    logic [59:0] data;
+    for (int half = 0; half < 2; half++)
+      for (int color = 0; color < 3; color++)
+        data[30 * half + 10 * color +: 10] = pixel_code(salt, line, 2 * pair + half, color);
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Pixel driver and monitor
+  // ==========================================================================
+
+  int  source_pairs       = 0;
+  bit  source_busy        = 1'b0;
+  bit  source_stop        = 1'b0;
+
+  int  pix_frame_number   = 0;
+  int  pix_frame_pairs    = 0;
+  longint pairs_sampled   = 0;
+  real pair_time [0:1][0:PAIRS_SIZE-1];
+
+  task automatic drive(input logic valid, input logic sof, input logic cfg, input logic [59:0] data);
+    @(posedge pix_clk);
+    pix_valid <= valid;
+    pix_sof   <= sof;
+    pix_cfg   <= cfg;
+    pix_data  <= data;
+  endtask
+
+  task automatic drive_idle(input int cycles);
+    repeat (cycles) drive(1'b0, 1'b0, 1'b0, '0);
+  endtask
+
+  task automatic drive_word(input logic [31:0] word);
+    drive(1'b1, 1'b0, 1'b1, {28'h0, word});
+  endtask
+
+  always @(posedge pix_clk) begin
+    if (pix_valid && !pix_cfg) begin
+      if (pix_sof) begin
+        pix_frame_number++;
+        pix_frame_pairs = 0;
+      end
+      if (pix_frame_pairs < PAIRS_SIZE)
+        pair_time[pix_frame_number % 2][pix_frame_pairs] = $realtime;
+      pix_frame_pairs++;
+      pairs_sampled++;
+    end
+  end
+
+  task automatic send_packet(input int address, input int count, input logic [31:0] data [16]);
+    logic [31:0] sum;
+    logic [31:0] header;
+    header = {8'hC5, 8'(count), 8'h00, 8'(address)};
+    sum    = header;
+    drive_word(header);
+    for (int index = 0; index < count; index++) begin
+      drive_word(data[index]);
+      sum += data[index];
+    end
+    drive_word(-sum);
+  endtask
+
+  task automatic send_table();
+    logic [31:0] data [16];
+    for (int part = 0; part < 3; part++) begin
+      for (int index = 0; index < 16; index++)
+        data[index] = table_word(16 * part + index);
+      send_packet(16 * part, 16, data);
+      drive_idle(2);
+    end
+  endtask
+
+  task automatic send_registers(input int spans, input int lines, input logic [7:0] mask, input logic [7:0] clear);
+    logic [31:0] data [16];
+    data[0] = 32'd22;
+    data[1] = {6'h0, 10'(lines - 1), 9'h0, 7'(spans - 1)};
+    data[2] = 32'd0;
+    data[3] = 32'd0;
+    data[4] = {24'h0, mask};
+    data[5] = {24'h0, clear};
+    send_packet(8'h30, 6, data);
+    drive_idle(2);
+  endtask
+
+  task automatic send_config(input logic [7:0] mask, input logic [7:0] clear);
+    send_table();
+    send_registers(own_spans, own_lines, mask, clear);
+  endtask
+
+  // One own frame: lines of 8 S pairs, each pair followed by pair_gap idle
+  // cycles and each line by hblank idle cycles.
+  task automatic send_frame(input int salt, input int hblank, input int pair_gap);
+    source_busy  = 1'b1;
+    source_pairs = 0;
+    for (int line = 0; line < own_lines; line++) begin
+      for (int pair = 0; pair < 8 * own_spans && !source_stop; pair++) begin
+        drive(1'b1, line == 0 && pair == 0, 1'b0, own_pair(salt, line, pair));
+        source_pairs++;
+        drive_idle(pair_gap);
+      end
+      if (!source_stop)
+        drive_idle(hblank);
+    end
+    source_busy = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Own maps: storage, decoding and classification
+  // ==========================================================================
+
+  // Map 0 is the stored map, 1 the write being assembled, 2 the read offer.
+  logic [63:0] maps [0:2][0:MAP_SIZE-1];
+  int          map_length [0:2];
+
+  int          version        = 0;
+  logic [31:0] decoded [0:3][0:TILES_SIZE*16-1];
+  logic [1:0]  tile_mode [0:TILES_SIZE-1];
+  logic [4:0]  tile_drop [0:TILES_SIZE-1];
+  longint      decoded_bits   = 0;
+
+  int          pair_state [0:PAIRS_SIZE-1];
+  int          full_pairs     = 0;
+  int          blank_pairs    = 0;
+  int          bad_pairs      = 0;
+
+  function automatic int beats_of_bits(input longint bits);
+    return int'((bits + 63) / 64);
+  endfunction
+
+  function automatic logic [31:0] map_field(input int which, input longint position, input int width);
+    logic [31:0] value = '0;
+    for (int bit_index = 0; bit_index < width; bit_index++) begin
+      longint at = position + bit_index;
+      value[bit_index] = maps[which][int'(at / 64)][int'(at % 64)];
+    end
+    return value;
+  endfunction
+
+  // Decode a map of own_tiles tiles into a slot; returns an empty string or
+  // the reason the map is malformed.
+  function automatic string decode_map(input int which, input int slot);
+    longint position = 0;
+    longint limit    = 64 * longint'(map_length[which]);
+    for (int tile = 0; tile < own_tiles; tile++) begin
+      logic [1:0]  mode;
+      logic [4:0]  drop;
+      logic [31:0] base;
+      int          width;
+      if (position + 39 > limit)
+        return $sformatf("map ends inside tile %0d", tile);
+      mode  = map_field(which, position, 2)[1:0];
+      drop  = map_field(which, position + 2, 5)[4:0];
+      base  = map_field(which, position + 7, 32);
+      width = 4 * int'(mode);
+      if (drop > 22)
+        return $sformatf("tile %0d has drop %0d", tile, drop);
+      if (position + 39 + 15 * width > limit)
+        return $sformatf("map ends inside tile %0d", tile);
+      tile_mode[tile] = mode;
+      tile_drop[tile] = drop;
+      decoded[slot][16 * tile] = base;
+      for (int k = 1; k < 16; k++) begin
+        longint residual;
+        longint value;
+        residual = 0;
+        if (width > 0) begin
+          logic [31:0] raw = map_field(which, position + 39 + (k - 1) * width, width);
+          residual = longint'(raw);
+          if (raw[width - 1])
+            residual -= longint'(1) << width;
+        end
+        value = longint'(base) + residual * (longint'(1) << drop);
+        if (value < 0)
+          value = 0;
+        if (value > 64'hFFFF_FFFF)
+          value = 64'hFFFF_FFFF;
+        decoded[slot][16 * tile + k] = 32'(value);
+      end
+      position += 39 + 15 * width;
+    end
+    decoded_bits = position;
+    return "";
+  endfunction
+
+  // The mode and drop that the encoder must choose for the tile's values
+  function automatic string check_coding(input int slot, input int tile);
+    longint low  = 0;
+    longint high = 0;
+    int      mode;
+    int      drop;
+    for (int k = 1; k < 16; k++) begin
+      longint delta = longint'(decoded[slot][16 * tile + k]) - longint'(decoded[slot][16 * tile]);
+      if (delta < low)
+        low = delta;
+      if (delta > high)
+        high = delta;
+    end
+    drop = 0;
+    if (low == 0 && high == 0)
+      mode = 0;
+    else if (low >= -8 && high <= 7)
+      mode = 1;
+    else if (low >= -128 && high <= 127)
+      mode = 2;
+    else begin
+      mode = 3;
+      while (drop < 22 && (((high + (longint'(1) << drop) - 1) >>> drop) > 2047 || (low >>> drop) < -2048))
+        drop++;
+    end
+    if (tile_mode[tile] != mode || tile_drop[tile] != drop)
+      return $sformatf("tile %0d coded as mode %0d drop %0d, expected mode %0d drop %0d",
+                       tile, tile_mode[tile], tile_drop[tile], mode, drop);
+    return "";
+  endfunction
+
+  function automatic void zero_map();
+    map_length[0] = beats_of_bits(39 * longint'(own_tiles));
+    for (int beat = 0; beat < map_length[0]; beat++)
+      maps[0][beat] = '0;
+    for (int index = 0; index < 16 * own_tiles; index++)
+      decoded[0][index] = '0;
+    version = 0;
+  endfunction
+
+  // Compare a written map with the map it was based on, pixel by pixel
+  task automatic classify(input int salt, input int written, input int base);
+    int written_slot = written % 4;
+    int base_slot    = base % 4;
+    full_pairs  = 0;
+    blank_pairs = 0;
+    bad_pairs   = 0;
+    for (int line = 0; line < own_lines; line++) begin
+      for (int pair = 0; pair < 8 * own_spans; pair++) begin
+        int states [2];
+        for (int half = 0; half < 2; half++) begin
+          int pixel = 2 * pair + half;
+          int full  = 0;
+          int blank = 0;
+          for (int color = 0; color < 3; color++) begin
+            int     tile  = 3 * (line * own_spans + pixel / 16) + color;
+            int     index = 16 * tile + pixel % 16;
+            longint delta = longint'(decoded[written_slot][index]) - longint'(decoded[base_slot][index]);
+            if (delta == longint'(stress_of(color, pixel_code(salt, line, pixel, color))))
+              full++;
+            else if (delta == 0)
+              blank++;
+          end
+          states[half] = full == 3 ? PAIR_FULL : blank == 3 ? PAIR_BLANK : PAIR_BAD;
+        end
+        if (states[0] == states[1] && states[0] != PAIR_BAD) begin
+          pair_state[line * 8 * own_spans + pair] = states[0];
+          if (states[0] == PAIR_FULL)
+            full_pairs++;
+          else
+            blank_pairs++;
+        end else begin
+          pair_state[line * 8 * own_spans + pair] = PAIR_BAD;
+          bad_pairs++;
+          if (bad_pairs <= 4)
+            error($sformatf("written map: pair %0d of line %0d is neither whole nor blank (pixel states %0d, %0d)",
+                            pair, line, states[0], states[1]));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Memory controller
+  // ==========================================================================
+
+  // Model runs offer map_in and compare map_out; own runs offer the stored
+  // map and store each complete write that is not aborted.
+  int  read_index       = 1;
+  bit  read_active      = 1'b0;
+  int  read_credit      = 1;
+  int  read_beat        = 0;
+  int  read_maps        = 0;
+  int  offer_version    = 0;
+  int  started_version  = 0;
+  int  read_beats_taken = 0;
+
+  int  write_index      = 1;
+  int  write_beats      = 0;
+  int  write_maps       = 0;
+  int  write_base       = 0;
+  int  results [$];
+  int  result_bases [$];
+
+  // Port state of the write stream
+  int          reads_open     = 0;
+  bit          write_open     = 1'b0;
+  bit          write_held     = 1'b0;
+  logic [66:0] held_beat      = '0;
+  bit          closing_due    = 1'b0;
+  bit          held_at_fall   = 1'b0;
+  logic [66:0] fall_beat      = '0;
+  int          closing_beats  = 0;
+  int          write_since_mem_reset = 0;
+
+  function automatic logic [66:0] write_beat_now();
+    return {mwr_first, mwr_abort, mwr_last, mwr_data};
+  endfunction
+
+  task automatic store_written_map();
+    string problem;
+    for (int beat = 0; beat < map_length[1]; beat++)
+      maps[0][beat] = maps[1][beat];
+    map_length[0] = map_length[1];
+    version++;
+    problem = decode_map(0, version % 4);
+    if (problem != "") begin
+      error({"written map: ", problem});
+      return;
+    end
+    if (beats_of_bits(decoded_bits) != map_length[0])
+      error($sformatf("written map has %0d beats for %0d bits", map_length[0], decoded_bits));
+    for (longint position = decoded_bits; position < 64 * longint'(map_length[0]); position++)
+      if (maps[0][int'(position / 64)][int'(position % 64)]) begin
+        error($sformatf("written map: padding bit %0d is set", position));
+        break;
+      end
+    for (int tile = 0; tile < own_tiles; tile++) begin
+      problem = check_coding(version % 4, tile);
+      if (problem != "") begin
+        error({"written map: ", problem});
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_transfer(input logic [66:0] beat);
+    logic first = beat[66];
+    logic abort = beat[65];
+    logic last  = beat[64];
+    write_beats++;
+    write_since_mem_reset++;
+
+    // Closing beat after a core reset
+    if (closing_due && !(held_at_fall && beat == fall_beat) && last && abort) begin
+      closing_due = 1'b0;
+      closing_beats++;
+      if (beat[63:0] != 64'h0)
+        error("the closing beat after a core reset carries data");
+      if (first != !write_open)
+        error($sformatf("the closing beat has mwr_first %0b with a write map %s", first, write_open ? "open" : "not started"));
+    end else if (core_closed_mem()) begin
+      if (!(held_at_fall && beat == fall_beat))
+        error("a write beat other than the closing beat while the core is in reset");
+    end
+    if (held_at_fall && beat == fall_beat)
+      held_at_fall = 1'b0;
+
+    // Map structure
+    if (first && write_open)
+      error("mwr_first inside an open write map");
+    if (!first && !write_open)
+      error("write beat outside a map (no mwr_first)");
+    if (abort && !last)
+      error("mwr_abort without mwr_last");
+    if (first) begin
+      write_open = 1'b1;
+      write_base = started_version;
+      map_length[1] = 0;
+    end
+
+    if (own_mode) begin
+      if (map_length[1] < MAP_SIZE)
+        maps[1][map_length[1]] = beat[63:0];
+      map_length[1]++;
+    end else begin
+      if (write_index > map_out_count)
+        error($sformatf("write beat %0d beyond the %0d expected", write_index, map_out_count));
+      else if (beat != map_out[write_index][66:0])
+        error($sformatf("write beat %0d: got %0b%0b%0b %h, expected %0b%0b%0b %h", write_index,
+                        first, abort, last, beat[63:0], map_out[write_index][66], map_out[write_index][65],
+                        map_out[write_index][64], map_out[write_index][63:0]));
+      write_index++;
+    end
+
+    if (last) begin
+      write_open = 1'b0;
+      write_maps++;
+      read_credit++;
+      if (reads_open > 0)
+        reads_open--;
+      if (reads_open == 0)
+        closing_due = 1'b0;
+      if (own_mode) begin
+        if (abort) begin
+          results.push_back(-1);
+        end else begin
+          store_written_map();
+          results.push_back(version);
+        end
+        result_bases.push_back(write_base);
+      end
+    end
+  endtask
+
+  function automatic logic [65:0] read_entry(input int beat);
+    if (own_mode)
+      return {beat == 0, beat == map_length[2] - 1, maps[2][beat]};
+    return map_in[read_index][65:0];
+  endfunction
+
+  function automatic bit read_starts_map();
+    if (own_mode)
+      return !read_active;
+    return read_index <= map_in_count && map_in[read_index][65];
+  endfunction
+
+  function automatic bit read_available();
+    if (own_mode)
+      return 1'b1;
+    return read_index <= map_in_count;
+  endfunction
+
+  always @(posedge mem_clk) begin : memory
+    bit          reset_between;
+    bit          core_fell;
+    logic [65:0] entry;
+
+    core_fell     = core_mark_mem;
+    reset_between = mem_mark || !mem_rst_n || core_fell || !core_rst_n;
+    mem_mark      = 1'b0;
+    core_mark_mem = 1'b0;
+
+    // Core reset fall as seen by the write port
+    if (core_fell) begin
+      closing_due  = reads_open > 0;
+      held_at_fall = write_held;
+      fall_beat    = held_beat;
+    end
+
+    // Hold rule of the write stream
+    if (write_held && !reset_between && clocks_started) begin
+      if (!mwr_valid)
+        error("mwr_valid fell before the beat was taken");
+      else if (write_beat_now() != held_beat)
+        error("the write beat changed before it was taken");
+    end
+
+    // Ports closed by a reset
+    if (mem_closed_own()) begin
+      if (mrd_ready)
+        error("mrd_ready high while the memory domain is in reset");
+      if (mwr_valid)
+        error("mwr_valid high while the memory domain is in reset");
+    end
+    if (core_closed_mem() && mrd_ready)
+      error("mrd_ready high while the core is in reset");
+
+    if (!mem_rst_n) begin
+      // The controller's stream logic is reset with the memory domain.
+      mrd_valid   <= 1'b0;
+      read_active  = 1'b0;
+      reads_open   = 0;
+      write_open   = 1'b0;
+      closing_due  = 1'b0;
+      held_at_fall = 1'b0;
+      write_held   = 1'b0;
+      write_since_mem_reset = 0;
+      if (own_mode)
+        read_credit = 1;
+      mwr_ready <= 1'b0;
+    end else begin
+      // Read transfer
+      if (mrd_valid && mrd_ready) begin
+        read_beats_taken++;
+        if (mrd_first) begin
+          reads_open++;
+          started_version = offer_version;
+        end
+        if (mrd_last) begin
+          read_active = 1'b0;
+          read_maps++;
+        end
+        if (own_mode)
+          read_beat++;
+        else
+          read_index++;
+        mrd_valid <= 1'b0;
+      end
+
+      // Write transfer
+      if (mwr_valid && mwr_ready)
+        write_transfer(write_beat_now());
+      write_held = mwr_valid && !mwr_ready;
+      held_beat  = write_beat_now();
+
+      // Next read beat: a map starts only with credit from the last mwr_last.
+      if (!(mrd_valid && !mrd_ready)) begin
+        if (!read_active && read_starts_map() && read_credit > 0) begin
+          read_active = 1'b1;
+          read_credit--;
+          read_beat = 0;
+          if (own_mode) begin
+            map_length[2] = map_length[0];
+            for (int beat = 0; beat < map_length[0]; beat++)
+              maps[2][beat] = maps[0][beat];
+          end
+          offer_version = version;
+        end
+        if (!read_starts_map() && !read_active && read_available())
+          read_active = 1'b1;
+        if (read_active && (mem_random ? random_below(100) < 70 : random_below(100) < read_duty)) begin
+          entry = read_entry(read_beat);
+          mrd_valid <= 1'b1;
+          mrd_first <= entry[65];
+          mrd_last  <= entry[64];
+          mrd_data  <= entry[63:0];
+        end else begin
+          mrd_valid <= 1'b0;
+        end
+      end
+
+      mwr_ready <= mem_random ? random_below(100) < 70 : 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Compensation stream
+  // ==========================================================================
+
+  int          comp_index      = 1;
+  int          comp_beats      = 0;
+  longint      core_edges      = 0;
+  longint      last_comp_edge  = 0;
+  int          frame_beat      = -1;
+  int          comp_frames     = 0;
+  int          comp_slot       = 0;
+  bit          comp_held       = 1'b0;
+  logic [64:0] comp_held_beat  = '0;
+  bit          zero_allowed    = 1'b0;
+  bit          zero_started    = 1'b0;
+  real         zero_until      = -1.0;
+  bit          comp_ready_high = 1'b1;
+
+  // Tiles not fetched when the core sees a memory reset decode as zero, in
+  // the frame in progress or in one committed just before it.
+  always @(negedge mem_rst_n) begin
+    zero_allowed = 1'b1;
+    zero_until   = $realtime + 2000.0;
+  end
+
+  task automatic comp_transfer(input logic sof, input logic [63:0] data);
+    comp_beats++;
+    if (!own_mode) begin
+      if (comp_index > comp_count)
+        error($sformatf("compensation beat %0d beyond the %0d expected", comp_index, comp_count));
+      else if ({sof, data} != comp_out[comp_index][64:0])
+        error($sformatf("compensation beat %0d: got %0b %h, expected %0b %h", comp_index, sof, data,
+                        comp_out[comp_index][64], comp_out[comp_index][63:0]));
+      comp_index++;
+      if (sof)
+        frame_beat = 0;
+    end else begin
+      if (sof) begin
+        if (frame_beat >= 0 && frame_beat < 4 * own_tiles)
+          error($sformatf("comp_sof after %0d beats of a %0d-beat frame", frame_beat, 4 * own_tiles));
+        frame_beat   = 0;
+        comp_slot    = started_version % 4;
+        zero_started = 1'b0;
+        zero_allowed = $realtime <= zero_until;
+        comp_frames++;
+      end else if (frame_beat < 0 || frame_beat >= 4 * own_tiles) begin
+        error("compensation beat outside a frame");
+        frame_beat = -1;
+        return;
+      end
+      check_own_beat(data);
+    end
+
+    // Beats of one tile leave on consecutive edges while comp_ready is high.
+    if (comp_ready_high && frame_beat % 4 != 0 && core_edges != last_comp_edge + 1)
+      error($sformatf("beat %0d of tile %0d left %0d cycles after the one before", frame_beat % 4, frame_beat / 4,
+                      core_edges - last_comp_edge));
+    if (pace_check && frame_beat % 4 == 0)
+      check_pace(frame_beat / 4);
+    last_comp_edge = core_edges;
+    frame_beat++;
+  endtask
+
+  task automatic check_own_beat(input logic [63:0] data);
+    int          tile = frame_beat / 4;
+    logic [63:0] expected;
+    for (int value = 0; value < 4; value++) begin
+      logic [31:0] counter = decoded[comp_slot][16 * tile + 4 * (frame_beat % 4) + value];
+      expected[16 * value +: 16] = counter > 32'hFFFF ? 16'hFFFF : counter[15:0];
+    end
+    if (data == expected && !zero_started)
+      return;
+    if (data == 64'h0 && zero_allowed && (zero_started || frame_beat % 4 == 0)) begin
+      zero_started = 1'b1;
+      return;
+    end
+    error($sformatf("compensation frame %0d beat %0d (tile %0d): got %h, expected %h%s", comp_frames, frame_beat, tile,
+                    data, expected, zero_started ? " after zero tiles" : ""));
+  endtask
+
+  // A tile waits at most for the pass of the tile two lanes' slots before it,
+  // so its first beat leaves soon after that tile's pixels have arrived.
+  task automatic check_pace(input int tile);
+    int  earlier = tile - 2 * LANES;
+    int  line;
+    int  span;
+    int  last_pair;
+    real arrived;
+    if (earlier < 0)
+      return;
+    line      = earlier / 3 / own_spans;
+    span      = earlier / 3 % own_spans;
+    last_pair = line * 8 * own_spans + 8 * span + 7;
+    arrived   = pair_time[pix_frame_number % 2][last_pair];
+    if (last_pair < pix_frame_pairs && $realtime > arrived + 64.0 * core_period)
+      error($sformatf("tile %0d left %0.1f ns after the pixels of tile %0d arrived", tile, $realtime - arrived, earlier));
+  endtask
+
+  always @(posedge core_clk) begin : compensation
+    bit reset_between;
+    reset_between  = core_mark_comp || !core_rst_n;
+    core_mark_comp = 1'b0;
+    core_edges++;
+
+    // Hold rule of the compensation stream
+    if (comp_held && !reset_between) begin
+      if (!comp_valid)
+        error("comp_valid fell before the beat was taken");
+      else if ({comp_sof, comp_data} != comp_held_beat)
+        error("the compensation beat changed before it was taken");
+    end
+
+    // Port and status closed by a core reset
+    if (core_closed_own()) begin
+      if (comp_valid)
+        error("comp_valid high while the core is in reset");
+      if (stat_flags != 8'h0 || stat_irq)
+        error($sformatf("status %h, irq %0b while the core is in reset", stat_flags, stat_irq));
+      if (own_mode && frame_beat >= 0)
+        frame_beat = -1;
+    end
+
+    if (comp_valid && comp_ready && core_rst_n)
+      comp_transfer(comp_sof, comp_data);
+    comp_held      = comp_valid && !comp_ready && core_rst_n;
+    comp_held_beat = {comp_sof, comp_data};
+
+    if (comp_random)
+      comp_ready <= random_below(100) < 70;
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_pix(input int cycles);
+    repeat (cycles) @(posedge pix_clk);
+  endtask
+
+  task automatic wait_result(output int written, output int base, input real limit_ns, input string what);
+    real deadline = $realtime + limit_ns;
+    while (results.size() == 0) begin
+      if ($realtime > deadline)
+        fatal($sformatf("no written map for %s after %0.0f ns (%0d read beats taken, %0d write beats, %0d compensation beats)",
+                        what, limit_ns, read_beats_taken, write_beats, comp_beats));
+      @(posedge mem_clk);
+    end
+    written = results.pop_front();
+    base    = result_bases.pop_front();
+  endtask
+
+  int last_written = 0;
+  int last_base    = 0;
+
+  // Wait for a complete written map and check it against its base
+  task automatic expect_full_frame(input int salt, input string what);
+    int written;
+    int base;
+    wait_result(written, base, 60000.0, what);
+    last_written = written;
+    last_base    = base;
+    if (written < 0)
+      fatal({"the write map of ", what, " was aborted"});
+    classify(salt, written, base);
+    if (full_pairs != 8 * own_spans * own_lines)
+      error($sformatf("%s: %0d of %0d pairs added their stress (%0d blank, %0d bad)", what, full_pairs,
+                      8 * own_spans * own_lines, blank_pairs, bad_pairs));
+  endtask
+
+  task automatic wait_comp_frames(input int frames, input real limit_ns, input string what);
+    real deadline = $realtime + limit_ns;
+    while (comp_frames < frames || frame_beat < 4 * own_tiles) begin
+      if ($realtime > deadline)
+        fatal($sformatf("%s: compensation frame %0d stopped at beat %0d", what, comp_frames, frame_beat));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic flush_results();
+    results.delete();
+    result_bases.delete();
+  endtask
+
+  // ==========================================================================
+  // Start of every run
+  // ==========================================================================
+
+  // All three resets are low from time zero; mem, pix and core are released
+  // at the given times so that each port is seen closed behind the others.
+  task automatic release_resets(input real mem_at, input real pix_at, input real core_at);
+    fork
+      begin #(mem_at);  mem_rst_n  = 1'b1; end
+      begin #(pix_at);  pix_rst_n  = 1'b1; end
+      begin #(core_at); core_rst_n = 1'b1; end
+    join
+    wait_pix(12);
+  endtask
+
+  task automatic own_setup(input int spans, input int lines);
+    own_mode  = 1'b1;
+    own_spans = spans;
+    own_lines = lines;
+    own_tiles = 3 * spans * lines;
+    zero_map();
+  endtask
+
+  // ==========================================================================
+  // Model cases
+  // ==========================================================================
+
+  task automatic drive_stimulus();
+    for (int index = 1; index <= stimulus_count; index++) begin
+      logic [63:0] entry = stimulus[index];
+      drive(entry[63], entry[62], entry[61], entry[59:0]);
+      if (stretch)
+        drive_idle(random_below(3));
+    end
+    drive_idle(1);
+  endtask
+
+  task automatic run_case(input string name, input real release_core);
+    real    limit;
+    real    deadline;
+    longint pairs_before;
+
+    load_case(name);
+    release_resets(400.0, 500.0, release_core);
+    pairs_before = pairs_sampled;
+    drive_stimulus();
+
+    limit    = 200000.0 + (stretch ? 3.0 : 1.0) * stimulus_count * pix_period;
+    deadline = $realtime + limit;
+    while (comp_beats < comp_count || write_beats < map_out_count || read_index <= map_in_count) begin
+      if ($realtime > deadline)
+        fatal($sformatf("case %s stopped: %0d of %0d compensation beats, %0d of %0d write beats, %0d of %0d read beats",
+                        name, comp_beats, comp_count, write_beats, map_out_count, read_index - 1, map_in_count));
+      @(posedge core_clk);
+    end
+
+    // Status settles and no further beat leaves.
+    #3000.0;
+    if (comp_beats != comp_count || write_beats != map_out_count)
+      error($sformatf("extra beats after the case: %0d compensation, %0d written", comp_beats - comp_count,
+                      write_beats - map_out_count));
+    if (stat_flags != flags_in[1] || stat_irq != flags_in[2][0])
+      error($sformatf("status %h irq %0b, expected %h irq %0b", stat_flags, stat_irq, flags_in[1], flags_in[2][0]));
+
+    if (test_name == "workload") begin
+      longint pairs = pairs_sampled - pairs_before;
+      real    active_ns = pairs * pix_period;
+      real    accepted = stat_flags[1] ? 0.0 : 6.0 * pairs;
+      $display("FIGURE sustained_msps %0.1f", 1000.0 * accepted / active_ns);
+    end
+  endtask
+
+  // ==========================================================================
+  // Capacity: pix_clk overdriven, drop accounting
+  // ==========================================================================
+
+  task automatic run_capacity();
+    int  written;
+    int  base;
+    int  first_drop;
+    int  last_drop;
+    int  accepted;
+    real capacity;
+
+    own_setup(16, 8);
+    release_resets(400.0, 400.0, 400.0);
+    send_config(8'h02, 8'h00);
+    drive_idle(32);
+
+    // Back-to-back pairs, then a frame start that closes the frame
+    send_frame(3, 0, 0);
+    drive_idle(32);
+    drive(1'b1, 1'b1, 1'b0, own_pair(4, 0, 0));
+    drive_idle(1);
+
+    wait_result(written, base, 200000.0, "the overdriven frame");
+    if (written < 0)
+      fatal("the overdriven frame's write map was aborted");
+    classify(3, written, base);
+
+    first_drop = -1;
+    last_drop  = -1;
+    for (int pair = 0; pair < 8 * own_spans * own_lines; pair++)
+      if (pair_state[pair] == PAIR_BLANK) begin
+        if (first_drop < 0)
+          first_drop = pair;
+        last_drop = pair;
+      end
+    $display("capacity: %0d pairs whole, %0d dropped, %0d bad, drops from pair %0d to %0d", full_pairs, blank_pairs,
+             bad_pairs, first_drop, last_drop);
+    if (first_drop < 0 || last_drop - first_drop < 256)
+      fatal("too few dropped pairs to measure the capacity");
+
+    // Between the first and last drop the FIFO is full, so the pairs taken
+    // there are exactly what the block sustains; the buffers' first fill is
+    // left out.
+    accepted = 0;
+    for (int pair = first_drop; pair <= last_drop; pair++)
+      if (pair_state[pair] == PAIR_FULL)
+        accepted++;
+    capacity = 1000.0 * 6.0 * accepted / ((last_drop - first_drop + 1) * pix_period);
+    $display("FIGURE capacity_msps %0.1f", capacity);
+    if (capacity < CAPACITY_GOAL)
+      error($sformatf("capacity %0.1f M subpixels/s is below %0.0f", capacity, CAPACITY_GOAL));
+
+    #2000.0;
+    if (!(comp_frames >= 2 || frame_beat == 4 * own_tiles))
+      error($sformatf("the overdriven frame sent %0d of %0d compensation beats", frame_beat, 4 * own_tiles));
+    if (!stat_flags[1] || !stat_irq)
+      error($sformatf("pixels_dropped or stat_irq not set after drops (status %h, irq %0b)", stat_flags, stat_irq));
+  endtask
+
+  // ==========================================================================
+  // Full pixel FIFO under a compensation stall
+  // ==========================================================================
+
+  real stall_start = 0.0;
+  real stall_end   = 0.0;
+
+  task automatic run_fifo_full();
+    int  written_a;
+    int  written_b;
+    int  base_a;
+    int  base_b;
+    int  first_drop;
+    int  stalled_pair;
+    int  pairs_per_line;
+    int  frame_a;
+
+    own_setup(4, 6);
+    pairs_per_line = 8 * own_spans;
+    release_resets(400.0, 400.0, 400.0);
+    send_config(8'h02, 8'h00);
+    drive_idle(32);
+    frame_a = pix_frame_number + 1;
+
+    fork
+      // Frame A at full rate, then frame B at a third of it, so the block
+      // can work off the backlog within B.
+      begin
+        send_frame(5, 3, 0);
+        drive_idle(20);
+        send_frame(6, 64, 0);
+        drive_idle(64);
+      end
+
+      // comp_ready falls in A and stays low until the FIFO has overflowed and
+      // B's frame start has met it.
+      begin
+        while (!(pix_frame_number == frame_a && pix_frame_pairs >= 32))
+          @(posedge core_clk);
+        comp_ready <= 1'b0;
+        @(posedge core_clk);
+        stall_start     = $realtime;
+        comp_ready_high = 1'b0;
+        while (!(stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 8)) begin
+          if (!stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 48)
+            fatal("pixels_dropped did not rise while comp_ready was low");
+          @(posedge core_clk);
+        end
+        comp_ready <= 1'b1;
+        @(posedge core_clk);
+        stall_end = $realtime;
+      end
+    join
+
+    // Frame A: nothing lost before the stall, the first drop after it
+    wait_result(written_a, base_a, 100000.0, "frame A");
+    if (written_a < 0)
+      fatal("frame A's write map was aborted");
+    classify(5, written_a, base_a);
+    first_drop   = -1;
+    stalled_pair = -1;
+    for (int pair = 0; pair < pairs_per_line * own_lines; pair++) begin
+      if (stalled_pair < 0 && pair_time[frame_a % 2][pair] >= stall_start)
+        stalled_pair = pair;
+      if (first_drop < 0 && pair_state[pair] == PAIR_BLANK)
+        first_drop = pair;
+    end
+    if (first_drop < 0)
+      fatal("frame A lost no pair under the stall");
+    $display("FIGURE comp_stall_cycles %0d", int'((pair_time[frame_a % 2][first_drop] - stall_start) / core_period));
+    $display("fifo_full: first drop at pair %0d, %0d pairs after comp_ready fell", first_drop, first_drop - stalled_pair);
+    if (first_drop - stalled_pair < STALL_PAIRS)
+      error($sformatf("only %0d pairs were taken after comp_ready fell, at least %0d expected", first_drop - stalled_pair,
+                      STALL_PAIRS));
+    for (int pair = 0; pair < first_drop; pair++)
+      if (pair_state[pair] != PAIR_FULL) begin
+        error($sformatf("frame A pair %0d lost before the FIFO was full", pair));
+        break;
+      end
+
+    // Frame B: its frame start was dropped, and the positions held
+    wait_result(written_b, base_b, 100000.0, "frame B");
+    if (written_b < 0)
+      fatal("frame B's write map was aborted");
+    classify(6, written_b, base_b);
+    if (pair_state[0] != PAIR_BLANK)
+      error("frame B's first pair was not dropped, so the lost frame start was not exercised");
+    for (int pair = (own_lines - 2) * pairs_per_line; pair < own_lines * pairs_per_line; pair++)
+      if (pair_state[pair] != PAIR_FULL) begin
+        error($sformatf("frame B pair %0d lost long after comp_ready rose", pair));
+        break;
+      end
+    $display("fifo_full: frame B kept %0d pairs, %0d dropped", full_pairs, blank_pairs);
+
+    wait_comp_frames(2, 20000.0, "frame B");
+    #2000.0;
+    if (!stat_flags[1] || !stat_irq)
+      error($sformatf("pixels_dropped or stat_irq not set (status %h, irq %0b)", stat_flags, stat_irq));
+  endtask
+
+  // ==========================================================================
+  // Each reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic wait_write_beats(input int count, input real limit_ns, input string what);
+    real deadline = $realtime + limit_ns;
+    int  start    = write_beats;
+    while (write_beats < start + count) begin
+      if ($realtime > deadline)
+        fatal({"no write traffic for ", what});
+      @(posedge mem_clk);
+    end
+  endtask
+
+  task automatic run_resets();
+    int  written;
+    int  base;
+    int  frames_before;
+    int  salt;
+    int  total_pairs;
+    int  closing_before;
+    int  kept;
+    real fall_at;
+
+    own_setup(4, 2);
+    total_pairs = 8 * own_spans * own_lines;
+    read_duty   = 40;
+    release_resets(400.0, 400.0, 400.0);
+
+    // F0, normal
+    send_config(8'hFF, 8'h00);
+    drive_idle(20);
+    pace_check = 1'b1;
+    send_frame(10, 16, 0);
+    expect_full_frame(10, "frame 0");
+    kept = last_written;
+    pace_check = 1'b0;
+
+    // F1, core reset once the write stream is moving. The pixel source goes
+    // on through the reset, and a packet starts in the first cycle after it.
+    $display("resets: core_rst_n in mid-frame");
+    drive_idle(60);
+    closing_before = closing_beats;
+    fork
+      send_frame(11, 16, 0);
+    join_none
+    wait_write_beats(2, 20000.0, "frame 1");
+    pulse_core_reset(400.0);
+    source_stop = 1'b1;
+    wait (!source_busy);
+    source_stop = 1'b0;
+    send_config(8'hFF, 8'hFF);
+    drive_idle(40);
+    wait_result(written, base, 20000.0, "frame 1");
+    if (written >= 0)
+      error("frame 1's write map ended without mwr_abort after a core reset");
+    if (closing_beats != closing_before + 1)
+      error("no closing beat after the core reset");
+    flush_results();
+
+    // F2 reads the map kept from F0.
+    send_config(8'hFF, 8'hFF);
+    drive_idle(40);
+    send_frame(12, 16, 0);
+    expect_full_frame(12, "frame 2 after the core reset");
+    if (last_base != kept)
+      error("frame 2 did not read the map kept from frame 0");
+    #2000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("status %h after the core reset and a clearing commit", stat_flags));
+
+    // F3, pixel reset at pair 24; the source goes on after it with pairs.
+    $display("resets: pix_rst_n in mid-frame");
+    drive_idle(60);
+    salt = 13;
+    fork
+      send_frame(salt, 16, 0);
+      begin
+        while (source_pairs < 24)
+          @(posedge pix_clk);
+        fall_at = $realtime;
+        pulse_pix_reset(400.0);
+      end
+    join
+    wait_result(written, base, 40000.0, "frame 3");
+    if (written < 0)
+      error("frame 3's write map was aborted after a pixel reset");
+    else begin
+      classify(salt, written, base);
+      for (int pair = 0; pair < total_pairs; pair++) begin
+        real at = pair_time[pix_frame_number % 2][pair];
+        if (pair < pix_frame_pairs && at < fall_at && pair_state[pair] != PAIR_FULL)
+          error($sformatf("frame 3 pair %0d before the pixel reset lost its stress", pair));
+        if ((pair >= pix_frame_pairs || at > fall_at + 3.0 * pix_period) && pair_state[pair] != PAIR_BLANK)
+          error($sformatf("frame 3 pair %0d after the pixel reset added stress", pair));
+        if (pair > 0 && pair_state[pair] == PAIR_FULL && pair_state[pair - 1] != PAIR_FULL)
+          error($sformatf("frame 3 pair %0d added stress after a blank pair", pair));
+      end
+    end
+    #2000.0;
+    if (!stat_flags[4])
+      error($sformatf("ended_early not raised by the pixel reset (status %h)", stat_flags));
+    if (stat_flags[5] || stat_flags[0])
+      error($sformatf("overlong or packet_rejected raised by pairs after the pixel reset (status %h)", stat_flags));
+
+    // F4 normal, with a status clear
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(20);
+    send_frame(14, 16, 0);
+    expect_full_frame(14, "frame 4 after the pixel reset");
+    kept = last_written;
+    #1000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("status %h after a clean frame and a clear", stat_flags));
+
+    // F5, memory reset once its write stream is moving
+    $display("resets: mem_rst_n in mid-frame");
+    drive_idle(60);
+    frames_before = comp_frames;
+    fork
+      send_frame(15, 16, 0);
+      begin
+        wait_write_beats(3, 20000.0, "frame 5");
+        pulse_mem_reset(300.0);
+      end
+    join
+    drive_idle(80);
+    wait_comp_frames(frames_before + 1, 20000.0, "frame 5");
+    #2000.0;
+    if (results.size() != 0)
+      error("frame 5's write map ended after the memory reset");
+    if (!stat_flags[6])
+      error($sformatf("stream_abandoned not raised (status %h)", stat_flags));
+    flush_results();
+
+    // F6 reads the stored map again from its mrd_first.
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(20);
+    send_frame(16, 16, 0);
+    expect_full_frame(16, "frame 6 after the memory reset");
+    if (last_base != kept)
+      error("frame 6 did not read the map kept from frame 4");
+    kept = last_written;
+
+    // F7, core reset while its read map is in flight, before any write beat
+    $display("resets: core_rst_n during a read map");
+    read_duty = 15;
+    begin
+      int taken = read_beats_taken;
+      real deadline = $realtime + 20000.0;
+      while (!(read_active && read_beats_taken >= taken + 3)) begin
+        if ($realtime > deadline)
+          fatal("no read map was offered after frame 6");
+        @(posedge mem_clk);
+      end
+    end
+    closing_before = closing_beats;
+    pulse_core_reset(400.0);
+    read_duty = 100;
+    send_config(8'hFF, 8'hFF);
+    drive_idle(40);
+    wait_result(written, base, 20000.0, "the closing beat of frame 7's map");
+    if (written >= 0 || closing_beats != closing_before + 1)
+      error("the read map taken before the core reset was not closed by one aborted beat");
+    send_frame(17, 16, 0);
+    expect_full_frame(17, "frame 7 after the core reset");
+    if (last_base != kept)
+      error("frame 7 did not read the map kept from frame 6");
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum length
+  // ==========================================================================
+
+  localparam real CORE_MIN = 342.0;
+  localparam real PIX_MIN  = 342.0;
+  localparam real MEM_MIN  = 240.0;
+
+  int  frame_salt = 20;
+
+  task automatic clean_frame(input string what);
+    send_config(8'hFF, 8'hFF);
+    drive_idle(24);
+    flush_results();
+    send_frame(frame_salt, 4, 0);
+    expect_full_frame(frame_salt, what);
+    frame_salt++;
+  endtask
+
+  // kind: 0 core, 1 pix, 2 mem on a read beat, 3 mem on a write beat, 4 all
+  task automatic disturbed_frame(input int kind, input int step);
+    string names [5] = '{"core", "pix", "mem (read)", "mem (write)", "all"};
+    real   offset;
+    send_config(8'hFF, 8'hFF);
+    drive_idle(4);
+    fork
+      begin
+        send_frame(frame_salt, 4, 0);
+        frame_salt++;
+      end
+      begin
+        int start_reads  = read_beats_taken;
+        int start_writes = write_beats;
+        real deadline    = $realtime + 20000.0;
+        while (!(kind == 2 ? read_beats_taken >= start_reads + 2 :
+                 kind == 3 ? write_beats >= start_writes + 2 : source_pairs >= 5)) begin
+          if ($realtime > deadline)
+            fatal($sformatf("no transfer to place the %s reset on", names[kind]));
+          @(posedge mem_clk or posedge pix_clk);
+        end
+        offset = (kind == 1 ? pix_period : kind >= 2 && kind <= 3 ? mem_period : core_period) * step + 0.37 * step;
+        #(offset);
+        case (kind)
+          0: pulse_core_reset(CORE_MIN);
+          1: pulse_pix_reset(PIX_MIN);
+          2, 3: pulse_mem_reset(MEM_MIN);
+          default: fork
+            pulse_core_reset(CORE_MIN);
+            pulse_pix_reset(PIX_MIN);
+            pulse_mem_reset(MEM_MIN);
+          join
+        endcase
+      end
+    join
+    drive_idle(150);
+    clean_frame($sformatf("the frame after a %s reset at step %0d", names[kind], step));
+  endtask
+
+  task automatic run_reset_min();
+    own_setup(1, 2);
+    fork
+      begin #(MEM_MIN);  mem_rst_n  = 1'b1; end
+      begin #(PIX_MIN);  pix_rst_n  = 1'b1; end
+      begin #(CORE_MIN); core_rst_n = 1'b1; end
+    join
+    wait_pix(12);
+    clean_frame("the first frame from a random start");
+
+    for (int step = 0; step < 5; step++)
+      disturbed_frame(0, step);
+    for (int step = 0; step < 4; step++)
+      disturbed_frame(1, step);
+    for (int step = 0; step < 3; step++)
+      disturbed_frame(2, step);
+    for (int step = 0; step < 3; step++)
+      disturbed_frame(3, step);
+    for (int step = 0; step < 2; step++)
+      disturbed_frame(4, step);
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0)
+      random_state = 1;
+
+    if (test_name == "capacity")
+      pix_period = 21.367 / 1.5;
+    if (test_name == "stalls") begin
+      comp_random = 1'b1;
+      mem_random  = 1'b1;
+      stretch     = 1'b1;
+      if (case_name == "")
+        case_name = "basic";
+    end
+    comp_ready_high = !comp_random;
+    comp_ready      = !comp_random;
+    start_clocks();
+
+    fork
+      begin
+        #(watchdog_ns);
+        fatal("watchdog: the run did not finish");
+      end
+    join_none
+
+    case (test_name)
+      "basic":      run_case("basic", 700.0);
+      "workload":   run_case("workload", 400.0);
+      "clamp":      run_case("clamp", 400.0);
+      "packets":    run_case("packets", 400.0);
+      "map_errors": run_case("map_errors", 400.0);
+      "stalls":     run_case(case_name, 400.0);
+      "capacity":   run_capacity();
+      "fifo_full":  run_fifo_full();
+      "resets":     run_resets();
+      "reset_min":  run_reset_min();
+      default:      fatal({"unknown test '", test_name, "'"});
+    endcase
+    finish_run();
+  end
+
+endmodule
