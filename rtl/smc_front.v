@@ -1,0 +1,622 @@
+// ============================================================================
+// smc_front.v   pixel input, configuration and frame sequencer
+// ============================================================================
+
+module smc_front #(
+  parameter LANES = 5
+) (
+  input  wire               clk,
+  input  wire               rst_n,
+
+  // Pixel FIFO read half
+  input  wire               pf_valid,
+  input  wire [84:0]        pf_data,
+  output wire               pf_ready,
+
+  // Far domains in reset
+  input  wire               pix_down,
+  input  wire               mem_down,
+
+  // Active configuration
+  output wire [863:0]       cfg_table,
+  output wire [4:0]         cfg_bound,
+  output wire [4:0]         cfg_out_shift,
+
+  // Frame control
+  output wire               frame_start,
+  output wire               frame_map_clear,
+  output wire [18:0]        frame_tiles,
+  output wire               frame_window,
+
+  // Tile dispatch
+  output wire [LANES-1:0]   tile_pixel_valid,
+  input  wire [LANES-1:0]   tile_pixel_ready,
+  output wire [159:0]       tile_codes,
+  output wire [15:0]        tile_blank,
+  output wire [1:0]         tile_color,
+
+  // Unit status
+  input  wire               map_error,
+  input  wire [LANES-1:0]   tile_clamped,
+  input  wire               fetch_busy,
+  input  wire [LANES-1:0]   lane_busy,
+  input  wire               pack_busy,
+  input  wire               writeback_busy,
+  input  wire               comp_busy,
+
+  // Status port
+  output wire               stat_irq,
+  output wire [7:0]         stat_flags,
+
+  // Region clock
+  output wire               clock_request
+);
+
+  // ==========================================================================
+  // Names
+  // ==========================================================================
+
+  localparam [1:0] FRAME_IDLE   = 2'd0;
+  localparam [1:0] FRAME_ACTIVE = 2'd1;
+  localparam [1:0] FRAME_DONE   = 2'd2;
+  localparam [1:0] FRAME_SKIP   = 2'd3;
+
+  localparam [2:0] PACKET_IDLE  = 3'd0;
+  localparam [2:0] PACKET_DATA  = 3'd1;
+  localparam [2:0] PACKET_CHECK = 3'd2;
+  localparam [2:0] PACKET_SKIP  = 3'd3;
+
+  localparam [5:0] LAST_REGISTER = 6'h35;
+  localparam [4:0] BOUND_MAX     = 5'd22;
+  localparam [4:0] SHIFT_MAX     = 5'd16;
+
+  // Every segment resets to the slope 2^0 - 2^0, which adds no stress
+  localparam [863:0] TABLE_RESET = {24{36'h8_0000_0000}};
+
+  // Flag bits
+  localparam F_REJECTED  = 0;
+  localparam F_DROPPED   = 1;
+  localparam F_MAP_ERROR = 2;
+  localparam F_CLAMPED   = 3;
+  localparam F_EARLY     = 4;
+  localparam F_OVERLONG  = 5;
+  localparam F_ABANDONED = 6;
+  localparam F_SKIPPED   = 7;
+
+  // ==========================================================================
+  // Head entry
+  // ==========================================================================
+
+  wire [20:0] entry_drop    = pf_data[84:64];
+  wire        entry_lost    = pf_data[63];
+  wire        entry_pending = pf_data[62];
+  wire        entry_sof     = pf_data[61];
+  wire        entry_cfg     = pf_data[60];
+  wire [59:0] entry_pair    = pf_data[59:0];
+  wire [31:0] entry_word    = pf_data[31:0];
+
+  reg  [1:0]  frame_state;
+  reg         ending;
+  reg  [20:0] pair_count;
+  reg  [20:0] frame_pairs;
+  reg         window;
+  reg         window_opened;
+  reg         start_pulse;
+  reg         drain_seen;
+
+  reg         head_taken;
+  reg  [20:0] gap_left;
+  reg         start_done;
+
+  reg  [2:0]  packet_state;
+
+  reg  [2:0]  assembly_count;
+  reg         dispatch_valid;
+  reg  [1:0]  dispatch_color;
+  reg  [LANES-1:0] out_lane;
+
+  reg         staged_geometry_valid;
+  reg         active_geometry_valid;
+  reg  [6:0]  staged_spans;
+  reg  [9:0]  staged_lines;
+
+  wire        frame_active = (frame_state == FRAME_ACTIVE);
+  wire        packet_open  = (packet_state == PACKET_DATA) | (packet_state == PACKET_CHECK);
+  reg         applying;
+
+  // Assembler room and pipeline state
+  wire        out_accept     = |(out_lane & tile_pixel_ready);
+  wire        out_free       = ~(|out_lane) | out_accept;
+  wire        out_load       = dispatch_valid & out_free;
+  wire        dispatch_free  = ~dispatch_valid | (out_load & (dispatch_color == 2'd2));
+  wire        assembly_room  = (assembly_count != 3'd7) | dispatch_free;
+  wire        pipeline_empty = (assembly_count == 3'd0) & ~dispatch_valid & ~(|out_lane);
+
+  // Drained condition
+  wire units_idle = ~fetch_busy & ~(|lane_busy) & ~pack_busy & ~writeback_busy & ~comp_busy;
+  wire front_idle = ~frame_active & ~ending & pipeline_empty;
+  wire drained    = front_idle & units_idle;
+
+  // Head actions, in order: blanks owed to the current frame, the frame
+  // start, blanks owed to the new frame, then the pair or word itself.
+  wire [20:0] gap          = head_taken ? gap_left : entry_drop;
+  wire        gap_zero     = (gap == 21'd0);
+  wire        start_wanted = (entry_pending | entry_sof) & ~start_done;
+  wire        head_go      = pf_valid & ~ending;
+
+  wire act_gap   = head_go & ~gap_zero & (~entry_pending | ~start_wanted);
+  wire act_start = head_go & ~act_gap & start_wanted;
+  wire act_item  = head_go & ~act_gap & ~start_wanted;
+
+  wire can_commit = act_start & ~frame_active & ~window & pipeline_empty & ~applying;
+  wire commit     = can_commit;
+
+  // Pair emission into the assembler
+  wire emit_fill = ending & frame_active & assembly_room;
+  wire emit_gap  = act_gap & frame_active & assembly_room;
+  wire emit_pair = act_item & ~entry_cfg & frame_active & assembly_room;
+  wire emit      = emit_fill | emit_gap | emit_pair;
+
+  wire [59:0] emit_data  = emit_pair ? entry_pair : 60'd0;
+  wire        emit_blank = ~emit_pair;
+  wire        emit_last  = emit & (pair_count == frame_pairs - 21'd1);
+
+  // A pair waits for assembler room, and a check word for the end of the
+  // previous packet's writes to the staged set.
+  wire word_wait;
+  wire item_done = act_item & ~word_wait & (entry_cfg | ~frame_active | assembly_room);
+
+  assign pf_ready = item_done;
+
+  // ==========================================================================
+  // Head bookkeeping
+  // ==========================================================================
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_taken <= 1'b0;
+      gap_left   <= 21'd0;
+      start_done <= 1'b0;
+    end else if (item_done) begin
+      head_taken <= 1'b0;
+      gap_left   <= 21'd0;
+      start_done <= 1'b0;
+    end else if (act_gap) begin
+      head_taken <= 1'b1;
+      if (!frame_active) begin
+        gap_left <= 21'd0;
+      end else if (assembly_room) begin
+        gap_left <= gap - 21'd1;
+      end else begin
+        gap_left <= gap;
+      end
+    end else if (act_start) begin
+      head_taken <= 1'b1;
+      gap_left   <= gap;
+      start_done <= commit;
+    end
+  end
+
+  // ==========================================================================
+  // Frame sequencer
+  // ==========================================================================
+
+  wire begin_end_by_start = act_start & frame_active & ~ending;
+  wire begin_end_by_reset = pix_down & frame_active & ~ending;
+  wire overlong_event     = (frame_state == FRAME_DONE) & (act_gap | (act_item & ~entry_cfg));
+
+  // Commit values
+  wire [7:0]  spans = {1'b0, staged_spans} + 8'd1;
+  wire [10:0] lines = {1'b0, staged_lines} + 11'd1;
+  wire [17:0] spans_by_lines = spans * lines;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state <= FRAME_IDLE;
+      ending      <= 1'b0;
+      pair_count  <= 21'd0;
+      frame_pairs <= 21'd0;
+    end else if (commit) begin
+      frame_state <= staged_geometry_valid ? FRAME_ACTIVE : FRAME_SKIP;
+      ending      <= 1'b0;
+      pair_count  <= 21'd0;
+      frame_pairs <= {spans_by_lines, 3'b000};
+    end else begin
+      if (begin_end_by_start | begin_end_by_reset) begin
+        ending <= 1'b1;
+      end
+      if (emit) begin
+        pair_count <= pair_count + 21'd1;
+      end
+      if (emit_last) begin
+        frame_state <= (ending | begin_end_by_start | begin_end_by_reset) ? FRAME_IDLE : FRAME_DONE;
+        ending      <= 1'b0;
+      end
+    end
+  end
+
+  // Frame window. The window opens at the commit, the region enables follow
+  // one cycle later, and the frame start comes in the cycle after that, in
+  // which every region is clocked.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window        <= 1'b0;
+      window_opened <= 1'b0;
+      start_pulse   <= 1'b0;
+      drain_seen    <= 1'b0;
+    end else begin
+      window_opened <= commit & staged_geometry_valid;
+      start_pulse   <= window_opened;
+      drain_seen    <= window & drained & ~window_opened & ~start_pulse;
+      if (commit & staged_geometry_valid) begin
+        window <= 1'b1;
+      end else if (drain_seen & drained) begin
+        window <= 1'b0;
+      end
+    end
+  end
+
+  assign frame_window = window;
+  assign frame_start  = start_pulse;
+
+  // ==========================================================================
+  // Span assembler and tile dispatch
+  // ==========================================================================
+
+  reg [419:0]      assembly_pairs;
+  reg [6:0]        assembly_blank;
+  reg [479:0]      dispatch_pixels;
+  reg [7:0]        dispatch_blank;
+  reg [LANES-1:0]  next_lane;
+  reg [159:0]      out_codes;
+  reg [15:0]       out_blank;
+  reg [1:0]        out_color;
+
+  wire span_complete = emit & (assembly_count == 3'd7);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assembly_count <= 3'd0;
+      assembly_pairs <= 420'd0;
+      assembly_blank <= 7'd0;
+    end else if (emit) begin
+      assembly_count <= assembly_count + 3'd1;
+      if (assembly_count != 3'd7) begin
+        assembly_pairs[60 * assembly_count +: 60] <= emit_data;
+        assembly_blank[assembly_count]            <= emit_blank;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_valid  <= 1'b0;
+      dispatch_color  <= 2'd0;
+      dispatch_pixels <= 480'd0;
+      dispatch_blank  <= 8'd0;
+    end else if (span_complete) begin
+      dispatch_valid  <= 1'b1;
+      dispatch_color  <= 2'd0;
+      dispatch_pixels <= {emit_data, assembly_pairs};
+      dispatch_blank  <= {emit_blank, assembly_blank};
+    end else if (out_load) begin
+      dispatch_valid  <= (dispatch_color != 2'd2);
+      dispatch_color  <= dispatch_color + 2'd1;
+    end
+  end
+
+  // Codes of one color from the sixteen pixels of the span
+  reg [159:0] color_codes;
+  reg [15:0]  pixel_blank;
+  integer k;
+
+  always @(*) begin
+    for (k = 0; k < 16; k = k + 1) begin
+      color_codes[10 * k +: 10] = dispatch_pixels[30 * k + 10 * dispatch_color +: 10];
+      pixel_blank[k]            = dispatch_blank[k / 2];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_lane  <= {LANES{1'b0}};
+      next_lane <= {{(LANES - 1){1'b0}}, 1'b1};
+      out_codes <= 160'd0;
+      out_blank <= 16'd0;
+      out_color <= 2'd0;
+    end else if (commit) begin
+      out_lane  <= {LANES{1'b0}};
+      next_lane <= {{(LANES - 1){1'b0}}, 1'b1};
+    end else if (out_load) begin
+      out_lane  <= next_lane;
+      next_lane <= {next_lane[LANES-2:0], next_lane[LANES-1]};
+      out_codes <= color_codes;
+      out_blank <= pixel_blank;
+      out_color <= dispatch_color;
+    end else if (out_accept) begin
+      out_lane  <= {LANES{1'b0}};
+    end
+  end
+
+  assign tile_pixel_valid = out_lane;
+  assign tile_codes       = out_codes;
+  assign tile_blank       = out_blank;
+  assign tile_color       = out_color;
+
+  // ==========================================================================
+  // Packet parser
+  // ==========================================================================
+
+  reg  [4:0]  packet_count;
+  reg  [4:0]  packet_length;
+  reg  [5:0]  packet_address;
+  reg  [31:0] packet_sum;
+  reg  [5:0]  apply_base;
+  reg  [4:0]  apply_length;
+  reg  [4:0]  apply_index;
+  reg  [31:0] packet_words [0:15];
+
+  wire        word_in  = act_item & entry_cfg;
+  wire        pair_in  = act_item & ~entry_cfg;
+  wire        in_frame = frame_active | ending;
+
+  wire [7:0]  header_count   = entry_word[23:16];
+  wire [8:0]  header_end     = {1'b0, entry_word[7:0]} + {1'b0, header_count} - 9'd1;
+  wire        header_good    = (entry_word[31:24] == 8'hC5) & (header_count != 8'd0) &
+                               (header_count <= 8'd16) & (entry_word[15:8] == 8'd0) &
+                               (header_end <= {3'b000, LAST_REGISTER});
+  wire [31:0] sum_with_word  = packet_sum + entry_word;
+
+  // Rejections. A word that follows a lost word closes the open packet
+  // and is then read as a header, since the lost word may have been the
+  // check word.
+  wire lost_cut      = packet_open & word_in & entry_lost;
+  wire header_in     = word_in & ((packet_state == PACKET_IDLE) | lost_cut);
+  wire reject_header = header_in & (in_frame | ~header_good);
+  wire reject_data   = word_in & ~entry_lost & (packet_state == PACKET_DATA) & in_frame;
+  wire reject_check  = word_in & ~entry_lost & (packet_state == PACKET_CHECK) &
+                       (in_frame | (sum_with_word != 32'd0));
+  wire reject_cut    = packet_open & (pair_in | act_gap | act_start | pix_down | lost_cut);
+  wire rejected      = reject_header | reject_data | reject_check | reject_cut;
+
+  // The writes of a checked packet run one word a cycle while the next
+  // packet is received. Its data word k lands two cycles after the write
+  // of word k at the earliest, so one buffer serves both.
+  wire        apply_last    = applying & (apply_index + 5'd1 == apply_length);
+  wire        check_good    = word_in & ~entry_lost & (packet_state == PACKET_CHECK) &
+                              ~in_frame & (sum_with_word == 32'd0);
+  wire        apply_start   = check_good & (~applying | apply_last);
+  wire [5:0]  apply_address = apply_base + {1'b0, apply_index};
+
+  assign word_wait = check_good & applying & ~apply_last;
+
+  // Bits 15:13 of a table word are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [31:0] apply_word    = packet_words[apply_index[3:0]];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        apply_write   = applying;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_state   <= PACKET_IDLE;
+      packet_count   <= 5'd0;
+      packet_length  <= 5'd0;
+      packet_address <= 6'd0;
+      packet_sum     <= 32'd0;
+    end else begin
+      if (reject_header) begin
+        packet_state <= PACKET_SKIP;
+      end else if (header_in) begin
+        packet_state   <= PACKET_DATA;
+        packet_count   <= 5'd0;
+        packet_length  <= header_count[4:0];
+        packet_address <= entry_word[5:0];
+        packet_sum     <= entry_word;
+      end else begin
+        case (packet_state)
+          PACKET_DATA: begin
+            if (reject_cut) begin
+              packet_state <= (pair_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
+            end else if (reject_data) begin
+              packet_state <= PACKET_SKIP;
+            end else if (word_in) begin
+              packet_count <= packet_count + 5'd1;
+              packet_sum   <= sum_with_word;
+              if (packet_count + 5'd1 == packet_length) begin
+                packet_state <= PACKET_CHECK;
+              end
+            end
+          end
+          PACKET_CHECK: begin
+            if (reject_cut) begin
+              packet_state <= (pair_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
+            end else if (reject_check) begin
+              packet_state <= PACKET_IDLE;
+            end else if (apply_start) begin
+              packet_state <= PACKET_IDLE;
+            end
+          end
+          PACKET_SKIP: begin
+            if (pair_in | act_gap | act_start) begin
+              packet_state <= PACKET_IDLE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Staged-set writes
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applying     <= 1'b0;
+      apply_base   <= 6'd0;
+      apply_length <= 5'd0;
+      apply_index  <= 5'd0;
+    end else if (apply_start) begin
+      applying     <= 1'b1;
+      apply_base   <= packet_address;
+      apply_length <= packet_length;
+      apply_index  <= 5'd0;
+    end else if (apply_last) begin
+      applying     <= 1'b0;
+    end else if (applying) begin
+      apply_index  <= apply_index + 5'd1;
+    end
+  end
+
+  // Packet buffer
+  always @(posedge clk) begin
+    if (word_in & ~entry_lost & (packet_state == PACKET_DATA)) begin
+      packet_words[packet_count[3:0]] <= entry_word;
+    end
+  end
+
+  // ==========================================================================
+  // Staged registers
+  // ==========================================================================
+
+  reg [863:0] staged_table;
+  reg [4:0]   staged_bound;
+  reg [4:0]   staged_out_shift;
+  reg         staged_map_clear;
+  reg [7:0]   staged_mask;
+  reg [7:0]   staged_clear;
+
+  wire [4:0] segment = apply_address[5:1];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_table          <= TABLE_RESET;
+      staged_bound          <= BOUND_MAX;
+      staged_spans          <= 7'd0;
+      staged_lines          <= 10'd0;
+      staged_geometry_valid <= 1'b0;
+      staged_out_shift      <= 5'd0;
+      staged_map_clear      <= 1'b0;
+      staged_mask           <= 8'd0;
+      staged_clear          <= 8'd0;
+    end else if (commit) begin
+      if (staged_geometry_valid) begin
+        staged_map_clear <= 1'b0;
+      end
+      staged_clear <= 8'd0;
+    end else if (apply_write) begin
+      if (apply_address < 6'h30) begin
+        if (apply_address[0] == 1'b0) begin
+          staged_table[36 * segment +: 10]      <= apply_word[9:0];
+          staged_table[36 * segment + 10 +: 16] <= apply_word[31:16];
+        end else begin
+          staged_table[36 * segment + 26 +: 4]  <= apply_word[3:0];
+          staged_table[36 * segment + 30]       <= apply_word[4];
+          staged_table[36 * segment + 31 +: 4]  <= apply_word[11:8];
+          staged_table[36 * segment + 35]       <= apply_word[12];
+        end
+      end
+      case (apply_address)
+        6'h30: staged_bound <= (apply_word[4:0] > BOUND_MAX) ? BOUND_MAX : apply_word[4:0];
+        6'h31: begin
+          staged_spans          <= apply_word[6:0];
+          staged_lines          <= apply_word[25:16];
+          staged_geometry_valid <= 1'b1;
+        end
+        6'h32: staged_out_shift <= (apply_word[4:0] > SHIFT_MAX) ? SHIFT_MAX : apply_word[4:0];
+        6'h33: staged_map_clear <= apply_word[0];
+        6'h34: staged_mask      <= apply_word[7:0];
+        6'h35: staged_clear     <= apply_word[7:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Active registers
+  // ==========================================================================
+
+  reg [863:0] active_table;
+  reg [4:0]   active_bound;
+  reg [6:0]   active_spans;
+  reg [9:0]   active_lines;
+  reg [4:0]   active_out_shift;
+  reg [7:0]   active_mask;
+  reg         map_clear_q;
+  reg [18:0]  tiles_q;
+
+  wire geometry_change = active_geometry_valid &
+                         ((staged_spans != active_spans) | (staged_lines != active_lines));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_table          <= TABLE_RESET;
+      active_bound          <= BOUND_MAX;
+      active_spans          <= 7'd0;
+      active_lines          <= 10'd0;
+      active_geometry_valid <= 1'b0;
+      active_out_shift      <= 5'd0;
+      active_mask           <= 8'd0;
+      map_clear_q           <= 1'b0;
+      tiles_q               <= 19'd0;
+    end else if (commit) begin
+      active_table          <= staged_table;
+      active_bound          <= staged_bound;
+      active_spans          <= staged_spans;
+      active_lines          <= staged_lines;
+      active_geometry_valid <= staged_geometry_valid;
+      active_out_shift      <= staged_out_shift;
+      active_mask           <= staged_mask;
+      map_clear_q           <= staged_map_clear | geometry_change;
+      tiles_q               <= {spans_by_lines, 1'b0} + {1'b0, spans_by_lines};
+    end
+  end
+
+  assign cfg_table       = active_table;
+  assign cfg_bound       = active_bound;
+  assign cfg_out_shift   = active_out_shift;
+  assign frame_map_clear = map_clear_q;
+  assign frame_tiles     = tiles_q;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  reg [7:0] flags;
+  reg       irq;
+
+  wire [7:0] events;
+
+  assign events[F_REJECTED]  = rejected;
+  assign events[F_DROPPED]   = pf_valid & ~head_taken & ((entry_drop != 21'd0) | entry_lost);
+  assign events[F_MAP_ERROR] = map_error;
+  assign events[F_CLAMPED]   = |tile_clamped;
+  assign events[F_EARLY]     = begin_end_by_start | begin_end_by_reset;
+  assign events[F_OVERLONG]  = overlong_event;
+  assign events[F_ABANDONED] = mem_down & window;
+  assign events[F_SKIPPED]   = commit & ~staged_geometry_valid;
+
+  wire [7:0] flags_next = (flags & ~(commit ? staged_clear : 8'd0)) | events;
+  wire [7:0] mask_next  = commit ? staged_mask : active_mask;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= 8'd0;
+      irq   <= 1'b0;
+    end else begin
+      flags <= flags_next;
+      irq   <= |(flags_next & mask_next);
+    end
+  end
+
+  assign stat_flags = flags;
+  assign stat_irq   = irq;
+
+  // ==========================================================================
+  // Region clock request
+  // ==========================================================================
+
+  assign clock_request = pf_valid | window | ending | packet_open | applying |
+                         comp_busy | ~pipeline_empty;
+
+endmodule
