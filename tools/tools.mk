@@ -57,19 +57,19 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC      ?= constraints/func.sdc
 
 # Barred from synthesis: probe and power-domain cells, the spare-cell macro,
-# delay cells, three-state drivers, and every flop with an enable or a scan
-# input. Scan is inserted in layout by swapping each plain flop for its twin.
+# delay cells, three-state drivers, and scan flops, since the layout swaps
+# each flop for its scan twin.
 SYNTH_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__macro_sparecell \
                   sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* \
                   sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__ebufn_* \
                   sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* \
-                  sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_* \
                   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
-# Constraints that synthesis reads but does not use. Any other SDC warning
-# stops the build, since it means a constraint failed or matched nothing.
-SYNTH_SDC_UNREAD := a limit on such an object is not read
+# Constraints that synthesis reads but does not use, and netlist queries that
+# it answers from the RTL (the scan chains do not exist yet). Any other SDC
+# warning stops the build, since a constraint failed or matched nothing.
+SYNTH_SDC_UNREAD := a limit on such an object is not read|follows the text: in the netlist it may find less
 
 SYNTH_SETTINGS  = $(TOP) $(LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(SYNTH_DONT_USE) $(RTL_INCLUDES) $(RTL_DEFINES)
 SYNTH_INPUTS    = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
