@@ -96,7 +96,8 @@ set_output_delay {*}$outside(core_clk) -min 0.0 $core_outputs
 # no chain reaches yet get no delay.
 proc chain_clock {cells} {
     foreach cell $cells {
-        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+        if {[get_full_name $cell] eq ""} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
             foreach clock [get_property $pin clocks] {
                 return [get_name $clock]
             }
