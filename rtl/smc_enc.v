@@ -22,76 +22,62 @@ module smc_enc #(
   localparam [31:0] DITHER_SEED = 32'h9E3779B9 ^ LANE;
 
   // ==========================================================================
-  // Fill buffers
+  // Residual store
   // ==========================================================================
 
-  // Entry 0 of each buffer is unused: the base of a tile is kept apart and
-  // entries 1 to 15 hold the 33-bit residuals against it.
-  reg        fill_buffer;
+  // One store holds residuals 1 to 15 of a tile against its base. The next
+  // tile may fill it while it is coded, because coding starts at most one
+  // cycle after the next tile's first value and then reads entry k before
+  // the fill writes it.
+  reg        fill_parity;
   reg [3:0]  fill_count;
   reg [31:0] base_value [0:1];
-  reg [32:0] delta [0:31];
+  reg [32:0] residual_store [1:15];
 
-  wire [31:0] fill_base  = base_value[fill_buffer];
+  wire [31:0] fill_base  = base_value[fill_parity];
   wire [32:0] fill_delta = {1'b0, in_value} - {1'b0, fill_base};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_buffer <= 1'b0;
+      fill_parity <= 1'b0;
       fill_count  <= 4'd0;
     end else if (in_valid) begin
       fill_count <= fill_count + 4'd1;
       if (fill_count == 4'd15)
-        fill_buffer <= ~fill_buffer;
+        fill_parity <= ~fill_parity;
     end
   end
 
   always @(posedge clk) begin
     if (in_valid && fill_count == 4'd0)
-      base_value[fill_buffer] <= in_value;
+      base_value[fill_parity] <= in_value;
     if (in_valid && fill_count != 4'd0)
-      delta[{fill_buffer, fill_count}] <= fill_delta;
+      residual_store[fill_count] <= fill_delta;
   end
-
-  // A buffer is held from its tile's first value until coding starts. Coding
-  // reads each entry before a new fill can reach it, so the next pass may
-  // start as soon as the buffer that it will fill is no longer held.
-  reg  [1:0] held;
-  wire       next_buffer = (fill_count == 4'd0) ? fill_buffer : ~fill_buffer;
-
-  assign ready_for_tile = ~held[next_buffer];
 
   // ==========================================================================
   // Residual range
   // ==========================================================================
 
-  reg        compare_valid;
-  reg        compare_first;
-  reg        compare_final;
-  reg        compare_buffer;
-  reg [32:0] compare_delta;
+  // The unsigned extremes are compared, and the residuals that go with them
+  // are kept beside them, so no subtract sits in front of a compare.
+  reg [31:0] value_max;
+  reg [31:0] value_min;
   reg [32:0] delta_max;
   reg [32:0] delta_min;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      compare_valid <= 1'b0;
-    else
-      compare_valid <= in_valid & (fill_count != 4'd0);
-  end
+  wire range_first = in_valid && (fill_count == 4'd1);
+  wire range_next  = in_valid && (fill_count > 4'd1);
 
   always @(posedge clk) begin
-    compare_first  <= (fill_count == 4'd1);
-    compare_final  <= (fill_count == 4'd15);
-    compare_buffer <= fill_buffer;
-    compare_delta  <= fill_delta;
-  end
-
-  always @(posedge clk) begin
-    if (compare_valid && (compare_first || $signed(compare_delta) > $signed(delta_max)))
-      delta_max <= compare_delta;
-    if (compare_valid && (compare_first || $signed(compare_delta) < $signed(delta_min)))
-      delta_min <= compare_delta;
+    if (range_first || (range_next && in_value > value_max)) begin
+      value_max <= in_value;
+      delta_max <= fill_delta;
+    end
+    if (range_first || (range_next && in_value < value_min)) begin
+      value_min <= in_value;
+      delta_min <= fill_delta;
+    end
   end
 
   // ==========================================================================
@@ -99,17 +85,17 @@ module smc_enc #(
   // ==========================================================================
 
   reg decide_valid;
-  reg decide_buffer;
+  reg decide_parity;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       decide_valid <= 1'b0;
     else
-      decide_valid <= compare_valid & compare_final;
+      decide_valid <= in_valid & (fill_count == 4'd15);
   end
 
   always @(posedge clk) begin
-    decide_buffer <= compare_buffer;
+    decide_parity <= fill_parity;
   end
 
   wire flat   = (delta_max == 33'd0) && (delta_min == 33'd0);
@@ -147,14 +133,16 @@ module smc_enc #(
   wire       over_bound = twelve && (drop_needed > cfg_bound);
   wire [4:0] tile_drop  = !twelve ? 5'd0 : over_bound ? cfg_bound : drop_needed;
 
-  reg [1:0] decided;
-  reg [1:0] decided_mode [0:1];
-  reg [4:0] decided_drop [0:1];
+  reg       decided;
+  reg [1:0] decided_mode;
+  reg [4:0] decided_drop;
+  reg       decided_parity;
 
   always @(posedge clk) begin
     if (decide_valid) begin
-      decided_mode[decide_buffer] <= tile_mode;
-      decided_drop[decide_buffer] <= tile_drop;
+      decided_mode   <= tile_mode;
+      decided_drop   <= tile_drop;
+      decided_parity <= decide_parity;
     end
   end
 
@@ -162,97 +150,97 @@ module smc_enc #(
   // Residual coding
   // ==========================================================================
 
-  reg        code_buffer;
-  reg        residual_active;
-  reg        residual_buffer;
-  reg [3:0]  residual_index;
-  reg        shift_valid;
-  reg        shift_last;
-  reg [33:0] shift_sum;
-  reg [31:0] dither_state;
+  reg         residual_active;
+  reg [3:0]   residual_index;
+  reg         shift_valid;
+  reg         shift_last;
+  reg [33:0]  shift_sum;
+  reg [31:0]  dither_state;
+  reg         assembly_done;
+  reg [218:0] assembly;
+  reg [1:0]   unstarted;
 
-  wire       code_start      = decided[code_buffer] & ~residual_active & ~shift_valid
-                               & (~coded_valid | coded_ready);
-  wire [1:0] start_mode      = decided_mode[code_buffer];
-  wire [4:0] start_drop      = decided_drop[code_buffer];
-  wire       start_residuals = code_start & (start_mode != 2'd0);
+  wire       hand_over       = assembly_done & (~coded_valid | coded_ready);
+  wire       code_start      = decided & ~residual_active & ~shift_valid & (~assembly_done | hand_over);
+  wire       start_residuals = code_start & (decided_mode != 2'd0);
 
-  // Residual 1 is read in the cycle that coding starts, so a tile takes 16
-  // cycles from start to coded_valid and the next can start at its hand-over.
+  // Residual 1 is coded in the cycle that coding starts, so a tile takes 16
+  // cycles from start to hand-over and the next starts at the hand-over.
+  // Each entry is read one cycle ahead into read_delta. The index rests at 1,
+  // and the decided drop holds until the last residual is coded, because the
+  // next tile is decided only after that.
+  reg  [32:0] read_delta;
+
   wire        residual_fire = start_residuals | residual_active;
-  wire        read_buffer   = residual_active ? residual_buffer : code_buffer;
-  wire [3:0]  read_index    = residual_active ? residual_index : 4'd1;
-  wire [4:0]  read_drop     = residual_active ? coded_bits[6:2] : start_drop;
-  wire [32:0] read_delta    = delta[{read_buffer, read_index}];
-  wire [31:0] dither_bits   = dither_state & ~(32'hFFFFFFFF << read_drop);
+  wire [3:0]  next_index    = !residual_fire ? residual_index
+                              : (residual_index == 4'd15) ? 4'd1 : residual_index + 4'd1;
+  wire [31:0] dither_bits   = dither_state & ~(32'hFFFFFFFF << decided_drop);
   wire [33:0] dithered      = {read_delta[32], read_delta} + {2'd0, dither_bits};
+
+  // A new pass is safe when every stored tile has started coding, or when one
+  // has not and the output register is empty. The tile being coded then
+  // started within five cycles of the previous pass start, so it is handed
+  // over, and the stored tile starts, before the new tile's second value
+  // reaches the store. This holds because a pass takes at least 16 cycles
+  // and its first value reaches the store four cycles after it starts.
+  wire tile_arrives = in_valid & (fill_count == 4'd0);
+
+  assign ready_for_tile = (unstarted == 2'd0) | ((unstarted == 2'd1) & ~coded_valid);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held            <= 2'b00;
-      decided         <= 2'b00;
+      unstarted       <= 2'd0;
+      decided         <= 1'b0;
       tile_clamped    <= 1'b0;
-      code_buffer     <= 1'b0;
       residual_active <= 1'b0;
-      residual_buffer <= 1'b0;
-      residual_index  <= 4'd0;
+      residual_index  <= 4'd1;
       shift_valid     <= 1'b0;
       shift_last      <= 1'b0;
       dither_state    <= DITHER_SEED;
+      assembly_done   <= 1'b0;
       coded_valid     <= 1'b0;
     end else begin
-      if (in_valid && fill_count == 4'd0)
-        held[fill_buffer] <= 1'b1;
-      if (code_start)
-        held[code_buffer] <= 1'b0;
+      unstarted <= unstarted + {1'b0, tile_arrives} - {1'b0, code_start};
 
       if (decide_valid)
-        decided[decide_buffer] <= 1'b1;
-      if (code_start)
-        decided[code_buffer] <= 1'b0;
+        decided <= 1'b1;
+      else if (code_start)
+        decided <= 1'b0;
 
       tile_clamped <= decide_valid & over_bound;
 
-      if (code_start)
-        code_buffer <= ~code_buffer;
-
-      if (start_residuals) begin
-        residual_active <= 1'b1;
-        residual_buffer <= code_buffer;
-        residual_index  <= 4'd2;
-      end else if (residual_active) begin
-        residual_index <= residual_index + 4'd1;
-        if (residual_index == 4'd15)
-          residual_active <= 1'b0;
-      end
+      if (residual_fire)
+        residual_active <= (residual_index != 4'd15);
+      residual_index <= next_index;
 
       shift_valid <= residual_fire;
-      shift_last  <= residual_fire & (read_index == 4'd15);
+      shift_last  <= residual_fire & (residual_index == 4'd15);
 
       if (residual_fire)
         dither_state <= (dither_state >> 1) ^ (dither_state[0] ? DITHER_MASK : 32'd0);
 
-      coded_valid <= (code_start & ~start_residuals)
-                     | (shift_valid & shift_last)
-                     | (coded_valid & ~coded_ready);
+      assembly_done <= (code_start & ~start_residuals)
+                       | (shift_valid & shift_last)
+                       | (assembly_done & ~hand_over);
+
+      coded_valid <= hand_over | (coded_valid & ~coded_ready);
     end
   end
 
   always @(posedge clk) begin
-    shift_sum <= dithered;
+    read_delta <= residual_store[next_index];
+    shift_sum  <= dithered;
   end
 
   // ==========================================================================
   // Residual saturation and packing
   // ==========================================================================
 
-  assign coded_mode = coded_bits[1:0];
+  wire [33:0] shifted = $signed(shift_sum) >>> assembly[6:2];
 
-  wire [33:0] shifted     = $signed(shift_sum) >>> coded_bits[6:2];
-
-  wire        inside_4  = (shifted[33:3] == 31'd0) || (shifted[33:3] == {31{1'b1}});
-  wire        inside_8  = (shifted[33:7] == 27'd0) || (shifted[33:7] == {27{1'b1}});
-  wire        inside_12 = (shifted[33:11] == 23'd0) || (shifted[33:11] == {23{1'b1}});
+  wire        inside_4    = (shifted[33:3] == 31'd0) || (shifted[33:3] == {31{1'b1}});
+  wire        inside_8    = (shifted[33:7] == 27'd0) || (shifted[33:7] == {27{1'b1}});
+  wire        inside_12   = (shifted[33:11] == 23'd0) || (shifted[33:11] == {23{1'b1}});
   wire [3:0]  residual_4  = inside_4 ? shifted[3:0] : (shifted[33] ? 4'h8 : 4'h7);
   wire [7:0]  residual_8  = inside_8 ? shifted[7:0] : (shifted[33] ? 8'h80 : 8'h7F);
   wire [11:0] residual_12 = inside_12 ? shifted[11:0] : (shifted[33] ? 12'h800 : 12'h7FF);
@@ -262,17 +250,17 @@ module smc_enc #(
   reg [179:0] next_field;
 
   always @* begin
-    case (coded_mode)
+    case (assembly[1:0])
       2'd1: begin
-        next_field          = {4'd0, coded_bits[218:43]};
+        next_field          = {4'd0, assembly[218:43]};
         next_field[59:56]   = residual_4;
       end
       2'd2: begin
-        next_field          = {8'd0, coded_bits[218:47]};
+        next_field          = {8'd0, assembly[218:47]};
         next_field[119:112] = residual_8;
       end
       default: begin
-        next_field          = {12'd0, coded_bits[218:51]};
+        next_field          = {12'd0, assembly[218:51]};
         next_field[179:168] = residual_12;
       end
     endcase
@@ -280,13 +268,24 @@ module smc_enc #(
 
   always @(posedge clk) begin
     if (code_start) begin
-      coded_bits[1:0]    <= start_mode;
-      coded_bits[6:2]    <= start_drop;
-      coded_bits[38:7]   <= base_value[code_buffer];
-      coded_bits[218:39] <= 180'd0;
+      assembly[1:0]    <= decided_mode;
+      assembly[6:2]    <= decided_drop;
+      assembly[38:7]   <= base_value[decided_parity];
+      assembly[218:39] <= 180'd0;
     end else if (shift_valid) begin
-      coded_bits[218:39] <= next_field;
+      assembly[218:39] <= next_field;
     end
   end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (hand_over)
+      coded_bits <= assembly;
+  end
+
+  assign coded_mode = coded_bits[1:0];
 
 endmodule

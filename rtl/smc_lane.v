@@ -189,17 +189,17 @@ module smc_lane #(
   // ==========================================================================
 
   // Tiles between the start of their pass and their hand-over to the packer.
-  reg [1:0] tiles_held;
+  reg [2:0] tiles_held;
 
   wire coded_take = coded_valid & coded_ready;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      tiles_held <= 2'd0;
+      tiles_held <= 3'd0;
     else
-      tiles_held <= tiles_held + {1'b0, pass_start} - {1'b0, coded_take};
+      tiles_held <= tiles_held + {2'd0, pass_start} - {2'd0, coded_take};
   end
 
-  assign lane_busy = pixel_full | (tiles_held != 2'd0) | dec_busy;
+  assign lane_busy = pixel_full | (tiles_held != 3'd0) | dec_busy;
 
 endmodule
