@@ -50,3 +50,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains into scan_in and scan_out, which the RTL ties low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*_fifo.wr_gray", "u_*_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code, so one bit changes at a step, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*_reset.u_request_sync.second_stage", "u_*_fifo.wr_ack_q", "u_*_fifo.rd_ack_q"]
+reason = "far reset requests and their acknowledges, levels that the handshake holds until they are seen, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_*_fifo.store"]
+reason = "FIFO words, read only while the synchronized write pointer shows them written and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "pix_rst_n", "mem_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, asserted at once and released through the reset synchronizer of their own domain"
