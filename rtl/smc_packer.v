@@ -47,7 +47,6 @@ module smc_packer #(
   reg [4:0]       slot_pointer;
   reg [11:0]      drain_word;
   reg [4:0]       drain_slot;
-  reg [11:0]      merged_word;
 
   // ==========================================================================
   // Tile selection
@@ -168,32 +167,14 @@ module smc_packer #(
   // Aligner
   // ==========================================================================
 
-  reg         align_valid;
-  reg [218:0] align_bits;
-  reg [4:0]   align_offset;
-  reg [4:0]   align_slot;
-  reg [11:0]  align_end_word;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      align_valid <= 1'b0;
-    else
-      align_valid <= accept | flush;
-  end
-
-  always @(posedge clk) begin
-    align_bits     <= accept ? selected_bits : 219'd0;
-    align_offset   <= bit_pointer[4:0];
-    align_slot     <= slot_pointer;
-    align_end_word <= next_pointer[16:5];
-  end
-
   // Shift the tile to its bit offset, then rotate it by whole words so that
-  // tile word i lands on slot lane (slot + i) mod 8.
-  wire [255:0] shifted = {37'd0, align_bits} << align_offset;
-  wire [8:0]   rotation = {1'b0, align_slot[2:0], 5'd0};
-  wire [255:0] rotated  = (shifted << rotation) | (shifted >> (9'd256 - rotation));
-  wire [31:0]  keep    = ~(32'hFFFFFFFF << align_offset);
+  // tile word i lands on slot lane (slot + i) mod 8. A flush writes zeros.
+  wire [218:0] tile_bits = (frame_state == TILES) ? selected_bits : 219'd0;
+  wire [255:0] shifted   = {37'd0, tile_bits} << bit_pointer[4:0];
+  wire [8:0]   rotation  = {1'b0, slot_pointer[2:0], 5'd0};
+  wire [255:0] rotated   = (shifted << rotation) | (shifted >> (9'd256 - rotation));
+  wire [31:0]  keep      = ~(32'hFFFFFFFF << bit_pointer[4:0]);
+  wire         merge     = accept | flush;
 
   // ==========================================================================
   // Word staging
@@ -209,11 +190,11 @@ module smc_packer #(
 
   always @* begin
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      distance         = slot[5:0] - {1'b0, align_slot};
-      if (slot[5:0] < {1'b0, align_slot})
+      distance         = slot[5:0] - {1'b0, slot_pointer};
+      if (slot[5:0] < {1'b0, slot_pointer})
         distance = distance + SLOTS;
-      slot_first[slot] = align_valid && (distance == 0);
-      slot_fill[slot]  = align_valid && (distance < 8);
+      slot_first[slot] = merge && (distance == 0);
+      slot_fill[slot]  = merge && (distance < 8);
     end
   end
 
@@ -226,20 +207,13 @@ module smc_packer #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      merged_word <= 12'd0;
-    else if (align_valid)
-      merged_word <= align_end_word;
-  end
-
   // ==========================================================================
   // Bank allocator
   // ==========================================================================
 
   // Word w goes to bank w mod 4, row (w div 4) mod 512. A word is written
   // only once it is complete and the ring slot 2048 words back has been read.
-  wire [11:0] complete_words = merged_word - drain_word;
+  wire [11:0] complete_words = bit_pointer[16:5] - drain_word;
   wire [11:0] ring_room      = words_read + 12'd2048 - drain_word;
   wire [2:0]  complete_limit = (complete_words > 12'd4) ? 3'd4 : complete_words[2:0];
   wire [2:0]  room_limit     = (ring_room > 12'd4) ? 3'd4 : ring_room[2:0];
