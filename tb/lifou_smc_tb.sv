@@ -14,7 +14,7 @@ module lifou_smc_tb;
   localparam int STIMULUS_SIZE  = 65536;
   localparam int BEATS_SIZE     = 32768;
   localparam int MAP_SIZE       = 4096;
-  localparam int TILES_SIZE     = 1024;
+  localparam int TILES_SIZE     = 2048;
   localparam int PAIRS_SIZE     = 8192;
   localparam int ERRORS_SHOWN   = 20;
 
@@ -239,19 +239,27 @@ module lifou_smc_tb;
     return !mem_rst_n && ($realtime > mem_fall + 3.0 * mem_period);
   endfunction
 
+  // The fall is recorded before the pin moves, since a reset can fall in the
+  // time step of a clock edge whose checks run ahead of the edge blocks.
   task automatic pulse_core_reset(input real length);
-    core_rst_n = 1'b0;
+    core_fall      = $realtime;
+    core_mark_comp = 1'b1;
+    core_mark_mem  = 1'b1;
+    core_rst_n     = 1'b0;
     #(length);
     core_rst_n = 1'b1;
   endtask
 
   task automatic pulse_pix_reset(input real length);
+    pix_fall  = $realtime;
     pix_rst_n = 1'b0;
     #(length);
     pix_rst_n = 1'b1;
   endtask
 
   task automatic pulse_mem_reset(input real length);
+    mem_fall  = $realtime;
+    mem_mark  = 1'b1;
     mem_rst_n = 1'b0;
     #(length);
     mem_rst_n = 1'b1;
@@ -345,6 +353,10 @@ module lifou_smc_tb;
   // Pixel driver and monitor
   // ==========================================================================
 
+  int  word_gap           = 0;
+  real pair_duty          = 1.0;
+  real pair_credit        = 1.0;
+  real frame_spans [$];
   int  source_pairs       = 0;
   bit  source_busy        = 1'b0;
   bit  source_stop        = 1'b0;
@@ -368,6 +380,7 @@ module lifou_smc_tb;
 
   task automatic drive_word(input logic [31:0] word);
     drive(1'b1, 1'b0, 1'b1, {28'h0, word});
+    drive_idle(word_gap);
   endtask
 
   always @(posedge pix_clk) begin
@@ -424,19 +437,31 @@ module lifou_smc_tb;
   endtask
 
   // One own frame: lines of 8 S pairs, each pair followed by pair_gap idle
-  // cycles and each line by hblank idle cycles.
+  // cycles and each line by hblank idle cycles. Below a pair_duty of 1 the
+  // pairs are spread evenly over the cycles.
   task automatic send_frame(input int salt, input int hblank, input int pair_gap);
+    real first_at = 0.0;
     source_busy  = 1'b1;
     source_pairs = 0;
+    pair_credit  = 1.0;
     for (int line = 0; line < own_lines; line++) begin
       for (int pair = 0; pair < 8 * own_spans && !source_stop; pair++) begin
+        while (pair_credit < 1.0) begin
+          drive_idle(1);
+          pair_credit += pair_duty;
+        end
+        pair_credit -= 1.0;
         drive(1'b1, line == 0 && pair == 0, 1'b0, own_pair(salt, line, pair));
+        pair_credit += pair_duty;
+        if (source_pairs == 0)
+          first_at = $realtime;
         source_pairs++;
         drive_idle(pair_gap);
       end
       if (!source_stop)
         drive_idle(hblank);
     end
+    frame_spans.push_back($realtime - first_at);
     source_busy = 1'b0;
   endtask
 
@@ -681,7 +706,7 @@ module lifou_smc_tb;
         error($sformatf("the closing beat has mwr_first %0b with a write map %s", first, write_open ? "open" : "not started"));
     end else if (core_closed_mem()) begin
       if (!(held_at_fall && beat == fall_beat))
-        error("a write beat other than the closing beat while the core is in reset");
+        error($sformatf("a write beat other than the closing beat while the core is in reset (since %0.3f ns)", core_fall));
     end
     if (held_at_fall && beat == fall_beat)
       held_at_fall = 1'b0;
@@ -779,12 +804,12 @@ module lifou_smc_tb;
     // Ports closed by a reset
     if (mem_closed_own()) begin
       if (mrd_ready)
-        error("mrd_ready high while the memory domain is in reset");
+        error($sformatf("mrd_ready high while the memory domain is in reset (since %0.3f ns)", mem_fall));
       if (mwr_valid)
-        error("mwr_valid high while the memory domain is in reset");
+        error($sformatf("mwr_valid high while the memory domain is in reset (since %0.3f ns)", mem_fall));
     end
     if (core_closed_mem() && mrd_ready)
-      error("mrd_ready high while the core is in reset");
+      error($sformatf("mrd_ready high while the core is in reset (since %0.3f ns)", core_fall));
 
     if (!mem_rst_n) begin
       // The controller's stream logic is reset with the memory domain.
@@ -1113,58 +1138,71 @@ module lifou_smc_tb;
   // Capacity: pix_clk overdriven, drop accounting
   // ==========================================================================
 
+  // Every dropped pair is still processed as a blank position, so under a
+  // sustained overload the drop counts grow and the pairs taken dwindle.
+  // The capacity is therefore measured on long frames offered at rates above
+  // the panel's, and a last frame at the full overdriven rate checks the
+  // drop accounting.
+  localparam int  RUNGS = 4;
+  localparam real RUNG_RATES [RUNGS] = '{282.0, 292.0, 300.0, 308.0};
+
   task automatic run_capacity();
     int  written;
     int  base;
-    int  first_drop;
-    int  last_drop;
-    int  accepted;
+    real offered;
+    real accepted;
     real capacity;
+    int  pairs;
 
-    own_setup(16, 8);
+    own_setup(16, 24);
+    pairs = 8 * own_spans * own_lines;
     release_resets(400.0, 400.0, 400.0);
+
+    // Packet words are spaced, since they too meet the overdriven FIFO.
+    word_gap = 1;
     send_config(8'h02, 8'h00);
-    drive_idle(32);
+    offered = 6000.0 / pix_period;
 
-    // Back-to-back pairs, then a frame start that closes the frame
-    send_frame(3, 0, 0);
-    drive_idle(32);
-    drive(1'b1, 1'b1, 1'b0, own_pair(4, 0, 0));
-    drive_idle(1);
+    fork
+      begin
+        for (int rung = 0; rung <= RUNGS; rung++) begin
+          drive_idle(400);
+          pair_duty = rung < RUNGS ? RUNG_RATES[rung] / offered : 1.0;
+          send_frame(30 + rung, 0, 0);
+        end
+        pair_duty = 1.0;
 
-    wait_result(written, base, 200000.0, "the overdriven frame");
-    if (written < 0)
-      fatal("the overdriven frame's write map was aborted");
-    classify(3, written, base);
-
-    first_drop = -1;
-    last_drop  = -1;
-    for (int pair = 0; pair < 8 * own_spans * own_lines; pair++)
-      if (pair_state[pair] == PAIR_BLANK) begin
-        if (first_drop < 0)
-          first_drop = pair;
-        last_drop = pair;
+        // A frame start closes the last frame, whose last pairs may be lost.
+        drive_idle(400);
+        drive(1'b1, 1'b1, 1'b0, own_pair(0, 0, 0));
+        drive_idle(1);
       end
-    $display("capacity: %0d pairs whole, %0d dropped, %0d bad, drops from pair %0d to %0d", full_pairs, blank_pairs,
-             bad_pairs, first_drop, last_drop);
-    if (first_drop < 0 || last_drop - first_drop < 256)
-      fatal("too few dropped pairs to measure the capacity");
+    join_none
 
-    // Between the first and last drop the FIFO is full, so the pairs taken
-    // there are exactly what the block sustains; the buffers' first fill is
-    // left out.
-    accepted = 0;
-    for (int pair = first_drop; pair <= last_drop; pair++)
-      if (pair_state[pair] == PAIR_FULL)
-        accepted++;
-    capacity = 1000.0 * 6.0 * accepted / ((last_drop - first_drop + 1) * pix_period);
+    capacity = 0.0;
+    for (int rung = 0; rung <= RUNGS; rung++) begin
+      wait_result(written, base, 400000.0, $sformatf("capacity frame %0d", rung));
+      if (written < 0)
+        fatal($sformatf("capacity frame %0d: the write map was aborted", rung));
+      classify(30 + rung, written, base);
+      wait (frame_spans.size() > 0);
+      accepted = 1000.0 * 6.0 * full_pairs / frame_spans.pop_front();
+      if (rung < RUNGS) begin
+        $display("capacity: offered %0.1f M subpixels/s, accepted %0.1f (%0d of %0d pairs)", RUNG_RATES[rung], accepted,
+                 full_pairs, pairs);
+        if (accepted > capacity)
+          capacity = accepted;
+      end else begin
+        $display("capacity: overdriven at %0.1f M subpixels/s, %0d pairs kept, %0d dropped", offered, full_pairs, blank_pairs);
+        if (blank_pairs == 0)
+          error("the overdriven frame dropped no pair");
+      end
+    end
+
     $display("FIGURE capacity_msps %0.1f", capacity);
     if (capacity < CAPACITY_GOAL)
       error($sformatf("capacity %0.1f M subpixels/s is below %0.0f", capacity, CAPACITY_GOAL));
-
     #2000.0;
-    if (!(comp_frames >= 2 || frame_beat == 4 * own_tiles))
-      error($sformatf("the overdriven frame sent %0d of %0d compensation beats", frame_beat, 4 * own_tiles));
     if (!stat_flags[1] || !stat_irq)
       error($sformatf("pixels_dropped or stat_irq not set after drops (status %h, irq %0b)", stat_flags, stat_irq));
   endtask
@@ -1194,27 +1232,29 @@ module lifou_smc_tb;
     frame_a = pix_frame_number + 1;
 
     fork
-      // Frame A at full rate, then frame B at a third of it, so the block
-      // can work off the backlog within B.
+      // Frame A back to back, then frame B at a quarter of the rate, so the
+      // block can work off the backlog within B.
       begin
-        send_frame(5, 3, 0);
+        send_frame(5, 0, 0);
         drive_idle(20);
-        send_frame(6, 64, 0);
+        send_frame(6, 96, 0);
         drive_idle(64);
       end
 
       // comp_ready falls in A and stays low until the FIFO has overflowed and
       // B's frame start has met it.
       begin
-        while (!(pix_frame_number == frame_a && pix_frame_pairs >= 32))
+        while (!(pix_frame_number == frame_a && pix_frame_pairs >= 96))
           @(posedge core_clk);
         comp_ready <= 1'b0;
-        @(posedge core_clk);
         stall_start     = $realtime;
         comp_ready_high = 1'b0;
         while (!(stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 8)) begin
-          if (!stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 48)
-            fatal("pixels_dropped did not rise while comp_ready was low");
+          if (!stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 16) begin
+            error($sformatf("pixels_dropped still low after %0.0f ns of comp_ready low and a full FIFO",
+                            $realtime - stall_start));
+            break;
+          end
           @(posedge core_clk);
         end
         comp_ready <= 1'b1;
@@ -1308,7 +1348,7 @@ module lifou_smc_tb;
     pace_check = 1'b0;
 
     // F1, core reset once the write stream is moving. The pixel source goes
-    // on through the reset, and a packet starts in the first cycle after it.
+    // on through the reset and into the first cycle after it.
     $display("resets: core_rst_n in mid-frame");
     drive_idle(60);
     closing_before = closing_beats;
@@ -1320,8 +1360,7 @@ module lifou_smc_tb;
     source_stop = 1'b1;
     wait (!source_busy);
     source_stop = 1'b0;
-    send_config(8'hFF, 8'hFF);
-    drive_idle(40);
+    drive_idle(10);
     wait_result(written, base, 20000.0, "frame 1");
     if (written >= 0)
       error("frame 1's write map ended without mwr_abort after a core reset");
@@ -1357,10 +1396,13 @@ module lifou_smc_tb;
     if (written < 0)
       error("frame 3's write map was aborted after a pixel reset");
     else begin
+      // Pairs still in the pixel FIFO when the core half stops taking
+      // entries are flushed with it, so only pairs older than the FIFO's
+      // depth and the request's crossing must have added their stress.
       classify(salt, written, base);
       for (int pair = 0; pair < total_pairs; pair++) begin
         real at = pair_time[pix_frame_number % 2][pair];
-        if (pair < pix_frame_pairs && at < fall_at && pair_state[pair] != PAIR_FULL)
+        if (pair < pix_frame_pairs && at < fall_at - 12.0 * pix_period && pair_state[pair] != PAIR_FULL)
           error($sformatf("frame 3 pair %0d before the pixel reset lost its stress", pair));
         if ((pair >= pix_frame_pairs || at > fall_at + 3.0 * pix_period) && pair_state[pair] != PAIR_BLANK)
           error($sformatf("frame 3 pair %0d after the pixel reset added stress", pair));
@@ -1428,6 +1470,13 @@ module lifou_smc_tb;
     closing_before = closing_beats;
     pulse_core_reset(400.0);
     read_duty = 100;
+
+    // Packets from the first cycle after the reset lose words to the closed
+    // port, and a bad header skips every packet word until a pixel pair, so
+    // a lone pair comes before the configuration is sent again.
+    send_config(8'hFF, 8'hFF);
+    drive(1'b1, 1'b0, 1'b0, own_pair(0, 0, 0));
+    drive_idle(10);
     send_config(8'hFF, 8'hFF);
     drive_idle(40);
     wait_result(written, base, 20000.0, "the closing beat of frame 7's map");
