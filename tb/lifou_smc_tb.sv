@@ -197,11 +197,7 @@ module lifou_smc_tb;
   // ==========================================================================
 
   real core_fall = 0.0;
-  real pix_fall  = 0.0;
   real mem_fall  = 0.0;
-  real core_rise = 0.0;
-  real pix_rise  = 0.0;
-  real mem_rise  = 0.0;
 
   // Marks of a reset seen between two edges, one per consumer
   bit  core_mark_comp = 1'b1;
@@ -214,16 +210,10 @@ module lifou_smc_tb;
     core_mark_mem  = 1'b1;
   end
 
-  always @(posedge core_rst_n) core_rise = $realtime;
-  always @(negedge pix_rst_n) pix_fall = $realtime;
-  always @(posedge pix_rst_n) pix_rise = $realtime;
-
   always @(negedge mem_rst_n) begin
     mem_fall = $realtime;
     mem_mark = 1'b1;
   end
-
-  always @(posedge mem_rst_n) mem_rise = $realtime;
 
   // A port must be closed once its reset's request has crossed; one cycle of
   // slack is given over the handshake's 2 R and 2 R + 2 F.
@@ -239,8 +229,8 @@ module lifou_smc_tb;
     return !mem_rst_n && ($realtime > mem_fall + 3.0 * mem_period);
   endfunction
 
-  // The fall is recorded before the pin moves, since a reset can fall in the
-  // time step of a clock edge whose checks run ahead of the edge blocks.
+  // The fall is recorded before the pin moves, because a reset can fall in
+  // the time step of a clock edge whose checks run ahead of the edge blocks.
   task automatic pulse_core_reset(input real length);
     core_fall      = $realtime;
     core_mark_comp = 1'b1;
@@ -251,7 +241,6 @@ module lifou_smc_tb;
   endtask
 
   task automatic pulse_pix_reset(input real length);
-    pix_fall  = $realtime;
     pix_rst_n = 1'b0;
     #(length);
     pix_rst_n = 1'b1;
@@ -635,14 +624,12 @@ module lifou_smc_tb;
   bit  read_active      = 1'b0;
   int  read_credit      = 1;
   int  read_beat        = 0;
-  int  read_maps        = 0;
   int  offer_version    = 0;
   int  started_version  = 0;
   int  read_beats_taken = 0;
 
   int  write_index      = 1;
   int  write_beats      = 0;
-  int  write_maps       = 0;
   int  write_base       = 0;
   int  results [$];
   int  result_bases [$];
@@ -656,7 +643,6 @@ module lifou_smc_tb;
   bit          held_at_fall   = 1'b0;
   logic [66:0] fall_beat      = '0;
   int          closing_beats  = 0;
-  int          write_since_mem_reset = 0;
 
   function automatic logic [66:0] write_beat_now();
     return {mwr_first, mwr_abort, mwr_last, mwr_data};
@@ -694,7 +680,6 @@ module lifou_smc_tb;
     logic abort = beat[65];
     logic last  = beat[64];
     write_beats++;
-    write_since_mem_reset++;
 
     // Closing beat after a core reset
     if (closing_due && !(held_at_fall && beat == fall_beat) && last && abort) begin
@@ -740,7 +725,6 @@ module lifou_smc_tb;
 
     if (last) begin
       write_open = 1'b0;
-      write_maps++;
       read_credit++;
       if (reads_open > 0)
         reads_open--;
@@ -820,7 +804,6 @@ module lifou_smc_tb;
       closing_due  = 1'b0;
       held_at_fall = 1'b0;
       write_held   = 1'b0;
-      write_since_mem_reset = 0;
       if (own_mode)
         read_credit = 1;
       mwr_ready <= 1'b0;
@@ -834,7 +817,6 @@ module lifou_smc_tb;
         end
         if (mrd_last) begin
           read_active = 1'b0;
-          read_maps++;
         end
         if (own_mode)
           read_beat++;
@@ -960,14 +942,15 @@ module lifou_smc_tb;
   endtask
 
   // A tile waits at most for the pass of the tile two lanes' slots before it,
-  // so its first beat leaves soon after that tile's pixels have arrived.
+  // so with a fast memory its first beat leaves soon after that tile's pixels
+  // have arrived.
   task automatic check_pace(input int tile);
     int  earlier = tile - 2 * LANES;
     int  line;
     int  span;
     int  last_pair;
     real arrived;
-    if (earlier < 0)
+    if (earlier < 0 || read_duty < 100 || mem_random)
       return;
     line      = earlier / 3 / own_spans;
     span      = earlier / 3 % own_spans;
@@ -1033,11 +1016,19 @@ module lifou_smc_tb;
   int last_written = 0;
   int last_base    = 0;
 
+  // A frame with no reset in it, whose tiles are held to the pacing bound
+  // until its written map has been checked
+  task automatic send_clean_frame(input int salt);
+    pace_check = 1'b1;
+    send_frame(salt, 16, 0);
+  endtask
+
   // Wait for a complete written map and check it against its base
   task automatic expect_full_frame(input int salt, input string what);
     int written;
     int base;
     wait_result(written, base, 60000.0, what);
+    pace_check   = 1'b0;
     last_written = written;
     last_base    = base;
     if (written < 0)
@@ -1082,6 +1073,7 @@ module lifou_smc_tb;
     own_spans = spans;
     own_lines = lines;
     own_tiles = 3 * spans * lines;
+    read_duty = 100;
     zero_map();
   endtask
 
@@ -1170,12 +1162,14 @@ module lifou_smc_tb;
           pair_duty = rung < RUNGS ? RUNG_RATES[rung] / offered : 1.0;
           send_frame(30 + rung, 0, 0);
         end
-        pair_duty = 1.0;
 
         // A frame start closes the last frame, whose last pairs may be lost.
+        // It can meet the full FIFO itself, and a lost frame start reaches
+        // the core only with the next entry, so a slow frame follows it.
         drive_idle(400);
-        drive(1'b1, 1'b1, 1'b0, own_pair(0, 0, 0));
-        drive_idle(1);
+        pair_duty = 1.0 / 16.0;
+        send_frame(0, 0, 0);
+        pair_duty = 1.0;
       end
     join_none
 
@@ -1212,7 +1206,6 @@ module lifou_smc_tb;
   // ==========================================================================
 
   real stall_start = 0.0;
-  real stall_end   = 0.0;
 
   task automatic run_fifo_full();
     int  written_a;
@@ -1258,8 +1251,6 @@ module lifou_smc_tb;
           @(posedge core_clk);
         end
         comp_ready <= 1'b1;
-        @(posedge core_clk);
-        stall_end = $realtime;
       end
     join
 
@@ -1335,17 +1326,14 @@ module lifou_smc_tb;
 
     own_setup(4, 2);
     total_pairs = 8 * own_spans * own_lines;
-    read_duty   = 40;
     release_resets(400.0, 400.0, 400.0);
 
     // F0, normal
     send_config(8'hFF, 8'h00);
     drive_idle(20);
-    pace_check = 1'b1;
-    send_frame(10, 16, 0);
+    send_clean_frame(10);
     expect_full_frame(10, "frame 0");
     kept = last_written;
-    pace_check = 1'b0;
 
     // F1, core reset once the write stream is moving. The pixel source goes
     // on through the reset and into the first cycle after it.
@@ -1371,7 +1359,7 @@ module lifou_smc_tb;
     // F2 reads the map kept from F0.
     send_config(8'hFF, 8'hFF);
     drive_idle(40);
-    send_frame(12, 16, 0);
+    send_clean_frame(12);
     expect_full_frame(12, "frame 2 after the core reset");
     if (last_base != kept)
       error("frame 2 did not read the map kept from frame 0");
@@ -1419,7 +1407,7 @@ module lifou_smc_tb;
     // F4 normal, with a status clear
     send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
     drive_idle(20);
-    send_frame(14, 16, 0);
+    send_clean_frame(14);
     expect_full_frame(14, "frame 4 after the pixel reset");
     kept = last_written;
     #1000.0;
@@ -1449,7 +1437,7 @@ module lifou_smc_tb;
     // F6 reads the stored map again from its mrd_first.
     send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
     drive_idle(20);
-    send_frame(16, 16, 0);
+    send_clean_frame(16);
     expect_full_frame(16, "frame 6 after the memory reset");
     if (last_base != kept)
       error("frame 6 did not read the map kept from frame 4");
@@ -1482,7 +1470,7 @@ module lifou_smc_tb;
     wait_result(written, base, 20000.0, "the closing beat of frame 7's map");
     if (written >= 0 || closing_beats != closing_before + 1)
       error("the read map taken before the core reset was not closed by one aborted beat");
-    send_frame(17, 16, 0);
+    send_clean_frame(17);
     expect_full_frame(17, "frame 7 after the core reset");
     if (last_base != kept)
       error("frame 7 did not read the map kept from frame 6");
