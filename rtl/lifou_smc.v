@@ -208,13 +208,15 @@ module lifou_smc #(
   // ==========================================================================
 
   wire        pix_push_valid;
-  wire [84:0] pix_push_data;
+  wire [85:0] pix_push_data;
   wire        pix_push_ready;
   wire        pix_push_hold;
   wire        pf_valid;
-  wire [84:0] pf_data;
+  wire [85:0] pf_data;
   wire        pf_ready;
   wire        pix_down;
+  wire        pix_dropping;
+  wire        pix_dropping_synced;
 
   smc_pixin u_pixin (
     .clk        (pix_root),
@@ -227,11 +229,19 @@ module lifou_smc #(
     .fifo_valid (pix_push_valid),
     .fifo_data  (pix_push_data),
     .fifo_ready (pix_push_ready),
-    .fifo_hold  (pix_push_hold)
+    .fifo_hold  (pix_push_hold),
+    .dropping   (pix_dropping)
+  );
+
+  smc_sync u_drop_sync (
+    .clk      (core_root),
+    .rst_n    (core_internal_rst_n),
+    .data_in  (pix_dropping),
+    .data_out (pix_dropping_synced)
   );
 
   smc_afifo #(
-    .WIDTH (85),
+    .WIDTH (86),
     .DEPTH (8)
   ) u_pix_fifo (
     .wr_clk         (pix_root),
@@ -399,6 +409,7 @@ module lifou_smc #(
     .pf_data          (pf_data),
     .pf_ready         (pf_ready),
     .pix_down         (pix_down),
+    .pix_dropping     (pix_dropping_synced),
     .mem_down         (mem_down),
     .cfg_table        (cfg_table),
     .cfg_bound        (cfg_bound),

@@ -10,11 +10,12 @@ module smc_front #(
 
   // Pixel FIFO read half
   input  wire               pf_valid,
-  input  wire [84:0]        pf_data,
+  input  wire [85:0]        pf_data,
   output wire               pf_ready,
 
-  // Far domains in reset
+  // Far domains
   input  wire               pix_down,
+  input  wire               pix_dropping,
   input  wire               mem_down,
 
   // Active configuration
@@ -87,9 +88,10 @@ module smc_front #(
   // Head entry
   // ==========================================================================
 
-  wire [20:0] entry_drop    = pf_data[84:64];
-  wire        entry_lost    = pf_data[63];
-  wire        entry_pending = pf_data[62];
+  wire [20:0] entry_drop    = pf_data[85:65];
+  wire        entry_lost    = pf_data[64];
+  wire        entry_pending = pf_data[63];
+  wire        entry_none    = pf_data[62];
   wire        entry_sof     = pf_data[61];
   wire        entry_cfg     = pf_data[60];
   wire [59:0] entry_pair    = pf_data[59:0];
@@ -110,7 +112,7 @@ module smc_front #(
 
   reg  [2:0]  packet_state;
 
-  reg  [2:0]  assembly_count;
+  reg  [3:0]  assembly_count;
   reg         dispatch_valid;
   reg  [1:0]  dispatch_color;
   reg  [LANES-1:0] out_lane;
@@ -129,8 +131,9 @@ module smc_front #(
   wire        out_free       = ~(|out_lane) | out_accept;
   wire        out_load       = dispatch_valid & out_free;
   wire        dispatch_free  = ~dispatch_valid | (out_load & (dispatch_color == 2'd2));
-  wire        assembly_room  = (assembly_count != 3'd7) | dispatch_free;
-  wire        pipeline_empty = (assembly_count == 3'd0) & ~dispatch_valid & ~(|out_lane);
+  wire        span_held      = (assembly_count == 4'd8);
+  wire        assembly_room  = ~span_held | dispatch_free;
+  wire        pipeline_empty = (assembly_count == 4'd0) & ~dispatch_valid & ~(|out_lane);
 
   // Drained condition
   wire units_idle = ~fetch_busy & ~(|lane_busy) & ~pack_busy & ~writeback_busy & ~comp_busy;
@@ -154,7 +157,7 @@ module smc_front #(
   // Pair emission into the assembler
   wire emit_fill = ending & frame_active & assembly_room;
   wire emit_gap  = act_gap & frame_active & assembly_room;
-  wire emit_pair = act_item & ~entry_cfg & frame_active & assembly_room;
+  wire emit_pair = act_item & ~entry_cfg & ~entry_none & frame_active & assembly_room;
   wire emit      = emit_fill | emit_gap | emit_pair;
 
   wire [59:0] emit_data  = emit_pair ? entry_pair : 60'd0;
@@ -164,7 +167,7 @@ module smc_front #(
   // A pair waits for assembler room, and a check word for the end of the
   // previous packet's writes to the staged set.
   wire word_wait;
-  wire item_done = act_item & ~word_wait & (entry_cfg | ~frame_active | assembly_room);
+  wire item_done = act_item & ~word_wait & (entry_cfg | entry_none | ~frame_active | assembly_room);
 
   assign pf_ready = item_done;
 
@@ -203,7 +206,7 @@ module smc_front #(
 
   wire begin_end_by_start = act_start & frame_active & ~ending;
   wire begin_end_by_reset = pix_down & frame_active & ~ending;
-  wire overlong_event     = (frame_state == FRAME_DONE) & (act_gap | (act_item & ~entry_cfg));
+  wire overlong_event     = (frame_state == FRAME_DONE) & (act_gap | (act_item & ~entry_cfg & ~entry_none));
 
   // Commit values
   wire [7:0]  spans = {1'b0, staged_spans} + 8'd1;
@@ -263,8 +266,8 @@ module smc_front #(
   // Span assembler and tile dispatch
   // ==========================================================================
 
-  reg [419:0]      assembly_pairs;
-  reg [6:0]        assembly_blank;
+  reg [479:0]      assembly_pairs;
+  reg [7:0]        assembly_blank;
   reg [479:0]      dispatch_pixels;
   reg [7:0]        dispatch_blank;
   reg [LANES-1:0]  next_lane;
@@ -272,19 +275,34 @@ module smc_front #(
   reg [15:0]       out_blank;
   reg [1:0]        out_color;
 
-  wire span_complete = emit & (assembly_count == 3'd7);
+  // A complete span moves to the dispatch buffer as soon as that is free.
+  // The eighth pair goes straight along with it, or waits in the assembler
+  // while the dispatch buffer is still busy. When the tile register is free
+  // as well, the span's red tile goes straight into it.
+  wire         move_held   = span_held & dispatch_free;
+  wire         move_direct = emit & (assembly_count == 4'd7) & dispatch_free;
+  wire         span_move   = move_held | move_direct;
+  wire         bypass      = span_move & ~dispatch_valid & out_free;
+  wire [479:0] span_pixels = move_held ? assembly_pairs : {emit_data, assembly_pairs[419:0]};
+  wire [7:0]   span_blank  = move_held ? assembly_blank : {emit_blank, assembly_blank[6:0]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      assembly_count <= 3'd0;
-      assembly_pairs <= 420'd0;
-      assembly_blank <= 7'd0;
-    end else if (emit) begin
-      assembly_count <= assembly_count + 3'd1;
-      if (assembly_count != 3'd7) begin
-        assembly_pairs[60 * assembly_count +: 60] <= emit_data;
-        assembly_blank[assembly_count]            <= emit_blank;
+      assembly_count <= 4'd0;
+      assembly_pairs <= 480'd0;
+      assembly_blank <= 8'd0;
+    end else if (move_held) begin
+      assembly_count <= {3'd0, emit};
+      if (emit) begin
+        assembly_pairs[59:0] <= emit_data;
+        assembly_blank[0]    <= emit_blank;
       end
+    end else if (move_direct) begin
+      assembly_count <= 4'd0;
+    end else if (emit) begin
+      assembly_count                                 <= assembly_count + 4'd1;
+      assembly_pairs[60 * assembly_count[2:0] +: 60] <= emit_data;
+      assembly_blank[assembly_count[2:0]]            <= emit_blank;
     end
   end
 
@@ -294,26 +312,30 @@ module smc_front #(
       dispatch_color  <= 2'd0;
       dispatch_pixels <= 480'd0;
       dispatch_blank  <= 8'd0;
-    end else if (span_complete) begin
+    end else if (span_move) begin
       dispatch_valid  <= 1'b1;
-      dispatch_color  <= 2'd0;
-      dispatch_pixels <= {emit_data, assembly_pairs};
-      dispatch_blank  <= {emit_blank, assembly_blank};
+      dispatch_color  <= bypass ? 2'd1 : 2'd0;
+      dispatch_pixels <= span_pixels;
+      dispatch_blank  <= span_blank;
     end else if (out_load) begin
       dispatch_valid  <= (dispatch_color != 2'd2);
       dispatch_color  <= dispatch_color + 2'd1;
     end
   end
 
-  // Codes of one color from the sixteen pixels of the span
+  // Codes of one color from the sixteen pixels of a span
   reg [159:0] color_codes;
+  reg [159:0] red_codes;
   reg [15:0]  pixel_blank;
+  reg [15:0]  span_pixel_blank;
   integer k;
 
   always @(*) begin
     for (k = 0; k < 16; k = k + 1) begin
       color_codes[10 * k +: 10] = dispatch_pixels[30 * k + 10 * dispatch_color +: 10];
+      red_codes[10 * k +: 10]   = span_pixels[30 * k +: 10];
       pixel_blank[k]            = dispatch_blank[k / 2];
+      span_pixel_blank[k]       = span_blank[k / 2];
     end
   end
 
@@ -327,6 +349,12 @@ module smc_front #(
     end else if (commit) begin
       out_lane  <= {LANES{1'b0}};
       next_lane <= {{(LANES - 1){1'b0}}, 1'b1};
+    end else if (bypass) begin
+      out_lane  <= next_lane;
+      next_lane <= {next_lane[LANES-2:0], next_lane[LANES-1]};
+      out_codes <= red_codes;
+      out_blank <= span_pixel_blank;
+      out_color <= 2'd0;
     end else if (out_load) begin
       out_lane  <= next_lane;
       next_lane <= {next_lane[LANES-2:0], next_lane[LANES-1]};
@@ -357,7 +385,8 @@ module smc_front #(
   reg  [31:0] packet_words [0:15];
 
   wire        word_in  = act_item & entry_cfg;
-  wire        pair_in  = act_item & ~entry_cfg;
+  wire        pair_in  = act_item & ~entry_cfg & ~entry_none;
+  wire        none_in  = act_item & entry_none;
   wire        in_frame = frame_active | ending;
 
   wire [7:0]  header_count   = entry_word[23:16];
@@ -370,7 +399,7 @@ module smc_front #(
   // Rejections. A word that follows a lost word closes the open packet
   // and is then read as a header, since the lost word may have been the
   // check word.
-  wire lost_cut      = packet_open & word_in & entry_lost;
+  wire lost_cut      = packet_open & (word_in | none_in) & entry_lost;
   wire header_in     = word_in & ((packet_state == PACKET_IDLE) | lost_cut);
   wire reject_header = header_in & (in_frame | ~header_good);
   wire reject_data   = word_in & ~entry_lost & (packet_state == PACKET_DATA) & in_frame;
@@ -416,7 +445,7 @@ module smc_front #(
         case (packet_state)
           PACKET_DATA: begin
             if (reject_cut) begin
-              packet_state <= (pair_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
+              packet_state <= (pair_in | none_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
             end else if (reject_data) begin
               packet_state <= PACKET_SKIP;
             end else if (word_in) begin
@@ -429,7 +458,7 @@ module smc_front #(
           end
           PACKET_CHECK: begin
             if (reject_cut) begin
-              packet_state <= (pair_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
+              packet_state <= (pair_in | none_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
             end else if (reject_check) begin
               packet_state <= PACKET_IDLE;
             end else if (apply_start) begin
@@ -588,7 +617,7 @@ module smc_front #(
   wire [7:0] events;
 
   assign events[F_REJECTED]  = rejected;
-  assign events[F_DROPPED]   = pf_valid & ~head_taken & ((entry_drop != 21'd0) | entry_lost);
+  assign events[F_DROPPED]   = pix_dropping | (pf_valid & ~head_taken & ((entry_drop != 21'd0) | entry_lost));
   assign events[F_MAP_ERROR] = map_error;
   assign events[F_CLAMPED]   = |tile_clamped;
   assign events[F_EARLY]     = begin_end_by_start | begin_end_by_reset;

@@ -15,9 +15,12 @@ module smc_pixin (
 
   // Pixel FIFO write half
   output wire        fifo_valid,
-  output wire [84:0] fifo_data,
+  output wire [85:0] fifo_data,
   input  wire        fifo_ready,
-  input  wire        fifo_hold
+  input  wire        fifo_hold,
+
+  // Drop seen, for the status flag
+  output wire        dropping
 );
 
   // ==========================================================================
@@ -54,30 +57,47 @@ module smc_pixin (
   reg [20:0] drop_count;
   reg        sof_pending;
   reg        word_lost;
+  reg        drop_seen;
 
   // While the core is in reset the FIFO is held and port words are
   // discarded without being counted, since no frame can use the count.
-  wire taking   = port_valid & ~fifo_hold & ~blocked;
-  wire dropping = taking & ~fifo_ready;
+  wire taking       = port_valid & ~fifo_hold & ~blocked;
+  wire dropping_now = taking & ~fifo_ready;
 
-  assign fifo_valid = taking;
-  assign fifo_data  = {drop_count, word_lost, sof_pending, port_sof, port_cfg, port_data};
+  // Drops still owed when no pair follows leave in an entry of their own,
+  // so a dropped frame start is never held back by an idle bus.
+  wire flushing     = ~port_valid & drop_seen & ~fifo_hold & ~blocked;
+  wire pushed       = (taking | flushing) & fifo_ready;
+
+  assign fifo_valid = taking | flushing;
+  assign fifo_data  = {drop_count, word_lost, sof_pending, ~taking, port_sof & taking, port_cfg & taking, port_data};
+  assign dropping   = drop_seen;
+
+  // The core sees a drop through this flag as soon as it happens, while the
+  // entry that carries the count may wait behind a stalled front.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else begin
+      drop_seen <= dropping_now | (drop_seen & ~(fifo_hold | pushed));
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count  <= 21'd0;
       sof_pending <= 1'b0;
       word_lost   <= 1'b0;
-    end else if (fifo_hold | (taking & fifo_ready)) begin
+    end else if (fifo_hold | pushed) begin
       drop_count  <= 21'd0;
       sof_pending <= 1'b0;
       word_lost   <= 1'b0;
-    end else if (dropping & port_cfg) begin
+    end else if (dropping_now & port_cfg) begin
       word_lost   <= 1'b1;
-    end else if (dropping & port_sof) begin
+    end else if (dropping_now & port_sof) begin
       drop_count  <= 21'd1;
       sof_pending <= 1'b1;
-    end else if (dropping & (drop_count != DROP_MAX)) begin
+    end else if (dropping_now & (drop_count != DROP_MAX)) begin
       drop_count  <= drop_count + 21'd1;
     end
   end
