@@ -108,7 +108,9 @@ EQ_IGNORED     := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130
                   sky130_fd_sc_hd__diode_2
 
 # Scan is compared in functional mode: scan_en is held low, and scan_out,
-# which only the layout drives, is taken off both designs.
+# which only the layout drives, is taken off both designs. Where the RTL
+# leaves a value open (a read past the end of an array), the reference's x
+# may take any value that the netlist chose.
 eq: $(SYNTH_NETLIST)
 	@test -f $(EQ_NETLIST) || { echo "equivalence: $(EQ_NETLIST) is missing"; exit 1; }
 	rm -rf $(EQ_DIR)
@@ -123,6 +125,7 @@ eq: $(SYNTH_NETLIST)
 	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(EQ_CLOCKS))|' \
 	    -e 's|@IGNORED@|$(subst $(space),$(comma) ,$(strip $(EQ_IGNORED)))|' \
 	    -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(EQ_THREADS)|' \
+	    -e "s|@GOLDEN_X@|$$(grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && echo dont_care || echo free)|" \
 	    tools/eq_job.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml > eq.log 2>&1; status=$$?; \
 	    tail -5 eq.log; test $$status -eq 0 || { echo "equivalence: exit $$status"; exit 1; }
