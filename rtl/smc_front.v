@@ -332,7 +332,11 @@ module smc_front #(
 
   always @(*) begin
     for (k = 0; k < 16; k = k + 1) begin
-      color_codes[10 * k +: 10] = dispatch_pixels[30 * k + 10 * dispatch_color +: 10];
+      case (dispatch_color)
+        2'd1:    color_codes[10 * k +: 10] = dispatch_pixels[30 * k + 10 +: 10];
+        2'd2:    color_codes[10 * k +: 10] = dispatch_pixels[30 * k + 20 +: 10];
+        default: color_codes[10 * k +: 10] = dispatch_pixels[30 * k +: 10];
+      endcase
       red_codes[10 * k +: 10]   = span_pixels[30 * k +: 10];
       pixel_blank[k]            = dispatch_blank[k / 2];
       span_pixel_blank[k]       = span_blank[k / 2];
