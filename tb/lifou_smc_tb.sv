@@ -650,6 +650,10 @@ module lifou_smc_tb;
 
   task automatic store_written_map();
     string problem;
+    if (map_length[1] > MAP_SIZE) begin
+      error($sformatf("written map of %0d beats is longer than any map of this geometry", map_length[1]));
+      map_length[1] = MAP_SIZE;
+    end
     for (int beat = 0; beat < map_length[1]; beat++)
       maps[0][beat] = maps[1][beat];
     map_length[0] = map_length[1];
@@ -895,8 +899,10 @@ module lifou_smc_tb;
         error($sformatf("compensation beat %0d: got %0b %h, expected %0b %h", comp_index, sof, data,
                         comp_out[comp_index][64], comp_out[comp_index][63:0]));
       comp_index++;
-      if (sof)
+      if (sof) begin
         frame_beat = 0;
+        comp_frames++;
+      end
     end else begin
       if (sof) begin
         if (frame_beat >= 0 && frame_beat < 4 * own_tiles)
@@ -956,7 +962,8 @@ module lifou_smc_tb;
     span      = earlier / 3 % own_spans;
     last_pair = line * 8 * own_spans + 8 * span + 7;
     arrived   = pair_time[pix_frame_number % 2][last_pair];
-    if (last_pair < pix_frame_pairs && $realtime > arrived + 64.0 * core_period)
+    if ((own_mode || pix_frame_number == comp_frames) && last_pair < pix_frame_pairs
+        && $realtime > arrived + 64.0 * core_period)
       error($sformatf("tile %0d left %0.1f ns after the pixels of tile %0d arrived", tile, $realtime - arrived, earlier));
   endtask
 
@@ -1081,6 +1088,33 @@ module lifou_smc_tb;
   // Model cases
   // ==========================================================================
 
+  // The pacing bound needs the spans of a line, so it applies to a case that
+  // sets its geometry by one valid packet and whose every frame is whole.
+  function automatic bit pace_from_case();
+    int geometries = 0;
+    for (int index = 1; index <= stimulus_count; index++) begin
+      logic [63:0] entry   = stimulus[index];
+      int          count   = int'(entry[23:16]);
+      int          address = int'(entry[7:0]);
+      logic [31:0] sum     = '0;
+      bit          whole   = 1'b1;
+      if (!(entry[63] && entry[61] && !entry[62] && entry[31:24] == 8'hC5 && entry[15:8] == 8'h0))
+        continue;
+      if (count < 1 || count > 16 || index + count + 1 > stimulus_count)
+        continue;
+      for (int word = 0; word <= count + 1; word++) begin
+        logic [63:0] part = stimulus[index + word];
+        whole &= part[63] && part[61] && !part[62];
+        sum += part[31:0];
+      end
+      if (whole && sum == 0 && address <= 'h31 && address + count - 1 >= 'h31) begin
+        own_spans = int'(stimulus[index + 1 + 'h31 - address][6:0]) + 1;
+        geometries++;
+      end
+    end
+    return geometries == 1 && flags_in[1][7:4] == 4'h0 && !flags_in[1][1];
+  endfunction
+
   task automatic drive_stimulus();
     for (int index = 1; index <= stimulus_count; index++) begin
       logic [63:0] entry = stimulus[index];
@@ -1097,6 +1131,9 @@ module lifou_smc_tb;
     longint pairs_before;
 
     load_case(name);
+    pace_check = !comp_random && pace_from_case();
+    if (pace_check)
+      $display("case %s: %0d spans a line, tiles held to the pacing bound", name, own_spans);
     release_resets(400.0, 500.0, release_core);
     pairs_before = pairs_sampled;
     drive_stimulus();
