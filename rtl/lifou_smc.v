@@ -593,6 +593,7 @@ module lifou_smc #(
     .frame_start     (frame_start),
     .frame_tiles     (frame_tiles),
     .frame_error     (frame_error),
+    .fetch_busy      (fetch_busy),
     .coded_valid     (coded_valid),
     .coded_bits      (coded_bits),
     .coded_mode      (coded_mode),

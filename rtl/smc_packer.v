@@ -10,6 +10,7 @@ module smc_packer #(
   input  wire                 frame_start,
   input  wire [18:0]          frame_tiles,
   input  wire                 frame_error,
+  input  wire                 fetch_busy,
   input  wire [LANES-1:0]     coded_valid,
   input  wire [LANES*219-1:0] coded_bits,
   input  wire [LANES*2-1:0]   coded_mode,
@@ -135,7 +136,9 @@ module smc_packer #(
               frame_state <= DRAIN;
           end
           DRAIN: begin
-            if (words_committed == bit_pointer[16:5]) begin
+            // A long map is found only when its last beat arrives, so the
+            // write map closes after the read map has ended.
+            if (words_committed == bit_pointer[16:5] && !fetch_busy) begin
               map_end     <= 1'b1;
               map_abort   <= frame_error;
               frame_state <= IDLE;
