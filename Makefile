@@ -1,0 +1,120 @@
+#==============================================================================
+# Makefile  Build targets of the lifou_smc block
+#==============================================================================
+
+include tools/tools.mk
+include signoff/signoff.mk
+
+.DEFAULT_GOAL := place
+
+FLOW_DIR        := build/flow
+FLOW_SDC        := constraints/func.sdc
+FLOW_SCRIPTS    := flow/setup.tcl flow/settings.tcl
+LAYOUT_VIEWER   ?= openroad -no_init -no_splash -exit
+IMAGE_SHRINK    ?= convert -resize 640x -colors 48
+
+# Environment of every layout step.
+FLOW_ENV         = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+                   FLOW_VIEWS=$(VIEWS_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
+
+#------------------------------------------------------------------------------
+# Content stamps
+#------------------------------------------------------------------------------
+# A stage's stamp lists the sums of its inputs and its settings. It is
+# rewritten only when they change, so a stage reruns on new content, never
+# on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(FLOW_ENV) $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SRAM_LEF_RUN) $(SRAM_LIB_RUN) $(FLOW_SCRIPTS) \
+                   flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+
+$(FLOW_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	rm -f $@
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep '^floorplan: die\|^floorplan: cells\|^floorplan: util' $(FLOW_DIR)/floorplan.log
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+PLACE_INPUTS     = $(FLOW_DIR)/floorplan.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl
+
+$(FLOW_DIR)/place.sum: $(PLACE_INPUTS) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),place)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sum
+	rm -f $@
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl > /dev/null \
+	    || { grep '^place' $(FLOW_DIR)/place.log; tail -5 $(FLOW_DIR)/place.log; exit 1; }
+	@grep '^global \|^placed \|^place:' $(FLOW_DIR)/place.log
+
+place: $(FLOW_DIR)/place.odb
+
+# CI stops after global placement, which must leave no unconstrained
+# endpoint, no constraint that matches nothing, no illegal macro and no
+# unconnected supply. The floorplan check then reads its DEF.
+$(FLOW_DIR)/global_place.sum: $(PLACE_INPUTS) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),global_place)
+
+$(FLOW_DIR)/global_place.def: $(FLOW_DIR)/global_place.sum
+	rm -f $@
+	$(FLOW_ENV) FLOW_LAST_STEP=global_place $(PNR_RUN) -log $(FLOW_DIR)/global_place.log flow/place.tcl > /dev/null \
+	    || { grep '^place' $(FLOW_DIR)/global_place.log; tail -5 $(FLOW_DIR)/global_place.log; exit 1; }
+	@grep '^global \|^place:' $(FLOW_DIR)/global_place.log
+
+ci-flow: $(FLOW_DIR)/global_place.def
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/global_place.def CHECK_STAGE=global_place
+
+#------------------------------------------------------------------------------
+# Floorplan and scan check
+#------------------------------------------------------------------------------
+CHECK_DEF       ?= $(FLOW_DIR)/place.def
+CHECK_STAGE     ?= place
+
+check-floorplan: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@test -f $(CHECK_DEF) || { echo "check-floorplan: $(CHECK_DEF) is missing"; exit 1; }
+	$(FLOW_ENV) CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) -log $(FLOW_DIR)/check_floorplan.log \
+	    scripts/check_floorplan.tcl > /dev/null || { grep '^check' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep '^check' $(FLOW_DIR)/check_floorplan.log
+
+# The check must fail on a layout whose pin has left its edge.
+test-check-floorplan: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@test -f $(CHECK_DEF) || { echo "test-check-floorplan: $(CHECK_DEF) is missing"; exit 1; }
+	$(FLOW_ENV) CHECK_DEF=$(CHECK_DEF) BAD_DEF=$(FLOW_DIR)/bad_pin.def $(PNR_RUN) \
+	    -log $(FLOW_DIR)/bad_pin.log tests/floorplan/move_pin.tcl > /dev/null
+	@if $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/bad_pin.def $(PNR_RUN) -log $(FLOW_DIR)/check_bad_pin.log \
+	    scripts/check_floorplan.tcl > /dev/null; then echo "test-check-floorplan: a moved pin passed"; exit 1; fi
+	@grep '^check: FAIL pin: comp_valid' $(FLOW_DIR)/check_bad_pin.log
+	@echo "test-check-floorplan: the check fails on the moved pin"
+
+#------------------------------------------------------------------------------
+# Pictures
+#------------------------------------------------------------------------------
+# The picture is committed, so it is kept small: 640 pixels, 48 colours.
+runs/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_IMAGE=$(FLOW_DIR)/place_full.png QT_QPA_PLATFORM=offscreen $(FLOW_ENV) \
+	    $(LAYOUT_VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	$(IMAGE_SHRINK) $(FLOW_DIR)/place_full.png $@
+
+picture: runs/place.png
+
+#------------------------------------------------------------------------------
+# Housekeeping
+#------------------------------------------------------------------------------
+clean:
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(SYNTH_DIR)
+
+.PHONY: floorplan place ci-flow check-floorplan test-check-floorplan picture clean
