@@ -146,7 +146,10 @@ set_false_path -hold -to $first_stages
 # A FIFO word is read in the other domain only after its Gray write pointer
 # has passed the reader's synchronizer, two read cycles after the write.
 # Bound the word to the same 10 ns, well inside those cycles, and drop the
-# hold check.
-set fifo_words [get_cells {u_pix_fifo.store* u_rd_fifo.store* u_wr_fifo.store*}]
-set_max_delay 10.0 -ignore_clock_latency -from $fifo_words
-set_false_path -hold -from $fifo_words
+# hold check. The bound names the reading clock, so that the scan path from
+# a word to the next flop of its chain keeps its own checks.
+foreach {fifo reader} {u_pix_fifo core_clk u_rd_fifo core_clk u_wr_fifo mem_clk} {
+    set fifo_words [get_cells $fifo.store*]
+    set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to [get_clocks $reader]
+    set_false_path -hold -from $fifo_words -to [get_clocks $reader]
+}
