@@ -18,7 +18,7 @@ module lifou_smc_tb;
   localparam int PAIRS_SIZE     = 8192;
   localparam int ERRORS_SHOWN   = 20;
 
-  // Stated in the interface datasheet: pairs taken after comp_ready falls
+  // Least pairs taken after comp_ready falls
   localparam int STALL_PAIRS    = 8 * LANES + 9;
 
   // Required capacity in M subpixels/s
@@ -486,8 +486,8 @@ module lifou_smc_tb;
     return value;
   endfunction
 
-  // Decode a map of own_tiles tiles into a slot; returns an empty string or
-  // the reason the map is malformed.
+  // Decode a map of own_tiles tiles into a slot. The result is empty, or the
+  // reason the map is malformed.
   function automatic string decode_map(input int which, input int slot);
     longint position = 0;
     longint limit    = 64 * longint'(map_length[which]);
@@ -618,7 +618,7 @@ module lifou_smc_tb;
   // Memory controller
   // ==========================================================================
 
-  // Model runs offer map_in and compare map_out; own runs offer the stored
+  // Model runs offer map_in and compare map_out. Own runs offer the stored
   // map and store each complete write that is not aborted.
   int  read_index       = 1;
   bit  read_active      = 1'b0;
@@ -835,7 +835,7 @@ module lifou_smc_tb;
       write_held = mwr_valid && !mwr_ready;
       held_beat  = write_beat_now();
 
-      // Next read beat: a map starts only with credit from the last mwr_last.
+      // A new map starts only with credit from the last mwr_last.
       if (!(mrd_valid && !mrd_ready)) begin
         if (!read_active && read_starts_map() && read_credit > 0) begin
           read_active = 1'b1;
@@ -1291,7 +1291,7 @@ module lifou_smc_tb;
       end
     join
 
-    // Frame A: nothing lost before the stall, the first drop after it
+    // Frame A loses nothing before the stall
     wait_result(written_a, base_a, 100000.0, "frame A");
     if (written_a < 0)
       fatal("frame A's write map was aborted");
@@ -1317,7 +1317,7 @@ module lifou_smc_tb;
         break;
       end
 
-    // Frame B: its frame start was dropped, and the positions held
+    // Frame B loses its frame start and keeps its positions
     wait_result(written_b, base_b, 100000.0, "frame B");
     if (written_b < 0)
       fatal("frame B's write map was aborted");
@@ -1404,7 +1404,7 @@ module lifou_smc_tb;
     if (stat_flags != 8'h00)
       error($sformatf("status %h after the core reset and a clearing commit", stat_flags));
 
-    // F3, pixel reset at pair 24; the source goes on after it with pairs.
+    // F3, pixel reset at pair 24, with pairs going on after it
     $display("resets: pix_rst_n in mid-frame");
     drive_idle(60);
     salt = 13;
@@ -1532,7 +1532,8 @@ module lifou_smc_tb;
     frame_salt++;
   endtask
 
-  // kind: 0 core, 1 pix, 2 mem on a read beat, 3 mem on a write beat, 4 all
+  // Kinds of reset are 0 core, 1 pix, 2 mem on a read beat, 3 mem on a write
+  // beat and 4 all three.
   task automatic disturbed_frame(input int kind, input int step);
     string names [5] = '{"core", "pix", "mem (read)", "mem (write)", "all"};
     real   offset;
