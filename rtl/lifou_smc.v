@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lifou_smc #(
-  parameter LANES = 5
+  parameter LANES = 4
 ) (
   // Clocks and resets
   input  wire        core_clk,
