@@ -17,10 +17,13 @@ counter to the compensation block, adds the luminance-weighted stress of the
 frame's subpixels, re-encodes the map and streams it back.
 
 The block is the single level ``lifou_smc``, built in sky130hd at 75 MHz. It
-holds ``LANES`` lanes (default 5, range 4 to 6), eight 512 x 32 SRAMs and three
-asynchronous clock domains. Each lane takes one subpixel per ``core_clk``
-cycle. The compensation port takes four values a cycle, so the block handles
-300 M subpixels/s with any tile mix against the panel's peak of 280.8 M/s.
+holds ``LANES`` lanes, eight 512 x 32 SRAMs and three asynchronous clock
+domains. ``LANES`` may be 4 to 6 and is 4, the count whose size comes nearest
+the planned 38,000 cells (section 8). Each lane takes one subpixel per
+``core_clk`` cycle, so four lanes take 300 M subpixels/s. The compensation
+port takes four values a cycle, which is also 300 M subpixels/s, so the block
+handles 300 M subpixels/s with any tile mix against the panel's peak of
+280.8 M/s.
 
 2 Map format
 ============
@@ -614,3 +617,45 @@ Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
 ``scan_en`` 0) is not a timed mode of this block. Scan is full scan over 16 chains,
 each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage.
+
+8 Sizes and margins
+===================
+
+8.1 Lane count
+--------------
+
+The first synthesis of the whole block at five lanes gave 86,000 cells, of
+which each lane held about 10,400 (decoder 5,100, encoder 3,200, weighting
+1,300). Four lanes therefore come nearest the planned 38,000 cells, and
+``LANES`` is 4. The throughput of each resource at four lanes is given in the
+following table, against the panel's 280.8 M subpixels/s during active pixels.
+
+=============================================== ================= =======
+Resource                                        Capacity          Load
+=============================================== ================= =======
+lanes (4 x 75 M)                                300 M/s           94%
+compensation port (4 values x 75 M)             300 M/s           94%
+input-bank fetch (one tile in four cycles)      300 M/s           94%
+read and write streams (64 x 66.7 M, 219 bits)  311 M/s           90%
+output-bank writes (four words a cycle)         700 M/s           40%
+=============================================== ================= =======
+
+8.2 Capacity
+------------
+
+Capacity is the highest pixel rate that the block takes without a loss. It is
+measured on frames offered at rising rates with the memory and the
+compensation block never stalling, and must reach 281 M subpixels/s. A frame
+offered beyond the capacity loses whole pairs, which the drop accounting of
+section 4.2 places exactly.
+
+8.3 Compensation stalls
+-----------------------
+
+With pixels arriving at the full rate, ``comp_ready`` may stay low for 48 pair
+times (1,025 ns, 76 ``core_clk`` cycles) before a pixel pair is dropped. The
+stall first stops the fetch once the compensation queue (8 beats) holds two
+tiles. The lanes then finish the tiles in their map slots, and the pairs that
+arrive meanwhile fill the pixel slots, the span buffers of the front and the
+pixel FIFO (8 pairs). The figure is the worst phase, a stall that starts on a
+span boundary.
