@@ -47,11 +47,12 @@ set sram_edge_offset       0.8
 # bank row into the neighbouring bands.
 set mouth_depth            20.0
 
-# Placement regions hold the flops of each unit, which the flat netlist
-# names after their module instance. A FIFO's core half is told apart by
-# the clock domain of its flops (@core), and a pattern after ! is taken out.
-# The write FIFO's words stay free, so that they sit by their reader at the
-# north edge and only the 64-bit write crosses the die.
+# Placement regions hold each unit's flops, which the flat netlist names
+# after their module instance, and the logic that feeds only them. They
+# bound global placement. A FIFO's core half is told apart by the clock
+# domain of its flops (@core), and a pattern after ! is taken out. The write
+# FIFO's words stay free, so that they sit by their reader at the north edge
+# and only the 64-bit write crosses the die.
 set region_members {
     front    {u_front.* u_pix_fifo.*@core}
     comp     {u_comp.*}
@@ -76,16 +77,16 @@ set pin_size               {0.28 1.0}
 # length from the south-west corner. core_clk sits alone at the middle of the
 # south edge.
 set pin_sides {
-    {pix_clk pix_rst_n}                                   left   0.45 0.55
-    {pix_valid pix_sof pix_cfg pix_data*}                 left   0.30 0.70
-    {mem_clk mem_rst_n}                                   top    0.48 0.52
-    {mrd_valid mrd_ready mrd_data* mrd_last mrd_first}    top    0.03 0.47
-    {mwr_valid mwr_ready mwr_data* mwr_last mwr_abort mwr_first} top 0.53 0.97
-    {comp_valid comp_ready comp_data* comp_sof}           right  0.30 0.70
-    {stat_irq stat_flags*}                                right  0.72 0.78
-    {core_rst_n scan_clk scan_mode scan_en}               bottom 0.44 0.48
-    {scan_in*}                                            bottom 0.20 0.42
-    {scan_out*}                                           bottom 0.58 0.80
+    {pix_clk pix_rst_n}                                            left   0.45 0.55
+    {pix_valid pix_sof pix_cfg pix_data*}                          left   0.30 0.70
+    {mem_clk mem_rst_n}                                            top    0.48 0.52
+    {mrd_valid mrd_ready mrd_data* mrd_last mrd_first}             top    0.03 0.47
+    {mwr_valid mwr_ready mwr_data* mwr_last mwr_abort mwr_first}   top    0.53 0.97
+    {comp_valid comp_ready comp_data* comp_sof}                    right  0.30 0.70
+    {stat_irq stat_flags*}                                         right  0.72 0.78
+    {core_rst_n scan_clk scan_mode scan_en}                        bottom 0.44 0.48
+    {scan_in*}                                                     bottom 0.20 0.42
+    {scan_out*}                                                    bottom 0.58 0.80
 }
 set clock_pin_bottom       core_clk
 
