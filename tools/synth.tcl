@@ -1,10 +1,10 @@
-# ----------------------------------------------------------------------------
-# synth.tcl  gatesyn script for the flat lifou_smc netlist
-# ----------------------------------------------------------------------------
+# ============================================================================
+# synth.tcl   gatesyn script for the flat lifou_smc netlist
+# ============================================================================
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Settings from tools.mk
-# ----------------------------------------------------------------------------
+# ============================================================================
 foreach name {SYNTH_TOP SYNTH_FILES SYNTH_SDC SYNTH_LIBS SYNTH_LEF SYNTH_DONT_USE
               SYNTH_OUT SYNTH_THREADS SIGNOFF_SDC_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,9 +15,9 @@ set top     $::env(SYNTH_TOP)
 set out     $::env(SYNTH_OUT)
 set threads $::env(SYNTH_THREADS)
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Libraries
-# ----------------------------------------------------------------------------
+# ============================================================================
 # The standard cells come first because the first library sets the units.
 foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
@@ -26,18 +26,21 @@ read_lef $::env(SYNTH_LEF)
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $threads
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Design rules
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Registers keep their names and polarity so that the sign-off RTL check and
 # the equivalence run can pair every flop with its source.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# ----------------------------------------------------------------------------
+# The regional clock gates are instantiated in the RTL, so synthesis adds none.
+set_clock_gating -off
+
+# ============================================================================
 # Sources and constraints
-# ----------------------------------------------------------------------------
+# ============================================================================
 set includes {}
 if {[info exists ::env(SYNTH_INCLUDES)]} {
     foreach dir $::env(SYNTH_INCLUDES) {
@@ -53,9 +56,9 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 read_rtl -top $top {*}$includes {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Kept cells
-# ----------------------------------------------------------------------------
+# ============================================================================
 # The clock muxes and regional clock gates are placed and balanced by the
 # clock tree scripts, and the synchronizer flops must stay single.
 set kit_cells [get_cells -quiet -hierarchical *u_cell]
@@ -68,15 +71,15 @@ if {[llength $sync_flops] > 0} {
     set_dont_touch $sync_flops
 }
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Build
-# ----------------------------------------------------------------------------
+# ============================================================================
 file delete -force $out/stages
 synthesize -stages $out/stages -removed $out/removed.tsv
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Results
-# ----------------------------------------------------------------------------
+# ============================================================================
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 report_cell_usage > $out/cells.txt
