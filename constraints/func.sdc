@@ -91,34 +91,8 @@ set_output_delay {*}$outside(core_clk) -max 6.0 $core_outputs
 set_output_delay {*}$outside(core_clk) -min 0.0 $core_outputs
 
 # Scan ports
-# They are idle in this mode, and each chain stays in one clock domain, so a
-# port is timed on the clock of the flop at its end of the chain. Ports that
-# no chain reaches yet get no delay.
-proc chain_clock {cells} {
-    foreach cell $cells {
-        if {[get_full_name $cell] eq ""} continue
-        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-            foreach clock [get_property $pin clocks] {
-                return [get_name $clock]
-            }
-        }
-    }
-    return ""
-}
-foreach port [get_ports {scan_in[*]}] {
-    set clock [chain_clock [get_fanout -from $port -endpoints_only -only_cells]]
-    if {$clock ne ""} {
-        set_input_delay {*}$outside($clock) -max 6.0 $port
-        set_input_delay {*}$outside($clock) -min 0.0 $port
-    }
-}
-foreach port [get_ports {scan_out[*]}] {
-    set clock [chain_clock [get_fanin -to $port -startpoints_only -only_cells]]
-    if {$clock ne ""} {
-        set_output_delay {*}$outside($clock) -max 6.0 $port
-        set_output_delay {*}$outside($clock) -min 0.0 $port
-    }
-}
+# The layout gates scan_in and scan_out with scan_mode, so in this mode they
+# are constant and carry no delay.
 
 # ============================================================================
 # Asynchronous inputs
