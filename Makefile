@@ -112,9 +112,18 @@ runs/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 picture: runs/place.png
 
 #------------------------------------------------------------------------------
+# Continuous integration
+#------------------------------------------------------------------------------
+# The model, the cases, the documents, the sign-off command's function checks,
+# the flow through global placement with its floorplan check, equivalence of
+# that flow's netlist with the RTL, and the early constraint check.
+ci:
+	bash scripts/ci.sh
+
+#------------------------------------------------------------------------------
 # Housekeeping
 #------------------------------------------------------------------------------
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(SYNTH_DIR)
 
-.PHONY: floorplan place ci-flow check-floorplan test-check-floorplan picture clean
+.PHONY: ci floorplan place ci-flow check-floorplan test-check-floorplan picture clean

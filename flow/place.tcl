@@ -155,6 +155,7 @@ estimate_parasitics -placement
 report_clock_slack global
 if {$last_step eq "global_place"} {
     write_def [stage_file global_place def]
+    write_verilog [stage_file global_place v]
     exit
 }
 
