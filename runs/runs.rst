@@ -1,0 +1,48 @@
+.. ============================================================================
+.. runs.rst  Table of the layout runs of lifou_smc
+.. ============================================================================
+
+==============
+lifou_smc runs
+==============
+
+Every run that decided something is listed in the following table, with the
+commit whose scripts and RTL it ran. Slacks are at ss_100C_1v60 with 5%
+derate, in ns, and hold at ff_n40C_1v95. Figures before the clock tree use
+ideal clocks and placement parasitics, and every figure rests on the SRAM's
+typical-only model, so all are estimates until sign-off. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / pix / mem
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - synth-l5 (sizing)
+     - 57bb4a1
+     - synthesis, LANES 5
+     - -18.98 (estimate, unbuffered)
+     - -32,427
+     - \-
+     - \-
+     - \-
+     - 84,967 (21,248 flops)
+     - \-
+   * - place-l5 (record place_regions.rst)
+     - 468f4cd
+     - placement, LANES 5
+     - +0.922 / +6.721 / +1.256
+     - 0
+     - \-
+     - 0 (trial route)
+     - \-
+     - 85,641 synthesized
+     - 46.53%
