@@ -6,10 +6,10 @@
 # Mode
 # ============================================================================
 
-# Functional mode: the clock muxes pass the functional clocks.
+# The clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Functional mode: scan shift is off and the clock gates follow their enables.
+# Scan shift is off and the clock gates follow their enables.
 # The layout flow may set ::scan_en_free to keep the shift paths in its hold
 # repair, since chains are stitched within each functional clock domain.
 if {![info exists ::scan_en_free] || !$::scan_en_free} {

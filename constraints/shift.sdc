@@ -6,10 +6,10 @@
 # Mode
 # ============================================================================
 
-# Shift mode: every clock root selects scan_clk through its clock mux.
+# Every clock root selects scan_clk through its clock mux.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift mode: the flops take scan data and every clock gate is forced open.
+# The flops take scan data and every clock gate is forced open.
 set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
@@ -73,13 +73,6 @@ set_input_delay  {*}$scan_clock -min 0.0 $data_inputs
 set_output_delay {*}$scan_clock -max 6.0 $data_outputs
 set_output_delay {*}$scan_clock -min 0.0 $data_outputs
 
-# ============================================================================
-# Asynchronous inputs
-# ============================================================================
-
-# The reset inputs are asserted at any time and reach only the reset
-# synchronizers. Bound the wire to them and drop the hold check, which has no
-# clock to refer to.
-set reset_inputs [get_ports {core_rst_n pix_rst_n mem_rst_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# Reset inputs
+# scan_mode holds every reset synchronizer and internal reset inactive, so
+# the reset inputs reach no timed pin in this mode and need no bound.
