@@ -24,7 +24,7 @@ set ground_net             VGND
 set utilization            0.46
 set aspect_ratio           1.5
 set core_margin            10.0
-set placement_growth       1.24
+set placement_growth       1.29
 
 # Taps: one every 2 x tap_distance of row, on alternate rows.
 set tap_distance           14.0
