@@ -26,6 +26,14 @@ PNR_RUN         = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM_RUN         = $(SIM) sim --threads $(SIM_THREADS)
 SIM_VERILATE    = $(SIM) verilate
 
+# Netlists, and the kit cells of the RTL, run on the kit's own models with a
+# unit delay on every flop and none on the logic, so that no clock buffer
+# races the data. $(call sim_cells,TOP) is followed by the files.
+SIM_CELL_MODELS = $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+                  $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+sim_cells       = $(SIM_RUN) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 \
+                  --top $(1) $(SIM_CELL_MODELS)
+
 # ============================================================================
 # Kit views
 # ============================================================================
