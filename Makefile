@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include signoff/signoff.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 

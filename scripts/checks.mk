@@ -1,0 +1,166 @@
+#==============================================================================
+# checks.mk  Own checks, hand-off views and the sign-off run
+#==============================================================================
+
+CHECKS_DIR      ?= build/checks
+FINAL_DB        ?= $(FLOW_DIR)/final.odb
+FINAL_NETLIST   ?= $(FLOW_DIR)/final.v
+FINAL_DEF       ?= $(FLOW_DIR)/final.def
+FINAL_GDS       ?= $(FLOW_DIR)/final.gds
+SIM_MODELS      ?= signoff/sram_model.v
+
+#------------------------------------------------------------------------------
+# Clock latency, skew, gate coverage and clock slew
+#------------------------------------------------------------------------------
+# One session for each corner and mode. The limits bind at the slow corner
+# in functional mode, a clock slew limit of the constraints everywhere.
+CLOCK_DB        ?= $(FLOW_DIR)/cts.odb
+CLOCK_SESSIONS  ?= slow.func slow.shift fast.func fast.shift
+CLOCK_OUT       ?= $(FLOW_DIR)
+CLOCK_LATENCY   ?= $(CLOCK_OUT)/clock_latency.rpt
+
+clock_run = $(FLOW_ENV) CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_MODE=$(3) $(4) \
+            $(PNR_RUN) -log $(CHECKS_DIR)/$(5).log scripts/clock_report.tcl > /dev/null
+
+clock-report: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CLOCK_DB) || { echo "clock-report: $(CLOCK_DB) is missing"; exit 1; }
+	@rm -f $(CLOCK_LATENCY) $(CLOCK_OUT)/clock_latency.*.rpt
+	@status=0; \
+	for session in $(CLOCK_SESSIONS); do \
+	    report=$(CLOCK_OUT)/clock_latency.$$session.rpt; \
+	    $(call clock_run,$(CLOCK_DB),$${session%.*},$${session#*.},CLOCK_REPORT=$$report,clock_$$session) \
+	        || status=1; \
+	    grep -q '^clock: all clock targets met' $(CHECKS_DIR)/clock_$$session.log || status=1; \
+	    grep '^clock: \(FAIL\|INFO\|all\)' $(CHECKS_DIR)/clock_$$session.log | sed "s/^/$$session  /"; \
+	    test -f $$report || { echo "clock-report: no report for $$session"; \
+	        tail -3 $(CHECKS_DIR)/clock_$$session.log; status=1; }; \
+	done; \
+	for session in $(CLOCK_SESSIONS); do \
+	    cat $(CLOCK_OUT)/clock_latency.$$session.rpt && echo; \
+	done > $(CLOCK_LATENCY) 2> /dev/null; \
+	echo "clock-report: latency report in $(CLOCK_LATENCY)"; \
+	exit $$status
+
+# The report must fail on a missing database, on a region whose clock is
+# late, and on a clock slew limit that the tree does not meet.
+test-clock-report: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@mkdir -p $(CHECKS_DIR)/slew_sdc
+	@test -f $(CLOCK_DB) || { echo "test-clock-report: $(CLOCK_DB) is missing"; exit 1; }
+	@if $(call clock_run,$(CHECKS_DIR)/missing.odb,slow,func,,clock_missing); then \
+	    echo "test-clock-report: a missing database passed"; exit 1; fi
+	@grep '^clock: FAIL setup: .* is missing' $(CHECKS_DIR)/clock_missing.log
+	$(FLOW_ENV) CLOCK_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/late_packer.odb $(PNR_RUN) \
+	    -log $(CHECKS_DIR)/late_packer.log tests/clock_report/late_region.tcl > /dev/null
+	@if $(call clock_run,$(CHECKS_DIR)/late_packer.odb,slow,func,CLOCK_REPORT=$(CHECKS_DIR)/late_packer.rpt,clock_late_packer); then \
+	    echo "test-clock-report: a late packer clock passed"; exit 1; fi
+	@grep '^clock: FAIL region: packer' $(CHECKS_DIR)/clock_late_packer.log
+	@cp constraints/*.sdc $(CHECKS_DIR)/slew_sdc/
+	@printf '\n# Clock slew limit that no tree meets\nset_max_transition 0.1 -clock_path [all_clocks]\n' \
+	    >> $(CHECKS_DIR)/slew_sdc/func.sdc
+	@if $(call clock_run,$(CLOCK_DB),slow,func,CLOCK_SDC_DIR=$(CHECKS_DIR)/slew_sdc CLOCK_REPORT=$(CHECKS_DIR)/slew.rpt,clock_slew); then \
+	    echo "test-clock-report: a clock slew limit of 0.1 ns passed"; exit 1; fi
+	@grep -m 1 '^clock: FAIL slew: [0-9]' $(CHECKS_DIR)/clock_slew.log
+	@echo "test-clock-report: the report fails on a missing database, a late region and a slew limit"
+
+#------------------------------------------------------------------------------
+# Scan flush
+#------------------------------------------------------------------------------
+# The chain lengths come from the stitching step's report.
+SCAN_NETLIST    ?= $(FLOW_DIR)/place.v
+SCAN_REPORT     ?= $(FLOW_DIR)/place.log
+
+scan_run = SCAN_SIM="$(call sim_cells,scan_flush_tb)" scripts/scan_flush/run.sh $(1) $(SCAN_REPORT) \
+           $(CHECKS_DIR)/$(2).log $(SIM_MODELS)
+
+scan-flush:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call scan_run,$(SCAN_NETLIST),scan_flush)
+
+# The flush must fail on a netlist whose chain is cut at one flop.
+test-scan-flush:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(SCAN_NETLIST) || { echo "test-scan-flush: $(SCAN_NETLIST) is missing"; exit 1; }
+	tclsh tests/scan_flush/cut_chain.tcl $(SCAN_NETLIST) $(CHECKS_DIR)/cut_chain.v
+	@if $(call scan_run,$(CHECKS_DIR)/cut_chain.v,scan_flush_cut); then \
+	    echo "test-scan-flush: a cut chain passed"; exit 1; fi
+	@grep '^scan_flush: FAIL 1 of 16 chains broken' $(CHECKS_DIR)/scan_flush_cut.log
+	@echo "test-scan-flush: the flush fails on the cut chain"
+
+#------------------------------------------------------------------------------
+# Four-state reset check
+#------------------------------------------------------------------------------
+XCHECK_NETLIST  ?= $(SYNTH_NETLIST)
+
+xcheck_run = XCHECK_SIM="$(call sim_cells,xcheck_tb)" scripts/xcheck/run.sh $(1) $(CHECKS_DIR)/$(2).log \
+             $(SIM_MODELS) $(3)
+
+xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@status=0; \
+	$(call xcheck_run,rtl,xcheck_rtl,$(RTL_FILES)) || status=1; \
+	$(call xcheck_run,netlist,xcheck_netlist,$(XCHECK_NETLIST)) || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the RTL that has lost one reset.
+test-xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(RTL_FILES)" || { echo "test-xcheck: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	tclsh tests/xcheck/drop_reset.tcl $(CHECKS_DIR)/drop_reset $(RTL_FILES)
+	@if $(call xcheck_run,lost_reset,xcheck_lost_reset,$(addprefix $(CHECKS_DIR)/drop_reset/,$(notdir $(RTL_FILES)))); then \
+	    echo "test-xcheck: RTL without the flag reset passed"; exit 1; fi
+	@grep '^xcheck: FAIL stat_flags unknown' $(CHECKS_DIR)/xcheck_lost_reset.log
+	@echo "test-xcheck: the check fails on the lost reset"
+
+test-checks: test-clock-report test-scan-flush test-xcheck
+
+#------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
+# LEF, netlist, SDC of each mode, and SPEF and Liberty of each corner, each
+# kind in a session of its own, with the GDS beside them.
+VIEWS_DB        ?= $(FINAL_DB)
+VIEW_KINDS      ?= abstract sdc.func sdc.shift timing.slow timing.fast timing.typical
+
+handoff: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@mkdir -p $(CHECKS_DIR) $(VIEWS_DIR)
+	@test -f $(VIEWS_DB) || { echo "handoff: $(VIEWS_DB) is missing"; exit 1; }
+	@test -f $(FINAL_GDS) || { echo "handoff: $(FINAL_GDS) is missing"; exit 1; }
+	@status=0; \
+	for kind in $(VIEW_KINDS); do \
+	    $(FLOW_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_KIND=$$kind $(PNR_RUN) -log $(CHECKS_DIR)/views_$$kind.log \
+	        scripts/views.tcl > /dev/null || { status=1; tail -3 $(CHECKS_DIR)/views_$$kind.log; }; \
+	    grep '^views: ' $(CHECKS_DIR)/views_$$kind.log; \
+	done; \
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds || status=1; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+# Every level is rebuilt to GDS, then the sign-off command and the project's
+# own checks run on the final layout. Each step's output goes to its log in
+# CHECKS_DIR, and the run fails if any step fails.
+signoff_step = { $(2); } > $(CHECKS_DIR)/signoff_$(1).log 2>&1 \
+               && echo "PASS  $(1)" \
+               || { echo "FAIL  $(1)"; echo $(1) >> $(CHECKS_DIR)/signoff.failed; \
+                    tail -5 $(CHECKS_DIR)/signoff_$(1).log | sed 's/^/      /'; }
+
+signoff:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/signoff.failed
+	$(MAKE) final
+	@$(call signoff_step,command,signoff run signoff/$(TOP).toml && \
+	    tail -1 $(CHECKS_DIR)/signoff_command.log | grep -qx 'SIGNOFF PASS')
+	@$(call signoff_step,clock,$(MAKE) clock-report CLOCK_DB=$(FINAL_DB))
+	@$(call signoff_step,scan,$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST))
+	@$(call signoff_step,xcheck,$(MAKE) xcheck)
+	@$(call signoff_step,floorplan,$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final)
+	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@if test -s $(CHECKS_DIR)/signoff.failed; then \
+	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
+	@echo "make signoff: the sign-off command and every own check pass"
+
+.PHONY: clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
+        handoff signoff
