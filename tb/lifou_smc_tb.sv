@@ -10,7 +10,8 @@ module lifou_smc_tb;
   // Sizes and limits
   // ==========================================================================
 
-  localparam int LANES          = 5;
+  // The design's default lane count, which the bench never overrides
+  localparam int LANES          = 4;
   localparam int STIMULUS_SIZE  = 65536;
   localparam int BEATS_SIZE     = 32768;
   localparam int MAP_SIZE       = 4096;
@@ -18,8 +19,8 @@ module lifou_smc_tb;
   localparam int PAIRS_SIZE     = 8192;
   localparam int ERRORS_SHOWN   = 20;
 
-  // Least pairs taken after comp_ready falls
-  localparam int STALL_PAIRS    = 8 * LANES + 9;
+  // Least pairs taken after comp_ready falls, stated for four lanes
+  localparam int STALL_PAIRS    = 48;
 
   // Required capacity in M subpixels/s
   localparam real CAPACITY_GOAL = 281.0;
@@ -1221,7 +1222,7 @@ module lifou_smc_tb;
       if (rung < RUNGS) begin
         $display("capacity: offered %0.1f M subpixels/s, accepted %0.1f (%0d of %0d pairs)", RUNG_RATES[rung], accepted,
                  full_pairs, pairs);
-        if (accepted > capacity)
+        if (full_pairs == pairs && accepted > capacity)
           capacity = accepted;
       end else begin
         $display("capacity: overdriven at %0.1f M subpixels/s, %0d pairs kept, %0d dropped", offered, full_pairs, blank_pairs);
@@ -1242,17 +1243,70 @@ module lifou_smc_tb;
   // Full pixel FIFO under a compensation stall
   // ==========================================================================
 
-  real stall_start = 0.0;
+  real stall_start   = 0.0;
+  int  stall_least   = -1;
+  int  stall_cycles  = 0;
+  int  stall_samples = 0;
+
+  // Count the pairs taken from the fall of comp_ready to the first dropped
+  // pair of a classified frame, and keep the least count seen.
+  task automatic measure_stall(input int frame, input string what);
+    int first_drop   = -1;
+    int stalled_pair = -1;
+    int taken;
+    int cycles;
+    for (int pair = 0; pair < 8 * own_spans * own_lines; pair++) begin
+      if (stalled_pair < 0 && pair_time[frame % 2][pair] >= stall_start)
+        stalled_pair = pair;
+      if (first_drop < 0 && pair_state[pair] == PAIR_BLANK)
+        first_drop = pair;
+    end
+    if (first_drop < 0 || stalled_pair < 0 || first_drop < stalled_pair)
+      fatal($sformatf("%s lost no pair under the stall (first drop %0d, comp_ready fell before pair %0d)", what,
+                      first_drop, stalled_pair));
+    taken  = first_drop - stalled_pair;
+    cycles = int'((pair_time[frame % 2][first_drop] - stall_start) / core_period);
+    $display("fifo_full: %s, comp_ready fell before pair %0d, first drop at pair %0d, %0d pairs in %0d cycles", what,
+             stalled_pair, first_drop, taken, cycles);
+    for (int pair = 0; pair < first_drop; pair++)
+      if (pair_state[pair] != PAIR_FULL) begin
+        error($sformatf("%s pair %0d lost before the FIFO was full", what, pair));
+        break;
+      end
+    stall_samples++;
+    if (stall_least < 0 || taken < stall_least) begin
+      stall_least  = taken;
+      stall_cycles = cycles;
+    end
+  endtask
+
+  // comp_ready moves on the falling edge. Moved on the rising edge from a
+  // waiting process, it can reach the monitor in the same time step and the
+  // design only at the next edge, so one beat would be counted twice.
+  task automatic set_comp_ready(input bit level);
+    @(negedge core_clk);
+    comp_ready <= level;
+    if (!level) begin
+      stall_start     = $realtime;
+      comp_ready_high = 1'b0;
+    end
+  endtask
+
+  // The fetch runs ahead of the pixels only slowly after a frame start, so
+  // the fewest pairs are taken there. Frame A, the first after the
+  // configuration, meets a stall after 11 pairs that lasts into frame B,
+  // whose frame start is lost. The frames after B each meet a stall of 64
+  // pair times that starts after one of their first 24 pairs.
+  localparam int STALL_FIRST   = 11;
+  localparam int STALL_OFFSETS = 24;
 
   task automatic run_fifo_full();
-    int  written_a;
-    int  written_b;
-    int  base_a;
-    int  base_b;
-    int  first_drop;
-    int  stalled_pair;
+    int  written;
+    int  base;
     int  pairs_per_line;
     int  frame_a;
+    int  frame;
+    int  frames_before;
 
     own_setup(4, 6);
     pairs_per_line = 8 * own_spans;
@@ -1274,11 +1328,9 @@ module lifou_smc_tb;
       // comp_ready falls in A and stays low until the FIFO has overflowed and
       // B's frame start has met it.
       begin
-        while (!(pix_frame_number == frame_a && pix_frame_pairs >= 96))
+        while (!(pix_frame_number == frame_a && pix_frame_pairs >= STALL_FIRST))
           @(posedge core_clk);
-        comp_ready <= 1'b0;
-        stall_start     = $realtime;
-        comp_ready_high = 1'b0;
+        set_comp_ready(1'b0);
         while (!(stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 8)) begin
           if (!stat_flags[1] && pix_frame_number == frame_a + 1 && pix_frame_pairs >= 16) begin
             error($sformatf("pixels_dropped still low after %0.0f ns of comp_ready low and a full FIFO",
@@ -1287,41 +1339,22 @@ module lifou_smc_tb;
           end
           @(posedge core_clk);
         end
-        comp_ready <= 1'b1;
+        set_comp_ready(1'b1);
       end
     join
 
     // Frame A loses nothing before the stall
-    wait_result(written_a, base_a, 100000.0, "frame A");
-    if (written_a < 0)
+    wait_result(written, base, 100000.0, "frame A");
+    if (written < 0)
       fatal("frame A's write map was aborted");
-    classify(5, written_a, base_a);
-    first_drop   = -1;
-    stalled_pair = -1;
-    for (int pair = 0; pair < pairs_per_line * own_lines; pair++) begin
-      if (stalled_pair < 0 && pair_time[frame_a % 2][pair] >= stall_start)
-        stalled_pair = pair;
-      if (first_drop < 0 && pair_state[pair] == PAIR_BLANK)
-        first_drop = pair;
-    end
-    if (first_drop < 0)
-      fatal("frame A lost no pair under the stall");
-    $display("FIGURE comp_stall_cycles %0d", int'((pair_time[frame_a % 2][first_drop] - stall_start) / core_period));
-    $display("fifo_full: first drop at pair %0d, %0d pairs after comp_ready fell", first_drop, first_drop - stalled_pair);
-    if (first_drop - stalled_pair < STALL_PAIRS)
-      error($sformatf("only %0d pairs were taken after comp_ready fell, at least %0d expected", first_drop - stalled_pair,
-                      STALL_PAIRS));
-    for (int pair = 0; pair < first_drop; pair++)
-      if (pair_state[pair] != PAIR_FULL) begin
-        error($sformatf("frame A pair %0d lost before the FIFO was full", pair));
-        break;
-      end
+    classify(5, written, base);
+    measure_stall(frame_a, "frame A");
 
     // Frame B loses its frame start and keeps its positions
-    wait_result(written_b, base_b, 100000.0, "frame B");
-    if (written_b < 0)
+    wait_result(written, base, 100000.0, "frame B");
+    if (written < 0)
       fatal("frame B's write map was aborted");
-    classify(6, written_b, base_b);
+    classify(6, written, base);
     if (pair_state[0] != PAIR_BLANK)
       error("frame B's first pair was not dropped, so the lost frame start was not exercised");
     for (int pair = (own_lines - 2) * pairs_per_line; pair < own_lines * pairs_per_line; pair++)
@@ -1335,6 +1368,43 @@ module lifou_smc_tb;
     #2000.0;
     if (!stat_flags[1] || !stat_irq)
       error($sformatf("pixels_dropped or stat_irq not set (status %h, irq %0b)", stat_flags, stat_irq));
+
+    // Stall phases near the frame start
+    for (int offset = 1; offset <= STALL_OFFSETS; offset++) begin
+      string what = $sformatf("stall %0d", offset);
+      drive_idle(64);
+      frame         = pix_frame_number + 1;
+      frames_before = comp_frames;
+      fork
+        send_frame(40 + offset, 0, 0);
+        begin
+          while (!(pix_frame_number == frame && pix_frame_pairs >= offset))
+            @(posedge core_clk);
+          set_comp_ready(1'b0);
+          #(64.0 * pix_period);
+          set_comp_ready(1'b1);
+          pair_duty = 0.25;
+        end
+      join
+      pair_duty = 1.0;
+      wait_result(written, base, 100000.0, what);
+      if (written < 0)
+        fatal({what, ": the write map was aborted"});
+      classify(40 + offset, written, base);
+      measure_stall(frame, what);
+      for (int pair = (own_lines - 1) * pairs_per_line; pair < own_lines * pairs_per_line; pair++)
+        if (pair_state[pair] != PAIR_FULL) begin
+          error($sformatf("%s: pair %0d lost long after comp_ready rose", what, pair));
+          break;
+        end
+      wait_comp_frames(frames_before + 1, 20000.0, what);
+    end
+
+    $display("FIGURE comp_stall_pairs %0d", stall_least);
+    $display("FIGURE comp_stall_cycles %0d", stall_cycles);
+    if (stall_least < STALL_PAIRS)
+      error($sformatf("only %0d pairs were taken after comp_ready fell at the worst of %0d phases, at least %0d expected",
+                      stall_least, stall_samples, STALL_PAIRS));
   endtask
 
   // ==========================================================================
