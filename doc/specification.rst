@@ -644,18 +644,22 @@ output-bank writes (four words a cycle)         700 M/s           40%
 ------------
 
 Capacity is the highest pixel rate that the block takes without a loss. It is
-measured on frames offered at rising rates with the memory and the
-compensation block never stalling, and must reach 281 M subpixels/s. A frame
-offered beyond the capacity loses whole pairs, which the drop accounting of
-section 4.2 places exactly.
+measured on frames of 16 spans by 24 lines offered at 282, 292, 300 and
+308 M subpixels/s, with the memory and the compensation block never
+stalling, as the highest rate whose written map shows the stress of every
+pair. It must reach 281 M subpixels/s. A last frame offered far beyond the
+capacity must drop pairs, and each pair of its written map must then be
+either whole or blank, as the drop accounting of section 4.2 requires.
 
 8.3 Compensation stalls
 -----------------------
 
-With pixels arriving at the full rate, ``comp_ready`` may stay low for 48 pair
-times (1,025 ns, 76 ``core_clk`` cycles) before a pixel pair is dropped. The
-stall first stops the fetch once the compensation queue (8 beats) holds two
-tiles. The lanes then finish the tiles in their map slots, and the pairs that
-arrive meanwhile fill the pixel slots, the span buffers of the front and the
-pixel FIFO (8 pairs). The figure is the worst phase, a stall that starts on a
-span boundary.
+With pixels arriving at the full rate, ``comp_ready`` may stay low for 36
+pair times (770 ns, 57 ``core_clk`` cycles) before a pixel pair is dropped.
+The stall first stops the fetch once the compensation queue (8 beats) holds
+two tiles. The lanes then finish the tiles in their map slots, and the pairs
+that arrive meanwhile fill the pixel slots, the span buffers of the front and
+the pixel FIFO (8 pairs). The least room is found shortly after a frame start,
+when the fetch has gained little on the pixels, and a few pairs before a span
+boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
+a span boundary deep in a frame takes 48.

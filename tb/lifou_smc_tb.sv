@@ -20,7 +20,7 @@ module lifou_smc_tb;
   localparam int ERRORS_SHOWN   = 20;
 
   // Least pairs taken after comp_ready falls, stated for four lanes
-  localparam int STALL_PAIRS    = 48;
+  localparam int STALL_PAIRS    = 36;
 
   // Required capacity in M subpixels/s
   localparam real CAPACITY_GOAL = 281.0;
