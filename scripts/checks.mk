@@ -142,6 +142,9 @@ handoff: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
 # Every level is rebuilt to GDS, then the sign-off command and the project's
 # own checks run on the final layout. Each step's output goes to its log in
 # CHECKS_DIR, and the run fails if any step fails.
+SIGNOFF_BUILD   ?= final
+SIGNOFF_RUN     ?= signoff run signoff/$(TOP).toml
+
 signoff_step = { $(2); } > $(CHECKS_DIR)/signoff_$(1).log 2>&1 \
                && echo "PASS  $(1)" \
                || { echo "FAIL  $(1)"; echo $(1) >> $(CHECKS_DIR)/signoff.failed; \
@@ -150,8 +153,8 @@ signoff_step = { $(2); } > $(CHECKS_DIR)/signoff_$(1).log 2>&1 \
 signoff:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/signoff.failed
-	$(MAKE) final
-	@$(call signoff_step,command,signoff run signoff/$(TOP).toml && \
+	$(if $(SIGNOFF_BUILD),$(MAKE) $(SIGNOFF_BUILD))
+	@$(call signoff_step,command,$(SIGNOFF_RUN) && \
 	    tail -1 $(CHECKS_DIR)/signoff_command.log | grep -qx 'SIGNOFF PASS')
 	@$(call signoff_step,clock,$(MAKE) clock-report CLOCK_DB=$(FINAL_DB))
 	@$(call signoff_step,scan,$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST))
