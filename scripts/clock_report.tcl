@@ -84,7 +84,11 @@ if {$routed} {
     if {![file exists $rc_rules]} {
         give_up "$rc_rules is missing"
     }
-    extract_parasitics -ext_model_file $rc_rules -for_timing
+    set spef [file rootname $report].spef
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted with [file tail $rc_rules]"
 } else {
     estimate_parasitics -placement
