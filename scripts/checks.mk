@@ -55,6 +55,11 @@ test-clock-report: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
 	@if $(call clock_run,$(CHECKS_DIR)/late_packer.odb,slow,func,CLOCK_REPORT=$(CHECKS_DIR)/late_packer.rpt,clock_late_packer); then \
 	    echo "test-clock-report: a late packer clock passed"; exit 1; fi
 	@grep '^clock: FAIL region: packer' $(CHECKS_DIR)/clock_late_packer.log
+	@$(call clock_run,$(CLOCK_DB),slow,func,CLOCK_REPORT=$(CHECKS_DIR)/unchanged.rpt,clock_unchanged) || true
+	@before=$$(awk '$$1 == "core_clk" && $$2 == "packer" { print $$9 }' $(CHECKS_DIR)/unchanged.rpt); \
+	after=$$(awk '$$1 == "core_clk" && $$2 == "packer" { print $$9 }' $(CHECKS_DIR)/late_packer.rpt); \
+	echo "test-clock-report: packer late arrival $$before ns, $$after ns behind the delay cells"; \
+	awk -v before="$$before" -v after="$$after" 'BEGIN { exit !(before != "" && after - before > 3.0) }'
 	@cp constraints/*.sdc $(CHECKS_DIR)/slew_sdc/
 	@printf '\n# Clock slew limit that no tree meets\nset_max_transition 0.1 -clock_path [all_clocks]\n' \
 	    >> $(CHECKS_DIR)/slew_sdc/func.sdc

@@ -12,6 +12,7 @@ set delay_stages 8
 read_db $database
 
 # The packer's gated clock passes a chain of delay cells placed on the gate.
+# The flow keeps its clock cells untouched, so the gate is released first.
 set gate [[block] findInst u_gate_packer.u_cell]
 if {$gate eq "NULL"} {
     error "test: no instance u_gate_packer.u_cell"
@@ -19,6 +20,8 @@ if {$gate eq "NULL"} {
 set master [[ord::get_db] findMaster $delay_cell]
 set output [$gate findITerm GCLK]
 set packer_net [$output getNet]
+$gate setDoNotTouch 0
+$packer_net setDoNotTouch 0
 lassign [$gate getLocation] x y
 
 set net [odb::dbNet_create [block] packer_delay_0]
