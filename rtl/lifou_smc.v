@@ -253,6 +253,7 @@ module lifou_smc #(
     .wr_data        (pix_push_data),
     .wr_ready       (pix_push_ready),
     .wr_far_request (core_request),
+    .wr_own_request (pix_request),
     .wr_ack         (pix_fifo_wr_ack),
     .wr_hold        (pix_push_hold),
     .rd_clk         (core_root),
@@ -263,6 +264,7 @@ module lifou_smc #(
     .rd_data        (pf_data),
     .rd_ready       (pf_ready),
     .rd_far_request (pix_request),
+    .rd_own_request (core_request),
     .rd_ack         (pix_fifo_rd_ack),
     .rd_hold        (pix_down)
   );
@@ -331,6 +333,7 @@ module lifou_smc #(
     .wr_data        (rd_push_data),
     .wr_ready       (rd_push_ready),
     .wr_far_request (core_request),
+    .wr_own_request (mem_request),
     .wr_ack         (rd_fifo_wr_ack),
     .wr_hold        (rd_push_hold),
     .rd_clk         (core_root),
@@ -341,6 +344,7 @@ module lifou_smc #(
     .rd_data        (rf_entry),
     .rd_ready       (rf_ready),
     .rd_far_request (mem_request),
+    .rd_own_request (core_request),
     .rd_ack         (rd_fifo_rd_ack),
     .rd_hold        (rd_fifo_hold)
   );
@@ -359,6 +363,7 @@ module lifou_smc #(
     .wr_data        ({wf_first, wf_last, wf_abort, wf_data}),
     .wr_ready       (wf_ready),
     .wr_far_request (mem_request),
+    .wr_own_request (core_request),
     .wr_ack         (wr_fifo_wr_ack),
     .wr_hold        (wr_fifo_hold),
     .rd_clk         (mem_root),
@@ -369,6 +374,7 @@ module lifou_smc #(
     .rd_data        (wr_pop_data),
     .rd_ready       (wr_pop_ready),
     .rd_far_request (core_request),
+    .rd_own_request (mem_request),
     .rd_ack         (wr_fifo_rd_ack),
     .rd_hold        (wr_pop_hold)
   );

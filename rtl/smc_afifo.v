@@ -16,6 +16,7 @@ module smc_afifo #(
   input  wire [WIDTH-1:0] wr_data,
   output wire             wr_ready,
   input  wire             wr_far_request,
+  input  wire             wr_own_request,
   output wire             wr_ack,
   output wire             wr_hold,
 
@@ -28,6 +29,7 @@ module smc_afifo #(
   output wire [WIDTH-1:0] rd_data,
   input  wire             rd_ready,
   input  wire             rd_far_request,
+  input  wire             rd_own_request,
   output wire             rd_ack,
   output wire             rd_hold
 );
@@ -56,21 +58,25 @@ module smc_afifo #(
   // ==========================================================================
 
   // Far reset handshake
+  // The handshake flops are also set by this domain's own reset request,
+  // which is known at once, so a half acknowledges as soon as its own
+  // domain asks for reset and power-up settles from unknown values.
   wire wr_far_synced;
   reg  wr_ack_q;
+  wire wr_handshake_rst_n = wr_rst_n & ~wr_own_request;
 
   smc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_wr_request_sync (
     .clk      (wr_clk),
-    .rst_n    (wr_rst_n),
+    .rst_n    (wr_handshake_rst_n),
     .data_in  (wr_far_request),
     .data_out (wr_far_synced)
   );
 
-  always @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always @(posedge wr_clk or negedge wr_handshake_rst_n) begin
+    if (!wr_handshake_rst_n) begin
       wr_ack_q <= 1'b1;
     end else begin
       wr_ack_q <= wr_far_synced;
@@ -126,19 +132,20 @@ module smc_afifo #(
   // Far reset handshake
   wire rd_far_synced;
   reg  rd_ack_q;
+  wire rd_handshake_rst_n = rd_rst_n & ~rd_own_request;
 
   smc_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_rd_request_sync (
     .clk      (rd_clk),
-    .rst_n    (rd_rst_n),
+    .rst_n    (rd_handshake_rst_n),
     .data_in  (rd_far_request),
     .data_out (rd_far_synced)
   );
 
-  always @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always @(posedge rd_clk or negedge rd_handshake_rst_n) begin
+    if (!rd_handshake_rst_n) begin
       rd_ack_q <= 1'b1;
     end else begin
       rd_ack_q <= rd_far_synced;

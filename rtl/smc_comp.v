@@ -153,8 +153,19 @@ module smc_comp #(
     end
   end
 
+  // The checks arm at the first reset, since the state before any reset is
+  // arbitrary. The flag feeds nothing but the checks.
+  reg checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && checks_armed) begin
       if (tile_age[3])
         assert (beats_owed <= 4'd3);
       if (tile_age[4])

@@ -264,8 +264,19 @@ module smc_dec (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks arm at the first reset, since the state before any reset is
+  // arbitrary. The flag feeds nothing but the checks.
+  reg checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(slot_write && slot_full[write_slot]));
       assert (!(read_first && (|stage[2:0])));
     end

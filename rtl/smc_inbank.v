@@ -426,8 +426,19 @@ module smc_inbank #(
   // --------------------------------------------------------------------------
   integer lane;
 
+  // The checks arm at the first reset, since the state before any reset is
+  // arbitrary. The flag feeds nothing but the checks.
+  reg checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (({fill_beat, 1'b0} - release_word) <= 12'd2048);
       for (lane = 0; lane < LANES; lane = lane + 1)
         assert (credit[2 * lane +: 2] <= 2'd2);

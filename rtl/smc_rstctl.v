@@ -27,8 +27,9 @@ module smc_rstctl #(
   assign request = ~request_n;
 
   // Acknowledges
-  // The acknowledge synchronizers read as all high while the domain is in
-  // reset, so the ports stay blocked until every far half has let go.
+  // The acknowledge synchronizers take no reset: every far half holds its
+  // acknowledge high while it sees this domain's request, so the ports stay
+  // blocked until every far half has let go.
   wire [ACKS-1:0] ack_synced;
 
   smc_sync #(
@@ -36,7 +37,7 @@ module smc_rstctl #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk      (clk),
-    .rst_n    (internal_rst_n),
+    .rst_n    (1'b1),
     .data_in  (ack),
     .data_out (ack_synced)
   );
