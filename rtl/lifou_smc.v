@@ -150,7 +150,8 @@ module lifou_smc #(
   wire rf_valid;
 
   // Each enable is a register on the root clock, so a region is clocked in
-  // exactly the cycles in which its enable register is high.
+  // the cycles in which its enable register is high, and while the core
+  // reset is asserted.
   reg front_enable;
   reg inbank_enable;
   reg outbank_enable;
@@ -175,30 +176,35 @@ module lifou_smc #(
   wire outbank_clk;
   wire packer_clk;
 
+  // Open every gate while the core reset is asserted, so that each region is
+  // reset from the first edge. In simulation a reset that is low from the
+  // start has no falling edge and acts on a flop only at a clock edge.
+  wire core_in_reset = ~core_internal_rst_n;
+
   smc_icg u_gate_front (
     .clk         (core_root),
-    .enable      (front_enable),
+    .enable      (front_enable | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   smc_icg u_gate_inbank (
     .clk         (core_root),
-    .enable      (inbank_enable),
+    .enable      (inbank_enable | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (inbank_clk)
   );
 
   smc_icg u_gate_outbank (
     .clk         (core_root),
-    .enable      (outbank_enable),
+    .enable      (outbank_enable | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (outbank_clk)
   );
 
   smc_icg u_gate_packer (
     .clk         (core_root),
-    .enable      (packer_enable),
+    .enable      (packer_enable | core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (packer_clk)
   );
@@ -514,7 +520,7 @@ module lifou_smc #(
 
       smc_icg u_gate (
         .clk         (core_root),
-        .enable      (enable),
+        .enable      (enable | core_in_reset),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
       );
