@@ -541,7 +541,9 @@ clock mux that selects ``scan_clk`` in shift mode.
 Each region (``front``, ``inbank``, ``outbank``, ``packer`` and each lane)
 sits behind its own gate near the ``core_clk`` root. A gate's enable is a
 register on the ungated root clock that holds the region's request, so the
-region is clocked one cycle after its request rises. A transfer into a region
+region is clocked one cycle after its request rises. Every gate is also open
+while the core's internal reset is asserted, so each region takes its reset at
+a clock edge whatever its enable register held before. A transfer into a region
 is accepted only in a cycle in which the region's enable register is high. The
 lanes and the packer run from one cycle before a frame's commit until the frame
 has drained, so they stop in every blanking interval. The front also runs while
