@@ -79,6 +79,96 @@ ci-flow: $(FLOW_DIR)/global_place.def
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/global_place.def CHECK_STAGE=global_place
 
 #------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+CTS_INPUTS       = $(FLOW_DIR)/place.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
+
+$(FLOW_DIR)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),cts)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
+	rm -f $@
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null \
+	    || { grep '^cts' $(FLOW_DIR)/cts.log; tail -5 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep '^cts' $(FLOW_DIR)/cts.log
+
+cts: $(FLOW_DIR)/cts.odb
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+ROUTE_INPUTS     = $(FLOW_DIR)/cts.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl
+
+$(FLOW_DIR)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),route)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
+	rm -f $@ $(FLOW_DIR)/route.misses
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null \
+	    || { grep '^route\|^global \|^repaired ' $(FLOW_DIR)/route.log; tail -5 $(FLOW_DIR)/route.log; exit 1; }
+	@grep '^route' $(FLOW_DIR)/route.log
+
+route: $(FLOW_DIR)/route.odb
+
+#------------------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------------------
+# Timing repair on the routed design, from sign-off's parasitics where a run
+# has left them.
+ECO_INPUTS       = $(FLOW_DIR)/route.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
+
+$(FLOW_DIR)/eco.sum: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),eco)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
+	rm -f $@
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null \
+	    || { grep '^eco\|^before ' $(FLOW_DIR)/eco.log; tail -5 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep '^eco' $(FLOW_DIR)/eco.log
+
+eco: $(FLOW_DIR)/eco.odb
+
+#------------------------------------------------------------------------------
+# Final views
+#------------------------------------------------------------------------------
+# The final views start from the ECO stage when the routed design misses
+# setup or hold at either corner, else from routing.
+FINAL_FROM       = $(if $(filter-out 0,$(file <$(FLOW_DIR)/route.misses)),eco,route)
+FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(FINAL_INPUTS) FORCE
+	@test -f $(FLOW_DIR)/route.misses || { echo "final: $(FLOW_DIR)/route.misses is missing"; exit 1; }
+	$(if $(filter eco,$(FINAL_FROM)),$(MAKE) eco)
+	$(call content_stamp,$(FLOW_DIR)/$(FINAL_FROM).odb $(FINAL_INPUTS),final $(FINAL_FROM))
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sum
+	rm -f $@ $(FLOW_DIR)/final.v
+	$(FLOW_ENV) FLOW_FINAL_FROM=$(FINAL_FROM) $(PNR_RUN) -log $(FLOW_DIR)/final.log flow/finish.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/final.log; exit 1; }
+	@grep '^final' $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def
+
+# The GDS joins the cells' and SRAMs' own layouts to the routed DEF.
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR     = $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS         = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                   $(SRAM_LEF_RUN)
+GDS_CELLS        = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+	rm -f $@
+	$(LAYOUT_PYTHON) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/sky130hd.lyt --top $(TOP) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $@.new \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	@cat $(FLOW_DIR)/gds.log
+
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
+
+gds: $(FLOW_DIR)/final.gds
+
+#------------------------------------------------------------------------------
 # Floorplan and scan check
 #------------------------------------------------------------------------------
 CHECK_DEF       ?= $(FLOW_DIR)/place.def
@@ -110,7 +200,16 @@ runs/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	    $(LAYOUT_VIEWER) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
 	$(IMAGE_SHRINK) $(FLOW_DIR)/place_full.png $@
 
+runs/route.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_IMAGE=$(FLOW_DIR)/route_full.png QT_QPA_PLATFORM=offscreen $(FLOW_ENV) \
+	    $(LAYOUT_VIEWER) flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/route_picture.log; exit 1; }
+	$(IMAGE_SHRINK) $(FLOW_DIR)/route_full.png $@
+
 picture: runs/place.png
+
+route-picture: runs/route.png
 
 #------------------------------------------------------------------------------
 # Continuous integration
@@ -127,4 +226,5 @@ ci:
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(SYNTH_DIR)
 
-.PHONY: ci floorplan place ci-flow check-floorplan test-check-floorplan picture clean
+.PHONY: ci floorplan place cts route eco final gds ci-flow check-floorplan test-check-floorplan picture \
+        route-picture clean

@@ -143,3 +143,93 @@ set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
 }
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+# core_clk: the pin feeds the clock mux and a root buffer. The regional gates
+# and their enable registers sit in a row within root_radius of the pin, and
+# a placed chain of trunk buffers carries each gated clock to the centre of
+# its sinks, where the tree builder makes the region's tree.
+set clock_mux              u_core_clkmux.u_cell
+set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_cell       sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_step       1300.0
+set clock_gate_reach       20.0
+
+# A tap whose sinks spread wider or taller than this is halved, so that the
+# tree builder's trees stay shallow.
+set clock_tap_span         1000.0
+set clock_root_radius      150.0
+set clock_root_rise        30.0
+set clock_gate_pitch       26.0
+set clock_enable_offset    8.0
+
+# Each tap: name, gate, and the sinks of that gate that it takes (a
+# pattern after ! is taken out). The front gate clocks both ends of the
+# middle band, so it has a tap at each end. %d stands for the lane.
+set clock_taps {
+    front    u_gate_front.u_cell         {* !u_comp.*}
+    comp     u_gate_front.u_cell         {u_comp.*}
+    inbank   u_gate_inbank.u_cell        {*}
+    outbank  u_gate_outbank.u_cell       {*}
+    packer   u_gate_packer.u_cell        {*}
+}
+set clock_lane_gate        {g_lane[%d].u_gate.u_cell}
+set clock_enable_registers {front_enable$* inbank_enable$* outbank_enable$* packer_enable$* g_lane\\[*\\].enable$*}
+
+# Padding: buffers ahead of a tap until every region's mean insertion at the
+# slow corner, without derate, reaches the target or the latest region. The
+# window holds at the slow corner with derates, the skew without.
+set clock_pad_cell         sky130_fd_sc_hd__clkbuf_2
+set clock_latency_target   3.0
+set clock_latency_window   {2.6 3.4}
+set clock_skew_limit       0.6
+set clock_pad_rounds       4
+
+# The tree builder's own cells and limits.
+set clock_tree_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tree_skew        0.25
+set clock_leaf_fanout      28
+set clock_tree_layers      met3-met4
+
+# pix_clk and mem_clk: each mux sits by its clock pin and roots one tree.
+set clock_side_muxes {
+    pix_clk  u_pix_clkmux.u_cell
+    mem_clk  u_mem_clkmux.u_cell
+}
+
+# Timing repair after the tree: hold is kept this far clear at both corners.
+set hold_margin            0.10
+set setup_margin           0.0
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. None is held back: the lane crossbars fill met1 and met2, and
+# every reduction tried, down to 0.10 and 0.05 on met1 and met2, left the
+# global route overflowing in lane 1.
+set route_layer_adjustment {
+    met1 0.0
+    met2 0.0
+    met3 0.0
+    met4 0.0
+}
+set route_slack_floor      0.5
+set tie_cell               sky130_fd_sc_hd__conb_1
+set antenna_diode          sky130_fd_sc_hd__diode_2
+set antenna_margin         30
+
+#------------------------------------------------------------------------------
+# Finish
+#------------------------------------------------------------------------------
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+#------------------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------------------
+# Sign-off leaves its extraction of each corner here, as CORNER.spef.
+set eco_spef_dir           build/signoff/lifou_smc/parasitics

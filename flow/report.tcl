@@ -1,0 +1,108 @@
+#==============================================================================
+# report.tcl  Stage figures: slack, clock insertion, area
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Slack by clock and corner
+#------------------------------------------------------------------------------
+# Setup at the slow corner, hold at both. Each row gives the worst slack, the
+# sum of the failing endpoints' slacks and their count.
+proc report_stage_slack {stage} {
+    puts [format "%-6s %-6s %-5s %-9s %9s %12s %8s" $stage check scene clock "WNS (ns)" "TNS (ns)" failing]
+    foreach {check delay scenes} {setup max slow hold min {slow fast}} {
+        foreach scene $scenes {
+            foreach clock [all_clocks] {
+                set worst [find_timing_paths -path_delay $delay -scenes $scene -to $clock \
+                    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+                if {[llength $worst] == 0} continue
+                set wns [get_property [lindex $worst 0] slack]
+                set failing [find_timing_paths -path_delay $delay -scenes $scene -to $clock \
+                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+                set tns 0.0
+                foreach path $failing {
+                    set tns [expr {$tns + [get_property $path slack]}]
+                }
+                puts [format "%-6s %-6s %-5s %-9s %9.3f %12.3f %8d" $stage $check $scene \
+                    [get_name $clock] $wns $tns [llength $failing]]
+            }
+        }
+    }
+}
+
+#------------------------------------------------------------------------------
+# Clock insertion by region
+#------------------------------------------------------------------------------
+# The late arrival at the slow corner carries the late derate. The early one
+# is taken as the same path under the early derate, since every cell and
+# wire of a clock path is derated alike.
+set late_derate  1.05
+set early_derate 0.95
+
+# Late arrivals at the slow corner of a list of clock pins.
+proc clock_arrivals {pins} {
+    set arrivals {}
+    foreach name $pins {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            error "report: no pin $name"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} {
+            error "report: $name has no clock arrival"
+        }
+        lappend arrivals $arrival
+    }
+    return $arrivals
+}
+
+# Returns a dict of region, {count early late mean minimum maximum} and
+# prints one row each. The minimum, maximum and mean are without derate, the
+# early and late figures are the extremes under derate.
+proc report_region_latency {stage groups} {
+    puts [format "%-6s %-13s %6s %8s %8s %8s %8s %8s" $stage region sinks \
+        "min (ns)" "max (ns)" "mean" "early" "late"]
+    set result {}
+    dict for {region pins} $groups {
+        set arrivals [lmap arrival [clock_arrivals $pins] {expr {$arrival / $::late_derate}}]
+        set minimum [tcl::mathfunc::min {*}$arrivals]
+        set maximum [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set early [expr {$minimum * $::early_derate}]
+        set late [expr {$maximum * $::late_derate}]
+        dict set result $region [list [llength $pins] $early $late $mean $minimum $maximum]
+        puts [format "%-6s %-13s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $stage $region [llength $pins] \
+            $minimum $maximum $mean $early $late]
+    }
+    return $result
+}
+
+#------------------------------------------------------------------------------
+# Cells and area
+#------------------------------------------------------------------------------
+# Placed cells leave out taps, fill and decap. Utilization counts cells, taps
+# and macros over the core.
+proc report_stage_area {stage} {
+    set cells 0
+    set cell_area 0.0
+    set fixed_area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set name [$master getName]
+        if {[string match *__fill_* $name] || [string match *__decap_* $name]} continue
+        if {[$master isBlock] || $name eq $::tap_master} {
+            set fixed_area [expr {$fixed_area + $area}]
+        } else {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [[block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    puts [format "%-6s cells %d, cell area %.0f um2, utilization %.2f%%" $stage $cells $cell_area \
+        [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
+}
+
+proc report_stage_time {stage start} {
+    puts [format "%-6s run time %d s" $stage [expr {[clock seconds] - $start}]]
+}

@@ -1,0 +1,101 @@
+#==============================================================================
+# route.tcl  Global route, repair, antennas, detailed route
+#==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow report.tcl]
+set stage_start [clock seconds]
+
+load_stage cts
+set_layer_parasitics
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_constraints
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
+set_dont_use $dont_use_cells
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+#------------------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------------------
+# The congestion report lists each overflowing gcell edge and is written
+# only when there is one. The route stops here if any edge overflows.
+foreach {layer share} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+set congestion_file [stage_file route_congestion rpt]
+file delete -force $congestion_file
+global_route -congestion_report_file $congestion_file -verbose
+if {[file exists $congestion_file]} {
+    set file [open $congestion_file]
+    set overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+    if {$overflow > 0} {
+        error "route: global route overflows on $overflow gcell edges, listed in $congestion_file"
+    }
+}
+puts "route  global route without overflow"
+estimate_parasitics -global_routing
+report_stage_slack global
+
+#------------------------------------------------------------------------------
+# Repair on global routes
+#------------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_stage_slack repaired
+
+# Detailed routing starts only with timing nearly met.
+set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+if {$wns < -$route_slack_floor} {
+    save_stage global_route
+    error [format "route: setup misses by %.3f ns on global routes, more than %.3f" [expr {-$wns}] $route_slack_floor]
+}
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+# The margin keeps repaired nets clear of the limit when detailed routing
+# makes them longer than their global routes.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Detailed route
+#------------------------------------------------------------------------------
+detailed_route -output_drc [stage_file route_drc rpt] -verbose 1
+set router_violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file [stage_file route_antenna rpt]]
+
+save_stage route
+write_def [stage_file route def]
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+report_stage_slack route
+
+# Endpoints that miss setup or hold at either corner, for the ECO stage.
+set misses 0
+foreach {delay scene} {max slow min slow min fast} {
+    incr misses [llength [find_timing_paths -path_delay $delay -scenes $scene \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]]
+}
+set file [open [stage_file route misses] w]
+puts $file $misses
+close $file
+
+puts "route  router violations $router_violations, antenna violations $antennas, timing misses $misses"
+report_stage_area route
+report_stage_time route $stage_start
