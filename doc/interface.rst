@@ -479,28 +479,15 @@ Decoded values never wait for room, because the fetch reserves four beats
 before it issues a tile. The read stream then stops when the input ring is
 full, and the write stream when no coded tile is left.
 
-In steady traffic with ``comp_ready`` high, both map slots of every lane are
-full and one of them is in its pass. After ``comp_ready`` falls, each lane can
-still take three pixel tiles (one for its waiting map slot and two for its
-freed pixel slots), and each tile is ``8 / 3`` pairs. The pairs that the block
-takes before the first drop are therefore at least
-
-``N = 8 + 1 + (8 / 3) (3 LANES) = 8 LANES + 9``
-
-where 8 is the pixel FIFO and 1 the least room left in the span assembler. A
-tile fetched into the queue's free room adds ``8 / 3`` pairs, up to two tiles.
-During active pixels one pair arrives every 21.367 ns, so ``comp_ready`` may
-stay low for the times in the following table. Blanking adds to them.
-
-======= ========= ============ ===============
-LANES   N pairs   Time (ns)    core_clk cycles
-======= ========= ============ ===============
-4       41        876          65
-5       49        1,047        78
-6       57        1,218        91
-======= ========= ============ ===============
-
-The measured figure is to be filled from the bench's stalls run. Over every
+The pairs that the block takes before the first drop depend on how far the
+fetch has run ahead of the pixels when ``comp_ready`` falls. The testbench
+sweeps the start of the stall over 25 phases at four lanes. The least room,
+37 pairs (60 ``core_clk`` cycles), is found shortly after a frame start, when
+the fetch has gained little on the pixels, and a stall on a span boundary deep
+in a frame takes 48 pairs. The specification therefore states that
+``comp_ready`` may stay low for 36 pair times (770 ns at the full pixel rate)
+before a pair is dropped, and the bench holds the design to it. Blanking adds
+to this time. Over every
 line the compensation block must also take at least ``12 S`` beats (1,440 for
 the panel) in the 1,667 ``core_clk`` cycles of a line time, or the buffers
 fill and pixels are lost.
