@@ -291,21 +291,38 @@ set order [lsort -real -index 1 [lmap gate $gates {
     list $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 }]]
 
-# The cell that drives a net, through the buffers and inverters of repair.
-proc source_cell {net} {
-    while {[set driver [net_driver $net]] ne ""} {
-        set inst [$driver getInst]
-        if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
-            return $inst
+# The enable register behind a gate's enable: a few levels of logic back
+# (the buffers of repair, the reset term), never through another register.
+proc enable_register {net enables} {
+    set seen {}
+    set work [list $net]
+    for {set depth 0} {$depth < 8 && [llength $work]} {incr depth} {
+        set next {}
+        foreach item $work {
+            set driver [net_driver $item]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {[dict exists $enables $inst]} {
+                return $inst
+            }
+            if {[dict exists $seen $inst] || [[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+            dict set seen $inst 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
         }
-        set net [[$inst findITerm A] getNet]
+        set work $next
     }
     return ""
 }
 
 set enables {}
 foreach pattern $clock_enable_registers {
-    lappend enables {*}[find_instances $pattern]
+    foreach inst [find_instances $pattern] {
+        dict set enables $inst 1
+    }
 }
 set index 0
 foreach item $order {
@@ -313,16 +330,25 @@ foreach item $order {
     set x [expr {$pin_x + ($index - ([llength $order] - 1) / 2.0) * $clock_gate_pitch}]
     move_cell $gate $x $root_y
     lappend structure $gate
-    set register [source_cell [[$gate findITerm GATE] getNet]]
-    if {$register ni $enables} {
+    set enable_net [[$gate findITerm GATE] getNet]
+    set register [enable_register $enable_net $enables]
+    if {$register eq ""} {
         error "cts: the enable of [$gate getName] comes from no enable register"
     }
     move_cell $register $x [expr {$root_y + $clock_enable_offset}]
     lappend structure $register
+
+    # The cell that drives the enable joins the gate, unless it is the
+    # register itself.
+    set driver [[net_driver $enable_net] getInst]
+    if {$driver ne $register} {
+        move_cell $driver [expr {$x + $clock_enable_offset}] [expr {$root_y + $clock_enable_offset}]
+        lappend structure $driver
+    }
     incr index
 }
-if {$index != [llength $enables]} {
-    error "cts: [llength $enables] enable registers for $index gates"
+if {$index != [dict size $enables]} {
+    error "cts: [dict size $enables] enable registers for $index gates"
 }
 foreach item $order {
     set gate [lindex $item 0]
