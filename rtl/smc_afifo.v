@@ -193,7 +193,7 @@ module smc_afifo #(
   // Gray to binary
   // ==========================================================================
 
-  function [ADDR:0] gray_to_bin;
+  function automatic [ADDR:0] gray_to_bin;
     input [ADDR:0] gray;
     integer i;
     begin

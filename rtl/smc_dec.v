@@ -26,7 +26,10 @@ module smc_dec (
   // --------------------------------------------------------------------------
   // Decode arithmetic
   // --------------------------------------------------------------------------
-  function [11:0] widen;
+  // The functions are automatic because the four-value and one-value decoders
+  // call them from different blocks. Static locals would be one variable
+  // driven by both blocks, which synthesis may read as a conflict.
+  function automatic [11:0] widen;
     input [1:0]  mode;
     input [3:0]  field4;
     input [7:0]  field8;
@@ -43,7 +46,7 @@ module smc_dec (
 
   // A drop above 22 overflows the step, but such a tile is a map error and
   // is zeroed through read_zero_late.
-  function [31:0] decode;
+  function automatic [31:0] decode;
     input [31:0] base;
     input [4:0]  drop;
     input [11:0] residual;

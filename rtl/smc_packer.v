@@ -34,7 +34,7 @@ module smc_packer #(
   // than 16 so that three twelve-bit tiles in consecutive cycles never stall.
   localparam [5:0] SLOTS = 6'd24;
 
-  function [4:0] wrap_slot;
+  function automatic [4:0] wrap_slot;
     input [5:0] sum;
     begin
       wrap_slot = (sum >= SLOTS) ? sum[4:0] - SLOTS[4:0] : sum[4:0];
