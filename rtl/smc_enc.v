@@ -177,6 +177,17 @@ module smc_enc #(
   wire [31:0] dither_bits   = dither_state & ~(32'hFFFFFFFF << decided_drop);
   wire [33:0] dithered      = {read_delta[32], read_delta} + {2'd0, dither_bits};
 
+  // Spelled as an AND-OR over entries 1 to 15, so that no index can pass the
+  // end of the store, where simulation and synthesis each pick a value.
+  reg  [32:0] read_next;
+  integer     entry;
+
+  always @* begin
+    read_next = 33'd0;
+    for (entry = 1; entry < 16; entry = entry + 1)
+      read_next = read_next | (residual_store[entry] & {33{next_index == entry[3:0]}});
+  end
+
   // A new pass is safe when every stored tile has started coding, or when one
   // has not and the output register is empty. The tile being coded then
   // started within five cycles of the previous pass start, so it is handed
@@ -228,7 +239,7 @@ module smc_enc #(
   end
 
   always @(posedge clk) begin
-    read_delta <= residual_store[next_index];
+    read_delta <= read_next;
     shift_sum  <= dithered;
   end
 

@@ -229,9 +229,12 @@ module smc_packer #(
   reg         bank_carry;
   reg [2:0]   bank_group;
   integer     bank;
+  integer     group;
 
   // A bank only ever reads the six slots that share its word index mod 4,
-  // and the slot index mod 4 always equals the word index mod 4.
+  // and the slot index mod 4 always equals the word index mod 4. The read is
+  // spelled as an AND-OR over the six groups, so that no index can pass the
+  // end of the staging, where simulation and synthesis each pick a value.
   always @* begin
     for (bank = 0; bank < 4; bank = bank + 1) begin
       bank_distance = bank[1:0] - drain_word[1:0];
@@ -241,7 +244,10 @@ module smc_packer #(
         bank_group = 3'd0;
       next_write[bank]         = ({1'b0, bank_distance} < drain_count);
       next_row[9*bank +: 9]    = drain_word[10:2] + {8'd0, bank_carry};
-      next_data[32*bank +: 32] = staging[{bank_group, bank[1:0]}];
+      next_data[32*bank +: 32] = 32'd0;
+      for (group = 0; group < 6; group = group + 1)
+        next_data[32*bank +: 32] = next_data[32*bank +: 32]
+                                   | (staging[4*group + bank] & {32{bank_group == group[2:0]}});
     end
   end
 
