@@ -162,9 +162,11 @@ module smc_comp #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       checks_armed <= 1'b1;
+    else
+      checks_armed <= checks_armed;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && checks_armed) begin
       if (tile_age[3])
         assert (beats_owed <= 4'd3);

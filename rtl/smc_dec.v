@@ -276,9 +276,11 @@ module smc_dec (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       checks_armed <= 1'b1;
+    else
+      checks_armed <= checks_armed;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (!(slot_write && slot_full[write_slot]));
       assert (!(read_first && (|stage[2:0])));

@@ -435,9 +435,11 @@ module smc_inbank #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       checks_armed <= 1'b1;
+    else
+      checks_armed <= checks_armed;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (({fill_beat, 1'b0} - release_word) <= 12'd2048);
       for (lane = 0; lane < LANES; lane = lane + 1)
