@@ -66,6 +66,11 @@ from   = ["u_*_reset.u_request_sync.second_stage", "u_*_fifo.wr_ack_q", "u_*_fif
 reason = "far reset requests and their acknowledges, levels that the handshake holds until they are seen, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixin.drop_seen"]
+reason = "drop flag of the pixel port, a level held until a FIFO entry carries the drops, at least one pix_clk cycle and so longer than a core_clk period, into a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_*_fifo.store"]
 reason = "FIFO words, read only while the synchronized write pointer shows them written and held until the read pointer passes them"
