@@ -119,12 +119,13 @@ module smc_enc #(
   end
 
   reg [4:0] drop_needed;
+  integer   candidate;
 
   always @* begin
     drop_needed = 5'd22;
-    for (drop = 21; drop >= 0; drop = drop - 1) begin
-      if (drop_fits[drop])
-        drop_needed = drop[4:0];
+    for (candidate = 21; candidate >= 0; candidate = candidate - 1) begin
+      if (drop_fits[candidate])
+        drop_needed = candidate[4:0];
     end
   end
 

@@ -190,6 +190,7 @@ module smc_packer #(
   reg [SLOTS-1:0] slot_fill;
   reg [5:0]       distance;
   integer         slot;
+  integer         store_slot;
 
   always @* begin
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
@@ -201,12 +202,14 @@ module smc_packer #(
     end
   end
 
+  // Each block has its own loop variable, since a variable that two blocks
+  // assign is read by synthesis as one net with two drivers.
   always @(posedge clk) begin
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (slot_first[slot])
-        staging[slot] <= (staging[slot] & keep) | rotated[32*(slot%8) +: 32];
-      else if (slot_fill[slot])
-        staging[slot] <= rotated[32*(slot%8) +: 32];
+    for (store_slot = 0; store_slot < SLOTS; store_slot = store_slot + 1) begin
+      if (slot_first[store_slot])
+        staging[store_slot] <= (staging[store_slot] & keep) | rotated[32*(store_slot%8) +: 32];
+      else if (slot_fill[store_slot])
+        staging[store_slot] <= rotated[32*(store_slot%8) +: 32];
     end
   end
 
