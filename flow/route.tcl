@@ -43,19 +43,28 @@ report_stage_slack global
 #------------------------------------------------------------------------------
 # Repair on global routes
 #------------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-global_connect
-estimate_parasitics -global_routing
-report_stage_slack repaired
+# Legalizing the repaired cells moves their neighbours and reroutes them,
+# which can open a new miss, so a second round follows where one is left.
+proc worst_setup_slack {} {
+    set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    report_stage_slack repaired
+    if {[worst_setup_slack] >= 0.0} break
+}
 
 # Detailed routing starts only with timing nearly met.
-set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
-set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+set wns [worst_setup_slack]
 if {$wns < -$route_slack_floor} {
     save_stage global_route
     error [format "route: setup misses by %.3f ns on global routes, more than %.3f" [expr {-$wns}] $route_slack_floor]

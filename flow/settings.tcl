@@ -154,7 +154,7 @@ set dont_use_cells {
 set clock_mux              u_core_clkmux.u_cell
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_cell       sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_step       1300.0
+set clock_trunk_step       900.0
 set clock_gate_reach       20.0
 
 # A tap whose sinks spread wider or taller than this is halved, so that the

@@ -85,7 +85,10 @@ def main():
     if copied == 0:
         sys.exit("stream_gds: the top cell has no pin shapes")
 
-    layout.write(arguments.out)
+    # The format is named, since the output may be a temporary file name.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(arguments.out, options)
     print(f"stream_gds: {arguments.out}, {layout.cells()} cells, {copied} pin shapes copied")
 
 
