@@ -27,7 +27,7 @@ if {[file exists $spef_slow] && [file exists $spef_fast]} {
     read_spef -corner fast $spef_fast
     puts "eco: parasitics from $eco_spef_dir"
 } else {
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
     puts "eco: parasitics extracted from the routed design"
 }
 report_stage_slack before
@@ -98,7 +98,7 @@ write_def [stage_file eco def]
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
 report_stage_slack eco
 puts "eco    router violations $router_violations, antenna violations $antennas"
 report_stage_area eco

@@ -92,7 +92,7 @@ write_def [stage_file route def]
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
 report_stage_slack route
 
 # Endpoints that miss setup or hold at either corner, for the ECO stage.
