@@ -46,3 +46,33 @@ stage did not produce the figure.
      - \-
      - 85,641 synthesized
      - 46.53%
+   * - place-l4 (growth 1.29)
+     - 35933a9
+     - placement, LANES 4
+     - +0.865 / +7.002 / +1.766
+     - 0
+     - \-
+     - 0 (trial route)
+     - \-
+     - 93,491 placed
+     - 45.93%
+   * - route-l4-a (records clock_tree.rst, routing.rst)
+     - 22b4d00
+     - detailed route, trunk step 1,300 um
+     - +0.334 / +6.223 / +1.343 (global-route estimate)
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 119,702
+     - 47.33%
+   * - final-l4 (records clock_tree.rst, routing.rst)
+     - e278837
+     - final DEF, netlist and GDS, trunk step 900 um
+     - +0.356 / +5.719 / +1.826
+     - 0
+     - +0.097 (mem_clk)
+     - 0
+     - 0
+     - 116,443
+     - 47.06%
