@@ -356,8 +356,12 @@ module lifou_smc_tb;
   longint pairs_sampled   = 0;
   real pair_time [0:1][0:PAIRS_SIZE-1];
 
+  // The inputs change 1 ps after the edge. Written in the edge's own time
+  // step, they raced the port registers, and a netlist's flops then took
+  // the valid flag and the data from different pairs.
   task automatic drive(input logic valid, input logic sof, input logic cfg, input logic [59:0] data);
     @(posedge pix_clk);
+    #0.001;
     pix_valid <= valid;
     pix_sof   <= sof;
     pix_cfg   <= cfg;
