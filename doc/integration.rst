@@ -18,22 +18,36 @@ for the two memory streams. What is seen at the ports and in the registers is
 given in *Lifou-SMC interface datasheet*, and the codec itself in *Lifou-SMC
 stress map codec: specification*.
 
-The main figures of the block are given in the following table. Figures not
-yet measured are to be filled from the first routed run.
+The main figures of the block are given in the following table. The measured
+figures come from the final layout, which was built in build/flow2 from
+commit de729cb with the RTL of commit cbd6ff5 and copied to build/flow.
+Figures taken from the layout flow's own logs and reports rest on its
+extraction and on the SRAM's typical-only timing model, so they are estimates
+until sign-off. Power and IR drop are taken from sign-off.
 
-======================== ============================= ============================
+======================== ============================= ===============================
 Figure                   Plan                          Measured
-======================== ============================= ============================
-``LANES``                5 (4 to 6)                    to be filled
-placed cells             about 38,000, without taps,   to be filled
+======================== ============================= ===============================
+``LANES``                5 (4 to 6)                    4
+synthesized cells        at most 76,000                72,182 (commit 22b4d00),
+                                                       about 73,250 after efd0e6a
+placed cells             about 38,000, without taps,   116,443 after routing
                          fill and decap
-core                     about 3,075 x 2,050 um (3:2)  to be filled
-utilization              46%, cells, taps and SRAMs    to be filled
-SRAM area                8 x 284,538 um2               2,276,304 um2
-power, tt_025C_1v80      from the workload activity    to be filled
-======================== ============================= ============================
+die                                                    3,467.94 x 2,320.16 um
+core                     about 3,075 x 2,050 um (3:2)  3,447.70 x 2,298.40 um
+utilization              46%, cells, taps and SRAMs    46.06% at floorplan,
+                                                       47.06% after routing
+SRAM area                8 x 284,538 um2               2,276,308 um2
+setup WNS, ss_100C_1v60  not negative                  +0.356 / +5.719 / +1.826 ns
+                                                       (core, pix, mem)
+hold WNS, ff_n40C_1v95   not negative                  +0.111 / +0.111 / +0.097 ns
+                                                       (core, pix, mem)
+power, tt_025C_1v80      from the workload activity    see runs/signoff_2.rst
+======================== ============================= ===============================
 
-The outline is fixed at RTL freeze from the measured cell area.
+Placed cells count the buffers added by placement, the clock tree and timing
+repair, besides the synthesized cells. The outline is derived from the cell
+area in *Lifou-SMC stress map codec: specification*, section 8.4.
 
 2 Hand-off views
 ================
@@ -69,8 +83,6 @@ because the port budgets count from that mean.
 ======
 
 The pins of each interface stand on one edge, as given in the following table.
-Pin layers and positions are to be filled from the first routed run, and the
-LEF is the reference for them.
 
 ============== ===================================================================
 Edge           Pins
@@ -87,6 +99,31 @@ south          ``core_clk`` at the middle of the edge, ``core_rst_n``,
                ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
                ``scan_out``
 ============== ===================================================================
+
+The layers and positions of the signal pins in the final layout are given in
+the following table. Positions are along the edge, as x from the west edge or
+y from the south edge, and the LEF is the reference for them.
+
+======= ====== ===== ======================================== =======================
+Edge    Layer  Pins  Group                                    Position (um)
+======= ====== ===== ======================================== =======================
+west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,232.50 to 1,433.78
+north   met2   68    memory read                              x 1,202.67 to 1,629.55
+north   met2   1     ``mem_rst_n``                            x 1,665.43
+north   met2   1     ``mem_clk``                              x 1,802.51
+north   met2   69    memory write                             x 1,838.39 to 1,904.63
+east    met3   67    compensation                             y 1,401.14 to 1,552.10
+east    met3   9     status                                   y 1,671.78 to 1,682.66
+south   met2   16    ``scan_in``                              x 693.91 to 1,455.67
+south   met2   4     ``scan_en``, ``scan_clk``,               x 1,526.51 to 1,664.51
+                     ``core_rst_n``, ``scan_mode``
+south   met2   1     ``core_clk``                             x 1,734.43
+south   met2   16    ``scan_out``                             x 2,012.27 to 2,027.91
+======= ====== ===== ======================================== =======================
+
+``core_clk`` lies 0.46 um east of the middle of the die (x = 1,733.97 um).
+Note that ``mem_clk`` is placed in the east half of the north edge, between
+the read and write streams, and not in the west half with the read stream.
 
 Every input is budgeted with a ``sky130_fd_sc_hd__buf_2`` driver and every
 output with a 15 fF load. The port budgets are given in the interface
@@ -131,23 +168,48 @@ clock gates sit within 150 um of the pin, and a placed buffer chain carries
 each gated clock to its region. The regions and their insertion are given in
 the following table.
 
-=============== ============================================== =========== ============
-Region          Content                                        Plan (ns)   Measured
-=============== ============================================== =========== ============
-lane ``i``      ``g_lane[i].u_lane``                           padded      to be filled
-inbank          ``u_inbank``, core half of ``u_rd_fifo``       about 3.3   to be filled
-outbank         ``u_outbank``, core half of ``u_wr_fifo``      padded      to be filled
-packer          ``u_packer``                                   padded      to be filled
-front           ``u_front``, ``u_comp``, core half of          padded      to be filled
-                ``u_pix_fifo``
-root            synchronizers and gate enables on the          padded      to be filled
-                ungated clock
-=============== ============================================== =========== ============
+=========== ============================== ========= ====== ====== ====== ====== ====== ======
+Region      Content                        Plan (ns) Sinks  Min    Mean   Max    Early  Late
+=========== ============================== ========= ====== ====== ====== ====== ====== ======
+lane 0      ``g_lane[0].u_lane``           padded    2,754  4.286  4.369  4.471  4.072  4.694
+lane 1      ``g_lane[1].u_lane``           padded    2,754  4.426  4.531  4.642  4.205  4.874
+lane 2      ``g_lane[2].u_lane``           padded    2,754  4.500  4.551  4.617  4.275  4.848
+lane 3      ``g_lane[3].u_lane``           padded    2,754  4.418  4.459  4.520  4.198  4.746
+inbank      ``u_inbank``, core half of     about 3.3 226    4.022  4.249  4.379  3.821  4.598
+            ``u_rd_fifo``
+outbank     ``u_outbank``, core half of    padded    746    3.973  4.416  4.540  3.774  4.767
+            ``u_wr_fifo``
+packer      ``u_packer``                   padded    1,014  4.393  4.425  4.457  4.173  4.680
+front       ``u_front``, ``u_comp``, core  padded    4,106  4.166  4.232  4.422  3.958  4.643
+            half of ``u_pix_fifo``
+root        synchronizers and gate         padded    20     4.395  4.486  4.639  4.175  4.870
+            enables on the ungated clock
+all                                                  17,128 3.973  4.410  4.642  3.774  4.874
+=========== ============================== ========= ====== ====== ====== ====== ====== ======
 
 The input-bank trunk is the longest, about 1.9 mm, and the nearer regions are
-padded to it. At least 92% of the ``core_clk`` flops sit behind a regional
-gate, and the lanes and the packer stop in every blanking interval, so the
-load on the chip's clock source changes with the frame.
+padded to it. The measured figures are at ss_100C_1v60 in ``func`` mode, from
+the clock latency report of the final layout. Sinks are flop and SRAM clock
+pins. Minimum, mean and maximum are nominal, and the early and late figures
+carry the early and late derates.
+
+Every region misses the insertion window of 2.6 to 3.4 ns by about 1 ns, and
+the skew over the block is 0.669 ns against the limit of 0.6 ns. The block's
+compensation port flops are in the front region, at 4.166 to 4.422 ns, so a
+chip-side balance of 3.0 ns leaves the two sides 1.2 to 1.4 ns apart, not
+within 0.4 ns. At ff_n40C_1v95 the insertion is 1.344 to 1.748 ns with derates and the skew
+is 0.251 ns. In ``shift`` mode ``scan_clk`` reaches the core flops about
+0.65 ns later than ``core_clk`` at ss_100C_1v60 and 0.22 ns later at
+ff_n40C_1v95.
+
+``pix_clk`` reaches its 801 flops at 2.035 to 2.336 ns with derates (skew
+0.082 ns) and ``mem_clk`` its 640 flops at 2.609 to 3.384 ns (skew 0.477 ns),
+both within their limits of 3.5 ns and 0.5 ns.
+
+At least 92% of the ``core_clk`` flops sit behind a regional gate (99.54% of
+17,112 in the final layout), and the lanes and the packer stop in every
+blanking interval, so the load on the chip's clock source changes with the
+frame.
 
 4.3 Test clock
 --------------
@@ -185,16 +247,24 @@ The static drop inside the block is at most 3% of the supply per rail, from
 the strap ends to every cell, with 6 mW for each SRAM because the macros have
 no characterized power. The chip's own drop up to the strap ends adds to the
 block's, so the chip must keep that drop within its own share of the total
-budget. The measured figures are given in the following table.
+budget. The measured figures are given in the following table. Pitches are
+between straps of one net.
 
-=============================== ============== ==============
+=============================== ============== =========================
 Figure                          Limit          Measured
-=============================== ============== ==============
-static drop, supply rail        3%             to be filled
-static drop, ground rail        3%             to be filled
-met5 strap pitch and width                     to be filled
-total current at tt_025C_1v80                  to be filled
-=============================== ============== ==============
+=============================== ============== =========================
+static drop, supply rail        3%             see runs/signoff_2.rst
+static drop, ground rail        3%             see runs/signoff_2.rst
+met5 strap pitch and width                     27.6 um, 1.6 um
+met4 strap pitch and width                     55.2 um, 1.6 um
+met1 rail width                                0.48 um
+total current at tt_025C_1v80                  see runs/signoff_2.rst
+=============================== ============== =========================
+
+Each net has 83 met5 straps across the full width of the die, the supply
+straps from y = 24.68 um and each ground strap 13.8 um above a supply strap.
+Every strap is a supply pin of the LEF. The chip grid therefore feeds 332
+strap ends, at x = 0 and x = 3,467.94 um.
 
 Signals route on met1 to met4 only. The block fills those layers, and met5
 carries its straps, so no chip signal should cross the block.
@@ -216,8 +286,18 @@ Mode       ``scan_mode``  ``scan_en``  Behaviour
 
 Each chain stays within one clock domain, the chains of a domain are balanced,
 and they are stitched by placement. No chain ends on a synchronizer's first
-stage. The chain lengths and their split between the domains are to be filled
-from the first routed run.
+stage. The final layout holds 18,553 scan flops, split between the domains as
+given in the following table.
+
+======== ========= ======== ================
+Domain   Chains    Flops    Flops per chain
+======== ========= ======== ================
+pix      0         801      801
+mem      1         640      640
+core     2 to 15   17,112   1,222 or 1,223
+======== ========= ======== ================
+
+A full load therefore takes 1,223 ``scan_clk`` cycles (48.92 us at 40.0 ns).
 
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a timed mode of
 the block, so neither the block's constraints nor its sign-off cover capture
