@@ -665,3 +665,14 @@ the pixel FIFO (8 pairs). The least room is found shortly after a frame start,
 when the fetch has gained little on the pixels, and a few pairs before a span
 boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
 a span boundary deep in a frame takes 48.
+
+8.4 Outline
+-----------
+
+The core is sized for 46% utilization by cells, taps and SRAMs, with the cell
+area grown by 1.29, the growth from synthesis to placement measured on the
+four-lane netlist. The synthesized cells take 992,064 um2 (1,279,763 um2 once
+placed), and with the eight SRAMs (2,276,308 um2) and 74,905 taps this gives a
+core of 3,447.70 x 2,298.40 um at an aspect ratio of 1.5, or 46.06% once the
+core is rounded to whole rows and sites. A margin of about 10 um on each side
+makes the die 3,467.94 x 2,320.16 um.
