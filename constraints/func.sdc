@@ -7,7 +7,12 @@
 # ============================================================================
 
 # The clock muxes pass the functional clocks.
-set_case_analysis 0 [get_ports scan_mode]
+# The layout flow may set ::scan_mode_free during repair. Held constant,
+# scan_mode gets no slew, so repair would never buffer its net to the clock
+# muxes and the scan port gates across the die.
+if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Scan shift is off and the clock gates follow their enables.
 # The layout flow may set ::scan_en_free to keep the shift paths in its hold

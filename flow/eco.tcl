@@ -10,7 +10,7 @@ load_stage route
 set_layer_parasitics
 set ::clock_tree_built 1
 set ::scan_en_free 1
-read_constraints
+set ::scan_mode_free 1
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -22,15 +22,118 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # else the routed design is extracted here.
 set spef_slow [file join $eco_spef_dir $corner_slow.spef]
 set spef_fast [file join $eco_spef_dir $corner_fast.spef]
-if {[file exists $spef_slow] && [file exists $spef_fast]} {
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
-    puts "eco: parasitics from $eco_spef_dir"
-} else {
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
-    puts "eco: parasitics extracted from the routed design"
+proc read_parasitics {} {
+    if {[file exists $::spef_slow] && [file exists $::spef_fast]} {
+        read_spef -corner slow $::spef_slow
+        read_spef -corner fast $::spef_fast
+        puts "eco: parasitics from $::eco_spef_dir"
+    } else {
+        extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules] -for_timing
+        puts "eco: parasitics extracted from the routed design"
+    }
 }
-report_stage_slack before
+
+#------------------------------------------------------------------------------
+# Shift mode figures
+#------------------------------------------------------------------------------
+# Registers on port paths, by the clock mux that their clock traces back to.
+# The walk runs before any constraint is read, since case analysis would
+# hide the functional data pins. Clocks, resets, scan_mode and scan_en reach
+# every register and are left out.
+proc source_mux {inst} {
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$pin ne "NULL" && [$pin getNet] ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        foreach {domain mux} $::scan_domains {
+            if {[string match $mux* [plain_name $driver]]} {
+                return $domain
+            }
+        }
+        set pin [$driver findITerm CLK]
+        if {$pin eq "NULL"} {
+            set pin [$driver findITerm A]
+        }
+    }
+    return ""
+}
+
+proc port_registers {} {
+    set sources [lmap port [all_inputs] {get_full_name $port}]
+    set sources [lsearch -all -inline -not -regexp $sources {^(scan_mode|scan_en|.*_clk|.*_rst_n)$}]
+    set pins [concat [get_fanout -from [get_ports $sources] -endpoints_only] \
+                     [get_fanin -to [all_outputs] -startpoints_only]]
+    set instances [dict create]
+    foreach inst [[block] getInsts] {
+        dict set instances [plain_name $inst] $inst
+    }
+    set registers {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash < 0} continue
+        set inst [dict get $instances [string range $name 0 [expr {$slash - 1}]]]
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set domain [source_mux $inst]
+        if {$domain eq ""} {
+            error "eco: no clock mux behind [plain_name $inst]"
+        }
+        dict set registers [plain_name $inst]/CLK $domain
+    }
+    return $registers
+}
+
+# Mean scan_clk arrival of each domain's port registers, and their largest
+# distance from the mean of all, at the slow corner.
+proc port_spread {registers} {
+    set arrivals [dict create]
+    set all {}
+    dict for {pin domain} $registers {
+        set arrival [lindex [clock_arrivals [list $pin]] 0]
+        dict lappend arrivals $domain $arrival
+        lappend all $arrival
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set spread [expr {max([tcl::mathfunc::max {*}$all] - $mean, $mean - [tcl::mathfunc::min {*}$all])}]
+    set means [dict create]
+    dict for {domain list} $arrivals {
+        dict set means $domain [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+    return [list $means $mean $spread]
+}
+
+proc report_port_spread {stage registers} {
+    lassign [port_spread $registers] means mean spread
+    set row [format "%-6s shift  ports %d, mean %.3f ns, spread %.3f ns," $stage [dict size $registers] $mean $spread]
+    dict for {domain value} $means {
+        append row [format " %s %.3f" $domain $value]
+    }
+    puts $row
+}
+
+# Slack of the shift scenes, laid out as the stage slack rows.
+proc report_shift_slack {stage} {
+    foreach {check delay scenes} {setup max shift_slow hold min {shift_slow shift_fast}} {
+        foreach scene $scenes {
+            set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+            if {[llength $worst] == 0} continue
+            set failing [find_timing_paths -path_delay $delay -scenes $scene \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+            puts [format "%-6s %-6s %-10s %9.3f %8d" $stage $check $scene \
+                [get_property [lindex $worst 0] slack] [llength $failing]]
+        }
+    }
+}
+
+set port_pins [port_registers]
+read_sdc $shift_sdc_file
+read_parasitics
+report_port_spread before $port_pins
 
 #------------------------------------------------------------------------------
 # Repair
@@ -51,6 +154,58 @@ foreach inst [[block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Under scan_clk every port register shares one clock, and the feed to the
+# memory clock mux at the north edge is long. Buffers ahead of the scan_clk
+# input of the other muxes delay their domains to the latest one. They act
+# in shift mode only, so the functional trees stay as built.
+lassign [port_spread $port_pins] means
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach {domain mux} $scan_domains {
+    set mux [lindex [find_instances $mux*] 0]
+    set scan_input ""
+    foreach input {A0 A1} {
+        set arrival [get_property [get_pins [plain_name $mux]/$input] arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e6} {
+            set scan_input [plain_name $mux]/$input
+        }
+    }
+    if {$scan_input eq ""} {
+        error "eco: scan_clk reaches no input of [plain_name $mux]"
+    }
+    set box [$mux getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    # The clock muxes are untouchable for repair, and only for this edit.
+    unset_dont_touch [get_cells [plain_name $mux]]
+    for {set count 0} {$count < $scan_pad_limit} {incr count} {
+        if {$latest - [dict get [lindex [port_spread $port_pins] 0] $domain] <= $scan_pad_tolerance} break
+        insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $scan_input] \
+            -location [list $x [expr {$y + ($count + 1) * $row_height}]] \
+            -buffer_name scan_pad_${domain}_$count -net_name scan_pad_${domain}_$count
+    }
+    set_dont_touch [get_cells [plain_name $mux]]
+    puts [format "eco: %d padding buffers ahead of %s" $count $scan_input]
+}
+report_port_spread padded $port_pins
+
+# Both modes are timed from here, each at both corners, so that hold is
+# repaired in shift mode without breaking the functional paths. The shift
+# scenes exist before their constraints are read, because the port delays
+# refer to the mean scan_clk arrival that those scenes time.
+set_mode func
+read_constraints
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list $cell_lib(slow) $sram_lib]
+define_scene shift_fast -mode shift -liberty [list $cell_lib(fast) $sram_lib]
+read_sdc $shift_sdc_file
+set_mode func
+read_parasitics
+report_stage_slack before
+report_shift_slack before
+
+# With scan_mode free, repair_design buffers its net as well.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -100,6 +255,7 @@ write_def [stage_file eco def]
 #------------------------------------------------------------------------------
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
 report_stage_slack eco
+report_shift_slack eco
 puts "eco    router violations $router_violations, antenna violations $antennas"
 report_stage_area eco
 report_stage_time eco $stage_start

@@ -233,3 +233,10 @@ set fill_cells {
 #------------------------------------------------------------------------------
 # Sign-off leaves its extraction of each corner here, as CORNER.spef.
 set eco_spef_dir           build/signoff/lifou_smc/parasitics
+
+# Shift mode is timed beside the functional one. Its port registers share
+# scan_clk, so padding on the scan_clk input of a clock mux brings a domain
+# within this much of the latest one.
+set shift_sdc_file         constraints/shift.sdc
+set scan_pad_tolerance     0.2
+set scan_pad_limit         16
