@@ -115,7 +115,7 @@ route: $(FLOW_DIR)/route.odb
 #------------------------------------------------------------------------------
 # Timing repair on the routed design, from sign-off's parasitics where a run
 # has left them.
-ECO_INPUTS       = $(FLOW_DIR)/route.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
+ECO_INPUTS       = $(FLOW_DIR)/route.odb $(FLOW_SDC) constraints/shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
 
 $(FLOW_DIR)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS),eco)
@@ -131,9 +131,9 @@ eco: $(FLOW_DIR)/eco.odb
 #------------------------------------------------------------------------------
 # Final views
 #------------------------------------------------------------------------------
-# The final views start from the ECO stage when the routed design misses
-# setup or hold at either corner, else from routing.
-FINAL_FROM       = $(if $(filter-out 0,$(file <$(FLOW_DIR)/route.misses)),eco,route)
+# The final views start from the ECO stage, which also repairs hold, port
+# skew and slew in the shift mode that routing does not time.
+FINAL_FROM       = eco
 FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(FINAL_INPUTS) FORCE
