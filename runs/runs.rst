@@ -76,3 +76,23 @@ stage did not produce the figure.
      - 0
      - 116,443
      - 47.06%
+   * - signoff-2 (record signoff_2.rst)
+     - de729cb
+     - full sign-off of the final layout
+     - +0.243 / +6.628 / +1.688 (sign-off extraction)
+     - 0
+     - func +0.115, shift -1.259
+     - 0
+     - not ended
+     - 116,443
+     - 47.06%
+   * - eco-1 (record eco_1.rst)
+     - bde8bee
+     - ECO on the routed final layout
+     - +0.251 (core, sign-off timing only)
+     - 0
+     - func +0.139, shift +0.163 (ff)
+     - 0
+     - 0 router
+     - 118,689
+     - \-
