@@ -83,7 +83,7 @@ stage did not produce the figure.
      - 0
      - func +0.115, shift -1.259
      - 0
-     - not ended
+     - 0
      - 116,443
      - 47.06%
    * - eco-1 (record eco_1.rst)

@@ -18,11 +18,12 @@ section 3 compares it with the first run (``runs/signoff_1.rst``).
 2 Results
 =========
 
-Twenty checks passed, among them every function check but mutants: the bench
+Twenty-four checks passed, among them every function check but mutants: the bench
 (17 items), coverage, gate simulation of the synthesized and final netlists
 from three random starts and all ones (22 of 22), equivalence with the
 synthesized netlist and with the RTL (``rtl``, 7 of 7), crossings (7 of 7),
-structure, placement, grid, macros, antennas, routing, LVS, power, corners,
+structure, placement, grid, macros, antennas, routing, LVS, DRC (3 of 3, no
+marker), power, goals, corners,
 parasitics, sdc, constrained and exceptions. Setup and hold pass in the
 functional mode at every corner, as the following lines of the reports give.
 
@@ -52,7 +53,7 @@ larger trial die. They were regenerated for the final die (commit 1b491c8),
 and a run of ``power`` and ``ir`` alone on the same layout then passed:
 124.9 mW at tt_025C_1v80 with the workload's activity (65.1 mW of it in the
 SRAMs), and a static drop of 0.41% (7.4 mV) against the 3% limit.
-The DRC check of this run had not ended when this record was written.
+The run ended in SIGNOFF FAIL after 90 minutes, with DRC clean.
 
 3 Before and after
 ==================
@@ -69,7 +70,7 @@ crossings         1 unlisted            pass
 hold, shift, ss   -1.230 ns, 667 ends   -1.259 ns, 629 ends
 port skew, shift  1.430 ns              1.479 ns
 slew, ss          149 pins over         148 pins over
-drc               1 (m3.7)              not ended
+drc               1 (m3.7)              0
 ================= ===================== =======================
 
 4 Not checked
