@@ -33,8 +33,7 @@ module smc_rstctl #(
   wire [ACKS-1:0] ack_synced;
 
   smc_sync #(
-    .WIDTH       (ACKS),
-    .RESET_VALUE (1'b1)
+    .WIDTH (ACKS)
   ) u_ack_sync (
     .clk      (clk),
     .rst_n    (1'b1),
