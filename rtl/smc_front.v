@@ -286,6 +286,11 @@ module smc_front #(
   wire [479:0] span_pixels = move_held ? assembly_pairs : {emit_data, assembly_pairs[419:0]};
   wire [7:0]   span_blank  = move_held ? assembly_blank : {emit_blank, assembly_blank[6:0]};
 
+  // Decode the pair index over fixed slices. A write through a variable
+  // part-select becomes a select with a negative base in a flat netlist,
+  // which Verilator reads wrongly.
+  integer pair;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly_count <= 4'd0;
@@ -300,9 +305,13 @@ module smc_front #(
     end else if (move_direct) begin
       assembly_count <= 4'd0;
     end else if (emit) begin
-      assembly_count                                 <= assembly_count + 4'd1;
-      assembly_pairs[60 * assembly_count[2:0] +: 60] <= emit_data;
-      assembly_blank[assembly_count[2:0]]            <= emit_blank;
+      assembly_count <= assembly_count + 4'd1;
+      for (pair = 0; pair < 8; pair = pair + 1) begin
+        if (assembly_count[2:0] == pair[2:0]) begin
+          assembly_pairs[60 * pair +: 60] <= emit_data;
+          assembly_blank[pair]            <= emit_blank;
+        end
+      end
     end
   end
 
@@ -520,6 +529,9 @@ module smc_front #(
 
   wire [4:0] segment = apply_address[5:1];
 
+  // Fixed slices, as for the span assembler's pairs
+  integer table_entry;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_table          <= TABLE_RESET;
@@ -537,15 +549,17 @@ module smc_front #(
       end
       staged_clear <= 8'd0;
     end else if (apply_write) begin
-      if (apply_address < 6'h30) begin
-        if (apply_address[0] == 1'b0) begin
-          staged_table[36 * segment +: 10]      <= apply_word[9:0];
-          staged_table[36 * segment + 10 +: 16] <= apply_word[31:16];
-        end else begin
-          staged_table[36 * segment + 26 +: 4]  <= apply_word[3:0];
-          staged_table[36 * segment + 30]       <= apply_word[4];
-          staged_table[36 * segment + 31 +: 4]  <= apply_word[11:8];
-          staged_table[36 * segment + 35]       <= apply_word[12];
+      for (table_entry = 0; table_entry < 24; table_entry = table_entry + 1) begin
+        if (segment == table_entry[4:0]) begin
+          if (apply_address[0] == 1'b0) begin
+            staged_table[36 * table_entry +: 10]      <= apply_word[9:0];
+            staged_table[36 * table_entry + 10 +: 16] <= apply_word[31:16];
+          end else begin
+            staged_table[36 * table_entry + 26 +: 4]  <= apply_word[3:0];
+            staged_table[36 * table_entry + 30]       <= apply_word[4];
+            staged_table[36 * table_entry + 31 +: 4]  <= apply_word[11:8];
+            staged_table[36 * table_entry + 35]       <= apply_word[12];
+          end
         end
       end
       case (apply_address)
