@@ -78,6 +78,7 @@
       "+test=clamp",
       "+test=packets",
       "+test=map_errors",
+      "+test=drops",
       "+test=fifo_full",
       "+test=stalls +case=basic +seed=1",
       "+test=stalls +case=workload +seed=2",

@@ -333,6 +333,51 @@ def case_clamp():
     return stimulus.entries, Memory({0: read_map, 1: read_map, 2: read_map}), notes
 
 
+def case_drops():
+    rng = random.Random(6)
+    spans, lines = 8, 1
+    tiles = 3 * spans * lines
+    stimulus = Stimulus(rng)
+    stimulus.idle(16)
+    configure(stimulus, stress_table(),
+              config_registers(bound=22, geometry=(spans, lines), out_shift=2, mask=0))
+    stimulus.idle(64)
+
+    # One value of each tile is clamped to the counter range, so that the
+    # tile rises or falls by exactly the spread asked for.
+    def edge_tile(spread):
+        residuals = [0] * 15
+        residuals[rng.randrange(15)] = 2047 if spread > 0 else -2048
+        base = COUNTER_TOP - spread if spread > 0 else -spread
+        return model.Tile(3, 22, base, residuals)
+
+    edge_maps = []
+    for part in range(4):
+        map_tiles = []
+        for index in range(tiles):
+            drop = 1 + (index // LANES) + 6 * part
+            if drop <= 21:
+                map_tiles.append(edge_tile(2047 * (1 << drop) + rng.randrange(1, 1 << drop)))
+            else:
+                drop = rng.randrange(1, 21)
+                map_tiles.append(edge_tile(-(2048 * (1 << drop) + rng.randrange(1, 1 << drop))))
+        edge_maps.append(model.pack_map(map_tiles))
+
+    black = [[(0, 0, 0)] * (16 * spans) for _ in range(lines)]
+    for _ in edge_maps:
+        stimulus.frame(black, hblank=6)
+        stimulus.idle(300)
+
+    notes = ["Geometry 8 spans x 1 line, four frames of 24 tiles with code 0 in every pixel,",
+             "so each written tile holds the values of its read tile. Every read tile is",
+             "flat but for one value clamped to the counter range. Tile t of frame f rises",
+             "by 2047 * 2^d plus 1 to 2^d - 1, with d = 1 + t div 4 + 6f, so drop d falls",
+             "short by less than 2^d and the tile needs drop d + 1. Each lane codes every",
+             "such edge from drop 2 to 22 once. The tiles past d = 21 fall by 2048 * 2^d",
+             "plus 1 to 2^d - 1 instead, for a random d. Bound 22, out_shift 2."]
+    return stimulus.entries, Memory(dict(enumerate(edge_maps))), notes
+
+
 def case_packets():
     rng = random.Random(4)
     spans, lines = 1, 2
@@ -492,6 +537,7 @@ CASES = {
     "clamp": case_clamp,
     "packets": case_packets,
     "map_errors": case_map_errors,
+    "drops": case_drops,
 }
 
 # -----------------------------------------------------------------------------

@@ -1708,6 +1708,7 @@ module lifou_smc_tb;
       "clamp":      run_case("clamp", 400.0);
       "packets":    run_case("packets", 400.0);
       "map_errors": run_case("map_errors", 400.0);
+      "drops":      run_case("drops", 400.0);
       "stalls":     run_case(case_name, 400.0);
       "capacity":   run_capacity();
       "fifo_full":  run_fifo_full();
