@@ -1304,6 +1304,10 @@ module lifou_smc_tb;
   localparam int STALL_FIRST   = 11;
   localparam int STALL_OFFSETS = 24;
 
+  // comp_ready falls this many pairs before the end of the frame that loses
+  // a packet, well over the pairs that still find room
+  localparam int LOST_PAIRS    = 64;
+
   task automatic run_fifo_full();
     int  written;
     int  base;
@@ -1409,6 +1413,44 @@ module lifou_smc_tb;
     if (stall_least < STALL_PAIRS)
       error($sformatf("only %0d pairs were taken after comp_ready fell at the worst of %0d phases, at least %0d expected",
                       stall_least, stall_samples, STALL_PAIRS));
+
+    // A packet lost whole behind the last pairs of a frame
+    drive_idle(64);
+    frame         = pix_frame_number + 1;
+    frames_before = comp_frames;
+    fork
+      begin
+        send_frame(80, 0, 0);
+        send_registers(own_spans, own_lines, 8'h00, 8'h00);
+        drive_idle(32);
+        set_comp_ready(1'b1);
+      end
+      begin
+        while (!(pix_frame_number == frame && pix_frame_pairs >= 8 * own_spans * own_lines - LOST_PAIRS))
+          @(posedge core_clk);
+        set_comp_ready(1'b0);
+      end
+    join
+    wait_result(written, base, 100000.0, "the frame before the lost packet");
+    if (written < 0)
+      fatal("the write map of the frame before the lost packet was aborted");
+    classify(80, written, base);
+    $display("fifo_full: the frame before the lost packet kept %0d pairs, %0d dropped", full_pairs, blank_pairs);
+    if (blank_pairs == 0)
+      error("the frame before the lost packet dropped no pair, so the packet was not lost");
+    wait_comp_frames(frames_before + 1, 20000.0, "the frame before the lost packet");
+    #2000.0;
+    if (stat_flags[0])
+      error($sformatf("packet_rejected raised by a packet lost whole, which opened no packet (status %h)", stat_flags));
+
+    // The next packet is taken: mask 0 clears the interrupt at the frame start
+    drive_idle(64);
+    send_registers(own_spans, own_lines, 8'h00, 8'h00);
+    drive_idle(16);
+    send_clean_frame(81);
+    expect_full_frame(81, "the frame after the lost packet");
+    if (stat_irq || stat_flags[0])
+      error($sformatf("the packet after a lost packet was not taken (status %h, irq %0b)", stat_flags, stat_irq));
   endtask
 
   // ==========================================================================
