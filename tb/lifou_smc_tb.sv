@@ -123,6 +123,7 @@ module lifou_smc_tb;
   bit          own_mode     = 1'b0;
   bit          comp_random  = 1'b0;
   bit          mem_random   = 1'b0;
+  bit          write_stall  = 1'b0;
   int          read_duty    = 100;
   bit          stretch      = 1'b0;
   bit          pace_check   = 1'b0;
@@ -866,7 +867,7 @@ module lifou_smc_tb;
         end
       end
 
-      mwr_ready <= mem_random ? random_below(100) < 70 : 1'b1;
+      mwr_ready <= (mem_random ? random_below(100) < 70 : 1'b1) && !write_stall;
     end
   end
 
@@ -1180,6 +1181,10 @@ module lifou_smc_tb;
   localparam int  RUNGS = 4;
   localparam real RUNG_RATES [RUNGS] = '{282.0, 292.0, 300.0, 308.0};
 
+  // The output ring holds 2048 words, about 30 us of maps at 282 M/s
+  localparam int  WRITE_STALL_PAIR = 400;
+  localparam real WRITE_STALL_NS   = 40000.0;
+
   task automatic run_capacity();
     int  written;
     int  base;
@@ -1199,11 +1204,30 @@ module lifou_smc_tb;
 
     fork
       begin
-        for (int rung = 0; rung <= RUNGS; rung++) begin
+        for (int rung = 0; rung < RUNGS; rung++) begin
           drive_idle(400);
-          pair_duty = rung < RUNGS ? RUNG_RATES[rung] / offered : 1.0;
+          pair_duty = RUNG_RATES[rung] / offered;
           send_frame(30 + rung, 0, 0);
         end
+
+        // A write stall long enough to fill the output ring holds the
+        // packer, then the lanes' output registers, and at last the FIFO.
+        drive_idle(400);
+        pair_duty = RUNG_RATES[0] / offered;
+        fork
+          send_frame(50, 0, 0);
+          begin
+            while (!(source_busy && source_pairs >= WRITE_STALL_PAIR))
+              @(posedge mem_clk);
+            write_stall = 1'b1;
+            #(WRITE_STALL_NS);
+            write_stall = 1'b0;
+          end
+        join
+
+        drive_idle(400);
+        pair_duty = 1.0;
+        send_frame(30 + RUNGS, 0, 0);
 
         // A frame start closes the last frame, whose last pairs may be lost.
         // It can meet the full FIFO itself, and a lost frame start reaches
@@ -1217,6 +1241,18 @@ module lifou_smc_tb;
 
     capacity = 0.0;
     for (int rung = 0; rung <= RUNGS; rung++) begin
+      if (rung == RUNGS) begin
+        wait_result(written, base, 400000.0, "the write stall frame");
+        if (written < 0)
+          fatal("the write stall frame: the write map was aborted");
+        classify(50, written, base);
+        wait (frame_spans.size() > 0);
+        void'(frame_spans.pop_front());
+        $display("capacity: write stall of %0.0f ns, %0d pairs kept, %0d dropped", WRITE_STALL_NS, full_pairs,
+                 blank_pairs);
+        if (blank_pairs == 0)
+          error("the write stall dropped no pair, so it did not reach the pixel FIFO");
+      end
       wait_result(written, base, 400000.0, $sformatf("capacity frame %0d", rung));
       if (written < 0)
         fatal($sformatf("capacity frame %0d: the write map was aborted", rung));
