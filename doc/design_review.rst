@@ -163,3 +163,62 @@ strongest clock buffers on met4, and the nearer regions are padded to it. The
 per-region clock latency report must show the input banks inside the window on
 the first clock tree, and the insertion-window script checks it in every
 placed and routed run (runs/).
+
+5 Review of the clock tree change
+=================================
+
+The ``core_clk`` tree was changed after the first routed layout of the
+four-lane design. Each trunk now starts with a ``clkbuf_16`` beside its gate
+and goes on through an even number of ``clkinv_16``, at most 1,200 um apart,
+to the centre of its tap. The SRAM clock pins of the input and output banks
+have taps of their own, the padding buffers stand at the head of each trunk,
+every tap is padded again on global routes, and leaf clusters hold 20 sinks.
+The change was read by a reviewer who had no part in it. The trunks, the
+padding, the gate enables, the half-cycle SRAM reads and the scan clock were
+worked through for concrete taps of that layout at ss_100C_1v60, and the
+insertion was recomputed from the stage delays.
+
+The stage delays ahead of the trunks come from the clock tree record of the
+first layout (runs/). Each trunk, old and new, was timed as a chain of its
+own cells with the kit's ss_100C_1v60 library and the platform's met4
+resistance and capacitance. A tree's delay is the tap's insertion before
+padding in that layout's clock tree stage, less its stages ahead of the trunk
+and its old trunk.
+
+The finding is given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 5.1 | The front tap (3,551 sinks, 2,459 um | serious  | None within this structure. With the | The insertion check of the     |
+|     | of trunk from its gate) cannot       |          | gates at the pin, a tap 2.5 mm away  | clock latency report on every  |
+|     | arrive before 3.73 ns at             |          | leaves at most 1.3 ns (late) for its | routed layout, with the stage  |
+|     | ss_100C_1v60, or 3.91 ns with the    |          | tree, which is three levels at most, | delays of the latest path in   |
+|     | late derate, against the ceiling of  |          | and the tree builder gives the front | the run record.                |
+|     | 3.4 ns. The pin, clock mux, root     |          | four. A structure with fewer stages  |                                |
+|     | buffer and gate take 1.12 ns, the    |          | beyond the gates (for example a met4 |                                |
+|     | new trunk (one clkbuf_16 and two     |          | spine across the middle band with    |                                |
+|     | clkinv_16, 813 um apart) 0.86 ns,    |          | the leaf buffers on it) must be      |                                |
+|     | and the four-level tree 1.72 ns.     |          | planned before another build, or the |                                |
+|     | Even the lowest stage delays of the  |          | miss stays an open item with this    |                                |
+|     | clock tree record give 3.47 ns late  |          | estimate.                            |                                |
+|     | (1.16 + 0.45 + 2 x 0.25 + 4 x 0.34). |          |                                      |                                |
+|     | Lane 3 north (2,500 um, three        |          |                                      |                                |
+|     | levels) needs 3.60 ns (3.78 ns       |          |                                      |                                |
+|     | late). Every other tap is padded to  |          |                                      |                                |
+|     | the latest, so no sink can be in the |          |                                      |                                |
+|     | window, and the compensation port    |          |                                      |                                |
+|     | flops sit at least 0.73 ns after the |          |                                      |                                |
+|     | chip's balance of 3.0 ns, where 0.4  |          |                                      |                                |
+|     | ns is allowed.                       |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+The other cases showed no fault. Every trunk carries an even number of
+inverters, and the flow stops on an odd count. The falling edge at the sinks
+trails the rising edge by about 0.15 ns, most of it from the clock mux, and
+the inverter pairs shorten that lag slightly rather than add to it, so the
+half-cycle reads of the SRAMs lose nothing to the change. A gate enable
+leaves its register at about 4.1 ns and changes while the gate's clock is
+high, with about 9 ns of setup to the next rising edge at the gate. The gates
+stay within 132 um of the pin, and ``scan_clk`` takes the same trunks behind
+the clock mux.
