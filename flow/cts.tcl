@@ -142,6 +142,29 @@ proc add_buffer {cell pins name x y} {
     return [find_instance [get_full_name $inst]]
 }
 
+# insert_buffer takes no inverter, so a trunk inverter is wired by hand
+# ahead of the given pins, which must share one net.
+proc add_inverter {cell pins name x y} {
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create [block] $master $name]
+    move_cell $inst $x $y
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    set source ""
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set iterm [[find_instance [string range $pin 0 [expr {$slash - 1}]]] \
+            findITerm [string range $pin [expr {$slash + 1}] end]]
+        set source [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+
 #------------------------------------------------------------------------------
 # Root
 #------------------------------------------------------------------------------
@@ -170,6 +193,29 @@ foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     }
 }
 puts [format "cts: core_clk pin at x %.2f, trunks climb at x %.2f" $pin_x $trunk_x]
+
+#------------------------------------------------------------------------------
+# pix_clk and mem_clk roots
+#------------------------------------------------------------------------------
+# Each mux sits by its clock pin. A clock with taps of its own gets trunks
+# like core_clk's, the others one tree from the mux.
+set side_nets {}
+set side_clocks {}
+set side_muxes {}
+foreach {clock mux_name} $clock_side_muxes {
+    set port [[block] findBTerm $clock]
+    set box [$port getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set mux [find_instance $mux_name]
+    move_cell $mux $x $y
+    lappend structure $mux
+    dict set side_clocks $clock [driven_net $mux]
+    dict set side_muxes $mux $clock
+    if {[lsearch -exact [lmap {tap name patterns} $clock_side_taps {set name}] $mux_name] < 0} {
+        lappend side_nets [driven_net $mux]
+    }
+}
 
 #------------------------------------------------------------------------------
 # Taps
@@ -224,6 +270,32 @@ foreach iterm [net_loads $root_net] {
 }
 dict set tap_gate free $root
 dict set tap_loads free $free_loads
+
+foreach {tap mux_name patterns} $clock_side_taps {
+    set mux [find_instance $mux_name]
+    set loads {}
+    foreach iterm [net_loads [driven_net $mux]] {
+        if {[matches [plain_name [$iterm getInst]] $patterns]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        error "cts: tap $tap of $mux_name has no sinks"
+    }
+    dict set tap_gate $tap $mux
+    dict set tap_loads $tap $loads
+}
+foreach mux [lsort -unique [lmap {tap mux_name patterns} $clock_side_taps {find_instance $mux_name}]] {
+    set counted 0
+    dict for {tap loads} $tap_loads {
+        if {[dict get $tap_gate $tap] eq $mux} {
+            incr counted [llength $loads]
+        }
+    }
+    if {$counted != [llength [net_loads [driven_net $mux]]]} {
+        error "cts: [$mux getName] has [llength [net_loads [driven_net $mux]]] sinks, its taps $counted"
+    }
+}
 # Every sink of a gate must fall to exactly one tap.
 foreach gate $gates {
     set counted 0
@@ -385,6 +457,19 @@ proc trunk_points {from to} {
             {set distance [expr {$distance + $::clock_trunk_step}]} {
         lappend distances $distance
     }
+
+    # With inverters, a buffer by the gate drives a pair or more of them,
+    # spread evenly over the way to the centre.
+    if {$::clock_trunk_inverter ne ""} {
+        set span [expr {$length - $::clock_gate_reach}]
+        set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) - 1)}]
+        incr count [expr {$count % 2}]
+        set spacing [expr {$span / ($count + 1)}]
+        set distances {}
+        for {set index 0} {$index <= $count} {incr index} {
+            lappend distances [expr {$::clock_gate_reach + $index * $spacing}]
+        }
+    }
     set points {}
     foreach distance $distances {
         set walked 0.0
@@ -412,8 +497,18 @@ dict for {tap loads} $tap_loads {
         lassign [location $driver] dx dy
         set points [list [list [expr {$dx + $clock_gate_reach}] $dy]]
     }
-    set tap_buffer [add_buffer $clock_trunk_cell [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap \
-        {*}[lindex $points 0]]
+    set inverters [expr {$clock_trunk_inverter eq "" ? 0 : [llength $points] - 1}]
+    if {$inverters % 2} {
+        error "cts: tap $tap has an odd number of trunk inverters"
+    }
+    set cell [expr {$inverters ? $clock_trunk_inverter : $clock_trunk_cell}]
+    if {$inverters} {
+        set tap_buffer [add_inverter $cell [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap \
+            {*}[lindex $points 0]]
+    } else {
+        set tap_buffer [add_buffer $cell [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap \
+            {*}[lindex $points 0]]
+    }
     dict set tap_buffers $tap $tap_buffer
     dict set tap_pins $tap [lmap iterm $loads {pin_name $iterm}]
     lappend structure $tap_buffer
@@ -421,30 +516,18 @@ dict for {tap loads} $tap_loads {
     set count 0
     foreach point [lrange $points 1 end] {
         incr count
-        set next [add_buffer $clock_trunk_cell [list [pin_name [$next findITerm A]]] \
-            clock_trunk_${tap}_$count {*}$point]
+        set pins [list [pin_name [$next findITerm A]]]
+        if {$count < $inverters} {
+            set next [add_inverter $clock_trunk_inverter $pins clock_trunk_${tap}_$count {*}$point]
+        } else {
+            set next [add_buffer $clock_trunk_cell $pins clock_trunk_${tap}_$count {*}$point]
+        }
         lappend structure $next
     }
+    dict set pad_cells $tap $next
     lassign [location $driver] dx dy
     puts [format "cts: tap %-18s %5d sinks at (%4.0f %4.0f), %4.0f um from its gate, %d trunk buffers" \
         $tap [llength $loads] $x $y [expr {abs($x - $dx) + abs($y - $dy)}] [expr {$count + 1}]]
-}
-
-#------------------------------------------------------------------------------
-# pix_clk and mem_clk roots
-#------------------------------------------------------------------------------
-set side_nets {}
-set side_clocks {}
-foreach {clock mux_name} $clock_side_muxes {
-    set port [[block] findBTerm $clock]
-    set box [$port getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set mux [find_instance $mux_name]
-    move_cell $mux $x $y
-    lappend structure $mux
-    lappend side_nets [driven_net $mux]
-    dict set side_clocks $clock [driven_net $mux]
 }
 
 detailed_placement
@@ -466,28 +549,38 @@ set latency [report_region_latency trees $tap_pins]
 #------------------------------------------------------------------------------
 # Padding
 #------------------------------------------------------------------------------
-# Padding buffers go ahead of each tap buffer until the region's mean
-# insertion meets the latest region's, or the target if that is later. The
-# delay of one padding stage is measured after each round.
-set target $clock_latency_target
-dict for {tap figures} $latency {
-    set target [expr {max($target, [lindex $figures 3])}]
+# Padding buffers go ahead of the trunk cell next to each gate, whose input
+# is light, until the region's mean insertion meets the latest region's, or
+# the target if that is later. The delay of one padding stage is measured
+# after each round.
+# Each clock is padded on its own, and core_clk at least to its target.
+proc tap_clock {tap} {
+    set driver [dict get $::tap_gate $tap]
+    return [expr {[dict exists $::side_muxes $driver] ? [dict get $::side_muxes $driver] : "core_clk"}]
 }
-puts [format "cts: padding every region to a mean insertion of %.3f ns" $target]
+set targets [dict create core_clk $clock_latency_target]
+dict for {tap figures} $latency {
+    set clock [tap_clock $tap]
+    set target [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : 0.0}]
+    dict set targets $clock [expr {max($target, [lindex $figures 3])}]
+}
+dict for {clock target} $targets {
+    puts [format "cts: padding the regions of %s to a mean insertion of %.3f ns" $clock $target]
+}
 
 set stage_delay 0.15
 set padding {}
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     set added {}
     dict for {tap figures} $latency {
-        set short [expr {$target - [lindex $figures 3]}]
-        set count [expr {int(round($short / $stage_delay))}]
+        set short [expr {[dict get $targets [tap_clock $tap]] - [lindex $figures 3]}]
+        set count [expr {int($short / $stage_delay)}]
         if {$count < 1} continue
-        set tap_buffer [dict get $tap_buffers $tap]
-        lassign [location $tap_buffer] x y
+        set pad_cell [dict get $pad_cells $tap]
+        lassign [location $pad_cell] x y
         for {set i 0} {$i < $count} {incr i} {
             set name clock_pad_${tap}_[expr {[dict exists $padding $tap] ? [dict get $padding $tap] : 0}]
-            lappend structure [add_buffer $clock_pad_cell [list [pin_name [$tap_buffer findITerm A]]] \
+            lappend structure [add_buffer $clock_pad_cell [list [pin_name [$pad_cell findITerm A]]] \
                 $name $x $y]
             dict incr padding $tap
         }
@@ -561,6 +654,7 @@ save_stage cts
 estimate_parasitics -placement
 set side_pins {}
 dict for {clock net} $side_clocks {
+    if {$net ni $side_nets} continue
     set clock_pins {}
     set work [list $net]
     while {[llength $work]} {
@@ -582,14 +676,17 @@ dict for {clock net} $side_clocks {
 set latency [report_region_latency cts $tap_pins]
 report_region_latency cts $side_pins
 
-set minimum [tcl::mathfunc::min {*}[lmap {tap figures} $latency {lindex $figures 4}]]
-set maximum [tcl::mathfunc::max {*}[lmap {tap figures} $latency {lindex $figures 5}]]
-set early [tcl::mathfunc::min {*}[lmap {tap figures} $latency {lindex $figures 1}]]
-set late [tcl::mathfunc::max {*}[lmap {tap figures} $latency {lindex $figures 2}]]
 lassign $clock_latency_window window_min window_max
-puts [format "cts: core_clk insertion %.3f to %.3f ns, skew %.3f ns (window %.1f to %.1f, skew %.1f)" \
-    $minimum $maximum [expr {$maximum - $minimum}] $window_min $window_max $clock_skew_limit]
-puts [format "cts: core_clk insertion under derate %.3f to %.3f ns" $early $late]
+foreach clock [dict keys $targets] {
+    set figures [dict values [dict filter $latency script {tap figures} {expr {[tap_clock $tap] eq $clock}}]]
+    set minimum [tcl::mathfunc::min {*}[lmap entry $figures {lindex $entry 4}]]
+    set maximum [tcl::mathfunc::max {*}[lmap entry $figures {lindex $entry 5}]]
+    set early [tcl::mathfunc::min {*}[lmap entry $figures {lindex $entry 1}]]
+    set late [tcl::mathfunc::max {*}[lmap entry $figures {lindex $entry 2}]]
+    puts [format "cts: %s insertion %.3f to %.3f ns, skew %.3f ns, under derate %.3f to %.3f ns" \
+        $clock $minimum $maximum [expr {$maximum - $minimum}] $early $late]
+}
+puts [format "cts: core_clk window %.1f to %.1f ns, skew %.1f ns" $window_min $window_max $clock_skew_limit]
 report_clock_latency -scenes slow
 report_clock_skew -scenes slow
 report_stage_slack cts

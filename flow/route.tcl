@@ -41,6 +41,120 @@ estimate_parasitics -global_routing
 report_stage_slack global
 
 #------------------------------------------------------------------------------
+# Clock balance on global routes
+#------------------------------------------------------------------------------
+# Routed region trees carry more wire than the tree builder's estimate, and
+# the crowded lanes more than the rest, so each trunk is padded again to the
+# latest region's mean insertion, at its head by the gate.
+proc clock_cell {inst} {
+    return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
+}
+
+proc tap_sinks {tap} {
+    set sinks {}
+    set work [list $tap]
+    while {[llength $work]} {
+        set next {}
+        foreach inst $work {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach iterm [[$output getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    if {[clock_cell [$iterm getInst]]} {
+                        lappend next [$iterm getInst]
+                    } else {
+                        lappend sinks "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+        }
+        set work $next
+    }
+    return $sinks
+}
+
+proc trunk_head {tap} {
+    set head $tap
+    while {1} {
+        set net [[$head findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^clock_(trunk|pad)_} [plain_name $driver]]} {
+            return $head
+        }
+        set head $driver
+    }
+}
+
+# A trunk's clock is that of the cell that drives its head, a clock mux of
+# the side clocks or the core_clk root and gates.
+proc trunk_clock {head} {
+    set driver [[[$head findITerm A] getNet] getITerms]
+    foreach iterm $driver {
+        if {[$iterm isOutputSignal]} {
+            foreach {clock mux} $::clock_side_muxes {
+                if {[plain_name [$iterm getInst]] eq $mux} {
+                    return $clock
+                }
+            }
+        }
+    }
+    return core_clk
+}
+
+set taps [find_instances clock_tap_*]
+set tap_pins {}
+foreach tap $taps {
+    dict set tap_pins [plain_name $tap] [tap_sinks $tap]
+}
+set latency [report_region_latency balance $tap_pins]
+set targets {}
+foreach tap $taps {
+    set clock [trunk_clock [trunk_head $tap]]
+    set mean [lindex [dict get $latency [plain_name $tap]] 3]
+    if {![dict exists $targets $clock] || [dict get $targets $clock] < $mean} {
+        dict set targets $clock $mean
+    }
+}
+
+global_route -start_incremental
+set added 0
+foreach tap $taps {
+    set head [trunk_head $tap]
+    set target [dict get $targets [trunk_clock $head]]
+    set short [expr {$target - [lindex [dict get $latency [plain_name $tap]] 3]}]
+    set count [expr {int(round($short / $clock_pad_delay))}]
+    if {$count < 1} continue
+    set box [$head getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [expr {[$box yMax] + [dbu $row_height]}]]
+    $head setDoNotTouch 0
+    for {set index 0} {$index < $count} {incr index} {
+        set name clock_balance_[string range [plain_name $tap] 10 end]_$index
+        set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $head]/A] \
+            -location [list $x $y] -buffer_name $name -net_name $name]
+    }
+    $head setDoNotTouch 1
+    incr added $count
+}
+detailed_placement
+foreach inst [find_instances clock_balance_*] {
+    $inst setDoNotTouch 1
+}
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+dict for {clock target} $targets {
+    puts [format "route  %s regions padded to a mean insertion of %.3f ns" $clock $target]
+}
+puts "route  $added padding stages added"
+report_region_latency balanced $tap_pins
+
+#------------------------------------------------------------------------------
 # Repair on global routes
 #------------------------------------------------------------------------------
 # Legalizing the repaired cells moves their neighbours and reroutes them,
@@ -83,6 +197,42 @@ check_placement -verbose
 # Detailed route
 #------------------------------------------------------------------------------
 detailed_route -output_drc [stage_file route_drc rpt] -verbose 1
+
+#------------------------------------------------------------------------------
+# Clock trees on detailed routes
+#------------------------------------------------------------------------------
+# Detailed routes still spread the region trees, most in the crowded lanes,
+# so the trees below the taps are evened out on extracted wires. The mux,
+# root, gates and trunks stay as placed.
+set tree_cells {}
+foreach inst [[block] getInsts] {
+    if {[clock_cell $inst] && [$inst isDoNotTouch] && ![regexp {^clock_} [plain_name $inst]]} {
+        $inst setDoNotTouch 0
+        lappend tree_cells $inst
+    }
+}
+repair_clock_tree -max_skew $clock_route_skew -rounds 3 -extract_args \
+    "-ext_model_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]"
+set work [concat [find_instances clock_tap_*] [lmap {clock mux} $clock_side_muxes {[block] findInst $mux}]]
+set kept 0
+while {[llength $work]} {
+    set next {}
+    foreach inst $work {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [clock_cell $load] && ![$load isDoNotTouch]} {
+                    $load setDoNotTouch 1
+                    lappend next $load
+                    incr kept
+                }
+            }
+        }
+    }
+    set work $next
+}
+puts "route  [llength $tree_cells] tree cells evened out on detailed routes, $kept kept as built"
 set router_violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [stage_file route_antenna rpt]]
 

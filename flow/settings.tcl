@@ -134,7 +134,10 @@ set scan_bin_size          100.0
 set signal_layer_min       met1
 set signal_layer_max       met4
 set supply_layers          {met1 met4 met5}
-set clock_wire_layer       met4
+# Clock wires are estimated with met3's capacitance, the larger of the two
+# clock layers. With met4's, the routed trees came out 0.3 to 0.9 ns later
+# than the tree builder had planned.
+set clock_wire_layer       met3
 set place_density          0.50
 set place_seed             1
 
@@ -154,7 +157,11 @@ set dont_use_cells {
 set clock_mux              u_core_clkmux.u_cell
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_cell       sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_step       900.0
+set clock_trunk_step       1200.0
+
+# Past the buffer by each gate the trunk runs on pairs of inverters, which
+# at the slow corner take about half a buffer's delay for the same wire.
+set clock_trunk_inverter   sky130_fd_sc_hd__clkinv_16
 set clock_gate_reach       20.0
 
 # A tap whose sinks spread wider or taller than this is halved, so that the
@@ -171,8 +178,10 @@ set clock_enable_offset    8.0
 set clock_taps {
     front    u_gate_front.u_cell         {* !u_comp.*}
     comp     u_gate_front.u_cell         {u_comp.*}
-    inbank   u_gate_inbank.u_cell        {*}
-    outbank  u_gate_outbank.u_cell       {*}
+    inbank   u_gate_inbank.u_cell        {* !u_inbank.g_bank*.u_macro}
+    inram    u_gate_inbank.u_cell        {u_inbank.g_bank*.u_macro}
+    outbank  u_gate_outbank.u_cell       {* !u_outbank.g_bank*.u_macro}
+    outram   u_gate_outbank.u_cell       {u_outbank.g_bank*.u_macro}
     packer   u_gate_packer.u_cell        {*}
 }
 set clock_lane_gate        {g_lane[%d].u_gate.u_cell}
@@ -182,6 +191,8 @@ set clock_enable_registers {front_enable$* inbank_enable$* outbank_enable$* pack
 # slow corner, without derate, reaches the target or the latest region. The
 # window holds at the slow corner with derates, the skew without.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_2
+set clock_pad_delay        0.15
+set clock_route_skew       0.35
 set clock_latency_target   3.0
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
@@ -190,13 +201,19 @@ set clock_pad_rounds       4
 # The tree builder's own cells and limits.
 set clock_tree_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tree_skew        0.25
-set clock_leaf_fanout      28
+set clock_leaf_fanout      20
 set clock_tree_layers      met3-met4
 
-# pix_clk and mem_clk: each mux sits by its clock pin and roots one tree.
+# pix_clk and mem_clk: each mux sits by its clock pin. pix_clk has one tree.
+# mem_clk reaches the write-back path in the centre column as well as the
+# north channel, so it gets trunks to taps as core_clk does.
 set clock_side_muxes {
     pix_clk  u_pix_clkmux.u_cell
     mem_clk  u_mem_clkmux.u_cell
+}
+set clock_side_taps {
+    mem_read   u_mem_clkmux.u_cell   {u_rd_fifo.*}
+    mem_write  u_mem_clkmux.u_cell   {* !u_rd_fifo.*}
 }
 
 # Timing repair after the tree: hold is kept this far clear at both corners.
@@ -231,8 +248,7 @@ set fill_cells {
 #------------------------------------------------------------------------------
 # ECO
 #------------------------------------------------------------------------------
-# Sign-off leaves its extraction of each corner here, as CORNER.spef.
-set eco_spef_dir           build/signoff/lifou_smc/parasitics
+set eco_slew_margin        15
 
 # Shift mode is timed beside the functional one. Its port registers share
 # scan_clk, so padding on the scan_clk input of a clock mux brings a domain
