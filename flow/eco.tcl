@@ -18,20 +18,21 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 #------------------------------------------------------------------------------
 # Parasitics
 #------------------------------------------------------------------------------
-# Sign-off's own extraction of each corner is read where a run has left it,
-# else the routed design is extracted here.
-set spef_slow [file join $eco_spef_dir $corner_slow.spef]
-set spef_fast [file join $eco_spef_dir $corner_fast.spef]
-proc read_parasitics {} {
-    if {[file exists $::spef_slow] && [file exists $::spef_fast]} {
-        read_spef -corner slow $::spef_slow
-        read_spef -corner fast $::spef_fast
-        puts "eco: parasitics from $::eco_spef_dir"
-    } else {
-        extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules] -for_timing
-        puts "eco: parasitics extracted from the routed design"
+# Each corner is extracted with the kit's own rules for its side, which read
+# more capacitance at the slow corner than the flow's pattern rules. Cells
+# added by the ECO are not yet routed, so their open nets are allowed until
+# the detailed route.
+proc read_parasitics {args} {
+    foreach {corner side} {slow max fast min} {
+        extract_parasitics -ext_model_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane \
+            rules.openrcx.sky130A.$side.calibre] {*}$args
+        write_spef [stage_file eco_$corner spef]
+    }
+    foreach {scene corner} $::parasitic_scenes {
+        read_spef -corner $scene [stage_file eco_$corner spef]
     }
 }
+set parasitic_scenes {slow slow fast fast}
 
 #------------------------------------------------------------------------------
 # Shift mode figures
@@ -140,20 +141,67 @@ report_port_spread before $port_pins
 #------------------------------------------------------------------------------
 # Placed cells are locked, so that legalization moves only the cells that
 # repair adds or resizes.
-set masters {}
-foreach inst [[block] getInsts] {
-    dict set masters $inst [[$inst getMaster] getName]
+proc start_changes {} {
+    set ::masters {}
+    set ::locked {}
+    foreach inst [[block] getInsts] {
+        dict set ::masters $inst [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
+    }
+    global_route -start_incremental
 }
-set locked {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+
+# The wires of every net on a new or resized cell are routed again. Rerouted
+# long nets can break antenna rules again, so repair follows and the router
+# runs once more where it added diodes.
+proc route_changes {round} {
+    detailed_placement
+    foreach inst $::locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $::masters $inst] && [dict get $::masters $inst] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    global_connect
+
+    detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
+        global_connect
+        detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
     }
 }
 
+proc timing_misses {} {
+    set misses 0
+    foreach {delay scenes} {max {slow shift_slow} min {slow fast shift_slow shift_fast}} {
+        foreach scene $scenes {
+            incr misses [llength [find_timing_paths -path_delay $delay -scenes $scene \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]]
+        }
+    }
+    return $misses
+}
+
 remove_fillers
-global_route -start_incremental
+start_changes
 
 # Under scan_clk every port register shares one clock, and the feed to the
 # memory clock mux at the north edge is long. Buffers ahead of the scan_clk
@@ -198,52 +246,29 @@ read_constraints
 set_mode shift
 define_scene shift_slow -mode shift -liberty [list $cell_lib(slow) $sram_lib]
 define_scene shift_fast -mode shift -liberty [list $cell_lib(fast) $sram_lib]
+lappend parasitic_scenes shift_slow slow shift_fast fast
 read_sdc $shift_sdc_file
 set_mode func
-read_parasitics
+read_parasitics -allow_connection_faults
 report_stage_slack before
 report_shift_slack before
 
-# With scan_mode free, repair_design buffers its net as well.
-repair_design
+# With scan_mode free, repair_design buffers its net as well. The margin
+# covers the difference between this extraction and sign-off's.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+route_changes 1
 
-# The wires of every net on a new or resized cell are routed again.
-set touched {}
-foreach inst [[block] getInsts] {
-    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched $net 1
-        }
-    }
-}
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-global_connect
-
-#------------------------------------------------------------------------------
-# Detailed route
-#------------------------------------------------------------------------------
-# Rerouted long nets can break antenna rules again, so repair follows and
-# the router runs once more where it added diodes.
-detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
-if {[check_antennas] > 0} {
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-    global_connect
-    detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
-}
+# Rerouted nets and the new buffers' own wires move slews and slacks, so a
+# second round repairs what the detailed route left, on a fresh extraction.
+read_parasitics
+puts "eco: round 1 leaves [timing_misses] timing misses"
+start_changes
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+route_changes 2
 set router_violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [stage_file eco_antenna rpt]]
 
@@ -253,9 +278,10 @@ write_def [stage_file eco def]
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+read_parasitics
 report_stage_slack eco
 report_shift_slack eco
+report_check_types -max_slew -max_capacitance -violators
 puts "eco    router violations $router_violations, antenna violations $antennas"
 report_stage_area eco
 report_stage_time eco $stage_start
