@@ -40,8 +40,8 @@ step cases        python3 model/gen_cases.py --check
 # Documents
 step documents    bash -c 'for f in README.rst doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
-# Function: lock, design, bench and mutants
-step function     signoff_step build/ci/function signoff/lifou_smc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+# Function: lock, design, bench, coverage and mutants
+step function     signoff_step build/ci/function signoff/lifou_smc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
 # Layout through global placement, then the floorplan and scan check
 step flow         make ci-flow
