@@ -222,3 +222,81 @@ leaves its register at about 4.1 ns and changes while the gate's clock is
 high, with about 9 ns of setup to the next rising edge at the gate. The gates
 stay within 132 um of the pin, and ``scan_clk`` takes the same trunks behind
 the clock mux.
+
+6 Review of the mem_clk trunk and the balance on routes
+========================================================
+
+The ``mem_clk`` tree was changed on the same layout. Its mux at the north
+edge now drives taps through trunks as the ``core_clk`` gates do, one for the
+read FIFO and one for the rest of the domain, each halved until it spans at
+most 1,000 um. After global routing every tap is padded at its trunk head to
+the latest tap of its clock, the trees below the taps go through the
+router's clock-tree repair after detailed routing, and the ECO stage times
+shift mode on the same extraction as the functional mode. The change was
+read by a reviewer who had no part in it. The crossings, the write-back path,
+the half-cycle SRAM read, hold between taps, the padding and the shift mode
+were worked through with the figures of the final layout at ss_100C_1v60.
+Separate timing sessions on the final layout, one corner each with the
+kit's extraction rules, checked the shift hold at ss_100C_1v60, the setup of
+the SRAM read and of the write port at ss_100C_1v60, and the clock pin slew
+at tt_025C_1v80.
+
+The findings are given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 6.1 | The tree repair on detailed routes   | moderate | Remove the step, or report the cells | The skew check of the clock    |
+|     | left the trees as they were. Its     |          | that it kept and fail the route      | latency report on every routed |
+|     | first round changed 1,188 clock      |          | stage while its skew stays above     | layout (0.395 ns nominal on    |
+|     | cells and was undone, because setup  |          | ``clock_route_skew``. Until then the | this one, limit 0.6 ns).       |
+|     | slack fell from 70.1 to 7.6 ps, two  |          | balance rests on global-route        |                                |
+|     | pins went over a limit and the       |          | parasitics alone, and the run        |                                |
+|     | ``pix_clk`` skew rose from 72.5 to   |          | records must not claim an even-out   |                                |
+|     | 127.4 ps. The second round, on       |          | on detailed routes.                  |                                |
+|     | ``mem_clk`` alone, changed 0 cells.  |          |                                      |                                |
+|     | The router still measures 501.7 ps   |          |                                      |                                |
+|     | of ``core_clk`` skew against its     |          |                                      |                                |
+|     | goal of 0.35 ns, while the log says  |          |                                      |                                |
+|     | that 1,646 tree cells were evened    |          |                                      |                                |
+|     | out.                                 |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 6.2 | The balance on global routes rounds  | minor    | Count whole stages below the         | The balanced-tap table of the  |
+|     | each shortfall to the nearest stage  |          | shortfall, as the tree stage does,   | route stage and the clock      |
+|     | of an assumed 0.15 ns, but the       |          | and pad the rest in a second round   | latency report in every routed |
+|     | stages took 0.157 to 0.183 ns. The   |          | with the stage delay measured in the | run (runs/).                   |
+|     | ``inram_west`` tap needed 0.240 ns,  |          | first.                               |                                |
+|     | got two stages (0.365 ns) and ended  |          |                                      |                                |
+|     | at 4.477 ns, 0.125 ns past the 4.352 |          |                                      |                                |
+|     | ns target, so the balance made a new |          |                                      |                                |
+|     | latest tap. ``outram_west``,         |          |                                      |                                |
+|     | ``inbank_east`` and                  |          |                                      |                                |
+|     | ``mem_write_north_south`` overshot   |          |                                      |                                |
+|     | by 0.088, 0.093 and 0.082 ns. The    |          |                                      |                                |
+|     | latest pin of the final layout is    |          |                                      |                                |
+|     | the bank 1 SRAM clock in             |          |                                      |                                |
+|     | ``inram_west`` (4.665 ns late),      |          |                                      |                                |
+|     | which launches the half-cycle read.  |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+The other cases showed no fault. Every path between ``mem_clk`` and
+``core_clk`` ends on a synchronizer's first stage or starts at a FIFO word,
+and each carries the 10 ns bound without clock latency. The bound holds
+against the latencies of this layout. A word of the write FIFO and its pointer
+are both launched in the output-bank region of the latency report (4.066 to
+4.329 ns), and the word is read two ``mem_clk`` cycles (30 ns) after the
+pointer. ``mem_clk`` reaches at most 3.246 ns with the late
+derate (limit 3.5 ns) with a skew of 0.250 ns (limit 0.5 ns). The write port
+registers sit 1.4 to 1.8 mm south of the ``mwr`` pins, and the worst
+``mwr_data`` output still has 3.74 ns of setup slack at ss_100C_1v60. The
+half-cycle read from input bank 3 to the lane 3 window keeps 0.446 ns of
+setup slack, with 0.456 ns between the two clock arrivals after the common
+path is credited. Routed hold stays positive at ff_n40C_1v95 (0.087 ns on
+``mem_clk`` before the ECO, 0.173 ns after it), so the taps that were padded
+on different estimates do not break hold. In shift mode the separate session
+found a worst hold of 0.637 ns at ss_100C_1v60, which agrees with the ECO's
+0.636 ns. The port registers under ``scan_clk`` spread by 0.244 ns, against
+1.2 ns. The worst clock pin slew at tt_025C_1v80 is 0.128 ns (limit
+0.150 ns). Hold in shift mode at ff_n40C_1v95, the port skew of sign-off on
+this layout and the ``mem_clk`` insertion on another placement were not
+checked.
