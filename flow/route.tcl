@@ -113,46 +113,65 @@ foreach tap $taps {
 }
 set latency [report_region_latency balance $tap_pins]
 set targets {}
+set tap_clocks {}
 foreach tap $taps {
     set clock [trunk_clock [trunk_head $tap]]
+    dict set tap_clocks $tap $clock
     set mean [lindex [dict get $latency [plain_name $tap]] 3]
     if {![dict exists $targets $clock] || [dict get $targets $clock] < $mean} {
         dict set targets $clock $mean
     }
 }
 
-global_route -start_incremental
+# Stages are counted down from an estimate of their delay, and a second
+# round measures it and pads what is left, so no tap overshoots its target.
+set stage_delay $clock_pad_delay
 set added 0
-foreach tap $taps {
-    set head [trunk_head $tap]
-    set target [dict get $targets [trunk_clock $head]]
-    set short [expr {$target - [lindex [dict get $latency [plain_name $tap]] 3]}]
-    set count [expr {int(round($short / $clock_pad_delay))}]
-    if {$count < 1} continue
-    set box [$head getBBox]
-    set x [microns [$box xMin]]
-    set y [microns [expr {[$box yMax] + [dbu $row_height]}]]
-    $head setDoNotTouch 0
-    for {set index 0} {$index < $count} {incr index} {
-        set name clock_balance_[string range [plain_name $tap] 10 end]_$index
-        set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $head]/A] \
-            -location [list $x $y] -buffer_name $name -net_name $name]
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    set padded {}
+    foreach tap $taps {
+        set head [trunk_head $tap]
+        set target [dict get $targets [dict get $tap_clocks $tap]]
+        set short [expr {$target - [lindex [dict get $latency [plain_name $tap]] 3]}]
+        set count [expr {int($short / $stage_delay)}]
+        if {$count < 1} continue
+        set box [$head getBBox]
+        set x [microns [$box xMin]]
+        set y [microns [expr {[$box yMax] + [dbu $row_height]}]]
+        $head setDoNotTouch 0
+        for {set index 0} {$index < $count} {incr index} {
+            set name clock_balance_[string range [plain_name $tap] 10 end]_${round}_$index
+            insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $head]/A] \
+                -location [list $x $y] -buffer_name $name -net_name $name
+        }
+        $head setDoNotTouch 1
+        dict set padded [plain_name $tap] $count
+        incr added $count
     }
-    $head setDoNotTouch 1
-    incr added $count
+    detailed_placement
+    foreach inst [find_instances clock_balance_*] {
+        $inst setDoNotTouch 1
+    }
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    set before $latency
+    set latency [report_region_latency balance$round $tap_pins]
+    if {[dict size $padded] == 0} break
+    set gain 0.0
+    set stages 0
+    dict for {tap count} $padded {
+        set gain [expr {$gain + [lindex [dict get $latency $tap] 3] - [lindex [dict get $before $tap] 3]}]
+        incr stages $count
+    }
+    set stage_delay [expr {max(0.05, $gain / $stages)}]
+    puts [format "route  balance round %d added %d stages of %.3f ns" $round $stages $stage_delay]
 }
-detailed_placement
-foreach inst [find_instances clock_balance_*] {
-    $inst setDoNotTouch 1
-}
-global_route -end_incremental
-global_connect
-estimate_parasitics -global_routing
 dict for {clock target} $targets {
     puts [format "route  %s regions padded to a mean insertion of %.3f ns" $clock $target]
 }
 puts "route  $added padding stages added"
-report_region_latency balanced $tap_pins
 
 #------------------------------------------------------------------------------
 # Repair on global routes
@@ -198,41 +217,6 @@ check_placement -verbose
 #------------------------------------------------------------------------------
 detailed_route -output_drc [stage_file route_drc rpt] -verbose 1
 
-#------------------------------------------------------------------------------
-# Clock trees on detailed routes
-#------------------------------------------------------------------------------
-# Detailed routes still spread the region trees, most in the crowded lanes,
-# so the trees below the taps are evened out on extracted wires. The mux,
-# root, gates and trunks stay as placed.
-set tree_cells {}
-foreach inst [[block] getInsts] {
-    if {[clock_cell $inst] && [$inst isDoNotTouch] && ![regexp {^clock_} [plain_name $inst]]} {
-        $inst setDoNotTouch 0
-        lappend tree_cells $inst
-    }
-}
-repair_clock_tree -max_skew $clock_route_skew -rounds 3 -extract_args \
-    "-ext_model_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]"
-set work [concat [find_instances clock_tap_*] [lmap {clock mux} $clock_side_muxes {[block] findInst $mux}]]
-set kept 0
-while {[llength $work]} {
-    set next {}
-    foreach inst $work {
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach iterm [[$output getNet] getITerms] {
-                set load [$iterm getInst]
-                if {[$iterm isInputSignal] && [clock_cell $load] && ![$load isDoNotTouch]} {
-                    $load setDoNotTouch 1
-                    lappend next $load
-                    incr kept
-                }
-            }
-        }
-    }
-    set work $next
-}
-puts "route  [llength $tree_cells] tree cells evened out on detailed routes, $kept kept as built"
 set router_violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [stage_file route_antenna rpt]]
 

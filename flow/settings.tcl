@@ -191,8 +191,7 @@ set clock_enable_registers {front_enable$* inbank_enable$* outbank_enable$* pack
 # slow corner, without derate, reaches the target or the latest region. The
 # window holds at the slow corner with derates, the skew without.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_2
-set clock_pad_delay        0.15
-set clock_route_skew       0.35
+set clock_pad_delay        0.165
 set clock_latency_target   3.0
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
