@@ -246,14 +246,14 @@ The findings are given in the following table.
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
 +=====+======================================+==========+======================================+================================+
-| 6.1 | The tree repair on detailed routes   | moderate | Remove the step, or report the cells | The skew check of the clock    |
-|     | left the trees as they were. Its     |          | that it kept and fail the route      | latency report on every routed |
-|     | first round changed 1,188 clock      |          | stage while its skew stays above     | layout (0.395 ns nominal on    |
-|     | cells and was undone, because setup  |          | ``clock_route_skew``. Until then the | this one, limit 0.6 ns).       |
-|     | slack fell from 70.1 to 7.6 ps, two  |          | balance rests on global-route        |                                |
-|     | pins went over a limit and the       |          | parasitics alone, and the run        |                                |
-|     | ``pix_clk`` skew rose from 72.5 to   |          | records must not claim an even-out   |                                |
-|     | 127.4 ps. The second round, on       |          | on detailed routes.                  |                                |
+| 6.1 | The tree repair on detailed routes   | moderate | Removed (commit fcd18c7). The        | The skew check of the clock    |
+|     | left the trees as they were. Its     |          | balance rests on global-route        | latency report on every routed |
+|     | first round changed 1,188 clock      |          | parasitics, and the clock latency    | layout (0.395 ns nominal on    |
+|     | cells and was undone, because setup  |          | report of each routed layout judges  | this one, limit 0.6 ns).       |
+|     | slack fell from 70.1 to 7.6 ps, two  |          | the skew.                            |                                |
+|     | pins went over a limit and the       |          |                                      |                                |
+|     | ``pix_clk`` skew rose from 72.5 to   |          |                                      |                                |
+|     | 127.4 ps. The second round, on       |          |                                      |                                |
 |     | ``mem_clk`` alone, changed 0 cells.  |          |                                      |                                |
 |     | The router still measures 501.7 ps   |          |                                      |                                |
 |     | of ``core_clk`` skew against its     |          |                                      |                                |
@@ -261,11 +261,11 @@ The findings are given in the following table.
 |     | that 1,646 tree cells were evened    |          |                                      |                                |
 |     | out.                                 |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 6.2 | The balance on global routes rounds  | minor    | Count whole stages below the         | The balanced-tap table of the  |
-|     | each shortfall to the nearest stage  |          | shortfall, as the tree stage does,   | route stage and the clock      |
-|     | of an assumed 0.15 ns, but the       |          | and pad the rest in a second round   | latency report in every routed |
-|     | stages took 0.157 to 0.183 ns. The   |          | with the stage delay measured in the | run (runs/).                   |
-|     | ``inram_west`` tap needed 0.240 ns,  |          | first.                               |                                |
+| 6.2 | The balance on global routes rounds  | minor    | Fixed (commit fcd18c7): whole stages | The balanced-tap table of the  |
+|     | each shortfall to the nearest stage  |          | below the shortfall, then a second   | route stage and the clock      |
+|     | of an assumed 0.15 ns, but the       |          | round with the stage delay measured  | latency report in every routed |
+|     | stages took 0.157 to 0.183 ns. The   |          | in the first.                        | run (runs/).                   |
+|     | ``inram_west`` tap needed 0.240 ns,  |          |                                      |                                |
 |     | got two stages (0.365 ns) and ended  |          |                                      |                                |
 |     | at 4.477 ns, 0.125 ns past the 4.352 |          |                                      |                                |
 |     | ns target, so the balance made a new |          |                                      |                                |
