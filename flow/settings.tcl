@@ -134,11 +134,15 @@ set scan_bin_size          100.0
 set signal_layer_min       met1
 set signal_layer_max       met4
 set supply_layers          {met1 met4 met5}
-# Clock wires are estimated with met3's capacitance, the larger of the two
-# clock layers. With met4's, the routed trees came out 0.3 to 0.9 ns later
-# than the tree builder had planned.
+# Clock wires are estimated with met3's values, the larger capacitance of
+# the two clock layers.
 set clock_wire_layer       met3
-set place_density          0.50
+
+# At 0.50 the four-lane netlist of the RTL freeze left lane 0's decoder at
+# 170% of what detailed routing can fill once repair had buffered it, and
+# 13,637 router violations stood after the detailed route. At 0.45 the
+# crowded area halves, and 0.40 overflows global routing.
+set place_density          0.45
 set place_seed             1
 
 # Cells that repair must not add: probes, the low-power kit and delay cells.
