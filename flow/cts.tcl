@@ -143,12 +143,13 @@ proc add_buffer {cell pins name x y} {
 }
 
 # insert_buffer takes no inverter, so a trunk inverter is wired by hand
-# ahead of the given pins, which must share one net.
+# ahead of the given pins, which must share one net. Its net needs a name
+# of its own, since a netlist can't hold a wire and a cell of one name.
 proc add_inverter {cell pins name x y} {
     set master [[ord::get_db] findMaster $cell]
     set inst [odb::dbInst_create [block] $master $name]
     move_cell $inst $x $y
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_out]
     $net setSigType CLOCK
     set source ""
     foreach pin $pins {
