@@ -256,7 +256,7 @@ report_shift_slack before
 # With scan_mode free, repair_design buffers its net as well. The margin
 # covers the difference between this extraction and sign-off's.
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 route_changes 1
 
@@ -266,7 +266,7 @@ read_parasitics
 puts "eco: round 1 leaves [timing_misses] timing misses"
 start_changes
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 route_changes 2
 set router_violations [detailed_route_num_drvs]

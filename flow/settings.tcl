@@ -253,6 +253,10 @@ set fill_cells {
 #------------------------------------------------------------------------------
 set eco_slew_margin        15
 
+# Each reroute moves the lane decoders' paths by up to 0.1 ns, so the ECO
+# aims its setup repair above zero.
+set eco_setup_margin       0.15
+
 # Shift mode is timed beside the functional one. Its port registers share
 # scan_clk, so padding on the scan_clk input of a clock mux brings a domain
 # within this much of the latest one.
