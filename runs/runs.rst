@@ -96,3 +96,63 @@ stage did not produce the figure.
      - 0 router
      - 118,689
      - \-
+   * - clock-trial-1 (record clock_tree_2.rst)
+     - 734ea8f, earlier state
+     - final views from the ECO, placement of de729cb
+     - core setup failed at sign-off (``mrd_ready`` -0.260)
+     - \-
+     - shift -1.029 at sign-off, 545 endpoints
+     - 0
+     - 0 router
+     - 126,116
+     - 47.91%
+   * - clock-trial-3 (record clock_tree_2.rst)
+     - 734ea8f, b8634fa
+     - final views from the ECO, placement of de729cb
+     - +0.232 (sign-off, worst of all clocks)
+     - 0
+     - +0.123 (sign-off)
+     - 0
+     - 0 router
+     - 121,026
+     - 47.27%
+   * - density-0.50 (release attempt)
+     - 945f191
+     - detailed route stopped, netlist of the RTL freeze
+     - -0.252 / +6.475 / +1.266 (flow extraction)
+     - -3.350
+     - +0.119
+     - 0 (global), 42,384 tracks over 115%
+     - 13,637 router, 2,064 antenna
+     - 121,389
+     - 47.50%
+   * - density-0.50-seed-2
+     - 945f191
+     - global route and repair
+     - \-
+     - \-
+     - \-
+     - 0 (global), 42,816 tracks over 115%
+     - \-
+     - \-
+     - \-
+   * - density-0.45
+     - 945f191 with density 0.45
+     - detailed route
+     - -0.039 / +6.613 / +1.296 (flow extraction)
+     - -0.040
+     - +0.127
+     - 0 (global), 20,197 tracks over 115%
+     - 0 router, 0 antenna
+     - 119,028
+     - 47.21%
+   * - density-0.40
+     - 945f191 with density 0.40
+     - global route overflows on 1 gcell edge
+     - \-
+     - \-
+     - \-
+     - 1 edge
+     - \-
+     - \-
+     - \-
