@@ -156,3 +156,13 @@ stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - signoff-3, release (record signoff_3.rst)
+     - 3f1fc87
+     - full sign-off after ``make signoff`` in a clean clone
+     - -0.057 / +5.688 / +0.053 (sign-off extraction)
+     - -0.081
+     - func +0.146, shift +0.146 (ff)
+     - 0 (global), 20,197 tracks over 115%
+     - 0 router, 0 antenna, DRC clean
+     - 123,009
+     - 47.46%
