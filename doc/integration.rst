@@ -164,46 +164,51 @@ the same point of the spine, so the chip clock owner must connect the block's
 pin at that point with no delay of its own.
 
 Inside the block the pin feeds a clock mux and a root buffer. The regional
-clock gates sit within 150 um of the pin, and a placed buffer chain carries
-each gated clock to its region. The regions and their insertion are given in
+clock gates sit within 150 um of the pin. From each gate a buffer and an even
+number of inverters, placed at most 1,200 um apart, carry the gated clock to
+the centre of each group of its sinks, where the region's tree starts. The
+SRAM clock pins of each bank row have trunks of their own. The regions and their insertion are given in
 the following table.
 
 =========== ============================== ========= ====== ====== ====== ====== ====== ======
 Region      Content                        Plan (ns) Sinks  Min    Mean   Max    Early  Late
 =========== ============================== ========= ====== ====== ====== ====== ====== ======
-lane 0      ``g_lane[0].u_lane``           padded    2,754  4.286  4.369  4.471  4.072  4.694
-lane 1      ``g_lane[1].u_lane``           padded    2,754  4.426  4.531  4.642  4.205  4.874
-lane 2      ``g_lane[2].u_lane``           padded    2,754  4.500  4.551  4.617  4.275  4.848
-lane 3      ``g_lane[3].u_lane``           padded    2,754  4.418  4.459  4.520  4.198  4.746
-inbank      ``u_inbank``, core half of     about 3.3 226    4.022  4.249  4.379  3.821  4.598
+lane 0      ``g_lane[0].u_lane``           padded    2,754  4.065  4.101  4.146  3.862  4.354
+lane 1      ``g_lane[1].u_lane``           padded    2,754  4.026  4.100  4.168  3.825  4.376
+lane 2      ``g_lane[2].u_lane``           padded    2,754  4.020  4.082  4.161  3.819  4.369
+lane 3      ``g_lane[3].u_lane``           padded    2,754  4.023  4.307  4.615  3.822  4.846
+inbank      ``u_inbank``, core half of     about 3.3 226    4.093  4.144  4.898  3.889  5.143
             ``u_rd_fifo``
-outbank     ``u_outbank``, core half of    padded    746    3.973  4.416  4.540  3.774  4.767
+outbank     ``u_outbank``, core half of    padded    746    3.956  4.033  4.209  3.758  4.419
             ``u_wr_fifo``
-packer      ``u_packer``                   padded    1,014  4.393  4.425  4.457  4.173  4.680
-front       ``u_front``, ``u_comp``, core  padded    4,106  4.166  4.232  4.422  3.958  4.643
+packer      ``u_packer``                   padded    1,014  4.154  4.191  4.230  3.946  4.442
+front       ``u_front``, ``u_comp``, core  padded    4,106  4.006  4.106  4.534  3.805  4.760
             half of ``u_pix_fifo``
-root        synchronizers and gate         padded    20     4.395  4.486  4.639  4.175  4.870
+root        synchronizers and gate         padded    20     4.032  4.150  4.309  3.830  4.524
             enables on the ungated clock
-all                                                  17,128 3.973  4.410  4.642  3.774  4.874
+all                                                  17,128 3.956  4.135  4.898  3.758  5.143
 =========== ============================== ========= ====== ====== ====== ====== ====== ======
 
-The input-bank trunk is the longest, about 1.9 mm, and the nearer regions are
-padded to it. The measured figures are at ss_100C_1v60 in ``func`` mode, from
-the clock latency report of the final layout. Sinks are flop and SRAM clock
-pins. Minimum, mean and maximum are nominal, and the early and late figures
-carry the early and late derates.
+The trunks to the far taps are the longest, up to 3.1 mm, and the nearer taps
+are padded to the latest. The measured figures are at ss_100C_1v60 in
+``func`` mode, from the clock latency report of the final layout of the
+release run (``runs/signoff_3.rst``). Sinks are flop and SRAM clock pins.
+Minimum, mean and maximum are nominal, and the early and late figures carry
+the early and late derates.
 
-Every region misses the insertion window of 2.6 to 3.4 ns by about 1 ns, and
-the skew over the block is 0.669 ns against the limit of 0.6 ns. The block's
-compensation port flops are in the front region, at 4.166 to 4.422 ns, so a
-chip-side balance of 3.0 ns leaves the two sides 1.2 to 1.4 ns apart, not
-within 0.4 ns. At ff_n40C_1v95 the insertion is 1.344 to 1.748 ns with derates and the skew
-is 0.251 ns. In ``shift`` mode ``scan_clk`` reaches the core flops about
-0.65 ns later than ``core_clk`` at ss_100C_1v60 and 0.22 ns later at
-ff_n40C_1v95.
+Every region misses the insertion window of 2.6 to 3.4 ns by 0.4 to 1.7 ns,
+and the skew over the block is 0.942 ns against the limit of 0.6 ns. Its
+latest pins are the clock pin of input bank 2 and the north half of lane 3,
+which detailed routing delayed by up to 0.5 ns after the taps had been
+balanced on global routes. The block's compensation port flops are in the
+front region, so a chip-side balance of 3.0 ns leaves the two sides about
+1.0 to 1.5 ns apart, not within 0.4 ns. At ff_n40C_1v95 the insertion is
+1.340 to 1.857 ns with derates and the skew is 0.357 ns. In ``shift`` mode
+``scan_clk`` reaches the core flops about 2.3 ns later than ``core_clk`` at
+ss_100C_1v60, since padding on its path brings the three domains together.
 
-``pix_clk`` reaches its 801 flops at 2.035 to 2.336 ns with derates (skew
-0.082 ns) and ``mem_clk`` its 640 flops at 2.609 to 3.384 ns (skew 0.477 ns),
+``pix_clk`` reaches its 801 flops at 2.071 to 2.340 ns with derates (skew
+0.048 ns) and ``mem_clk`` its 640 flops at 2.913 to 3.355 ns (skew 0.129 ns),
 both within their limits of 3.5 ns and 0.5 ns.
 
 At least 92% of the ``core_clk`` flops sit behind a regional gate (99.54% of
@@ -364,9 +369,10 @@ a frame's last pair and the next ``pix_sof``. After every ``core_rst_n`` it
 must send the geometry and the stress table again, and it must not send a
 ``pix_sof`` within 8 ``pix_clk`` cycles after a pixel or core reset ends.
 
-A frame's commit waits until the previous frame has drained. The drain time is
-to be filled from the bench, and the vertical blanking of 30 lines
-(about 667 us) must exceed it, or the first pairs of the frame are dropped.
+A frame's commit waits until the previous frame has drained. The vertical
+blanking of 30 lines (about 667 us) must exceed the drain time, or the first
+pairs of the next frame are dropped. The drain time of a full-size frame has
+not been measured yet, since the testbench runs reduced geometries.
 
 ``stat_irq`` is a level in ``core_clk``, so a receiver in another clock domain
 must synchronize it. The flags are cleared only by a status clear packet,
