@@ -165,7 +165,6 @@ proc add_inverter {cell pins name x y} {
     return $inst
 }
 
-
 #------------------------------------------------------------------------------
 # Root
 #------------------------------------------------------------------------------
@@ -286,19 +285,9 @@ foreach {tap mux_name patterns} $clock_side_taps {
     dict set tap_gate $tap $mux
     dict set tap_loads $tap $loads
 }
-foreach mux [lsort -unique [lmap {tap mux_name patterns} $clock_side_taps {find_instance $mux_name}]] {
-    set counted 0
-    dict for {tap loads} $tap_loads {
-        if {[dict get $tap_gate $tap] eq $mux} {
-            incr counted [llength $loads]
-        }
-    }
-    if {$counted != [llength [net_loads [driven_net $mux]]]} {
-        error "cts: [$mux getName] has [llength [net_loads [driven_net $mux]]] sinks, its taps $counted"
-    }
-}
-# Every sink of a gate must fall to exactly one tap.
-foreach gate $gates {
+# Every sink of a gate, or of a mux with taps, must fall to exactly one tap.
+set side_tap_muxes [lsort -unique [lmap {tap mux_name patterns} $clock_side_taps {find_instance $mux_name}]]
+foreach gate [concat $gates $side_tap_muxes] {
     set counted 0
     dict for {tap loads} $tap_loads {
         if {[dict get $tap_gate $tap] eq $gate} {

@@ -93,8 +93,7 @@ proc trunk_head {tap} {
 # A trunk's clock is that of the cell that drives its head, a clock mux of
 # the side clocks or the core_clk root and gates.
 proc trunk_clock {head} {
-    set driver [[[$head findITerm A] getNet] getITerms]
-    foreach iterm $driver {
+    foreach iterm [[[$head findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             foreach {clock mux} $::clock_side_muxes {
                 if {[plain_name [$iterm getInst]] eq $mux} {
@@ -216,7 +215,6 @@ check_placement -verbose
 # Detailed route
 #------------------------------------------------------------------------------
 detailed_route -output_drc [stage_file route_drc rpt] -verbose 1
-
 set router_violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [stage_file route_antenna rpt]]
 

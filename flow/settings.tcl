@@ -191,9 +191,10 @@ set clock_taps {
 set clock_lane_gate        {g_lane[%d].u_gate.u_cell}
 set clock_enable_registers {front_enable$* inbank_enable$* outbank_enable$* packer_enable$* g_lane\\[*\\].enable$*}
 
-# Padding: buffers ahead of a tap until every region's mean insertion at the
-# slow corner, without derate, reaches the target or the latest region. The
-# window holds at the slow corner with derates, the skew without.
+# Padding: buffers at the head of each trunk until every tap's mean insertion
+# at the slow corner, without derate, reaches the target or the latest tap
+# of its clock. The window holds at the slow corner with derates, the skew
+# without.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_2
 set clock_pad_delay        0.165
 set clock_latency_target   3.0
