@@ -111,3 +111,8 @@ min = 281
 [[goal]]
 figure = "macro_area_um2"          # eight 512x32 SRAMs of 284,538 um2
 min = 2276000
+
+[[goal]]
+figure = "die_area_um2"            # 3:2 outline at 46 +-1% utilization of the frozen design's
+min = 8100000                      # routed cells, taps and SRAMs (3.76 mm2), with its 10 um
+max = 8490000                      # ring; utilization itself is held by the floorplan check
