@@ -140,6 +140,41 @@ module lifou_smc #(
   );
 
   // ==========================================================================
+  // Core reset distribution
+  // ==========================================================================
+
+  // Each region takes its reset from a copy of the internal core reset, one
+  // core_clk cycle later, so that no reset net spans the die. The copies take
+  // no reset, like reset_active, because an asynchronous one would bring the
+  // die-wide net back, and each copy settles one cycle after reset_active.
+  // core_blocked covers the copies' extra cycle at release, since the
+  // acknowledge synchronizer still shows acknowledges sampled before the
+  // request fell.
+  reg front_reset_n;
+  reg comp_reset_n;
+  reg packer_reset_n;
+  reg inbank_reset_n;
+  reg outbank_reset_n;
+  reg root_reset_n;
+
+  always @(posedge core_root) begin
+    front_reset_n   <= core_internal_rst_n;
+    comp_reset_n    <= core_internal_rst_n;
+    packer_reset_n  <= core_internal_rst_n;
+    inbank_reset_n  <= core_internal_rst_n;
+    outbank_reset_n <= core_internal_rst_n;
+    root_reset_n    <= core_internal_rst_n;
+  end
+
+  // Scan bypass
+  wire front_rst_n   = front_reset_n | scan_mode;
+  wire comp_rst_n    = comp_reset_n | scan_mode;
+  wire packer_rst_n  = packer_reset_n | scan_mode;
+  wire inbank_rst_n  = inbank_reset_n | scan_mode;
+  wire outbank_rst_n = outbank_reset_n | scan_mode;
+  wire root_rst_n    = root_reset_n | scan_mode;
+
+  // ==========================================================================
   // Regional clock gates
   // ==========================================================================
 
@@ -149,26 +184,48 @@ module lifou_smc #(
   wire outbank_request;
   wire rf_valid;
 
-  // Each enable is a register on the root clock, so a region is clocked in
-  // the cycles in which its enable register is high, and while the core
-  // reset is asserted.
+  // Functional enables
+  // Nothing but its gate uses a packer enable, so the packer has none.
   reg front_enable;
   reg inbank_enable;
   reg outbank_enable;
-  reg packer_enable;
 
-  always @(posedge core_root or negedge core_internal_rst_n) begin
-    if (!core_internal_rst_n) begin
+  wire front_enable_next   = front_request;
+  wire inbank_enable_next  = frame_window | inbank_request | rf_valid;
+  wire outbank_enable_next = frame_window | outbank_request;
+
+  always @(posedge core_root or negedge root_rst_n) begin
+    if (!root_rst_n) begin
       front_enable   <= 1'b0;
       inbank_enable  <= 1'b0;
       outbank_enable <= 1'b0;
-      packer_enable  <= 1'b0;
     end else begin
-      front_enable   <= front_request;
-      inbank_enable  <= frame_window | inbank_request | rf_valid;
-      outbank_enable <= frame_window | outbank_request;
-      packer_enable  <= frame_window;
+      front_enable   <= front_enable_next;
+      inbank_enable  <= inbank_enable_next;
+      outbank_enable <= outbank_enable_next;
     end
+  end
+
+  // Gate enables
+  // The gates are clocked at the trunk root, well before the flops, so each
+  // gate pin is driven straight from a register placed beside the gate. The
+  // gate is opened during reset so that each region is reset from the first
+  // edge, because in simulation a reset low from the start has no falling
+  // edge. These registers take no reset, which would close the gates.
+  reg front_gate_enable;
+  reg inbank_gate_enable;
+  reg outbank_gate_enable;
+  reg packer_gate_enable;
+
+  // The reset term leads the regions' reset copies by a cycle, and the other
+  // term is the next value of the region's enable register.
+  wire core_in_reset = ~core_internal_rst_n;
+
+  always @(posedge core_root) begin
+    front_gate_enable   <= core_in_reset | (root_rst_n & front_enable_next);
+    inbank_gate_enable  <= core_in_reset | (root_rst_n & inbank_enable_next);
+    outbank_gate_enable <= core_in_reset | (root_rst_n & outbank_enable_next);
+    packer_gate_enable  <= core_in_reset | (root_rst_n & frame_window);
   end
 
   wire front_clk;
@@ -176,35 +233,30 @@ module lifou_smc #(
   wire outbank_clk;
   wire packer_clk;
 
-  // Open every gate while the core reset is asserted, so that each region is
-  // reset from the first edge. In simulation a reset that is low from the
-  // start has no falling edge and acts on a flop only at a clock edge.
-  wire core_in_reset = ~core_internal_rst_n;
-
   smc_icg u_gate_front (
     .clk         (core_root),
-    .enable      (front_enable | core_in_reset),
+    .enable      (front_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   smc_icg u_gate_inbank (
     .clk         (core_root),
-    .enable      (inbank_enable | core_in_reset),
+    .enable      (inbank_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (inbank_clk)
   );
 
   smc_icg u_gate_outbank (
     .clk         (core_root),
-    .enable      (outbank_enable | core_in_reset),
+    .enable      (outbank_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (outbank_clk)
   );
 
   smc_icg u_gate_packer (
     .clk         (core_root),
-    .enable      (packer_enable | core_in_reset),
+    .enable      (packer_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (packer_clk)
   );
@@ -241,7 +293,7 @@ module lifou_smc #(
 
   smc_sync u_drop_sync (
     .clk      (core_root),
-    .rst_n    (core_internal_rst_n),
+    .rst_n    (front_rst_n),
     .data_in  (pix_dropping),
     .data_out (pix_dropping_synced)
   );
@@ -263,7 +315,7 @@ module lifou_smc #(
     .wr_ack         (pix_fifo_wr_ack),
     .wr_hold        (pix_push_hold),
     .rd_clk         (core_root),
-    .rd_rst_n       (core_internal_rst_n),
+    .rd_rst_n       (front_rst_n),
     .rd_blocked     (core_blocked),
     .rd_enable      (front_enable),
     .rd_valid       (pf_valid),
@@ -343,7 +395,7 @@ module lifou_smc #(
     .wr_ack         (rd_fifo_wr_ack),
     .wr_hold        (rd_push_hold),
     .rd_clk         (core_root),
-    .rd_rst_n       (core_internal_rst_n),
+    .rd_rst_n       (inbank_rst_n),
     .rd_blocked     (core_blocked),
     .rd_enable      (inbank_enable),
     .rd_valid       (rf_valid),
@@ -362,7 +414,7 @@ module lifou_smc #(
   ) u_wr_fifo (
     .wr_clk         (core_root),
     .wr_store_clk   (outbank_clk),
-    .wr_rst_n       (core_internal_rst_n),
+    .wr_rst_n       (outbank_rst_n),
     .wr_blocked     (core_blocked),
     .wr_enable      (outbank_enable),
     .wr_valid       (wf_valid),
@@ -416,7 +468,7 @@ module lifou_smc #(
     .LANES (LANES)
   ) u_front (
     .clk              (front_clk),
-    .rst_n            (core_internal_rst_n),
+    .rst_n            (front_rst_n),
     .pf_valid         (pf_valid),
     .pf_data          (pf_data),
     .pf_ready         (pf_ready),
@@ -468,7 +520,7 @@ module lifou_smc #(
     .LANES (LANES)
   ) u_inbank (
     .clk             (inbank_clk),
-    .rst_n           (core_internal_rst_n),
+    .rst_n           (inbank_rst_n),
     .frame_start     (frame_start),
     .frame_map_clear (frame_map_clear),
     .frame_tiles     (frame_tiles),
@@ -505,22 +557,35 @@ module lifou_smc #(
   genvar i;
   generate
     for (i = 0; i < LANES; i = i + 1) begin : g_lane
+      reg  reset_n;
       reg  enable;
+      reg  gate_enable;
+      wire rst_n;
       wire lane_clk;
 
-      always @(posedge core_root or negedge core_internal_rst_n) begin
-        if (!core_internal_rst_n) begin
+      always @(posedge core_root) begin
+        reset_n <= core_internal_rst_n;
+      end
+
+      assign rst_n = reset_n | scan_mode;
+
+      always @(posedge core_root or negedge rst_n) begin
+        if (!rst_n) begin
           enable <= 1'b0;
         end else begin
           enable <= frame_window;
         end
       end
 
+      always @(posedge core_root) begin
+        gate_enable <= core_in_reset | (rst_n & frame_window);
+      end
+
       assign lane_enable[i] = enable;
 
       smc_icg u_gate (
         .clk         (core_root),
-        .enable      (enable | core_in_reset),
+        .enable      (gate_enable),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
       );
@@ -529,7 +594,7 @@ module lifou_smc #(
         .LANE (i)
       ) u_lane (
         .clk              (lane_clk),
-        .rst_n            (core_internal_rst_n),
+        .rst_n            (rst_n),
         .frame_start      (frame_start),
         .cfg_table        (cfg_table),
         .cfg_bound        (cfg_bound),
@@ -568,7 +633,7 @@ module lifou_smc #(
     .LANES (LANES)
   ) u_comp (
     .clk           (front_clk),
-    .rst_n         (core_internal_rst_n),
+    .rst_n         (comp_rst_n),
     .frame_start   (frame_start),
     .cfg_out_shift (cfg_out_shift),
     .value_valid   (value_valid),
@@ -601,7 +666,7 @@ module lifou_smc #(
     .LANES (LANES)
   ) u_packer (
     .clk             (packer_clk),
-    .rst_n           (core_internal_rst_n),
+    .rst_n           (packer_rst_n),
     .frame_start     (frame_start),
     .frame_tiles     (frame_tiles),
     .frame_error     (frame_error),
@@ -622,7 +687,7 @@ module lifou_smc #(
 
   smc_outbank u_outbank (
     .clk             (outbank_clk),
-    .rst_n           (core_internal_rst_n),
+    .rst_n           (outbank_rst_n),
     .frame_start     (frame_start),
     .mem_down        (mem_down),
     .bank_write      (bank_write),
