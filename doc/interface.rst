@@ -540,9 +540,10 @@ far domains         2 R + 2 F                 4 R + 3 F
 =================== ========================= ===========================
 
 The internal reset is asserted once every far half has acknowledged, at most
-``5 R + 3 F`` after the fall. Every port is therefore closed in the first
-cycle after its reset input rises. The ports open again within the times in
-the following table.
+``5 R + 3 F`` after the fall. The core's logic takes it one ``core_clk`` cycle
+later, at most ``6 R + 3 F`` after the fall of ``core_rst_n``. Every port is
+therefore closed in the first cycle after its reset input rises. The ports open
+again within the times in the following table.
 
 =============== ================ =============================== ===========
 Reset           R, F             Ports open after the rise       Time (ns)
@@ -561,9 +562,9 @@ after ``pix_rst_n`` or ``core_rst_n`` rises.
 -------------------
 
 Each reset must be held low for at least 16 cycles of the slowest clock that it
-touches, as given in the following table. The handshake takes at most
-``5 R + 3 F``, so the internal reset then stays asserted for several cycles of
-each clock.
+touches, as given in the following table. The logic is in reset at most
+``5 R + 3 F`` after the fall, or ``6 R + 3 F`` for ``core_rst_n``, so it then
+stays in reset for at least 8 cycles of each clock.
 
 =============== ========================== ===========
 Reset           Slowest clock touched      Minimum
@@ -624,6 +625,20 @@ A far half in reset acknowledges at once, so resets asserted together never
 wait on each other, and their order and overlap are free. Resets together act
 as the union of their effects. When ``core_rst_n`` and ``mem_rst_n`` overlap,
 no closing beat is sent.
+
+When a pixel or memory reset overlaps ``core_rst_n``, the ports of that domain
+also wait for the core halves of its FIFOs, which acknowledge until the core's
+logic is out of reset. Those ports then open at most ``7 R + 3 F`` after
+``core_rst_n`` rises, with ``R`` the ``core_clk`` period and ``F`` that of the
+port's domain, as the following table gives. They open within the later of
+this time and the time of section 8.1 after their own reset rises.
+
+=============== =============================== ===========
+Ports           Open after ``core_rst_n`` rises Time (ns)
+=============== =============================== ===========
+pixel           7 x 13.333 + 3 x 21.367         157
+memory streams  7 x 13.333 + 3 x 14.992         138
+=============== =============================== ===========
 
 9 Requests that meet
 ====================

@@ -539,11 +539,9 @@ clock mux that selects ``scan_clk`` in shift mode.
 ------------------------
 
 Each region (``front``, ``inbank``, ``outbank``, ``packer`` and each lane)
-sits behind its own gate near the ``core_clk`` root. A gate's enable is a
+sits behind its own gate near the ``core_clk`` root. A region's enable is a
 register on the ungated root clock that holds the region's request, so the
-region is clocked one cycle after its request rises. Every gate is also open
-while the core's internal reset is asserted, so each region takes its reset at
-a clock edge whatever its enable register held before. A transfer into a region
+region is clocked one cycle after its request rises. A transfer into a region
 is accepted only in a cycle in which the region's enable register is high. The
 lanes and the packer run from one cycle before a frame's commit until the frame
 has drained, so they stop in every blanking interval. The front also runs while
@@ -552,6 +550,27 @@ read FIFO holds a beat, and the output banks while the write-back has beats to
 send. The synchronizers of each FIFO's core half run on the ungated root clock,
 so a waiting entry can wake its region. At least 92% of ``core_clk`` flops sit
 behind a regional gate.
+
+The gates take their clock at the trunk root, about 2.3 ns before the flops
+of the regions. Each gate's enable pin is therefore driven by a gate enable
+register of its own, with no logic between, and that register is placed beside
+the gate. It loads the next value of the region's enable register, and it is
+also set in every cycle in which the region's reset copy (section 7.3) is
+asserted, so each region takes its reset at a clock edge whatever its enable
+register held before. The gate enable registers have no reset, because a reset
+would close the gates during reset. Nothing but the packer's gate would use a
+packer enable, so the packer has a gate enable register alone. The registers
+of each gate are given in the following table.
+
+======================== ====================== ==========================
+Gate                     Enable register        Gate enable register
+======================== ====================== ==========================
+``u_gate_front``         ``front_enable``       ``front_gate_enable``
+``u_gate_inbank``        ``inbank_enable``      ``inbank_gate_enable``
+``u_gate_outbank``       ``outbank_enable``     ``outbank_gate_enable``
+``u_gate_packer``        none                   ``packer_gate_enable``
+``g_lane[i].u_gate``     ``g_lane[i].enable``   ``g_lane[i].gate_enable``
+======================== ====================== ==========================
 
 7.3 Resets
 ----------
@@ -571,6 +590,35 @@ edge.
    released. Each far half then clears its pointers and drops its acknowledge,
    and the domain's ports accept transfers again once every acknowledge has
    fallen.
+
+The internal core reset reaches the core regions as registered copies on the
+ungated root clock, one for each placement region, so that no reset net spans
+the die. Each copy drives the asynchronous resets of its own region and is held
+inactive in shift mode. The copies are given in the following table.
+
+========================= =====================================================
+Reset copy                Flops that it resets
+========================= =====================================================
+``front_reset_n``         ``u_front``, the core half of ``u_pix_fifo``,
+                          ``u_drop_sync``
+``comp_reset_n``          ``u_comp``
+``packer_reset_n``        ``u_packer``
+``inbank_reset_n``        ``u_inbank``, the core half of ``u_rd_fifo``
+``outbank_reset_n``       ``u_outbank``, the core half of ``u_wr_fifo``
+``g_lane[i].reset_n``     ``g_lane[i].u_lane``, ``g_lane[i].enable``
+``root_reset_n``          ``front_enable``, ``inbank_enable``, ``outbank_enable``
+========================= =====================================================
+
+Every core region is therefore reset one ``core_clk`` cycle after the internal
+core reset is asserted, and released one cycle after it is released. The core's
+ports stay closed through that cycle. After the release they stay closed while
+any acknowledge is still seen, and in the cycle in which the copies release the
+regions the acknowledge synchronizer still shows values sampled before the
+request fell. The core half of each FIFO takes its region's copy, so its
+acknowledge to the far domain stays high until that region is out of reset. A
+far port opens at least two of its own clock cycles after the request falls,
+which is later than the release of the copies two ``core_clk`` cycles after it,
+because every far clock is slower than ``core_clk``.
 
 A far half in reset acknowledges at once, so resets asserted together cannot
 wait on each other. The effect of each reset alone is as follows.
@@ -601,9 +649,25 @@ wait on each other. The effect of each reset alone is as follows.
 Each reset must be held low for at least 16 cycles of the slowest clock it
 touches: 342 ns for ``core_rst_n`` and ``pix_rst_n`` (16 x 21.367 ns) and
 240 ns for ``mem_rst_n`` (16 x 14.992 ns). The handshake takes at most
-``2 + 1 + 2`` cycles of its own clock and ``2 + 1`` of the far clock, so 16 cycles of the
-slowest clock leave the internal reset asserted for several cycles of every
-clock. Every clock must run while a reset is asserted. A port stays closed for a few
+``2 + 1 + 2`` cycles of its own clock and ``2 + 1`` of the far clock, and the
+core regions take their copies one ``core_clk`` cycle later. The copies do
+not delay the pixel and memory resets, because the core half of each FIFO
+takes and acknowledges their requests on the ungated root clock. The time until
+the logic is in reset, and how long it then stays in reset before a reset of
+minimum length rises, are given in the following table.
+
+=============== ==================================== ========= ===============
+Reset           Logic in reset within                Minimum   Held in reset
+=============== ==================================== ========= ===============
+``core_rst_n``  6 x 13.333 + 3 x 21.367 = 144 ns     342 ns    198 ns
+``pix_rst_n``   5 x 21.367 + 3 x 13.333 = 147 ns     342 ns    195 ns
+``mem_rst_n``   5 x 14.992 + 3 x 13.333 = 115 ns     240 ns    125 ns
+=============== ==================================== ========= ===============
+
+A reset of minimum length therefore holds its logic in reset for at least 8
+cycles of every clock that it touches.
+
+Every clock must run while a reset is asserted. A port stays closed for a few
 cycles after its reset input rises, until the handshake has ended: about
 126 ns after ``pix_rst_n`` and 118 ns after ``core_rst_n`` on the pixel port.
 Pairs in that window are dropped without a flag, so the video source must send
