@@ -1185,6 +1185,27 @@ module lifou_smc_tb;
   localparam int  WRITE_STALL_PAIR = 400;
   localparam real WRITE_STALL_NS   = 40000.0;
 
+  // The ring's backlog after the stall must leave at one beat a mem_clk
+  // cycle, the stream rate that the capacity rests on.
+  localparam int WRITE_RATE_CYCLES = 512;
+
+  task automatic measure_write_rate();
+    int  beats_before;
+    real deadline = $realtime + 2000.0;
+    while (!(mwr_valid && mwr_ready)) begin
+      if ($realtime > deadline)
+        fatal("no write beat within 2 us of the end of the write stall");
+      @(posedge mem_clk);
+    end
+    beats_before = write_beats;
+    repeat (WRITE_RATE_CYCLES) @(posedge mem_clk);
+    $display("capacity: %0d write beats in the first %0d mem_clk cycles after the stall",
+             write_beats - beats_before, WRITE_RATE_CYCLES);
+    if (write_beats - beats_before < WRITE_RATE_CYCLES - 2)
+      error($sformatf("the write backlog left at %0d beats in %0d mem_clk cycles", write_beats - beats_before,
+                      WRITE_RATE_CYCLES));
+  endtask
+
   task automatic run_capacity();
     int  written;
     int  base;
@@ -1222,6 +1243,7 @@ module lifou_smc_tb;
             write_stall = 1'b1;
             #(WRITE_STALL_NS);
             write_stall = 1'b0;
+            measure_write_rate();
           end
         join
 
