@@ -121,6 +121,26 @@ test-xcheck:
 test-checks: test-clock-report test-scan-flush test-xcheck
 
 #------------------------------------------------------------------------------
+# Drain time of a full-size frame
+#------------------------------------------------------------------------------
+# One 1920 x 720 frame with the panel's blanking and twelve-bit maps, run
+# outside CI. The run fails when the drain and the refill of the next map do
+# not fit in the vertical blanking.
+DRAIN_LOG       ?= $(CHECKS_DIR)/drain_time.log
+DRAIN_PLUSARGS  ?=
+
+drain-time:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(RTL_FILES)" || { echo "drain-time: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@$(call sim_cells,lifou_smc_tb) $(SIM_MODELS) $(RTL_FILES) tb/lifou_smc_tb.sv \
+	    +test=capacity +drain_time $(DRAIN_PLUSARGS) > $(DRAIN_LOG) 2>&1; status=$$?; \
+	grep '^drain: \|^FIGURE ' $(DRAIN_LOG); \
+	if test $$status -ne 0 || grep -q 'BENCH FAIL' $(DRAIN_LOG) || ! grep -qx 'BENCH PASS' $(DRAIN_LOG); then \
+	    grep -m 3 'BENCH ERROR\|BENCH FAIL\|error' $(DRAIN_LOG); echo "drain-time: failed, log in $(DRAIN_LOG)"; exit 1; fi
+
+.PHONY: drain-time
+
+#------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
 # LEF, netlist, SDC of each mode, and SPEF and Liberty of each corner, each

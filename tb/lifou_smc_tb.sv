@@ -127,6 +127,7 @@ module lifou_smc_tb;
   int          read_duty    = 100;
   bit          stretch      = 1'b0;
   bit          pace_check   = 1'b0;
+  bit          drain_mode   = 1'b0;
 
   int          errors       = 0;
   string       first_error  = "";
@@ -355,6 +356,7 @@ module lifou_smc_tb;
   int  pix_frame_number   = 0;
   int  pix_frame_pairs    = 0;
   longint pairs_sampled   = 0;
+  real    last_pair_at    = 0.0;
   real pair_time [0:1][0:PAIRS_SIZE-1];
 
   // The inputs change 1 ps after the edge. Written in the edge's own time
@@ -386,6 +388,7 @@ module lifou_smc_tb;
       end
       if (pix_frame_pairs < PAIRS_SIZE)
         pair_time[pix_frame_number % 2][pix_frame_pairs] = $realtime;
+      last_pair_at = $realtime;
       pix_frame_pairs++;
       pairs_sampled++;
     end
@@ -570,6 +573,9 @@ module lifou_smc_tb;
   endfunction
 
   function automatic void zero_map();
+    version = 0;
+    if (drain_mode)
+      return;
     map_length[0] = beats_of_bits(39 * longint'(own_tiles));
     for (int beat = 0; beat < map_length[0]; beat++)
       maps[0][beat] = '0;
@@ -633,6 +639,14 @@ module lifou_smc_tb;
   int  offer_version    = 0;
   int  started_version  = 0;
   int  read_beats_taken = 0;
+
+  // A full-size map exceeds the own map arrays, so the drain run keeps
+  // the offered and the written map in queues and leaves their content to
+  // the other runs.
+  logic [63:0] drain_offer [$];
+  logic [63:0] drain_written [$];
+  real         last_write_at = 0.0;
+  real         last_read_at  = 0.0;
 
   int  write_index      = 1;
   int  write_beats      = 0;
@@ -719,7 +733,9 @@ module lifou_smc_tb;
       map_length[1] = 0;
     end
 
-    if (own_mode) begin
+    if (drain_mode) begin
+      drain_written.push_back(beat[63:0]);
+    end else if (own_mode) begin
       if (map_length[1] < MAP_SIZE)
         maps[1][map_length[1]] = beat[63:0];
       map_length[1]++;
@@ -740,7 +756,14 @@ module lifou_smc_tb;
         reads_open--;
       if (reads_open == 0)
         closing_due = 1'b0;
-      if (own_mode) begin
+      if (drain_mode) begin
+        last_write_at = $realtime;
+        if (!abort)
+          drain_offer = drain_written;
+        drain_written.delete();
+        results.push_back(abort ? -1 : 0);
+        result_bases.push_back(write_base);
+      end else if (own_mode) begin
         if (abort) begin
           results.push_back(-1);
         end else begin
@@ -753,6 +776,8 @@ module lifou_smc_tb;
   endtask
 
   function automatic logic [65:0] read_entry(input int beat);
+    if (drain_mode)
+      return {beat == 0, beat == drain_offer.size() - 1, drain_offer[beat]};
     if (own_mode)
       return {beat == 0, beat == map_length[2] - 1, maps[2][beat]};
     return map_in[read_index][65:0];
@@ -821,6 +846,7 @@ module lifou_smc_tb;
       // Read transfer
       if (mrd_valid && mrd_ready) begin
         read_beats_taken++;
+        last_read_at = $realtime;
         if (mrd_first) begin
           reads_open++;
           started_version = offer_version;
@@ -847,7 +873,7 @@ module lifou_smc_tb;
           read_active = 1'b1;
           read_credit--;
           read_beat = 0;
-          if (own_mode) begin
+          if (own_mode && !drain_mode) begin
             map_length[2] = map_length[0];
             for (int beat = 0; beat < map_length[0]; beat++)
               maps[2][beat] = maps[0][beat];
@@ -923,7 +949,8 @@ module lifou_smc_tb;
         frame_beat = -1;
         return;
       end
-      check_own_beat(data);
+      if (!drain_mode)
+        check_own_beat(data);
     end
 
     // Beats of one tile leave on consecutive edges while comp_ready is high.
@@ -1299,6 +1326,131 @@ module lifou_smc_tb;
     #2000.0;
     if (!stat_flags[1] || !stat_irq)
       error($sformatf("pixels_dropped or stat_irq not set after drops (status %h, irq %0b)", stat_flags, stat_irq));
+  endtask
+
+  // ==========================================================================
+  // Drain time of a full-size frame
+  // ==========================================================================
+
+  // Panel timing: 2080 x 750 total pixels at two pixels a pix_clk cycle
+  localparam int PANEL_SPANS      = 120;
+  localparam int PANEL_LINES      = 720;
+  localparam int PANEL_LINE_PAIRS = 1040;
+  localparam int PANEL_ALL_LINES  = 750;
+
+  // Blanking lines after the frame; a shorter blanking can be given with
+  // +vblank_lines to see the check fail.
+  int vblank_lines = PANEL_ALL_LINES - PANEL_LINES;
+
+  // The read stream counts as stopped after this many mem_clk cycles
+  // without a beat taken while one is offered.
+  localparam int REFILL_IDLE      = 256;
+
+  int map_bits_fill = 0;
+  logic [127:0] map_bits = '0;
+
+  function automatic void map_append(input logic [31:0] value, input int width);
+    map_bits |= 128'(value & ((33'h1 << width) - 1)) << map_bits_fill;
+    map_bits_fill += width;
+    if (map_bits_fill >= 64) begin
+      drain_offer.push_back(map_bits[63:0]);
+      map_bits = map_bits >> 64;
+      map_bits_fill -= 64;
+    end
+  endfunction
+
+  // Twelve-bit tiles with a residual spread near 2000, which stays twelve-bit
+  // after the frame's stress, so both maps are at the largest size.
+  task automatic twelve_bit_map();
+    drain_offer.delete();
+    map_bits      = '0;
+    map_bits_fill = 0;
+    for (int tile = 0; tile < own_tiles; tile++) begin
+      map_append(32'd3, 2);
+      map_append(32'd0, 5);
+      map_append(32'h0010_0000 + 32'(tile), 32);
+      for (int k = 1; k < 16; k++)
+        map_append(32'((k % 2 == 1 ? 1000 : -1000) + k), 12);
+    end
+    if (map_bits_fill > 0)
+      drain_offer.push_back(map_bits[63:0]);
+    if (drain_offer.size() != beats_of_bits(219 * longint'(own_tiles)))
+      fatal($sformatf("the twelve-bit map has %0d beats", drain_offer.size()));
+  endtask
+
+  task automatic run_drain_time();
+    int  written;
+    int  base;
+    int  hblank = PANEL_LINE_PAIRS - 8 * PANEL_SPANS;
+    int  vblank = vblank_lines * PANEL_LINE_PAIRS;
+    real frame_end;
+    real drain_us;
+    real refill_us;
+    real blanking_us;
+    real next_start;
+    real refill_end;
+    int  refill_beats;
+    int  idle;
+
+    own_setup(PANEL_SPANS, PANEL_LINES);
+    twelve_bit_map();
+    $display("drain: read map of %0d twelve-bit tiles in %0d beats", own_tiles, drain_offer.size());
+    release_resets(400.0, 400.0, 400.0);
+    send_config(8'hFF, 8'h00);
+    drive_idle((PANEL_ALL_LINES - PANEL_LINES) * PANEL_LINE_PAIRS);
+
+    send_frame(60, hblank, 0);
+    frame_end = last_pair_at;
+
+    fork
+      // Next frame's first line after the vertical blanking
+      begin
+        drive_idle(vblank);
+        for (int pair = 0; pair < 8 * PANEL_SPANS; pair++)
+          drive(1'b1, pair == 0, 1'b0, own_pair(61, 0, pair));
+        drive_idle(hblank);
+      end
+
+      // Drain to mwr_last, then the refill of the next map up to a full ring
+      begin
+        wait_result(written, base, 2.0e6, "the full-size frame");
+        if (written < 0)
+          fatal("the write map of the full-size frame was aborted");
+        refill_beats = read_beats_taken;
+        idle = 0;
+        while (idle < REFILL_IDLE) begin
+          @(posedge mem_clk);
+          idle = (mrd_valid && !mrd_ready) ? idle + 1 : 0;
+          if ($realtime > frame_end + 2.0e6)
+            fatal("the read stream of the next map never stopped");
+        end
+        refill_beats = read_beats_taken - refill_beats;
+        refill_end   = last_read_at;
+      end
+    join
+
+    next_start  = pair_time[pix_frame_number % 2][0];
+    drain_us    = (last_write_at - frame_end) / 1000.0;
+    refill_us   = (refill_end - last_write_at) / 1000.0;
+    blanking_us = (next_start - frame_end) / 1000.0;
+    $display("drain: frame of %0d pairs, last pair at %0.3f us, mwr_last at %0.3f us", 8 * own_spans * own_lines,
+             frame_end / 1000.0, last_write_at / 1000.0);
+    $display("drain: next map refilled with %0d beats by %0.3f us, next frame start at %0.3f us", refill_beats,
+             refill_end / 1000.0, next_start / 1000.0);
+    $display("FIGURE drain_time_us %0.3f", drain_us);
+    $display("FIGURE refill_time_us %0.3f", refill_us);
+    $display("FIGURE vblank_us %0.3f", blanking_us);
+    $display("drain: drain and refill take %0.3f us of %0.3f us, margin %0.3f us", drain_us + refill_us, blanking_us,
+             blanking_us - drain_us - refill_us);
+    if (drain_us + refill_us > blanking_us)
+      error($sformatf("drain (%0.3f us) and refill (%0.3f us) exceed the vertical blanking of %0.3f us", drain_us,
+                      refill_us, blanking_us));
+
+    #3000.0;
+    if (comp_frames != 2)
+      error($sformatf("%0d compensation frames started, 2 expected", comp_frames));
+    if (stat_flags != 8'h00)
+      error($sformatf("status %h after the full-size frame", stat_flags));
   endtask
 
   // ==========================================================================
@@ -1778,11 +1930,15 @@ module lifou_smc_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    drain_mode = $test$plusargs("drain_time");
+    if (drain_mode)
+      watchdog_ns = 60.0e6;
+    void'($value$plusargs("vblank_lines=%d", vblank_lines));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
     if (random_state == 0)
       random_state = 1;
 
-    if (test_name == "capacity")
+    if (test_name == "capacity" && !drain_mode)
       pix_period = 21.367 / 1.5;
     if (test_name == "stalls") begin
       comp_random = 1'b1;
@@ -1810,7 +1966,7 @@ module lifou_smc_tb;
       "map_errors": run_case("map_errors", 400.0);
       "drops":      run_case("drops", 400.0);
       "stalls":     run_case(case_name, 400.0);
-      "capacity":   run_capacity();
+      "capacity":   if (drain_mode) run_drain_time(); else run_capacity();
       "fifo_full":  run_fifo_full();
       "resets":     run_resets();
       "reset_min":  run_reset_min();
