@@ -201,6 +201,7 @@ module lifou_smc_tb;
 
   real core_fall = 0.0;
   real mem_fall  = 0.0;
+  real last_rise = 0.0;
 
   // Marks of a reset seen between two edges, one per consumer
   bit  core_mark_comp = 1'b1;
@@ -241,12 +242,14 @@ module lifou_smc_tb;
     core_rst_n     = 1'b0;
     #(length);
     core_rst_n = 1'b1;
+    last_rise  = $realtime;
   endtask
 
   task automatic pulse_pix_reset(input real length);
     pix_rst_n = 1'b0;
     #(length);
     pix_rst_n = 1'b1;
+    last_rise = $realtime;
   endtask
 
   task automatic pulse_mem_reset(input real length);
@@ -255,6 +258,7 @@ module lifou_smc_tb;
     mem_rst_n = 1'b0;
     #(length);
     mem_rst_n = 1'b1;
+    last_rise = $realtime;
   endtask
 
   // ==========================================================================
@@ -1894,7 +1898,13 @@ module lifou_smc_tb;
         endcase
       end
     join
-    drive_idle(150);
+
+    // The next packet starts 8 pix_clk cycles after the last reset rose,
+    // the earliest that the video source may send a frame start. The ports
+    // of a pixel or memory reset that overlaps core_rst_n open last, at
+    // most 157 ns after that rise.
+    while ($realtime < last_rise + 8.0 * pix_period)
+      drive_idle(1);
     clean_frame($sformatf("the frame after a %s reset at step %0d", names[kind], step));
   endtask
 
@@ -1908,7 +1918,9 @@ module lifou_smc_tb;
     wait_pix(12);
     clean_frame("the first frame from a random start");
 
-    for (int step = 0; step < 5; step++)
+    // The core regions take their reset copies one core_clk cycle after the
+    // handshake, so the core reset takes one step more than the pixel reset.
+    for (int step = 0; step < 6; step++)
       disturbed_frame(0, step);
     for (int step = 0; step < 4; step++)
       disturbed_frame(1, step);
