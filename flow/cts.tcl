@@ -1,5 +1,5 @@
 #==============================================================================
-# cts.tcl  Clock root, trunks, region trees, padding and repair
+# cts.tcl  Clock root, trunks, distribution, padding and repair
 #==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -168,38 +168,43 @@ proc add_inverter {cell pins name x y} {
 #------------------------------------------------------------------------------
 # Root
 #------------------------------------------------------------------------------
+# The clock mux stands by the pin and drives two root buffers, one for the
+# regional gates and one for the trunks of the free taps.
 set port [[block] findBTerm core_clk]
 set pin_x [microns [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]]
 set root_y [expr {$core_y0 + $clock_root_rise}]
 
 set mux [find_instance $clock_mux]
 move_cell $mux $pin_x [expr {$core_y0 + $row_height}]
-set root [add_buffer $clock_root_cell [lmap iterm [net_loads [driven_net $mux]] {pin_name $iterm}] \
-    clock_root $pin_x [expr {$core_y0 + 3 * $row_height}]]
-set root_net [driven_net $root]
-set structure [list $mux $root]
-
-# The trunks climb through the gap between two neighbouring macros of the
-# lowest row that lies nearest the pin.
-set lowest [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
-set row [lsort -real -index 0 [lsearch -all -inline -real -index 1 $macro_boxes $lowest]]
-set trunk_x $pin_x
-set best ""
-foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    set gap_x [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
-    if {$best eq "" || abs($gap_x - $pin_x) < $best} {
-        set best [expr {abs($gap_x - $pin_x)}]
-        set trunk_x $gap_x
+set free_pins {}
+set gate_pins {}
+foreach iterm [net_loads [driven_net $mux]] {
+    if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins [pin_name $iterm]
+    } else {
+        lappend free_pins [pin_name $iterm]
     }
 }
-puts [format "cts: core_clk pin at x %.2f, trunks climb at x %.2f" $pin_x $trunk_x]
+set gate_root [add_buffer $clock_root_cell $gate_pins clock_root_gates $pin_x [expr {$core_y0 + 5 * $row_height}]]
+set root [add_buffer $clock_root_cell $free_pins clock_root_free [expr {$pin_x + 20.0}] [expr {$core_y0 + $row_height}]]
+set root_net [driven_net $root]
+set structure [list $mux $gate_root $root]
+
+# The trunks climb through the gaps between neighbouring macros of the
+# lowest row, each through the gap nearest its tap.
+set lowest [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+set row [lsort -real -index 0 [lsearch -all -inline -real -index 1 $macro_boxes $lowest]]
+set climb_gaps {}
+foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    lappend climb_gaps [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+}
+puts [format "cts: core_clk pin at x %.2f, trunks climb at x %s" $pin_x \
+    [join [lmap gap $climb_gaps {format %.0f $gap}] ", "]]
 
 #------------------------------------------------------------------------------
 # pix_clk and mem_clk roots
 #------------------------------------------------------------------------------
-# Each mux sits by its clock pin. A clock with taps of its own gets trunks
-# like core_clk's, the others one tree from the mux.
-set side_nets {}
+# Each mux sits by its clock pin and drives the trunks of its own taps.
 set side_clocks {}
 set side_muxes {}
 foreach {clock mux_name} $clock_side_muxes {
@@ -207,14 +212,11 @@ foreach {clock mux_name} $clock_side_muxes {
     set box [$port getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set mux [find_instance $mux_name]
-    move_cell $mux $x $y
-    lappend structure $mux
-    dict set side_clocks $clock [driven_net $mux]
-    dict set side_muxes $mux $clock
-    if {[lsearch -exact [lmap {tap name patterns} $clock_side_taps {set name}] $mux_name] < 0} {
-        lappend side_nets [driven_net $mux]
-    }
+    set side_mux [find_instance $mux_name]
+    move_cell $side_mux $x $y
+    lappend structure $side_mux
+    dict set side_clocks $clock [driven_net $side_mux]
+    dict set side_muxes $side_mux $clock
 }
 
 #------------------------------------------------------------------------------
@@ -262,19 +264,14 @@ foreach {tap gate_name patterns} $taps {
     dict set tap_gate $tap $gate
     dict set tap_loads $tap $loads
 }
-set free_loads {}
-foreach iterm [net_loads $root_net] {
-    if {[$iterm getInst] ni $gates} {
-        lappend free_loads $iterm
-    }
-}
+set free_loads [net_loads $root_net]
 dict set tap_gate free $root
 dict set tap_loads free $free_loads
 
 foreach {tap mux_name patterns} $clock_side_taps {
-    set mux [find_instance $mux_name]
+    set side_mux [find_instance $mux_name]
     set loads {}
-    foreach iterm [net_loads [driven_net $mux]] {
+    foreach iterm [net_loads [driven_net $side_mux]] {
         if {[matches [plain_name [$iterm getInst]] $patterns]} {
             lappend loads $iterm
         }
@@ -282,7 +279,7 @@ foreach {tap mux_name patterns} $clock_side_taps {
     if {[llength $loads] == 0} {
         error "cts: tap $tap of $mux_name has no sinks"
     }
-    dict set tap_gate $tap $mux
+    dict set tap_gate $tap $side_mux
     dict set tap_loads $tap $loads
 }
 # Every sink of a gate, or of a mux with taps, must fall to exactly one tap.
@@ -299,9 +296,9 @@ foreach gate [concat $gates $side_tap_muxes] {
     }
 }
 
-# A tap whose sinks span more than clock_tap_span in either direction is
-# halved across its longer side, until every tap is within the span, so that
-# no tree has to reach across a large part of the die.
+# A tap whose sinks span more than clock_tap_span in either direction, or
+# that has more than clock_tap_sinks of them, is halved across its longer
+# side, so that each tap drives its leaf buffers directly.
 set work [dict keys $tap_loads]
 while {[llength $work]} {
     set tap [lindex $work 0]
@@ -312,7 +309,7 @@ while {[llength $work]} {
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $clock_tap_span || [llength $loads] < 2} continue
+    if {(max($width, $height) <= $clock_tap_span && [llength $loads] <= $clock_tap_sinks) || [llength $loads] < 2} continue
     if {$width >= $height} {
         set axis 0
         set sides {west east}
@@ -412,6 +409,22 @@ foreach item $order {
 if {$index != [dict size $enables]} {
     error "cts: [dict size $enables] enable registers for $index gates"
 }
+
+# The core reset controller stands in the row above the enable registers,
+# since its reset term reaches every enable register within a cycle.
+set index 0
+foreach pattern $clock_root_registers {
+    foreach inst [find_instances $pattern] {
+        if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+        set x [expr {$pin_x + ($index - 4) * $clock_enable_offset}]
+        move_cell $inst $x [expr {$root_y + 2 * $clock_enable_offset}]
+        lappend structure $inst
+        incr index
+    }
+}
+if {$index == 0} {
+    error "cts: no register matches $clock_root_registers"
+}
 foreach item $order {
     set gate [lindex $item 0]
     lassign [location $gate] x y
@@ -424,126 +437,185 @@ foreach item $order {
 #------------------------------------------------------------------------------
 # Trunks
 #------------------------------------------------------------------------------
-# A trunk buffer stands next to the gate and others follow at most
-# clock_trunk_step apart on the way to the centre of the tap's sinks (across
-# to the climbing gap, up, then across). The last of them is the tap: it
-# drives the wire to the tree builder's root buffer, which goes to the
-# centre, so no buffer of the trunk is placed there.
-proc trunk_points {from to} {
+# A trunk is a chain of inverters from its gate or mux to the centre
+# of its tap's sinks (across to a climbing gap, up, then across). The first
+# stands by the gate, the last, the tap, at the centre, and the rest are
+# spread evenly between, at most clock_trunk_step apart.
+proc trunk_points {from to climb_x} {
     lassign $from x0 y0
     lassign $to x1 y1
-    set corners [list $from [list $::trunk_x $y0] [list $::trunk_x $y1] $to]
+    set corners [list $from [list $climb_x $y0] [list $climb_x $y1] $to]
     set length 0.0
     for {set i 0} {$i < 3} {incr i} {
         lassign [lindex $corners $i] ax ay
         lassign [lindex $corners [expr {$i + 1}]] bx by
         set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
     }
-    if {$length <= $::clock_gate_reach} {
-        return {}
+    # An odd count saves the trunk a buffer at its head, so a stage is left
+    # out where the others stay within a third over the step.
+    set span [expr {max(0.0, $length - $::clock_gate_reach)}]
+    set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) + 1)}]
+    if {$count % 2 == 0 && $count > 2 && $span / ($count - 2) <= 1.33 * $::clock_trunk_step} {
+        incr count -1
     }
-    set distances {}
-    for {set distance $::clock_gate_reach} {$distance < $length - $::clock_gate_reach} \
-            {set distance [expr {$distance + $::clock_trunk_step}]} {
-        lappend distances $distance
-    }
-
-    # With inverters, a buffer by the gate drives a pair or more of them,
-    # spread evenly over the way to the centre.
-    if {$::clock_trunk_inverter ne ""} {
-        set span [expr {$length - $::clock_gate_reach}]
-        set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) - 1)}]
-        incr count [expr {$count % 2}]
-        set spacing [expr {$span / ($count + 1)}]
-        set distances {}
-        for {set index 0} {$index <= $count} {incr index} {
-            lappend distances [expr {$::clock_gate_reach + $index * $spacing}]
-        }
-    }
+    set spacing [expr {$span / ($count - 1)}]
     set points {}
-    foreach distance $distances {
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {min($length, $::clock_gate_reach + $index * $spacing)}]
         set walked 0.0
+        set point $to
         for {set i 0} {$i < 3} {incr i} {
             lassign [lindex $corners $i] ax ay
             lassign [lindex $corners [expr {$i + 1}]] bx by
             set part [expr {abs($bx - $ax) + abs($by - $ay)}]
             if {$walked + $part >= $distance && $part > 0} {
                 set share [expr {($distance - $walked) / $part}]
-                lappend points [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+                set point [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
                 break
             }
             set walked [expr {$walked + $part}]
         }
+        lappend points $point
     }
-    return [lreverse $points]
+    return [list $length [lreverse $points]]
 }
 
 set tap_buffers {}
 dict for {tap loads} $tap_loads {
     set driver [dict get $tap_gate $tap]
     lassign [tap_centre $tap] x y
-    set points [trunk_points [location $driver] [list $x $y]]
-    if {[llength $points] == 0} {
-        lassign [location $driver] dx dy
-        set points [list [list [expr {$dx + $clock_gate_reach}] $dy]]
+    # The side clocks' trunks run straight from their muxes on the die's
+    # edges, the core_clk trunks through the nearest climbing gap.
+    set climb_x [lindex [lsort -real -command [list apply {{x a b} {
+        expr {abs($a - $x) < abs($b - $x) ? -1 : abs($a - $x) > abs($b - $x)}}} $x] $climb_gaps] 0]
+    if {[dict exists $side_muxes $driver]} {
+        set climb_x [lindex [location $driver] 0]
     }
-    set inverters [expr {$clock_trunk_inverter eq "" ? 0 : [llength $points] - 1}]
-    if {$inverters % 2} {
-        error "cts: tap $tap has an odd number of trunk inverters"
-    }
-    set cell [expr {$inverters ? $clock_trunk_inverter : $clock_trunk_cell}]
-    if {$inverters} {
-        set tap_buffer [add_inverter $cell [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap \
-            {*}[lindex $points 0]]
-    } else {
-        set tap_buffer [add_buffer $cell [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap \
-            {*}[lindex $points 0]]
-    }
+    lassign [trunk_points [location $driver] [list $x $y] $climb_x] length points
+    set tap_buffer [add_inverter $clock_trunk_inverter [lmap iterm $loads {pin_name $iterm}] \
+        clock_tap_$tap {*}[lindex $points 0]]
     dict set tap_buffers $tap $tap_buffer
+    dict set pad_cells $tap $tap_buffer
     dict set tap_pins $tap [lmap iterm $loads {pin_name $iterm}]
     lappend structure $tap_buffer
     set next $tap_buffer
     set count 0
     foreach point [lrange $points 1 end] {
         incr count
-        set pins [list [pin_name [$next findITerm A]]]
-        if {$count < $inverters} {
-            set next [add_inverter $clock_trunk_inverter $pins clock_trunk_${tap}_$count {*}$point]
-        } else {
-            set next [add_buffer $clock_trunk_cell $pins clock_trunk_${tap}_$count {*}$point]
-        }
+        set next [add_inverter $clock_trunk_inverter [list [pin_name [$next findITerm A]]] \
+            clock_trunk_${tap}_$count {*}$point]
         lappend structure $next
     }
-    dict set pad_cells $tap $next
-    lassign [location $driver] dx dy
-    puts [format "cts: tap %-18s %5d sinks at (%4.0f %4.0f), %4.0f um from its gate, %d trunk buffers" \
-        $tap [llength $loads] $x $y [expr {abs($x - $dx) + abs($y - $dy)}] [expr {$count + 1}]]
+
+    # A gate or mux drives each of its trunks through a small head cell,
+    # which keeps its own load light when it feeds several trunks. The head
+    # is an inverter where the trunk has an odd count.
+    set head_pins [list [pin_name [$next findITerm A]]]
+    if {($count + 1) % 2} {
+        set next [add_inverter $clock_trunk_head_inverter $head_pins clock_trunk_${tap}_head {*}[location $next]]
+    } else {
+        set next [add_buffer $clock_trunk_head_cell $head_pins clock_trunk_${tap}_head {*}[location $next]]
+    }
+    lappend structure $next
+    puts [format "cts: tap %-24s %5d sinks at (%4.0f %4.0f), %4.0f um from %s, %d trunk inverters" \
+        $tap [llength $loads] $x $y $length [plain_name $driver] [expr {$count + 1}]]
 }
+
+#------------------------------------------------------------------------------
+# Distribution below the taps
+#------------------------------------------------------------------------------
+# Below each tap the sinks are split by location into leaf clusters of at
+# most clock_leaf_fanout pins within clock_leaf_span, each with a leaf buffer
+# at its centre. The leaf buffers are split the same way into groups of
+# clock_branch_fanout under branch buffers, level by level, until the tap
+# drives at most clock_tap_fanout of them.
+proc split_items {items count_limit span_limit} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set size [llength $items]
+    set parts [expr {int(ceil(double($size) / $count_limit))}]
+    if {$parts < 2 && max($width, $height) > $span_limit && $size > 1} {
+        set parts 2
+    }
+    if {$parts < 2} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set cut [expr {int(round(double($size) * ($parts / 2) / $parts))}]
+    set cut [expr {max(1, min($size - 1, $cut))}]
+    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $count_limit $span_limit] \
+                   [split_items [lrange $sorted $cut end] $count_limit $span_limit]]
+}
+
+# A macro's clock pins lie far apart on its edges, so each pin counts at
+# its own place.
+proc pin_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [concat [list [pin_name $iterm]] [location [$iterm getInst]]]
+    }
+    return [list [pin_name $iterm] [microns $x] [microns $y]]
+}
+
+proc group_centre {group} {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set distribution_cells 0
+dict for {tap tap_buffer} $tap_buffers {
+    set items [lmap iterm [net_loads [driven_net $tap_buffer]] {pin_item $iterm}]
+    set level 0
+    set cell $clock_leaf_cell
+    set count_limit $clock_leaf_fanout
+    set span_limit $clock_leaf_span
+    while {[llength $items] > ($level == 0 ? 1 : $clock_tap_fanout)} {
+        set next {}
+        set index 0
+        foreach group [split_items $items $count_limit $span_limit] {
+            set name [expr {$level == 0 ? "clock_leaf_${tap}_$index" : "clock_branch${level}_${tap}_$index"}]
+            set buffer [add_buffer $cell [lmap item $group {lindex $item 0}] $name {*}[group_centre $group]]
+            lappend next [concat [list "[plain_name $buffer]/A"] [location $buffer]]
+            incr index
+        }
+        incr distribution_cells $index
+        set items $next
+        incr level
+        set cell $clock_branch_cell
+        set count_limit $clock_branch_fanout
+        set span_limit $clock_branch_span
+    }
+    dict set tap_levels $tap $level
+}
+puts "cts: $distribution_cells leaf and branch buffers below [dict size $tap_buffers] taps"
 
 detailed_placement
 foreach inst $structure {
     $inst setPlacementStatus FIRM
 }
 
-#------------------------------------------------------------------------------
-# Region trees
-#------------------------------------------------------------------------------
-set tree_nets [concat [lmap {tap buffer} $tap_buffers {driven_net $buffer}] $side_nets]
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -buf_list $clock_tree_cells -root_buf [lindex $clock_tree_cells end] \
-    -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew -apply_ndr none
-
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latency [report_region_latency trees $tap_pins]
 
 #------------------------------------------------------------------------------
 # Padding
 #------------------------------------------------------------------------------
-# Padding buffers go ahead of the trunk cell next to each gate, whose input
-# is light, until the region's mean insertion meets the latest region's, or
-# the target if that is later. The delay of one padding stage is measured
-# after each round.
-# Each clock is padded on its own, and core_clk at least to its target.
+# Padding buffers go ahead of each tap, at the end of its trunk, which keeps
+# the gates' loads as they are and spreads the buffers over the die. The
+# delay of one padding stage is measured after each round. pix_clk and
+# mem_clk taps are padded to their clock's latest tap. core_clk taps are
+# padded only up to a target below the window, because routing delays the
+# far taps more than the near ones, and the route stage balances them on
+# global routes.
 proc tap_clock {tap} {
     set driver [dict get $::tap_gate $tap]
     return [expr {[dict exists $::side_muxes $driver] ? [dict get $::side_muxes $driver] : "core_clk"}]
@@ -551,6 +623,7 @@ proc tap_clock {tap} {
 set targets [dict create core_clk $clock_latency_target]
 dict for {tap figures} $latency {
     set clock [tap_clock $tap]
+    if {$clock eq "core_clk"} continue
     set target [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : 0.0}]
     dict set targets $clock [expr {max($target, [lindex $figures 3])}]
 }
@@ -586,7 +659,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         set gain [expr {$gain + [lindex [dict get $latency $tap] 3] - [lindex [dict get $before $tap] 3]}]
         incr stages $count
     }
-    set stage_delay [expr {max(0.03, $gain / $stages)}]
+    set stage_delay [expr {max(0.1, $gain / $stages)}]
     puts [format "cts: round %d added %d padding stages of %.3f ns" $round $stages $stage_delay]
 }
 
@@ -598,7 +671,7 @@ foreach inst $structure {
 # The trees stay as built: repair must not resize or remove clock cells,
 # whose delays set the insertion window.
 set clock_cells {}
-foreach net [concat $tree_nets [list $root_net]] {
+foreach net [concat [list [driven_net $mux]] [dict values $side_clocks]] {
     set work [list $net]
     while {[llength $work]} {
         set next {}
@@ -618,6 +691,25 @@ foreach inst [concat $structure [dict keys $clock_cells]] {
     $inst setDoNotTouch 1
 }
 puts "cts: [dict size $clock_cells] clock cells kept as built"
+
+# Trunk, tap and branch nets take a rule of their own on the clock layers.
+if {$clock_ndr_width ne "" || $clock_ndr_spacing ne ""} {
+    set rule [list -name $clock_ndr]
+    if {$clock_ndr_width ne ""} {
+        lappend rule -width $clock_ndr_width
+    }
+    if {$clock_ndr_spacing ne ""} {
+        lappend rule -spacing $clock_ndr_spacing
+    }
+    create_ndr {*}$rule
+    set ruled 0
+    foreach inst [dict keys $clock_cells] {
+        if {![regexp {^clock_(root|trunk|tap|branch)} [plain_name $inst]]} continue
+        assign_ndr -ndr $clock_ndr -net [[driven_net $inst] getName]
+        incr ruled
+    }
+    puts "cts: $ruled trunk, tap and branch nets routed by the rule $clock_ndr"
+}
 
 #------------------------------------------------------------------------------
 # Repair
@@ -642,29 +734,7 @@ save_stage cts
 # Reports
 #------------------------------------------------------------------------------
 estimate_parasitics -placement
-set side_pins {}
-dict for {clock net} $side_clocks {
-    if {$net ni $side_nets} continue
-    set clock_pins {}
-    set work [list $net]
-    while {[llength $work]} {
-        set next {}
-        foreach item $work {
-            foreach iterm [net_loads $item] {
-                set inst [$iterm getInst]
-                if {[dict exists $clock_cells $inst]} {
-                    lappend next [driven_net $inst]
-                } else {
-                    lappend clock_pins [pin_name $iterm]
-                }
-            }
-        }
-        set work $next
-    }
-    dict set side_pins $clock $clock_pins
-}
 set latency [report_region_latency cts $tap_pins]
-report_region_latency cts $side_pins
 
 lassign $clock_latency_window window_min window_max
 foreach clock [dict keys $targets] {

@@ -303,8 +303,8 @@ foreach {name patterns} $region_members {
     dict set seeds $name [region_cells $patterns]
 }
 set lanes 0
-while {[llength [find_instances [format $lane_members $lanes]]]} {
-    dict set seeds lane$lanes [region_cells [list [format $lane_members $lanes]]]
+while {[llength [find_instances [lindex [split [format $lane_members $lanes]] 0]]]} {
+    dict set seeds lane$lanes [region_cells [split [format $lane_members $lanes]]]
     incr lanes
 }
 set units [assign_cones $seeds]

@@ -43,9 +43,9 @@ report_stage_slack global
 #------------------------------------------------------------------------------
 # Clock balance on global routes
 #------------------------------------------------------------------------------
-# Routed region trees carry more wire than the tree builder's estimate, and
-# the crowded lanes more than the rest, so each trunk is padded again to the
-# latest region's mean insertion, at its head by the gate.
+# Routed clock nets carry more wire than the placement estimate, and the
+# crowded lanes more than the rest, so each tap is padded again to its
+# clock's latest tap, ahead of the tap at the end of its trunk.
 proc clock_cell {inst} {
     return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
 }
@@ -73,33 +73,21 @@ proc tap_sinks {tap} {
     return $sinks
 }
 
-proc trunk_head {tap} {
-    set head $tap
-    while {1} {
-        set net [[$head findITerm A] getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
+# A trunk's clock is that of the cell above its head, a clock mux of the
+# side clocks or the core_clk root and gates.
+proc trunk_clock {tap} {
+    set cell $tap
+    while {[regexp {^clock_(trunk|pad|balance|tap)_} [plain_name $cell]]} {
+        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^clock_(trunk|pad)_} [plain_name $driver]]} {
-            return $head
-        }
-        set head $driver
+        set cell $driver
     }
-}
-
-# A trunk's clock is that of the cell that drives its head, a clock mux of
-# the side clocks or the core_clk root and gates.
-proc trunk_clock {head} {
-    foreach iterm [[[$head findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            foreach {clock mux} $::clock_side_muxes {
-                if {[plain_name [$iterm getInst]] eq $mux} {
-                    return $clock
-                }
-            }
+    foreach {clock mux} $::clock_side_muxes {
+        if {[plain_name $cell] eq $mux} {
+            return $clock
         }
     }
     return core_clk
@@ -114,7 +102,7 @@ set latency [report_region_latency balance $tap_pins]
 set targets {}
 set tap_clocks {}
 foreach tap $taps {
-    set clock [trunk_clock [trunk_head $tap]]
+    set clock [trunk_clock $tap]
     dict set tap_clocks $tap $clock
     set mean [lindex [dict get $latency [plain_name $tap]] 3]
     if {![dict exists $targets $clock] || [dict get $targets $clock] < $mean} {
@@ -130,21 +118,20 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set padded {}
     foreach tap $taps {
-        set head [trunk_head $tap]
         set target [dict get $targets [dict get $tap_clocks $tap]]
         set short [expr {$target - [lindex [dict get $latency [plain_name $tap]] 3]}]
         set count [expr {int($short / $stage_delay)}]
         if {$count < 1} continue
-        set box [$head getBBox]
+        set box [$tap getBBox]
         set x [microns [$box xMin]]
         set y [microns [expr {[$box yMax] + [dbu $row_height]}]]
-        $head setDoNotTouch 0
+        $tap setDoNotTouch 0
         for {set index 0} {$index < $count} {incr index} {
             set name clock_balance_[string range [plain_name $tap] 10 end]_${round}_$index
-            insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $head]/A] \
+            insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $tap]/A] \
                 -location [list $x $y] -buffer_name $name -net_name $name
         }
-        $head setDoNotTouch 1
+        $tap setDoNotTouch 1
         dict set padded [plain_name $tap] $count
         incr added $count
     }

@@ -19,12 +19,13 @@ set ground_net             VGND
 # Floorplan
 #------------------------------------------------------------------------------
 # Core size: cells, taps and macros fill this share of a 3:2 core once the
-# cells are placed. Placement repair grows the cell area of the netlist (scan
-# twins counted) by the given factor, as measured on the full netlist.
+# design is routed. Repair, the clock trees, routing and the ECO grow the
+# cell area of the netlist (scan twins counted) by the given factor, as
+# measured on the routed full netlist.
 set utilization            0.46
 set aspect_ratio           1.5
 set core_margin            10.0
-set placement_growth       1.29
+set placement_growth       1.41
 
 # Taps: one every 2 x tap_distance of row, on alternate rows.
 set tap_distance           14.0
@@ -54,13 +55,13 @@ set mouth_depth            20.0
 # FIFO's words stay free, so that they sit by their reader at the north edge
 # and only the 64-bit write crosses the die.
 set region_members {
-    front    {u_front.* u_pix_fifo.*@core}
-    comp     {u_comp.*}
-    packer   {u_packer.*}
-    inbank   {u_inbank.* u_rd_fifo.*@core}
-    outbank  {u_outbank.* u_wr_fifo.*@core !u_wr_fifo.store*}
+    front    {u_front.* u_pix_fifo.*@core front_reset_n*}
+    comp     {u_comp.* comp_reset_n*}
+    packer   {u_packer.* packer_reset_n*}
+    inbank   {u_inbank.* u_rd_fifo.*@core inbank_reset_n*}
+    outbank  {u_outbank.* u_wr_fifo.*@core !u_wr_fifo.store* outbank_reset_n*}
 }
-set lane_members           {g_lane\[%d\].u_lane.*}
+set lane_members           {g_lane\[%1$d\].u_lane.* g_lane\[%1$d\].reset_n*}
 set read_bus_height        60.0
 set packer_aspect          2.0
 set region_density         0.45
@@ -154,27 +155,38 @@ set dont_use_cells {
 #------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
-# core_clk: the pin feeds the clock mux and a root buffer. The regional gates
-# and their enable registers sit in a row within root_radius of the pin, and
-# a placed chain of trunk buffers carries each gated clock to the centre of
-# its sinks, where the tree builder makes the region's tree.
+# core_clk: the pin feeds the clock mux and a root buffer, which drives the
+# regional gates and the free taps' trunks. The gates and their enable registers sit
+# in a row within root_radius of the pin, with the core reset controller
+# beside them, and each trunk of inverters carries a gated clock to the
+# centre of its tap's sinks.
 set clock_mux              u_core_clkmux.u_cell
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_cell       sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_step       1200.0
-
-# Past the buffer by each gate the trunk runs on pairs of inverters, which
-# at the slow corner take about half a buffer's delay for the same wire.
 set clock_trunk_inverter   sky130_fd_sc_hd__clkinv_16
+set clock_trunk_step       800.0
+set clock_trunk_head_cell  sky130_fd_sc_hd__clkbuf_4
+set clock_trunk_head_inverter sky130_fd_sc_hd__clkinv_4
 set clock_gate_reach       20.0
+set clock_root_registers   {u_core_reset.*}
 
-# A tap whose sinks spread wider or taller than this is halved, so that the
-# tree builder's trees stay shallow.
-set clock_tap_span         1000.0
+# A tap whose sinks spread wider or taller than this, or that has more of
+# them, is halved.
+set clock_tap_span         700.0
+set clock_tap_sinks        2000
 set clock_root_radius      150.0
 set clock_root_rise        30.0
-set clock_gate_pitch       26.0
+set clock_gate_pitch       14.0
 set clock_enable_offset    8.0
+
+# Distribution below each tap: leaf clusters, then branch levels until the
+# tap drives at most clock_tap_fanout buffers.
+set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_fanout      20
+set clock_leaf_span        120.0
+set clock_branch_cell      sky130_fd_sc_hd__clkbuf_16
+set clock_branch_fanout    10
+set clock_branch_span      600.0
+set clock_tap_fanout       10
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
@@ -189,33 +201,33 @@ set clock_taps {
     packer   u_gate_packer.u_cell        {*}
 }
 set clock_lane_gate        {g_lane[%d].u_gate.u_cell}
-set clock_enable_registers {front_enable$* inbank_enable$* outbank_enable$* packer_enable$* g_lane\\[*\\].enable$*}
+set clock_enable_registers {front_gate_enable$* inbank_gate_enable$* outbank_gate_enable$* packer_gate_enable$* g_lane\\[*\\].gate_enable$*}
 
-# Padding: buffers at the head of each trunk until every tap's mean insertion
-# at the slow corner, without derate, reaches the target or the latest tap
-# of its clock. The window holds at the slow corner with derates, the skew
-# without.
-set clock_pad_cell         sky130_fd_sc_hd__clkbuf_2
+# Padding: buffers ahead of each tap. pix_clk and mem_clk taps are padded
+# to their clock's latest tap. core_clk taps are padded here only up to the
+# target, at placement, and balanced to the latest tap on global routes. The
+# window and the skew are judged on nominal arrivals.
+set clock_pad_cell         sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay        0.165
-set clock_latency_target   3.0
+set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
 set clock_pad_rounds       4
 
-# The tree builder's own cells and limits.
-set clock_tree_cells       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_tree_skew        0.25
-set clock_leaf_fanout      20
 set clock_tree_layers      met3-met4
+set clock_ndr              clock_spaced
+set clock_ndr_width        {}
+set clock_ndr_spacing      {met3:met4 *2}
 
-# pix_clk and mem_clk: each mux sits by its clock pin. pix_clk has one tree.
-# mem_clk reaches the write-back path in the centre column as well as the
-# north channel, so it gets trunks to taps as core_clk does.
+# pix_clk and mem_clk: each mux sits by its clock pin and drives trunks to
+# taps of its own, as core_clk's gates do. mem_clk reaches the write-back
+# path in the centre column as well as the north channel.
 set clock_side_muxes {
     pix_clk  u_pix_clkmux.u_cell
     mem_clk  u_mem_clkmux.u_cell
 }
 set clock_side_taps {
+    pixel      u_pix_clkmux.u_cell   {*}
     mem_read   u_mem_clkmux.u_cell   {u_rd_fifo.*}
     mem_write  u_mem_clkmux.u_cell   {* !u_rd_fifo.*}
 }

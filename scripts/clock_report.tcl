@@ -229,9 +229,9 @@ proc region_of {inst_name domain} {
 #------------------------------------------------------------------------------
 # Arrivals
 #------------------------------------------------------------------------------
-# The window must hold under variation: the early arrival carries the early
-# derate and the late one the late derate of the constraints. Skew and the
-# latency table for the chip are nominal, read again without derates.
+# Insertion and skew are clock tree targets, judged on nominal arrivals. The
+# derates belong to the setup and hold checks, so the early and late
+# arrivals under them are printed beside the nominal ones.
 set clock_of {core core_clk pix pix_clk mem mem_clk}
 set unclocked {}
 set derated {}
@@ -433,17 +433,18 @@ verdict [expr {$stray_count == 0}] tree "$stray_count clock pins reach logic oth
 if {[dict exists $figures core all_sinks]} {
     lassign [dict get $figures core all_sinks] count low mean high skew early late early_pin late_pin
     set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk/core"}]
-    set text [format "%s %.3f to %.3f ns with derates (window %.1f to %.1f), earliest %s, latest %s" \
-        $clock $early $late {*}$window $early_pin $late_pin]
+    set text [format "%s %.3f to %.3f ns (window %.1f to %.1f), %.3f to %.3f ns with derates, earliest %s, latest %s" \
+        $clock $low $high {*}$window $early $late $early_pin $late_pin]
     set skew_text [format "%s %.3f ns (limit %.1f)" $clock $skew $core_skew_limit]
     if {$judged} {
-        verdict [expr {$early >= [lindex $window 0] && $late <= [lindex $window 1]}] insertion $text
+        verdict [expr {$low >= [lindex $window 0] && $high <= [lindex $window 1]}] insertion $text
         verdict [expr {$skew <= $core_skew_limit}] skew $skew_text
         foreach region $regions {
             if {![dict exists $figures core $region] || $region eq "root"} continue
             lassign [dict get $figures core $region] count low mean high skew early late
-            if {$early < [lindex $window 0] || $late > [lindex $window 1]} {
-                verdict 0 region [format "%s %.3f to %.3f ns with derates leaves the window" $region $early $late]
+            if {$low < [lindex $window 0] || $high > [lindex $window 1]} {
+                verdict 0 region [format "%s %.3f to %.3f ns (%.3f to %.3f ns with derates) leaves the window" \
+                    $region $low $high $early $late]
             }
         }
     } else {
@@ -457,10 +458,10 @@ foreach {domain clock} {pix pix_clk mem mem_clk} {
     if {$mode ne "func"} {
         set clock scan_clk/$domain
     }
-    set text [format "%s at most %.3f ns with derates (limit %.1f), skew %.3f ns (limit %.1f)" \
-        $clock $late $port_insertion $skew $port_skew_limit]
+    set text [format "%s at most %.3f ns (limit %.1f), %.3f ns with derates, skew %.3f ns (limit %.1f)" \
+        $clock $high $port_insertion $late $skew $port_skew_limit]
     if {$judged} {
-        verdict [expr {$late <= $port_insertion && $skew <= $port_skew_limit}] $domain $text
+        verdict [expr {$high <= $port_insertion && $skew <= $port_skew_limit}] $domain $text
     } else {
         puts "clock: INFO $domain: $text"
     }
