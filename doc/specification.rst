@@ -684,6 +684,56 @@ Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
 each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage.
 
+7.5 Clock trees
+---------------
+
+The ``core_clk`` pin feeds the clock mux, which drives two root buffers
+(``clkbuf_16``), one for the eight regional gates and one for the trunks of
+the free taps. Each gate's sinks are split by location into taps of at most
+700 um across and 2,000 sinks. A trunk runs from a small head cell beside the
+gate (``clkinv_4``, or ``clkbuf_4`` where the inverter count is even) through
+``clkinv_16`` stages at most about 800 um apart, across to the nearest gap of
+the output bank row, up, and across to the centre of its tap. The last
+inverter, the tap, drives at most ten branch buffers (``clkbuf_16``), each of
+which drives at most ten leaf buffers (``clkbuf_8``) of at most 20 sinks
+within 120 um. Trunk, tap and branch nets are routed on met3 and met4 with
+double spacing. ``pix_clk`` and ``mem_clk`` have taps of the same kind from
+their muxes.
+
+The insertion window and the skew of section 7.1 are targets of the clock
+trees. They are judged on the propagated arrival at every flop and SRAM clock
+pin at ss_100C_1v60 in ``func``, on the extracted layout, without the 5% OCV
+derate, because the derate stands for variation that the setup and hold
+checks apply to both the launch and the capture paths of each check. The
+clock report prints the derated arrivals beside the nominal ones, and fails
+on a nominal arrival outside a window, on skew over its limit and on gate
+coverage under 92%.
+
+Padding goes ahead of each tap. At placement the ``core_clk`` taps are padded
+only up to 2.5 ns, because routing delays the far taps more than the near
+ones, and on global routes every tap is padded to the latest tap of its
+clock. The stages of the latest sink, in the north half of the front, are
+given in the following table, as measured on global routes at ss_100C_1v60
+without derate.
+
+=========================================== ========== ============
+Stage                                       Delay (ns) Arrival (ns)
+=========================================== ========== ============
+pin and clock mux (``mux2_4``)              0.41       0.41
+gate root buffer (``clkbuf_16``, 9 loads)   0.32       0.73
+regional gate (``sdlclkp_4``, 5 trunks)     0.47       1.20
+head cell and four trunk inverters, 2.6 mm  1.22       2.42
+tap inverter (11 branch buffers)            0.29       2.71
+branch buffer (11 leaf buffers)             0.48       3.19
+leaf buffer (20 flops)                      0.45       3.64
+=========================================== ========== ============
+
+The latest sinks of the far taps come to 3.5 to 3.64 ns on global routes,
+against the window's 3.4 ns, so the window is not met by this structure. The
+far taps sit up to 2.7 mm of wire from the gates, which stand within 150 um
+of the pin at the middle of the south edge, and a trunk on ``clkinv_16``
+stages took about 0.47 ns a millimetre on the routed wires.
+
 8 Sizes and margins
 ===================
 
