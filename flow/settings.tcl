@@ -208,7 +208,7 @@ set clock_enable_registers {front_gate_enable$* inbank_gate_enable$* outbank_gat
 # target, at placement, and balanced to the latest tap on global routes. The
 # window and the skew are judged on nominal arrivals.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_4
-set clock_pad_delay        0.25
+set clock_pad_delay        0.165
 set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
