@@ -300,3 +300,119 @@ found a worst hold of 0.637 ns at ss_100C_1v60, which agrees with the ECO's
 0.150 ns). Hold in shift mode at ff_n40C_1v95, the port skew of sign-off on
 this layout and the ``mem_clk`` insertion on another placement were not
 checked.
+
+7 Clock trees from the mux
+==========================
+
+The clock trees were changed again in commit 39bbb02. The ``core_clk`` mux
+drives one root buffer for the eight regional gates and one for the free
+taps, each trunk runs on ``clkinv_16`` stages behind a small head cell, and a
+planned distribution of branch and leaf buffers replaces the tree builder
+below each tap. Padding (``clkbuf_4``) goes ahead of each tap, and on global
+routes every tap is padded to the latest tap of its clock. The change was
+read by a reviewer who had no part in it, against the requirements and
+sections 5, 7.1 to 7.3 and 7.5 of the specification. Concrete sinks were
+timed in separate sessions on a trial of this structure, on the placement of
+the current RTL, with parasitics from its global routes after the balance.
+Setup was timed at ss_100C_1v60 and hold at ff_n40C_1v95, both with the 5%
+derate, in ``func`` and in ``shift``, before the timing repair of the route
+stage.
+
+The findings are given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 7.1 | The balance on global routes counts  | serious  | Count the first round with the       | open                           |
+|     | stages with 0.165 ns, but a clkbuf_4 |          | largest stage delay measured in the  |                                |
+|     | stage ahead of a clkinv_16 tap took  |          | clock tree stage (0.252 ns mean      |                                |
+|     | 0.246 ns on average (0.20 to 0.34 ns |          | there), so that whole stages stay    |                                |
+|     | in single paths), and the second     |          | below each shortfall, and stop the   |                                |
+|     | round cannot remove a stage. The     |          | route stage when a tap ends more     |                                |
+|     | packer tap was 0.662 ns short of the |          | than half a stage past its target.   |                                |
+|     | 3.591 ns target, got four stages and |          | Even an exact balance leaves every   |                                |
+|     | ended at 4.228 ns mean (4.299 ns     |          | sink near 3.59 ns, above the 3.4 ns  |                                |
+|     | max), and comp_north ended at 3.822  |          | ceiling (specification, section      |                                |
+|     | ns. core_clk then spans 3.281 ns     |          | 7.5).                                |                                |
+|     | (lane0_north) to 4.299 ns nominal, a |          |                                      |                                |
+|     | skew of 1.018 ns. Only front_south   |          |                                      |                                |
+|     | and the north taps of lanes 0, 2 and |          |                                      |                                |
+|     | 3 were left unpadded, at 3.43 to     |          |                                      |                                |
+|     | 3.52 ns.                             |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 7.2 | The free tap is split by location    | serious  | Split the taps after the gates,      | open                           |
+|     | before the gate enable registers and |          | enable registers and reset           |                                |
+|     | the core reset controller are moved  |          | controller are placed, or give the   |                                |
+|     | to the gate row, so its taps keep    |          | gate row a tap of its own beside the |                                |
+|     | sinks up to 2.2 mm apart.            |          | gate root.                           |                                |
+|     | clock_tap_free_west_north_west at    |          |                                      |                                |
+|     | (789, 1280) drives a branch buffer   |          |                                      |                                |
+|     | at (1750, 61), and the gate enables  |          |                                      |                                |
+|     | of lanes 2 and 3 at y = 48 hang on a |          |                                      |                                |
+|     | tap at (1909, 496). On global routes |          |                                      |                                |
+|     | 27 clock-net inputs exceed the 0.5   |          |                                      |                                |
+|     | ns transition limit of the           |          |                                      |                                |
+|     | constraints at ss_100C_1v60, the     |          |                                      |                                |
+|     | worst 0.669 ns at the leaf of        |          |                                      |                                |
+|     | outbank_gate_enable and              |          |                                      |                                |
+|     | packer_gate_enable, 512 um from its  |          |                                      |                                |
+|     | tap. Repair cannot resize these      |          |                                      |                                |
+|     | cells.                               |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 7.3 | Trunk segments of 610 to 710 um,     | moderate | Shorten the trunk step to about 500  | open                           |
+|     | inside the 800 um step, miss the     |          | um and drop the allowance of a third |                                |
+|     | same limit: 0.565 ns at the input of |          | over it, and make the clock tree     |                                |
+|     | clock_tap_mem_write_south_south (707 |          | stage fail on a clock pin over the   |                                |
+|     | um from its last trunk inverter) and |          | limit.                               |                                |
+|     | 0.568 ns at the first balance buffer |          |                                      |                                |
+|     | of the packer tap (610 um). A branch |          |                                      |                                |
+|     | net of mem_read_west_east reaches    |          |                                      |                                |
+|     | 0.547 ns at leaves 440 um away.      |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 7.4 | In shift mode at ff_n40C_1v95, 302   | moderate | The ECO stage repairs hold in both   | open                           |
+|     | endpoints miss hold on global routes |          | modes, and it must complete on this  |                                |
+|     | (TNS -22.6 ns). The worst, -0.378    |          | structure before the miss can be     |                                |
+|     | ns, runs from u_wr_fifo.wr_gray[3]   |          | judged.                              |                                |
+|     | (free tap, scan_clk at 1.597 ns) to  |          |                                      |                                |
+|     | the first stage of u_wr_pointer_sync |          |                                      |                                |
+|     | (mem_write_south_south, 2.248 ns).   |          |                                      |                                |
+|     | Such paths exist only in shift mode, |          |                                      |                                |
+|     | so the repair of the route stage     |          |                                      |                                |
+|     | does not see them. On the routed     |          |                                      |                                |
+|     | layout shift hold still starts at    |          |                                      |                                |
+|     | -0.121 ns on 201 endpoints, and that |          |                                      |                                |
+|     | ECO run stopped at extraction.       |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 7.5 | The stage table of the specification | minor    | Correct both sections from the       | open                           |
+|     | (section 7.5) counts the driving pin |          | figures of this trial.               |                                |
+|     | among the loads: the gate root       |          |                                      |                                |
+|     | drives 8 gates (not 9), the front    |          |                                      |                                |
+|     | gate 4 trunks (not 5), and the tap   |          |                                      |                                |
+|     | and each branch buffer 10 buffers    |          |                                      |                                |
+|     | (not 11). Section 7.2 still gives    |          |                                      |                                |
+|     | 2.3 ns between the gates and the     |          |                                      |                                |
+|     | flops, where the trial shows 0.69 ns |          |                                      |                                |
+|     | at the gates and about 3.6 ns at the |          |                                      |                                |
+|     | flops.                               |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+The other cases showed no fault. The half-cycle read from input bank 0 to the
+lane 3 window keeps 0.384 ns of setup slack, with the falling edge at the
+SRAM at 4.056 ns and the capturing edge at the window at 3.273 ns (late and
+early derate, 0.073 ns of common path credited). Its hold slack at
+ff_n40C_1v95 is 7.6 ns. Every gate enable meets its clock gating check. The
+gates take their clock at 0.69 ns, the enable registers at about 3.86 ns
+(late), and the worst setup slack is 8.512 ns (``g_lane[2].u_gate``). The
+worst hold slack at ff_n40C_1v95 is 1.279 ns (``g_lane[3].u_gate``). The
+enable registers lie outside the window with every other sink, as finding 7.1
+states. In ``func`` at ff_n40C_1v95, 155 endpoints miss hold before repair
+(TNS -17.8 ns), and the route stage of the same structure ends at 0.104 ns
+after detailed routing, so hold between padded and unpadded taps is repaired.
+Every sink of a gate or side mux falls to one tap in the count check of the
+clock tree stage. After the balance ``pix_clk`` spans 0.225 ns and
+``mem_clk`` 0.477 ns, inside their limits of 0.5 ns, although the balance
+widened the ``mem_clk`` skew from 0.449 ns.
+
+The double spacing on met3 and met4 was not checked on the routed wires, and
+no timing was run on detailed routes of this structure beyond the route
+stage's own report.
