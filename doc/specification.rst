@@ -551,8 +551,8 @@ send. The synchronizers of each FIFO's core half run on the ungated root clock,
 so a waiting entry can wake its region. At least 92% of ``core_clk`` flops sit
 behind a regional gate.
 
-The gates take their clock at the trunk root, about 2.3 ns before the flops
-of the regions. Each gate's enable pin is therefore driven by a gate enable
+The gates take their clock at the trunk root, at about 0.7 ns, about 3 ns
+before the flops of the regions. Each gate's enable pin is therefore driven by a gate enable
 register of its own, with no logic between, and that register is placed beside
 the gate. It loads the next value of the region's enable register, and it is
 also set in every cycle in which the region's reset copy (section 7.3) is
@@ -720,11 +720,11 @@ without derate.
 Stage                                       Delay (ns) Arrival (ns)
 =========================================== ========== ============
 pin and clock mux (``mux2_4``)              0.41       0.41
-gate root buffer (``clkbuf_16``, 9 loads)   0.32       0.73
-regional gate (``sdlclkp_4``, 5 trunks)     0.47       1.20
+gate root buffer (``clkbuf_16``, 8 gates)   0.32       0.73
+regional gate (``sdlclkp_4``, 4 trunks)     0.47       1.20
 head cell and four trunk inverters, 2.6 mm  1.22       2.42
-tap inverter (11 branch buffers)            0.29       2.71
-branch buffer (11 leaf buffers)             0.48       3.19
+tap inverter (10 branch buffers)            0.29       2.71
+branch buffer (10 leaf buffers)             0.48       3.19
 leaf buffer (20 flops)                      0.45       3.64
 =========================================== ========== ============
 
@@ -740,10 +740,17 @@ stages took about 0.47 ns a millimetre on the routed wires.
 8.1 Lane count
 --------------
 
+The planned size of about 38,000 cells was estimated before any synthesis,
+with a lane of about 6,100 cells (decoder 2,300, encoder 3,000, weighting 800).
 The first synthesis of the whole block at five lanes gave 86,000 cells, of
 which each lane held about 10,400 (decoder 5,100, encoder 3,200, weighting
-1,300). Four lanes therefore come nearest the planned 38,000 cells, and
-``LANES`` is 4. The throughput of each resource at four lanes is given in the
+1,300). The decoder is the largest difference, because its 256-bit window,
+the aligner that extracts a tile's fields from any offset in it and its two
+map slots are wide registers and multiplexers of full width, which the
+estimate counted at a fraction of their size. Four lanes are the fewest that
+carry the panel's rate (section 8.1's table) and therefore come nearest the
+estimate, so ``LANES`` is 4, with 71,737 synthesized cells (commit 8686162).
+The function is neither padded nor cut to meet the estimate. The throughput of each resource at four lanes is given in the
 following table, against the panel's 280.8 M subpixels/s during active pixels.
 
 =============================================== ================= =======

@@ -166,3 +166,44 @@ stage did not produce the figure.
      - 0 router, 0 antenna, DRC clean
      - 123,009
      - 47.46%
+   * - clock-trial-1 (record clock_tree_3.rst)
+     - 6c11a30 with trial scripts
+     - global route, latest core_clk tap 4.180 ns
+     - \-
+     - \-
+     - \-
+     - 0 (global)
+     - \-
+     - \-
+     - \-
+   * - clock-trial-2 (record clock_tree_3.rst)
+     - 6c11a30 with trial scripts
+     - global route, latest core_clk tap 5.041 ns
+     - \-
+     - \-
+     - \-
+     - 1 edge with the spacing rule, 0 without
+     - \-
+     - \-
+     - \-
+   * - clock-trial-3 (record clock_tree_3.rst)
+     - 6c11a30 with trial scripts
+     - global route, latest core_clk tap 3.585 ns
+     - \-
+     - \-
+     - \-
+     - 0 (global)
+     - \-
+     - \-
+     - \-
+   * - clock-trial-4 (record clock_tree_3.rst)
+     - 39bbb02
+     - detailed route; the ECO stopped on shorts; core_clk 3.202 - 4.144 ns
+       nominal, skew 0.942 ns
+     - \-
+     - \-
+     - \-
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 119,438
+     - 46.12%
