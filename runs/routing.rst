@@ -28,8 +28,10 @@ encoder nets beside the trunk and tree nets:
     violation type: Horizontal congestion
         comment: capacity:16 usage:25 congestion:9
         bbox = (1828.5000, 1000.5000) - (1835.4000, 1007.4000) on Layer -
-    [INFO GRT-9011] Tightest area (1821.6, 993.6) (1849.2, 1021.2) um: 143% of
-    what detailed routing can fill; 4.8% of the die is above 100%.
+
+The router's summary put the tightest area at (1821.6, 993.6) to (1849.2,
+1021.2) um, at 143% of what detailed routing can fill, with 4.8% of the die
+above 100%.
 
 The overflow of each setting is given in the following table, as the gcell
 edges that the congestion report lists.
