@@ -40,10 +40,86 @@ proc routed {} {
 # Abstract and netlist
 #------------------------------------------------------------------------------
 # Fill, decap and tap cells carry no function, so the netlist leaves them
-# out. The abstract blocks every layer that the block uses.
+# out.
 if {$kind eq "abstract"} {
     read_db $database
-    write_abstract_lef -bloat_occupied_layers [file join $out_dir $top.lef]
+    set lef_file [file join $out_dir $top.lef]
+    write_abstract_lef -bloat_occupied_layers $lef_file.full
+
+    # The abstract blocks met5 and the wells over the whole die too, which
+    # would cover the met5 supply pins. Only li1 to met4 stay blocked, so
+    # the chip grid can reach the strap ends.
+    set channel [open $lef_file.full]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set blocked {li1 met1 met2 met3 met4}
+    set kept {}
+    set obstructions {}
+    set supply_shapes {}
+    set pins {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            OBS {
+                set section OBS
+            }
+            PIN {
+                set section [lindex $words 1]
+                lappend pins $section
+            }
+            END {
+                if {$section eq "OBS" && [llength $words] == 1} {
+                    set section ""
+                }
+            }
+            LAYER {
+                set layer [lindex $words 1]
+                if {$section eq "OBS" && $layer ni $blocked} {
+                    continue
+                }
+                if {$section eq "OBS"} {
+                    lappend obstructions $layer
+                }
+            }
+            RECT {
+                if {$section eq "OBS" && $layer ni $blocked} {
+                    continue
+                }
+                if {$section in [list $power_net $ground_net] && $layer eq "met5"} {
+                    dict set supply_shapes $section "[lindex $words 2] [lindex $words 4]" 1
+                }
+            }
+        }
+        lappend kept $line
+    }
+    set signal_pins [expr {[llength $pins] - 2}]
+    set ports 0
+    foreach bterm [[block] getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+            incr ports
+        }
+    }
+    if {[lsort $obstructions] ne [lsort $blocked]} {
+        give_up "the abstract blocks [lsort $obstructions], not [lsort $blocked]"
+    }
+    if {$signal_pins != $ports} {
+        give_up "the abstract has $signal_pins signal pins for $ports ports"
+    }
+    foreach net [list $power_net $ground_net] {
+        if {![dict exists $supply_shapes $net]} {
+            give_up "the abstract has no met5 shape on $net"
+        }
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    file delete $lef_file.full
+    puts "views: $top.lef has $signal_pins signal pins, obstructions on [join $blocked {, }],\
+        [dict size [dict get $supply_shapes $power_net]] $power_net and\
+        [dict size [dict get $supply_shapes $ground_net]] $ground_net straps on met5"
+
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
