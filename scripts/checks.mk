@@ -118,7 +118,7 @@ test-xcheck:
 	@grep '^xcheck: FAIL stat_flags unknown' $(CHECKS_DIR)/xcheck_lost_reset.log
 	@echo "test-xcheck: the check fails on the lost reset"
 
-test-checks: test-clock-report test-scan-flush test-xcheck
+test-checks: test-clock-report test-scan-flush test-xcheck test-liberty-check
 
 #------------------------------------------------------------------------------
 # Drain time of a full-size frame
@@ -144,12 +144,19 @@ drain-time:
 # Hand-off views
 #------------------------------------------------------------------------------
 # LEF, netlist, SDC of each mode, and SPEF and Liberty of each corner, each
-# kind in a session of its own, with the GDS beside them.
+# kind in a session of its own, with the GDS beside them. Each corner's
+# Liberty model is then timed against the full block with that corner's SPEF.
 VIEWS_DB        ?= $(FINAL_DB)
 VIEW_KINDS      ?= abstract sdc.func sdc.shift timing.slow timing.fast timing.typical
+LIBERTY_CORNERS ?= slow fast typical
+LIBERTY_DIR     ?= $(CHECKS_DIR)/liberty
+
+liberty_run = $(FLOW_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_DIR) CHECK_DIR=$(LIBERTY_DIR) \
+              CHECK_CORNER=$(1) CHECK_SIDE=$(2) $(3) $(PNR_RUN) -log $(LIBERTY_DIR)/$(4).log \
+              scripts/liberty_check.tcl > /dev/null
 
 handoff: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
-	@mkdir -p $(CHECKS_DIR) $(VIEWS_DIR)
+	@mkdir -p $(CHECKS_DIR) $(VIEWS_DIR) $(LIBERTY_DIR)
 	@test -f $(VIEWS_DB) || { echo "handoff: $(VIEWS_DB) is missing"; exit 1; }
 	@test -f $(FINAL_GDS) || { echo "handoff: $(FINAL_GDS) is missing"; exit 1; }
 	@status=0; \
@@ -159,7 +166,24 @@ handoff: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
 	    grep '^views: ' $(CHECKS_DIR)/views_$$kind.log; \
 	done; \
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds || status=1; \
+	for corner in $(LIBERTY_CORNERS); do \
+	    $(call liberty_run,$$corner,full,,full_$$corner) || status=1; \
+	    $(call liberty_run,$$corner,model,,model_$$corner) || status=1; \
+	    grep -h '^liberty: \(PASS\|FAIL\)' $(LIBERTY_DIR)/full_$$corner.log $(LIBERTY_DIR)/model_$$corner.log \
+	        || { echo "handoff: no Liberty verdict at $$corner"; status=1; }; \
+	done; \
 	exit $$status
+
+# The Liberty check must fail on the fast model timed against the slow
+# block. It reads the views of a finished make handoff.
+test-liberty-check:
+	@mkdir -p $(LIBERTY_DIR)
+	@test -f $(VIEWS_DIR)/$(TOP).ff_n40C_1v95.lib || { echo "test-liberty-check: run make handoff first"; exit 1; }
+	@$(call liberty_run,slow,full,,full_slow) || { tail -3 $(LIBERTY_DIR)/full_slow.log; exit 1; }
+	@if $(call liberty_run,slow,model,CHECK_MODEL=$(VIEWS_DIR)/$(TOP).ff_n40C_1v95.lib,swapped_corner); then \
+	    echo "test-liberty-check: the fast model passed against the slow block"; exit 1; fi
+	@grep '^liberty: FAIL ss_100C_1v60 worst difference' $(LIBERTY_DIR)/swapped_corner.log
+	@echo "test-liberty-check: the check fails on a model of the other corner"
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -191,4 +215,4 @@ signoff:
 	@echo "make signoff: the sign-off command and every own check pass"
 
 .PHONY: clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
-        handoff signoff
+        handoff test-liberty-check signoff
