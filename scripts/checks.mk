@@ -12,10 +12,11 @@ SIM_MODELS      ?= signoff/sram_model.v
 #------------------------------------------------------------------------------
 # Clock latency, skew, gate coverage and clock slew
 #------------------------------------------------------------------------------
-# One session for each corner and mode. The limits bind at the slow corner
-# in functional mode, a clock slew limit of the constraints everywhere.
+# One session for each corner and mode, the typical corner in functional
+# mode only. The limits bind at the slow corner in functional mode, a clock
+# slew limit of the constraints everywhere.
 CLOCK_DB        ?= $(FLOW_DIR)/cts.odb
-CLOCK_SESSIONS  ?= slow.func slow.shift fast.func fast.shift
+CLOCK_SESSIONS  ?= slow.func slow.shift typical.func fast.func fast.shift
 CLOCK_OUT       ?= $(FLOW_DIR)
 CLOCK_LATENCY   ?= $(CLOCK_OUT)/clock_latency.rpt
 

@@ -28,8 +28,8 @@ proc give_up {text} {
 if {![file exists $database]} {
     give_up "$database is missing"
 }
-if {$corner ni {slow fast}} {
-    give_up "corner '$corner' is neither slow nor fast"
+if {$corner ni {slow typical fast}} {
+    give_up "corner '$corner' is not slow, typical or fast"
 }
 if {$mode ni {func shift}} {
     give_up "mode '$mode' is neither func nor shift"
@@ -55,11 +55,15 @@ set judged [expr {$corner eq "slow" && $mode eq "func"}]
 #------------------------------------------------------------------------------
 # Design, one corner
 #------------------------------------------------------------------------------
-set corner_name [expr {$corner eq "slow" ? $corner_slow : $corner_fast}]
-set rc_rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane \
-    rules.openrcx.sky130A.[expr {$corner eq "slow" ? "max" : "min"}].calibre]
+set corner_name [dict get [list slow $corner_slow typical tt_025C_1v80 fast $corner_fast] $corner]
+set rc_side [dict get {slow max typical nom fast min} $corner]
+set rc_rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rc_side.calibre]
+set cell_liberty [file join $kit_ref sky130_fd_sc_hd lib sky130_fd_sc_hd__$corner_name.lib]
+if {![file exists $cell_liberty]} {
+    give_up "$cell_liberty is missing"
+}
 
-read_liberty $cell_lib($corner)
+read_liberty $cell_liberty
 read_liberty $sram_lib
 read_db $database
 set_layer_parasitics
@@ -251,6 +255,7 @@ dict for {name entry} $sinks {
 
 unset_timing_derate
 set arrivals {}
+set sink_of_instance {}
 dict for {name pair} $derated {
     lassign [dict get $sinks $name] pin domain gate inst_name is_macro
     set nominal [get_property $pin arrival_max_rise]
@@ -262,6 +267,30 @@ dict for {name pair} $derated {
     set entry [list $nominal {*}$pair $name]
     dict lappend arrivals [list $domain $group] $entry
     dict lappend arrivals [list $domain all_sinks] $entry
+    dict set sink_of_instance $inst_name $entry
+}
+
+#------------------------------------------------------------------------------
+# Compensation port flops
+#------------------------------------------------------------------------------
+# The registers that launch comp_valid, comp_data and comp_sof, and those
+# that capture comp_ready. The chip balances the flops on its side of the
+# port to 3.0 ns from the same spine.
+set comp_balance   3.0
+set comp_tolerance 0.4
+set comp_flops {}
+if {$mode eq "func"} {
+    set comp_outputs [get_ports {comp_valid comp_data[*] comp_sof}]
+    foreach pin [concat [get_fanin -to $comp_outputs -startpoints_only] \
+                        [get_fanout -from [get_ports comp_ready] -endpoints_only]] {
+        if {[catch {get_full_name [get_property $pin instance]} inst_name]} continue
+        if {[dict exists $sink_of_instance $inst_name]} {
+            dict set comp_flops $inst_name [dict get $sink_of_instance $inst_name]
+        }
+    }
+    if {[dict size $comp_flops]} {
+        dict set arrivals {core comp_port} [dict values $comp_flops]
+    }
 }
 
 # Count, nominal minimum, mean, maximum and skew, earliest early and latest
@@ -294,16 +323,19 @@ foreach lane [lsort -integer -unique $lanes] {
 lappend regions root
 
 set lines {}
-lappend lines [format "%-14s %-8s %6s %8s %8s %8s %8s  %8s %8s" \
+lappend lines [format "%-14s %-10s %6s %8s %8s %8s %8s  %8s %8s" \
     clock region sinks "min" "mean" "max" "skew" "early" "late"]
 set figures {}
 foreach domain {core pix mem} {
     set clock [expr {$mode eq "func" ? [dict get $clock_of $domain] : "scan_clk/$domain"}]
-    set groups [expr {$domain eq "core" ? [concat $regions all_sinks] : {all_sinks}}]
+    set groups {all_sinks}
+    if {$domain eq "core"} {
+        set groups [concat $regions [expr {$mode eq "func" ? "comp_port" : ""}] all_sinks]
+    }
     foreach group $groups {
         if {![dict exists $arrivals [list $domain $group]]} {
             if {$group ne "root"} {
-                lappend lines [format "%-14s %-8s %6d" $clock $group 0]
+                lappend lines [format "%-14s %-10s %6d" $clock $group 0]
                 lappend unclocked "no sink of $domain in $group"
             }
             continue
@@ -312,7 +344,7 @@ foreach domain {core pix mem} {
         dict set figures $domain $group $figure
         lassign $figure count low mean high skew early late
         set label [expr {$group eq "all_sinks" ? "all" : $group}]
-        lappend lines [format "%-14s %-8s %6d %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f" \
+        lappend lines [format "%-14s %-10s %6d %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f" \
             $clock $label $count $low $mean $high $skew $early $late]
     }
 }
@@ -450,6 +482,18 @@ if {[dict exists $figures core all_sinks]} {
     } else {
         puts "clock: INFO insertion: $text"
         puts "clock: INFO skew: $skew_text"
+    }
+}
+if {[dict exists $figures core comp_port]} {
+    lassign [dict get $figures core comp_port] count low mean high skew early late
+    set text [format "%d port flops at %.3f to %.3f ns (mean %.3f), %.3f to %.3f ns from the chip's %.1f ns balance (limit %.1f), %.3f to %.3f ns with derates" \
+        $count $low $high $mean [expr {$low - $comp_balance}] [expr {$high - $comp_balance}] $comp_balance \
+        $comp_tolerance $early $late]
+    if {$judged} {
+        verdict [expr {abs($low - $comp_balance) <= $comp_tolerance && abs($high - $comp_balance) <= $comp_tolerance}] \
+            compensation $text
+    } else {
+        puts "clock: INFO compensation: $text"
     }
 }
 foreach {domain clock} {pix pix_clk mem mem_clk} {
