@@ -35,8 +35,8 @@ file mkdir $check_dir
 # Tolerance
 #------------------------------------------------------------------------------
 # The model's output arcs interpolate the 15 fF load between table points,
-# which cost up to 7 ps on the development layout. A swapped corner moves
-# every arc by 0.4 ns or more.
+# which cost up to 7 ps on the development layout. The fast model timed
+# against the slow block misses by up to 6.7 ns.
 set tolerance_ps 20.0
 
 #------------------------------------------------------------------------------
@@ -219,12 +219,12 @@ set worst_key ""
 set lines {}
 dict for {key entry} $full {
     lassign $key name delay
-    lassign $entry direction full_slack
+    lassign $entry direction full_slack full_arrival
     if {![dict exists $own $key]} {
         lappend misses "$name $delay: the model has no such port"
         continue
     }
-    set model_slack [lindex [dict get $own $key] 1]
+    lassign [dict get $own $key] -> model_slack model_arrival
     set kind [expr {$direction eq "input" ? ($delay eq "max" ? "setup" : "hold") : \
         ($delay eq "max" ? "clock to output, late" : "clock to output, early")}]
     if {$full_slack eq "none" && $model_slack eq "none"} continue
@@ -245,7 +245,8 @@ dict for {key entry} $full {
     if {abs($difference) * 1000.0 > $tolerance_ps} {
         lappend misses [format "%s %s: model slack %.3f ns, full %.3f ns" $name $kind $model_slack $full_slack]
     }
-    lappend lines [format "%-16s %-24s %9.3f %9.3f %9.3f" $name $kind $full_slack $model_slack $difference]
+    lappend lines [format "%-16s %-24s %9.3f %9.3f %9.3f  %9.3f %9.3f" $name $kind $full_slack $model_slack \
+        $difference $full_arrival $model_arrival]
 }
 foreach key [dict keys $own] {
     if {![dict exists $full $key]} {
@@ -257,8 +258,10 @@ set report [file join $check_dir liberty.$corner.rpt]
 set channel [open $report w]
 puts $channel "Liberty model [file tail $model] against the full block at $corner_name"
 puts $channel "Slack in ns on the functional constraints, port budgets from the clock port edge."
+puts $channel "Arrival at the port or at the capturing pin, from the clock port edge."
 puts $channel ""
-puts $channel [format "%-16s %-24s %9s %9s %9s" port check full model difference]
+puts $channel [format "%-16s %-24s %9s %9s %9s  %9s %9s" port check "full" "model" difference \
+    "full at" "model at"]
 puts $channel [join $lines "\n"]
 puts $channel ""
 foreach text $misses {
