@@ -486,8 +486,12 @@ dict for {tap loads} $tap_loads {
     lassign [tap_centre $tap] x y
     # The side clocks' trunks run straight from their muxes on the die's
     # edges, the core_clk trunks through the nearest climbing gap.
-    set climb_x [lindex [lsort -real -command [list apply {{x a b} {
-        expr {abs($a - $x) < abs($b - $x) ? -1 : abs($a - $x) > abs($b - $x)}}} $x] $climb_gaps] 0]
+    set climb_x [lindex $climb_gaps 0]
+    foreach gap $climb_gaps {
+        if {abs($gap - $x) < abs($climb_x - $x)} {
+            set climb_x $gap
+        }
+    }
     if {[dict exists $side_muxes $driver]} {
         set climb_x [lindex [location $driver] 0]
     }
@@ -495,7 +499,6 @@ dict for {tap loads} $tap_loads {
     set tap_buffer [add_inverter $clock_trunk_inverter [lmap iterm $loads {pin_name $iterm}] \
         clock_tap_$tap {*}[lindex $points 0]]
     dict set tap_buffers $tap $tap_buffer
-    dict set pad_cells $tap $tap_buffer
     dict set tap_pins $tap [lmap iterm $loads {pin_name $iterm}]
     lappend structure $tap_buffer
     set next $tap_buffer
@@ -593,7 +596,6 @@ dict for {tap tap_buffer} $tap_buffers {
         set count_limit $clock_branch_fanout
         set span_limit $clock_branch_span
     }
-    dict set tap_levels $tap $level
 }
 puts "cts: $distribution_cells leaf and branch buffers below [dict size $tap_buffers] taps"
 
@@ -639,7 +641,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         set short [expr {[dict get $targets [tap_clock $tap]] - [lindex $figures 3]}]
         set count [expr {int($short / $stage_delay)}]
         if {$count < 1} continue
-        set pad_cell [dict get $pad_cells $tap]
+        set pad_cell [dict get $tap_buffers $tap]
         lassign [location $pad_cell] x y
         for {set i 0} {$i < $count} {incr i} {
             set name clock_pad_${tap}_[expr {[dict exists $padding $tap] ? [dict get $padding $tap] : 0}]
