@@ -207,3 +207,14 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 119,438
      - 46.12%
+   * - clock-trial-5 (record clock_tree_3.rst)
+     - dfa8a06 (reverted in d3107a9)
+     - global route; the route stage stopped on setup; taps 3.31 - 3.61 ns
+       mean after the balance
+     - -0.920 (core, after repair on global routes)
+     - -13.309
+     - \-
+     - 0 (global)
+     - \-
+     - \-
+     - \-
