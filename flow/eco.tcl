@@ -187,6 +187,17 @@ proc route_changes {round} {
         global_connect
         detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
     }
+    # A call whose count of violations falls too slowly stops with some left,
+    # and a further call goes on from its wires. Shorts left behind would
+    # stop the extraction, so the stage stops here instead.
+    for {set call 1} {[detailed_route_num_drvs] > 0 && $call < $::eco_route_calls} {incr call} {
+        puts "eco: round $round, [detailed_route_num_drvs] router violations left, routing again"
+        detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
+    }
+    if {[detailed_route_num_drvs] > 0} {
+        save_stage eco_failed
+        error "eco: round $round leaves [detailed_route_num_drvs] router violations, listed in [stage_file eco_drc rpt]"
+    }
 }
 
 proc timing_misses {} {

@@ -161,7 +161,9 @@ set dont_use_cells {
 # beside them, and each trunk of inverters carries a gated clock to the
 # centre of its tap's sinks.
 set clock_mux              u_core_clkmux.u_cell
+set clock_mux_cell         {}
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
+set clock_gate_root_cell   sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_inverter   sky130_fd_sc_hd__clkinv_16
 set clock_trunk_step       800.0
 set clock_trunk_head_cell  sky130_fd_sc_hd__clkbuf_4
@@ -208,7 +210,9 @@ set clock_enable_registers {front_gate_enable$* inbank_gate_enable$* outbank_gat
 # target, at placement, and balanced to the latest tap on global routes. The
 # window and the skew are judged on nominal arrivals.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_4
-set clock_pad_delay        0.165
+# A clkbuf_4 stage measured 0.25 to 0.27 ns at placement and 0.24 to 0.26 ns
+# on global routes; the balance's first round counts it at this delay.
+set clock_pad_delay        0.25
 set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
@@ -250,6 +254,8 @@ set route_layer_adjustment {
     met4 0.0
 }
 set route_slack_floor      0.5
+# Rounds of repair on global routes; each stops early once setup is met.
+set route_repair_rounds    3
 set tie_cell               sky130_fd_sc_hd__conb_1
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set antenna_margin         30
@@ -265,6 +271,9 @@ set fill_cells {
 # ECO
 #------------------------------------------------------------------------------
 set eco_slew_margin        15
+
+# Calls of the detailed router on the ECO's changes before the stage gives up.
+set eco_route_calls        4
 
 # Each reroute moves the lane decoders' paths by up to 0.1 ns, so the ECO
 # aims its setup repair above zero.
