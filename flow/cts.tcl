@@ -168,14 +168,18 @@ proc add_inverter {cell pins name x y} {
 #------------------------------------------------------------------------------
 # Root
 #------------------------------------------------------------------------------
-# The clock mux stands by the pin and drives two root buffers, one for the
-# regional gates and one for the trunks of the free taps.
+# The clock mux stands by the pin. It drives the regional gates, which stand
+# in a row beside it, through clock_gate_root_cell, or directly where that is
+# empty, and a root buffer for the trunks of the free taps.
 set port [[block] findBTerm core_clk]
 set pin_x [microns [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]]
 set root_y [expr {$core_y0 + $clock_root_rise}]
 
 set mux [find_instance $clock_mux]
 move_cell $mux $pin_x [expr {$core_y0 + $row_height}]
+if {$clock_mux_cell ne ""} {
+    replace_cell [get_cells [plain_name $mux]] $clock_mux_cell
+}
 set free_pins {}
 set gate_pins {}
 foreach iterm [net_loads [driven_net $mux]] {
@@ -185,10 +189,14 @@ foreach iterm [net_loads [driven_net $mux]] {
         lappend free_pins [pin_name $iterm]
     }
 }
-set gate_root [add_buffer $clock_root_cell $gate_pins clock_root_gates $pin_x [expr {$core_y0 + 5 * $row_height}]]
+set structure [list $mux]
+if {$clock_gate_root_cell ne ""} {
+    lappend structure [add_buffer $clock_gate_root_cell $gate_pins clock_root_gates $pin_x \
+        [expr {$core_y0 + 5 * $row_height}]]
+}
 set root [add_buffer $clock_root_cell $free_pins clock_root_free [expr {$pin_x + 20.0}] [expr {$core_y0 + $row_height}]]
+lappend structure $root
 set root_net [driven_net $root]
-set structure [list $mux $gate_root $root]
 
 # The trunks climb through the gaps between neighbouring macros of the
 # lowest row, each through the gap nearest its tap.
@@ -298,39 +306,43 @@ foreach gate [concat $gates $side_tap_muxes] {
 
 # A tap whose sinks span more than clock_tap_span in either direction, or
 # that has more than clock_tap_sinks of them, is halved across its longer
-# side, so that each tap drives its leaf buffers directly.
-set work [dict keys $tap_loads]
-while {[llength $work]} {
-    set tap [lindex $work 0]
-    set work [lrange $work 1 end]
-    set loads [dict get $tap_loads $tap]
-    set points [lmap iterm $loads {location [$iterm getInst]}]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {(max($width, $height) <= $clock_tap_span && [llength $loads] <= $clock_tap_sinks) || [llength $loads] < 2} continue
-    if {$width >= $height} {
-        set axis 0
-        set sides {west east}
-        set middle [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    } else {
-        set axis 1
-        set sides {south north}
-        set middle [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+# side, again until each part fits. The free tap is split only once the
+# enable registers and the reset controller stand at the root, since they
+# are among its sinks.
+proc split_taps {work} {
+    while {[llength $work]} {
+        set tap [lindex $work 0]
+        set work [lrange $work 1 end]
+        set loads [dict get $::tap_loads $tap]
+        set points [lmap iterm $loads {location [$iterm getInst]}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {(max($width, $height) <= $::clock_tap_span && [llength $loads] <= $::clock_tap_sinks) || [llength $loads] < 2} continue
+        if {$width >= $height} {
+            set axis 0
+            set sides {west east}
+            set middle [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+        } else {
+            set axis 1
+            set sides {south north}
+            set middle [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        }
+        foreach side $sides {
+            dict set ::tap_gate ${tap}_$side [dict get $::tap_gate $tap]
+            dict set ::tap_loads ${tap}_$side {}
+            lappend work ${tap}_$side
+        }
+        foreach iterm $loads point $points {
+            set side [lindex $sides [expr {[lindex $point $axis] >= $middle}]]
+            dict lappend ::tap_loads ${tap}_$side $iterm
+        }
+        dict unset ::tap_gate $tap
+        dict unset ::tap_loads $tap
     }
-    foreach side $sides {
-        dict set tap_gate ${tap}_$side [dict get $tap_gate $tap]
-        dict set tap_loads ${tap}_$side {}
-        lappend work ${tap}_$side
-    }
-    foreach iterm $loads point $points {
-        set side [lindex $sides [expr {[lindex $point $axis] >= $middle}]]
-        dict lappend tap_loads ${tap}_$side $iterm
-    }
-    dict unset tap_gate $tap
-    dict unset tap_loads $tap
 }
+split_taps [lsearch -all -inline -not -exact [dict keys $tap_loads] free]
 
 #------------------------------------------------------------------------------
 # Gates and enable registers
@@ -425,6 +437,7 @@ foreach pattern $clock_root_registers {
 if {$index == 0} {
     error "cts: no register matches $clock_root_registers"
 }
+split_taps free
 foreach item $order {
     set gate [lindex $item 0]
     lassign [location $gate] x y
@@ -435,93 +448,17 @@ foreach item $order {
 }
 
 #------------------------------------------------------------------------------
-# Trunks
+# Tap cells
 #------------------------------------------------------------------------------
-# A trunk is a chain of inverters from its gate or mux to the centre
-# of its tap's sinks (across to a climbing gap, up, then across). The first
-# stands by the gate, the last, the tap, at the centre, and the rest are
-# spread evenly between, at most clock_trunk_step apart.
-proc trunk_points {from to climb_x} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set corners [list $from [list $climb_x $y0] [list $climb_x $y1] $to]
-    set length 0.0
-    for {set i 0} {$i < 3} {incr i} {
-        lassign [lindex $corners $i] ax ay
-        lassign [lindex $corners [expr {$i + 1}]] bx by
-        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
-    }
-    # An odd count saves the trunk a buffer at its head, so a stage is left
-    # out where the others stay within a third over the step.
-    set span [expr {max(0.0, $length - $::clock_gate_reach)}]
-    set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) + 1)}]
-    if {$count % 2 == 0 && $count > 2 && $span / ($count - 2) <= 1.33 * $::clock_trunk_step} {
-        incr count -1
-    }
-    set spacing [expr {$span / ($count - 1)}]
-    set points {}
-    for {set index 0} {$index < $count} {incr index} {
-        set distance [expr {min($length, $::clock_gate_reach + $index * $spacing)}]
-        set walked 0.0
-        set point $to
-        for {set i 0} {$i < 3} {incr i} {
-            lassign [lindex $corners $i] ax ay
-            lassign [lindex $corners [expr {$i + 1}]] bx by
-            set part [expr {abs($bx - $ax) + abs($by - $ay)}]
-            if {$walked + $part >= $distance && $part > 0} {
-                set share [expr {($distance - $walked) / $part}]
-                set point [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
-                break
-            }
-            set walked [expr {$walked + $part}]
-        }
-        lappend points $point
-    }
-    return [list $length [lreverse $points]]
-}
-
+# Each tap is an inverter at the centre of its sinks, at the end of its
+# trunk.
 set tap_buffers {}
 dict for {tap loads} $tap_loads {
-    set driver [dict get $tap_gate $tap]
     lassign [tap_centre $tap] x y
-    # The side clocks' trunks run straight from their muxes on the die's
-    # edges, the core_clk trunks through the nearest climbing gap.
-    set climb_x [lindex $climb_gaps 0]
-    foreach gap $climb_gaps {
-        if {abs($gap - $x) < abs($climb_x - $x)} {
-            set climb_x $gap
-        }
-    }
-    if {[dict exists $side_muxes $driver]} {
-        set climb_x [lindex [location $driver] 0]
-    }
-    lassign [trunk_points [location $driver] [list $x $y] $climb_x] length points
-    set tap_buffer [add_inverter $clock_trunk_inverter [lmap iterm $loads {pin_name $iterm}] \
-        clock_tap_$tap {*}[lindex $points 0]]
+    set tap_buffer [add_inverter $clock_trunk_inverter [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap $x $y]
     dict set tap_buffers $tap $tap_buffer
     dict set tap_pins $tap [lmap iterm $loads {pin_name $iterm}]
     lappend structure $tap_buffer
-    set next $tap_buffer
-    set count 0
-    foreach point [lrange $points 1 end] {
-        incr count
-        set next [add_inverter $clock_trunk_inverter [list [pin_name [$next findITerm A]]] \
-            clock_trunk_${tap}_$count {*}$point]
-        lappend structure $next
-    }
-
-    # A gate or mux drives each of its trunks through a small head cell,
-    # which keeps its own load light when it feeds several trunks. The head
-    # is an inverter where the trunk has an odd count.
-    set head_pins [list [pin_name [$next findITerm A]]]
-    if {($count + 1) % 2} {
-        set next [add_inverter $clock_trunk_head_inverter $head_pins clock_trunk_${tap}_head {*}[location $next]]
-    } else {
-        set next [add_buffer $clock_trunk_head_cell $head_pins clock_trunk_${tap}_head {*}[location $next]]
-    }
-    lappend structure $next
-    puts [format "cts: tap %-24s %5d sinks at (%4.0f %4.0f), %4.0f um from %s, %d trunk inverters" \
-        $tap [llength $loads] $x $y $length [plain_name $driver] [expr {$count + 1}]]
 }
 
 #------------------------------------------------------------------------------
@@ -531,7 +468,8 @@ dict for {tap loads} $tap_loads {
 # most clock_leaf_fanout pins within clock_leaf_span, each with a leaf buffer
 # at its centre. The leaf buffers are split the same way into groups of
 # clock_branch_fanout under branch buffers, level by level, until the tap
-# drives at most clock_tap_fanout of them.
+# drives at most clock_tap_fanout of them. Leaf or branch cells may be
+# inverters, and the trunks then make up the count of inversions.
 proc split_items {items count_limit span_limit} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -574,9 +512,11 @@ proc group_centre {group} {
 }
 
 set distribution_cells 0
+set tap_inversions {}
 dict for {tap tap_buffer} $tap_buffers {
     set items [lmap iterm [net_loads [driven_net $tap_buffer]] {pin_item $iterm}]
     set level 0
+    set inversions 0
     set cell $clock_leaf_cell
     set count_limit $clock_leaf_fanout
     set span_limit $clock_leaf_span
@@ -585,19 +525,116 @@ dict for {tap tap_buffer} $tap_buffers {
         set index 0
         foreach group [split_items $items $count_limit $span_limit] {
             set name [expr {$level == 0 ? "clock_leaf_${tap}_$index" : "clock_branch${level}_${tap}_$index"}]
-            set buffer [add_buffer $cell [lmap item $group {lindex $item 0}] $name {*}[group_centre $group]]
+            if {[string match *clkinv* $cell]} {
+                set buffer [add_inverter $cell [lmap item $group {lindex $item 0}] $name {*}[group_centre $group]]
+                lappend structure $buffer
+            } else {
+                set buffer [add_buffer $cell [lmap item $group {lindex $item 0}] $name {*}[group_centre $group]]
+            }
             lappend next [concat [list "[plain_name $buffer]/A"] [location $buffer]]
             incr index
         }
         incr distribution_cells $index
+        incr inversions [string match *clkinv* $cell]
         set items $next
         incr level
         set cell $clock_branch_cell
         set count_limit $clock_branch_fanout
         set span_limit $clock_branch_span
     }
+    dict set tap_inversions $tap $inversions
 }
 puts "cts: $distribution_cells leaf and branch buffers below [dict size $tap_buffers] taps"
+
+#------------------------------------------------------------------------------
+# Trunks
+#------------------------------------------------------------------------------
+# A trunk is a chain of inverters from its gate or mux to the centre
+# of its tap's sinks (across to a climbing gap, up, then across). The first
+# stands by the gate, the last, the tap, at the centre, and the rest are
+# spread evenly between, at most clock_trunk_step apart.
+proc trunk_points {from to climb_x inversions} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set corners [list $from [list $climb_x $y0] [list $climb_x $y1] $to]
+    set length 0.0
+    for {set i 0} {$i < 3} {incr i} {
+        lassign [lindex $corners $i] ax ay
+        lassign [lindex $corners [expr {$i + 1}]] bx by
+        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    # A clock must reach its sinks with an even count of inversions, those
+    # of the trunk (its count of inverters) and those below the tap. Where
+    # that sum is odd, a small inverter stands at the trunk's head, so a
+    # stage is left out where that evens the sum and the others stay within
+    # a third over the step. With clock_trunk_head_cell set, every trunk has
+    # a head, a buffer where the sum is even, and the rule is reversed.
+    set span [expr {max(0.0, $length - $::clock_gate_reach)}]
+    set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) + 1)}]
+    set want [expr {$::clock_trunk_head_cell eq "" ? 0 : 1}]
+    if {($count + $inversions) % 2 != $want && $count > 2 && $span / ($count - 2) <= 1.33 * $::clock_trunk_step} {
+        incr count -1
+    }
+    set spacing [expr {$span / ($count - 1)}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        set distance [expr {min($length, $::clock_gate_reach + $index * $spacing)}]
+        set walked 0.0
+        set point $to
+        for {set i 0} {$i < 3} {incr i} {
+            lassign [lindex $corners $i] ax ay
+            lassign [lindex $corners [expr {$i + 1}]] bx by
+            set part [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$walked + $part >= $distance && $part > 0} {
+                set share [expr {($distance - $walked) / $part}]
+                set point [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+                break
+            }
+            set walked [expr {$walked + $part}]
+        }
+        lappend points $point
+    }
+    return [list $length [lreverse $points]]
+}
+
+dict for {tap loads} $tap_loads {
+    set driver [dict get $tap_gate $tap]
+    lassign [tap_centre $tap] x y
+    # The side clocks' trunks run straight from their muxes on the die's
+    # edges, the core_clk trunks through the nearest climbing gap.
+    set climb_x [lindex $climb_gaps 0]
+    foreach gap $climb_gaps {
+        if {abs($gap - $x) < abs($climb_x - $x)} {
+            set climb_x $gap
+        }
+    }
+    if {[dict exists $side_muxes $driver]} {
+        set climb_x [lindex [location $driver] 0]
+    }
+    set inversions [dict get $tap_inversions $tap]
+    lassign [trunk_points [location $driver] [list $x $y] $climb_x $inversions] length points
+    set next [dict get $tap_buffers $tap]
+    set count 0
+    foreach point [lrange $points 1 end] {
+        incr count
+        set next [add_inverter $clock_trunk_inverter [list [pin_name [$next findITerm A]]] \
+            clock_trunk_${tap}_$count {*}$point]
+        lappend structure $next
+    }
+
+    # A small head cell keeps the gate's or mux's load light where it feeds
+    # several trunks.
+    set head_pins [list [pin_name [$next findITerm A]]]
+    if {($count + 1 + $inversions) % 2} {
+        set next [add_inverter $clock_trunk_head_inverter $head_pins clock_trunk_${tap}_head {*}[location $next]]
+        lappend structure $next
+    } elseif {$clock_trunk_head_cell ne ""} {
+        set next [add_buffer $clock_trunk_head_cell $head_pins clock_trunk_${tap}_head {*}[location $next]]
+        lappend structure $next
+    }
+    puts [format "cts: tap %-24s %5d sinks at (%4.0f %4.0f), %4.0f um from %s, %d trunk inverters, %d below" \
+        $tap [llength $loads] $x $y $length [plain_name $driver] [expr {$count + 1}] $inversions]
+}
 
 detailed_placement
 foreach inst $structure {

@@ -163,13 +163,13 @@ puts "route  $added padding stages added"
 # Repair on global routes
 #------------------------------------------------------------------------------
 # Legalizing the repaired cells moves their neighbours and reroutes them,
-# which can open a new miss, so a second round follows where one is left.
+# which can open a new miss, so further rounds follow while one is left.
 proc worst_setup_slack {} {
     set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
     return [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin

@@ -155,17 +155,20 @@ set dont_use_cells {
 #------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
-# core_clk: the pin feeds the clock mux and a root buffer, which drives the
-# regional gates and the free taps' trunks. The gates and their enable registers sit
-# in a row within root_radius of the pin, with the core reset controller
-# beside them, and each trunk of inverters carries a gated clock to the
-# centre of its tap's sinks.
+# core_clk: the pin feeds the clock mux, which drives the regional gates
+# directly and a root buffer for the free taps' trunks. The gates and their
+# enable registers sit in a row within root_radius of the pin, with the
+# core reset controller beside them, and each trunk of inverters carries a
+# gated clock to the centre of its tap's sinks. The mux of the RTL is sized
+# up in place to mux2_8: the root buffer that it drove cost 0.34 ns on the
+# way to the latest sink, and a mux2_4 driving the gates alone cost nearly
+# as much (runs/clock_tree_4.rst).
 set clock_mux              u_core_clkmux.u_cell
-set clock_mux_cell         {}
+set clock_mux_cell         sky130_fd_sc_hd__mux2_8
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
-set clock_gate_root_cell   sky130_fd_sc_hd__clkbuf_16
+set clock_gate_root_cell   {}
 set clock_trunk_inverter   sky130_fd_sc_hd__clkinv_16
-set clock_trunk_step       800.0
+set clock_trunk_step       1100.0
 set clock_trunk_head_cell  sky130_fd_sc_hd__clkbuf_4
 set clock_trunk_head_inverter sky130_fd_sc_hd__clkinv_4
 set clock_gate_reach       20.0
@@ -181,14 +184,16 @@ set clock_gate_pitch       14.0
 set clock_enable_offset    8.0
 
 # Distribution below each tap: leaf clusters, then branch levels until the
-# tap drives at most clock_tap_fanout buffers.
-set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_fanout      20
-set clock_leaf_span        120.0
-set clock_branch_cell      sky130_fd_sc_hd__clkbuf_16
-set clock_branch_fanout    10
+# tap drives at most clock_tap_fanout cells. Inverters are used at both
+# levels: a clkinv_8 leaf of 30 pins measured about 0.25 ns where a clkbuf_8
+# of 20 took 0.47 ns, and the trunks make up the count of inversions.
+set clock_leaf_cell        sky130_fd_sc_hd__clkinv_8
+set clock_leaf_fanout      30
+set clock_leaf_span        150.0
+set clock_branch_cell      sky130_fd_sc_hd__clkinv_16
+set clock_branch_fanout    13
 set clock_branch_span      600.0
-set clock_tap_fanout       10
+set clock_tap_fanout       5
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
@@ -210,9 +215,9 @@ set clock_enable_registers {front_gate_enable$* inbank_gate_enable$* outbank_gat
 # target, at placement, and balanced to the latest tap on global routes. The
 # window and the skew are judged on nominal arrivals.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_4
-# A clkbuf_4 stage measured 0.25 to 0.27 ns at placement and 0.24 to 0.26 ns
+# A clkbuf_4 stage measured 0.25 to 0.27 ns at placement and 0.25 to 0.28 ns
 # on global routes; the balance's first round counts it at this delay.
-set clock_pad_delay        0.25
+set clock_pad_delay        0.26
 set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
