@@ -551,7 +551,7 @@ send. The synchronizers of each FIFO's core half run on the ungated root clock,
 so a waiting entry can wake its region. At least 92% of ``core_clk`` flops sit
 behind a regional gate.
 
-The gates take their clock at the trunk root, at about 0.7 ns, about 3 ns
+The gates take their clock from the mux, at about 0.5 ns, about 2.5 ns
 before the flops of the regions. Each gate's enable pin is therefore driven by a gate enable
 register of its own, with no logic between, and that register is placed beside
 the gate. It loads the next value of the region's enable register, and it is
@@ -687,18 +687,21 @@ placement, and never ending on a synchronizer's first stage.
 7.5 Clock trees
 ---------------
 
-The ``core_clk`` pin feeds the clock mux, which drives two root buffers
-(``clkbuf_16``), one for the eight regional gates and one for the trunks of
-the free taps. Each gate's sinks are split by location into taps of at most
-700 um across and 2,000 sinks. A trunk runs from a small head cell beside the
-gate (``clkinv_4``, or ``clkbuf_4`` where the inverter count is even) through
-``clkinv_16`` stages at most about 800 um apart, across to the nearest gap of
-the output bank row, up, and across to the centre of its tap. The last
-inverter, the tap, drives at most ten branch buffers (``clkbuf_16``), each of
-which drives at most ten leaf buffers (``clkbuf_8``) of at most 20 sinks
-within 120 um. Trunk, tap and branch nets are routed on met3 and met4 with
-double spacing. ``pix_clk`` and ``mem_clk`` have taps of the same kind from
-their muxes.
+The ``core_clk`` pin feeds the clock mux, which is sized up in place to
+``mux2_8`` and drives the eight regional gates directly and one root buffer
+(``clkbuf_16``) for the trunks of the free taps. Each gate's sinks are split
+by location into taps of at most 700 um across and 2,000 sinks, and the free
+taps are split once the enable registers and the reset controller stand at
+the root. Below each tap inverter the sinks are gathered into leaves of
+``clkinv_8`` (at most 30 pins within 150 um) under branches of ``clkinv_16``
+(at most 13 leaves), and the tap drives at most five branches. A trunk runs
+from a small head cell beside its gate through ``clkinv_16`` stages about 1100
+um apart, across to the nearest gap of the output bank row, up, and across to
+the centre of its tap. The head is an inverter (``clkinv_4``) where the count
+of inversions down to the sinks would otherwise be odd, and a ``clkbuf_4``
+elsewhere. Trunk, tap and branch nets are routed on met3 and met4 with double
+spacing. ``pix_clk`` and ``mem_clk`` have taps of the same kind from their
+muxes.
 
 The insertion window and the skew of section 7.1 are targets of the clock
 trees. They are judged on the propagated arrival at every flop and SRAM clock
@@ -709,30 +712,28 @@ clock report prints the derated arrivals beside the nominal ones, and fails
 on a nominal arrival outside a window, on skew over its limit and on gate
 coverage under 92%.
 
-Padding goes ahead of each tap. At placement the ``core_clk`` taps are padded
-only up to 2.5 ns, because routing delays the far taps more than the near
-ones, and on global routes every tap is padded to the latest tap of its
-clock. The stages of the latest sink, in the north half of the front, are
-given in the following table, as measured on global routes at ss_100C_1v60
-without derate.
+Padding (``clkbuf_4``, about 0.26 ns a stage) goes ahead of each tap. At
+placement the ``core_clk`` taps are padded only up to 2.5 ns, because routing
+delays the far taps more than the near ones, and on global routes every tap
+is padded to the latest tap of its clock. The stages of the latest sink, in
+the north half of the front, are given in the following table, as measured on
+global routes at ss_100C_1v60 without derate.
 
 =========================================== ========== ============
 Stage                                       Delay (ns) Arrival (ns)
 =========================================== ========== ============
-pin and clock mux (``mux2_4``)              0.41       0.41
-gate root buffer (``clkbuf_16``, 8 gates)   0.32       0.73
-regional gate (``sdlclkp_4``, 4 trunks)     0.47       1.20
-head cell and four trunk inverters, 2.6 mm  1.22       2.42
-tap inverter (10 branch buffers)            0.29       2.71
-branch buffer (10 leaf buffers)             0.48       3.19
-leaf buffer (20 flops)                      0.45       3.64
+pin and clock mux (``mux2_8``, 9 loads)     0.51       0.51
+regional gate (``sdlclkp_4``, 4 trunks)     0.54       1.05
+head and first trunk inverter               0.55       1.60
+two trunk inverters and the tap, 2.6 mm     0.86       2.46
+branch (14 leaves) and leaf (31 flops)      0.93       3.39
 =========================================== ========== ============
 
-The latest sinks of the far taps come to 3.5 to 3.64 ns on global routes,
-against the window's 3.4 ns, so the window is not met by this structure. The
-far taps sit up to 2.7 mm of wire from the gates, which stand within 150 um
-of the pin at the middle of the south edge, and a trunk on ``clkinv_16``
-stages took about 0.47 ns a millimetre on the routed wires.
+On the routed layout of commit f2983d2 the ``core_clk`` sinks lie at 2.710 to
+3.225 ns, a skew of 0.515 ns, with the compensation port flops at 2.930 to
+3.055 ns (``runs/clock_tree_4.rst``). The routed wires came out faster than
+their global-route estimate, so the latest sink has 0.175 ns of margin under
+the window.
 
 8 Sizes and margins
 ===================
