@@ -416,3 +416,109 @@ widened the ``mem_clk`` skew from 0.449 ns.
 The double spacing on met3 and met4 was not checked on the routed wires, and
 no timing was run on detailed routes of this structure beyond the route
 stage's own report.
+
+8 Inverter distribution below the taps
+======================================
+
+The clock trees were changed in commit f2983d2. The ``core_clk`` mux is
+sized up in place to ``mux2_8`` and drives the eight regional gates
+directly. The taps, leaves (``clkinv_8``, at most 30 pins) and branches
+(``clkinv_16``, at most 13 leaves) are inverters, and the count of
+inverters on each trunk, with its head cell, makes the count of inversions
+even. The free taps are split after the enable registers and the reset
+controller are moved to the root, and the balance on global routes counts a
+padding stage at 0.26 ns. The change was read by a reviewer who had no part
+in it, against the requirements and sections 5, 7.1 to 7.3 and 7.5 of the
+specification. Concrete sinks were worked through on the routed layout of
+that commit, in separate timing sessions with parasitics extracted by the
+flow's pattern rules. Setup was timed at ss_100C_1v60 and hold at
+ff_n40C_1v95, with the 5% derate, in ``func`` and in ``shift``. Arrivals are
+given without derate unless a path is quoted.
+
+The findings are given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 8.1 | In shift mode at ff_n40C_1v95, 673   | moderate | Not fixed. Keep the repair off the   | open                           |
+|     | endpoints miss hold on the routed    |          | scan_clk net and drive the three mux |                                |
+|     | layout before the ECO stage (TNS     |          | inputs from one balanced buffer      |                                |
+|     | -229.5 ns), 82 of them between       |          | tree, so that shift mode sees the    |                                |
+|     | registers. The worst, -0.536 ns,     |          | skew of the trees alone. Until then  |                                |
+|     | runs from u_wr_fifo.wr_gray[3]       |          | the ECO stage must repair these      |                                |
+|     | (free_west_south_south) to the first |          | paths (finding 7.4).                 |                                |
+|     | stage of u_wr_pointer_sync           |          |                                      |                                |
+|     | (mem_write_south_south). On that     |          |                                      |                                |
+|     | path the core_clk mux switches at    |          |                                      |                                |
+|     | 0.46 ns and the mem_clk mux at 1.33  |          |                                      |                                |
+|     | ns, because scan_clk reaches the     |          |                                      |                                |
+|     | latter through six inverters and two |          |                                      |                                |
+|     | buffers that the repair put on the   |          |                                      |                                |
+|     | scan_clk net. Every mem_clk tap      |          |                                      |                                |
+|     | (1.91 to 2.09 ns nominal) and        |          |                                      |                                |
+|     | pix_clk tap (1.85 to 1.93 ns) is     |          |                                      |                                |
+|     | therefore later than every core_clk  |          |                                      |                                |
+|     | tap (1.34 to 1.55 ns). The outbank   |          |                                      |                                |
+|     | north taps feed u_memport.out_data   |          |                                      |                                |
+|     | on 67 of these paths, down to -0.495 |          |                                      |                                |
+|     | ns.                                  |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 8.2 | The balance counts a stage at 0.26   | minor    | Not fixed. Count stages by the       | open                           |
+|     | ns, but one stage ahead of the       |          | nearest whole stage with the delay   |                                |
+|     | outbank_east_north tap added 0.383   |          | measured ahead of each tap, and let  |                                |
+|     | ns (2.889 to 3.272 ns mean) and      |          | the second round take a stage out of |                                |
+|     | ahead of outbank_west_north 0.364 ns |          | a tap that ends more than half a     |                                |
+|     | (2.888 to 3.252 ns), against the     |          | stage past its target. The sign-off  |                                |
+|     | 3.188 ns target. The 29 stages took  |          | extraction must confirm the window   |                                |
+|     | 0.281 ns on average. Six large taps  |          | and the skew.                        |                                |
+|     | were left short by up to a stage     |          |                                      |                                |
+|     | (the packer at 2.929 ns, 0.259 ns    |          |                                      |                                |
+|     | short). On the routed layout         |          |                                      |                                |
+|     | core_clk spans 2.593 ns              |          |                                      |                                |
+|     | (lane0_north) to 3.130 ns            |          |                                      |                                |
+|     | (u_wr_fifo.store[7][54] in           |          |                                      |                                |
+|     | outbank_east_north), a skew of 0.537 |          |                                      |                                |
+|     | ns against 0.6 ns, and 7 sinks of    |          |                                      |                                |
+|     | lane0_north lie below the 2.6 ns     |          |                                      |                                |
+|     | floor of the window.                 |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 8.3 | The spacing rule of the trunk, tap   | minor    | Not fixed. Give the balance nets the | open                           |
+|     | and branch nets is not kept on every |          | clock rule, type the mux and gate    |                                |
+|     | clock net. Of the 244 nets driven by |          | output nets as clock nets, and       |                                |
+|     | trunk, tap, branch, balance and root |          | repair antennas on clock nets with   |                                |
+|     | cells, 12 nets between balance       |          | diodes only.                         |                                |
+|     | stages and their taps carry no       |          |                                      |                                |
+|     | non-default rule. The output nets of |          |                                      |                                |
+|     | the three clock muxes and of the     |          |                                      |                                |
+|     | regional gates are typed as signal   |          |                                      |                                |
+|     | nets, with no rule. The antenna      |          |                                      |                                |
+|     | repair after the balance hung 20     |          |                                      |                                |
+|     | cells with open outputs (antload76   |          |                                      |                                |
+|     | to antload95) on the last trunk net  |          |                                      |                                |
+|     | of 20 taps, one of them 767 um from  |          |                                      |                                |
+|     | clock_trunk_mem_write_south_south_1. |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+The other cases showed no fault. The inverters were counted on the path of
+every clock pin of a flop or SRAM, 18,586 in all, and every pin sees an even
+count under ``core_clk``, ``pix_clk``, ``mem_clk`` and ``scan_clk``. Each is
+reached through exactly one tap. The latest rising arrivals are 3.130 ns
+(``core_clk``), 1.883 ns (``pix_clk``) and 2.573 ns (``mem_clk``), well below
+the half periods. The input bank SRAMs take the falling edge at 2.50 to
+2.74 ns after it, and the half-cycle read from input bank 3 to the lane 0
+window keeps 1.41 ns of setup slack at ss_100C_1v60 and 7.13 ns of hold
+slack at ff_n40C_1v95. The gates take their clock at 0.483 ns and the gate
+enable registers at 2.875 to 2.913 ns, inside the window. The clock gating
+check of every gate keeps at least 9.078 ns of setup slack and 1.053 ns of
+hold slack. In ``func`` at ff_n40C_1v95 no endpoint misses hold. The worst
+slack between taps is 0.123 ns, from the unpadded lane0_north tap to the
+padded lane0_south tap. Trunk segments reach 1,337 um, inside a third over
+the 1,100 um step, with at most 0.291 ns of slew. No clock pin exceeds the
+0.5 ns limit at ss_100C_1v60. The worst are 0.443 ns at the leaves of a
+branch of lane2_north with 13 leaves, 0.348 ns at the flops of a leaf with
+30 pins and 0.330 ns at the branches of the front_north tap. ``pix_clk``
+spans 0.224 ns and ``mem_clk`` 0.283 ns.
+
+Setup in ``shift`` keeps 13.99 ns at ss_100C_1v60. The extraction with the
+kit's rules of the sign-off corners, the ECO stage on this layout and the
+spacing of the routed clock wires were not checked.
