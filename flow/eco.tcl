@@ -264,22 +264,42 @@ read_parasitics -allow_connection_faults
 report_stage_slack before
 report_shift_slack before
 
-# With scan_mode free, repair_design buffers its net as well. The margin
-# covers the difference between this extraction and sign-off's.
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-route_changes 1
+# Buffers that repair puts into the gaps between banks share the gaps with
+# the clock trunks, and the router then took their nets up to 2.5 mm round a
+# bank. Hard blockages over the gaps keep the ECO's new cells out of them.
+set gap_blockages {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend gap_blockages [odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
-# Rerouted nets and the new buffers' own wires move slews and slacks, so a
-# second round repairs what the detailed route left, on a fresh extraction.
-read_parasitics
-puts "eco: round 1 leaves [timing_misses] timing misses"
-start_changes
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-route_changes 2
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# With scan_mode free, repair_design buffers its net as well. The margin
+# covers the difference between this extraction and sign-off's. Rerouted
+# nets and the new buffers' own wires move slews and slacks, so each further
+# round repairs what the detailed route left, on a fresh extraction, until
+# nothing is left or the rounds run out.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} {
+        read_parasitics
+        set timing [timing_misses]
+        set electrical [electrical_misses]
+        puts "eco: round [expr {$round - 1}] leaves $timing timing misses and $electrical slew or capacitance misses"
+        if {$timing == 0 && $electrical == 0} break
+        start_changes
+    }
+    repair_design -slew_margin $eco_slew_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    route_changes $round
+}
+foreach blockage $gap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 set router_violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [stage_file eco_antenna rpt]]
 

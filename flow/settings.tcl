@@ -277,8 +277,10 @@ set fill_cells {
 #------------------------------------------------------------------------------
 set eco_slew_margin        15
 
-# Calls of the detailed router on the ECO's changes before the stage gives up.
+# Calls of the detailed router on the ECO's changes before the stage gives up,
+# and rounds of repair and routing.
 set eco_route_calls        4
+set eco_rounds             4
 
 # Each reroute moves the lane decoders' paths by up to 0.1 ns, so the ECO
 # aims its setup repair above zero.
