@@ -187,6 +187,21 @@ test-liberty-check:
 	@echo "test-liberty-check: the check fails on a model of the other corner"
 
 #------------------------------------------------------------------------------
+# Cell growth
+#------------------------------------------------------------------------------
+# Cells of each stage's database by the cause that added them.
+GROWTH_STAGES   ?= place cts route eco
+
+cell-growth:
+	@mkdir -p $(CHECKS_DIR)
+	@for stage in $(GROWTH_STAGES); do \
+	    test -f $(FLOW_DIR)/$$stage.odb || { echo "cell-growth: $(FLOW_DIR)/$$stage.odb is missing"; exit 1; }; \
+	    $(FLOW_ENV) GROWTH_DB=$(FLOW_DIR)/$$stage.odb $(PNR_RUN) -log $(CHECKS_DIR)/growth_$$stage.log \
+	        scripts/cell_growth.tcl > /dev/null || { tail -3 $(CHECKS_DIR)/growth_$$stage.log; exit 1; }; \
+	    grep '^growth' $(CHECKS_DIR)/growth_$$stage.log | sed "s/^growth/$$stage/"; \
+	done
+
+#------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 # Every level is rebuilt to GDS, then the sign-off command and the project's
@@ -215,5 +230,5 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
-.PHONY: clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
+.PHONY: cell-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
         handoff test-liberty-check signoff
