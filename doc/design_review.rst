@@ -323,10 +323,10 @@ The findings are given in the following table.
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
 +=====+======================================+==========+======================================+================================+
-| 7.1 | The balance on global routes counts  | serious  | Count the first round with the       | open                           |
-|     | stages with 0.165 ns, but a clkbuf_4 |          | largest stage delay measured in the  |                                |
-|     | stage ahead of a clkinv_16 tap took  |          | clock tree stage (0.252 ns mean      |                                |
-|     | 0.246 ns on average (0.20 to 0.34 ns |          | there), so that whole stages stay    |                                |
+| 7.1 | The balance on global routes counts  | serious  | Count the first round with the       | fixed in f2983d2 (padding      |
+|     | stages with 0.165 ns, but a clkbuf_4 |          | largest stage delay measured in the  | counted at 0.26 ns), clock     |
+|     | stage ahead of a clkinv_16 tap took  |          | clock tree stage (0.252 ns mean      | report of the routed layout,   |
+|     | 0.246 ns on average (0.20 to 0.34 ns |          | there), so that whole stages stay    | runs/clock_tree_4.rst          |
 |     | in single paths), and the second     |          | below each shortfall, and stop the   |                                |
 |     | round cannot remove a stage. The     |          | route stage when a tap ends more     |                                |
 |     | packer tap was 0.662 ns short of the |          | than half a stage past its target.   |                                |
@@ -340,11 +340,11 @@ The findings are given in the following table.
 |     | 3 were left unpadded, at 3.43 to     |          |                                      |                                |
 |     | 3.52 ns.                             |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 7.2 | The free tap is split by location    | serious  | Split the taps after the gates,      | open                           |
-|     | before the gate enable registers and |          | enable registers and reset           |                                |
-|     | the core reset controller are moved  |          | controller are placed, or give the   |                                |
-|     | to the gate row, so its taps keep    |          | gate row a tap of its own beside the |                                |
-|     | sinks up to 2.2 mm apart.            |          | gate root.                           |                                |
+| 7.2 | The free tap is split by location    | serious  | Split the taps after the gates,      | fixed in f2983d2 (free taps    |
+|     | before the gate enable registers and |          | enable registers and reset           | split after the move), trial F |
+|     | the core reset controller are moved  |          | controller are placed, or give the   | of runs/clock_tree_4.rst,      |
+|     | to the gate row, so its taps keep    |          | gate row a tap of its own beside the | section 8 (no clock pin over   |
+|     | sinks up to 2.2 mm apart.            |          | gate root.                           | 0.5 ns)                        |
 |     | clock_tap_free_west_north_west at    |          |                                      |                                |
 |     | (789, 1280) drives a branch buffer   |          |                                      |                                |
 |     | at (1750, 61), and the gate enables  |          |                                      |                                |
@@ -359,19 +359,19 @@ The findings are given in the following table.
 |     | tap. Repair cannot resize these      |          |                                      |                                |
 |     | cells.                               |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 7.3 | Trunk segments of 610 to 710 um,     | moderate | Shorten the trunk step to about 500  | open                           |
-|     | inside the 800 um step, miss the     |          | um and drop the allowance of a third |                                |
-|     | same limit: 0.565 ns at the input of |          | over it, and make the clock tree     |                                |
-|     | clock_tap_mem_write_south_south (707 |          | stage fail on a clock pin over the   |                                |
+| 7.3 | Trunk segments of 610 to 710 um,     | moderate | Shorten the trunk step to about 500  | not needed: trunk segments of  |
+|     | inside the 800 um step, miss the     |          | um and drop the allowance of a third | the new tree reach 0.291 ns    |
+|     | same limit: 0.565 ns at the input of |          | over it, and make the clock tree     | (section 8); the clock stage   |
+|     | clock_tap_mem_write_south_south (707 |          | stage fail on a clock pin over the   | does not check slew            |
 |     | um from its last trunk inverter) and |          | limit.                               |                                |
 |     | 0.568 ns at the first balance buffer |          |                                      |                                |
 |     | of the packer tap (610 um). A branch |          |                                      |                                |
 |     | net of mem_read_west_east reaches    |          |                                      |                                |
 |     | 0.547 ns at leaves 440 um away.      |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 7.4 | In shift mode at ff_n40C_1v95, 302   | moderate | The ECO stage repairs hold in both   | open                           |
-|     | endpoints miss hold on global routes |          | modes, and it must complete on this  |                                |
-|     | (TNS -22.6 ns). The worst, -0.378    |          | structure before the miss can be     |                                |
+| 7.4 | In shift mode at ff_n40C_1v95, 302   | moderate | The ECO stage repairs hold in both   | ECO stage of commit c0d96d8    |
+|     | endpoints miss hold on global routes |          | modes, and it must complete on this  | (shift hold at ff met), and    |
+|     | (TNS -22.6 ns). The worst, -0.378    |          | structure before the miss can be     | sign-off slack                 |
 |     | ns, runs from u_wr_fifo.wr_gray[3]   |          | judged.                              |                                |
 |     | (free tap, scan_clk at 1.597 ns) to  |          |                                      |                                |
 |     | the first stage of u_wr_pointer_sync |          |                                      |                                |
@@ -383,7 +383,7 @@ The findings are given in the following table.
 |     | -0.121 ns on 201 endpoints, and that |          |                                      |                                |
 |     | ECO run stopped at extraction.       |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 7.5 | The stage table of the specification | minor    | Correct both sections from the       | open                           |
+| 7.5 | The stage table of the specification | minor    | Correct both sections from the       | corrected in 626a094           |
 |     | (section 7.5) counts the driving pin |          | figures of this trial.               |                                |
 |     | among the loads: the gate root       |          |                                      |                                |
 |     | drives 8 gates (not 9), the front    |          |                                      |                                |

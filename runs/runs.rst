@@ -218,3 +218,27 @@ stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - clock-trials A to L (record clock_tree_4.rst)
+     - 16f0bbb with trial settings
+     - global route; latest core_clk tap 3.188 to 3.541 ns before the
+       balance
+     - \-
+     - \-
+     - \-
+     - 0 (global)
+     - \-
+     - \-
+     - \-
+   * - clock-trial-J routed (record clock_tree_4.rst)
+     - f2983d2
+     - ECO; core_clk 2.710 - 3.225 ns nominal on the route stage's database,
+       skew 0.515 ns; the ECO left 23 pins over the slew limit (up to 1.93
+       ns) on buffers placed in a bank gap
+     - +0.474 / +5.674 / +2.027 (route stage), +0.342 / +3.418 / +1.387
+       (ECO, kit extraction)
+     - 0
+     - func +0.129, shift +0.160 (ECO)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 112,534
+     - 45.69%
