@@ -187,6 +187,19 @@ proc route_changes {round} {
         global_connect
         detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1
     }
+    # Short nets that the router took far round a crowded place lose their
+    # wires and are routed again ahead of every other net.
+    for {set pass 1} {$pass <= $::eco_detour_passes} {incr pass} {
+        set detoured [detoured_nets [dict keys $touched]]
+        if {[llength $detoured] == 0} break
+        puts "eco: round $round, [llength $detoured] detoured nets routed again first"
+        foreach net $detoured {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route -output_drc [stage_file eco_drc rpt] -verbose 1 \
+            -first_nets [lmap net $detoured {$net getName}]
+    }
+
     # A call whose count of violations falls too slowly stops with some left,
     # and a further call goes on from its wires. Shorts left behind would
     # stop the extraction, so the stage stops here instead.
@@ -198,6 +211,38 @@ proc route_changes {round} {
         save_stage eco_failed
         error "eco: round $round leaves [detailed_route_num_drvs] router violations, listed in [stage_file eco_drc rpt]"
     }
+}
+
+# A net is detoured where its wire is over three times the half perimeter of
+# its pins and over 300 um longer.
+proc detoured_nets {nets} {
+    set found {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] valid x y
+            if {!$valid} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set length [microns [[$net getWire] getLength]]
+        if {$length > 3 * $span && $length > $span + 300.0} {
+            lappend found $net
+        }
+    }
+    return $found
 }
 
 proc timing_misses {} {
@@ -273,6 +318,8 @@ foreach blockage [[block] getBlockages] {
     set box [$blockage getBBox]
     lappend gap_blockages [odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+set eco_detour_passes 2
 
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
