@@ -184,10 +184,12 @@ set clock_gate_pitch       14.0
 set clock_enable_offset    8.0
 
 # Distribution below each tap: leaf clusters, then branch levels until the
-# tap drives at most clock_tap_fanout cells. Inverters are used at both
-# levels: a clkinv_8 leaf of 30 pins measured about 0.25 ns where a clkbuf_8
-# of 20 took 0.47 ns, and the trunks make up the count of inversions.
-set clock_leaf_cell        sky130_fd_sc_hd__clkinv_8
+# tap drives at most clock_tap_fanout cells. The branches are inverters, and
+# the trunks make up the count of inversions. Leaves of clkinv_8 with 30 pins
+# left 1,345 flops with clock edges of up to 206 ps at tt_025C_1v80, over
+# sign-off's 150 ps, so the leaves are clkbuf_16, which is stronger and loads
+# the branches less.
+set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_fanout      30
 set clock_leaf_span        150.0
 set clock_branch_cell      sky130_fd_sc_hd__clkinv_16
