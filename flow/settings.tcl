@@ -187,13 +187,13 @@ set clock_enable_offset    8.0
 # tap drives at most clock_tap_fanout cells. The branches are inverters, and
 # the trunks make up the count of inversions. Leaves of clkinv_8 with 30 pins
 # left 1,345 flops with clock edges of up to 206 ps at tt_025C_1v80, over
-# sign-off's 150 ps, so the leaves are clkbuf_16, which is stronger and loads
-# the branches less.
+# sign-off's 150 ps. The leaves are clkbuf_16 of at most 20 pins, which is
+# stronger and loads the branches less, so a branch takes 20 leaves.
 set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_fanout      30
-set clock_leaf_span        150.0
+set clock_leaf_fanout      20
+set clock_leaf_span        120.0
 set clock_branch_cell      sky130_fd_sc_hd__clkinv_16
-set clock_branch_fanout    13
+set clock_branch_fanout    20
 set clock_branch_span      600.0
 set clock_tap_fanout       5
 
