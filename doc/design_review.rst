@@ -440,10 +440,10 @@ The findings are given in the following table.
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | No. | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
 +=====+======================================+==========+======================================+================================+
-| 8.1 | In shift mode at ff_n40C_1v95, 673   | moderate | Not fixed. Keep the repair off the   | open                           |
-|     | endpoints miss hold on the routed    |          | scan_clk net and drive the three mux |                                |
-|     | layout before the ECO stage (TNS     |          | inputs from one balanced buffer      |                                |
-|     | -229.5 ns), 82 of them between       |          | tree, so that shift mode sees the    |                                |
+| 8.1 | In shift mode at ff_n40C_1v95, 673   | moderate | Not fixed. Keep the repair off the   | repaired by the ECO stage of   |
+|     | endpoints miss hold on the routed    |          | scan_clk net and drive the three mux | the 8c74504 build (shift hold  |
+|     | layout before the ECO stage (TNS     |          | inputs from one balanced buffer      | at ff +0.160 ns), and          |
+|     | -229.5 ns), 82 of them between       |          | tree, so that shift mode sees the    | sign-off's slack check there   |
 |     | registers. The worst, -0.536 ns,     |          | skew of the trees alone. Until then  |                                |
 |     | runs from u_wr_fifo.wr_gray[3]       |          | the ECO stage must repair these      |                                |
 |     | (free_west_south_south) to the first |          | paths (finding 7.4).                 |                                |
@@ -463,11 +463,11 @@ The findings are given in the following table.
 |     | on 67 of these paths, down to -0.495 |          |                                      |                                |
 |     | ns.                                  |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 8.2 | The balance counts a stage at 0.26   | minor    | Not fixed. Count stages by the       | open                           |
-|     | ns, but one stage ahead of the       |          | nearest whole stage with the delay   |                                |
-|     | outbank_east_north tap added 0.383   |          | measured ahead of each tap, and let  |                                |
-|     | ns (2.889 to 3.272 ns mean) and      |          | the second round take a stage out of |                                |
-|     | ahead of outbank_west_north 0.364 ns |          | a tap that ends more than half a     |                                |
+| 8.2 | The balance counts a stage at 0.26   | minor    | Not fixed. Count stages by the       | open: on the tree of 0d98cd3   |
+|     | ns, but one stage ahead of the       |          | nearest whole stage with the delay   | a stage took 0.300 ns, and     |
+|     | outbank_east_north tap added 0.383   |          | measured ahead of each tap, and let  | core_clk reaches 2.798 to      |
+|     | ns (2.889 to 3.272 ns mean) and      |          | the second round take a stage out of | 3.413 ns (runs/                |
+|     | ahead of outbank_west_north 0.364 ns |          | a tap that ends more than half a     | clock_tree_4.rst)              |
 |     | (2.888 to 3.252 ns), against the     |          | stage past its target. The sign-off  |                                |
 |     | 3.188 ns target. The 29 stages took  |          | extraction must confirm the window   |                                |
 |     | 0.281 ns on average. Six large taps  |          | and the skew.                        |                                |
@@ -482,10 +482,10 @@ The findings are given in the following table.
 |     | lane0_north lie below the 2.6 ns     |          |                                      |                                |
 |     | floor of the window.                 |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 8.3 | The spacing rule of the trunk, tap   | minor    | Not fixed. Give the balance nets the | open                           |
-|     | and branch nets is not kept on every |          | clock rule, type the mux and gate    |                                |
-|     | clock net. Of the 244 nets driven by |          | output nets as clock nets, and       |                                |
-|     | trunk, tap, branch, balance and root |          | repair antennas on clock nets with   |                                |
+| 8.3 | The spacing rule of the trunk, tap   | minor    | Not fixed. Give the balance nets the | open: on the tree of 0d98cd3   |
+|     | and branch nets is not kept on every |          | clock rule, type the mux and gate    | antload92 on a clock trunk     |
+|     | clock net. Of the 244 nets driven by |          | output nets as clock nets, and       | takes a 0.723 ns edge at ss,   |
+|     | trunk, tap, branch, balance and root |          | repair antennas on clock nets with   | listed in signoff/pending      |
 |     | cells, 12 nets between balance       |          | diodes only.                         |                                |
 |     | stages and their taps carry no       |          |                                      |                                |
 |     | non-default rule. The output nets of |          |                                      |                                |

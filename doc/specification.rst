@@ -693,8 +693,8 @@ The ``core_clk`` pin feeds the clock mux, which is sized up in place to
 by location into taps of at most 700 um across and 2,000 sinks, and the free
 taps are split once the enable registers and the reset controller stand at
 the root. Below each tap inverter the sinks are gathered into leaves of
-``clkinv_8`` (at most 30 pins within 150 um) under branches of ``clkinv_16``
-(at most 13 leaves), and the tap drives at most five branches. A trunk runs
+``clkbuf_16`` (at most 20 pins within 120 um) under branches of ``clkinv_16``
+(at most 20 leaves), and the tap drives at most five branches. A trunk runs
 from a small head cell beside its gate through ``clkinv_16`` stages about 1100
 um apart, across to the nearest gap of the output bank row, up, and across to
 the centre of its tap. The head is an inverter (``clkinv_4``) where the count
@@ -722,18 +722,19 @@ global routes at ss_100C_1v60 without derate.
 =========================================== ========== ============
 Stage                                       Delay (ns) Arrival (ns)
 =========================================== ========== ============
-pin and clock mux (``mux2_8``, 9 loads)     0.51       0.51
-regional gate (``sdlclkp_4``, 4 trunks)     0.54       1.05
-head and first trunk inverter               0.55       1.60
-two trunk inverters and the tap, 2.6 mm     0.86       2.46
-branch (14 leaves) and leaf (31 flops)      0.93       3.39
+pin and clock mux (``mux2_8``, 9 loads)     0.52       0.52
+regional gate (``sdlclkp_4``, 4 trunks)     0.55       1.07
+head and three trunk inverters, 2.6 mm      1.11       2.18
+tap and branch inverters (20 leaves)        0.88       3.06
+leaf buffer (20 flops)                      0.46       3.52
 =========================================== ========== ============
 
-On the routed layout of commit f2983d2 the ``core_clk`` sinks lie at 2.710 to
-3.225 ns, a skew of 0.515 ns, with the compensation port flops at 2.930 to
-3.055 ns (``runs/clock_tree_4.rst``). The routed wires came out faster than
-their global-route estimate, so the latest sink has 0.175 ns of margin under
-the window.
+The leaves were chosen for sign-off's clock edge of 150 ps at the flops at
+tt_025C_1v80. Leaves of ``clkinv_8`` with 30 pins reached the sinks 0.14 ns
+earlier, but with edges up to 206 ps. On the route stage's database of commit
+0d98cd3 the ``core_clk`` sinks lie at 2.798 to 3.413 ns, a skew of 0.616 ns,
+so the window and the skew are missed by 13 and 16 ps in the output banks
+(``runs/clock_tree_4.rst``).
 
 8 Sizes and margins
 ===================

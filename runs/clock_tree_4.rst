@@ -112,12 +112,58 @@ The detailed route left the latest sink 0.16 ns under its global-route
 estimate, and the skew of 0.515 ns comes mostly from the spread inside the
 large taps of the output banks and the front (0.41 and 0.34 ns).
 
-4 Open
+4 Clock edges at tt
+===================
+
+Sign-off's clocks check on the clean-checkout build of commit 8c74504 (trial
+J, with the ECO) found 1,345 of 18,570 clock pins with edges over its 150 ps
+at tt_025C_1v80, up to 205.8 ps at the flops of ``clkinv_8`` leaves of 30
+pins. The same run passed slack, LVS and routing. Two more leaf designs were
+judged on global routes, each by the latest tap, the latest sink and the
+worst flop clock edge at tt_025C_1v80 on global-route parasitics (trial J
+read 0.230 ns there where sign-off read 0.206 ns). They are given in the
+following table.
+
+======= ============================================ ========== =========== ====================
+Trial   Leaves and branches                          Latest tap Latest sink Edges over 150 ps
+======= ============================================ ========== =========== ====================
+J       ``clkinv_8`` of 30 pins, branches of 13      3.188 ns   3.389 ns    9,069 (worst 0.230)
+M       ``clkbuf_16`` of 30 pins, branches of 13     3.266 ns   3.465 ns    1,168 (worst 0.209)
+N       ``clkbuf_16`` of 20 pins within 120 um,      3.324 ns   3.524 ns    8 (worst 0.161, a
+        branches of 20                                                      gate's clock pin)
+======= ============================================ ========== =========== ====================
+
+Trial M was routed (commit 39a10db) and reached 2.691 to 3.391 ns with a
+skew of 0.699 ns, and a trunk input of ``inram_west_east`` took a 0.746 ns
+edge at ss_100C_1v60. Trial N (commit 0d98cd3) was routed in the release
+run. On its route stage's database every flop's clock edge at tt_025C_1v80
+is under 0.098 ns with the kit's nominal extraction, but the clock report
+gives the following lines at ss_100C_1v60.
+
+::
+
+   core_clk       outbank       746    2.798    3.148    3.413    0.616
+   core_clk       all         17145    2.798    3.190    3.413    0.616
+   FAIL insertion: core_clk 2.798 to 3.413 ns (window 2.6 to 3.4)
+   FAIL skew: core_clk 0.616 ns (limit 0.6)
+   INFO slew: worst 0.723 ns at antload92/A
+
+The latest and the earliest sinks both lie in the output banks. The balance
+counted a padding stage at 0.26 ns where the stages of this tree took 0.300
+ns, which pushed some taps late. ``antload92`` is a load cell that the
+route stage's antenna repair hung on a clock trunk net, and its input is
+over the 0.5 ns slew limit.
+
+5 Open
 ======
 
-* These figures come from the route stage's database. The ECO and final
-  views of the same commit, and sign-off's own timing of them, are recorded
-  in the sign-off run record.
-* The latest sink stands 0.175 ns under the window's top and the skew 0.085
-  ns under its limit, so a later change to the placement can use up the
-  margin.
+* Trial N misses the window by 13 ps and the skew by 16 ps on the route
+  stage's database, and its antenna repair leaves a load cell with a 0.723
+  ns edge on a clock trunk. The fixes are antenna repair with diodes alone on
+  clock nets (design review, finding 8.3), a balance that measures the
+  padding stage of each tree (finding 8.2), and a balance on the routed
+  extraction in the ECO stage. Each needs a new route and sign-off run, which
+  did not fit in this round of work.
+* Trial J met the window with 0.175 ns to spare but failed sign-off's clock
+  edge at tt. The leaves trade delay against edge rate, and no trial met
+  both with margin.
