@@ -242,3 +242,24 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 112,534
      - 45.69%
+   * - signoff-4 (record signoff_4.rst)
+     - 8c74504
+     - sign-off after ``make signoff`` in a clean clone, stopped during DRC
+     - +0.575 (sign-off, worst clock in func), shift +13.802
+     - 0
+     - func +0.125, shift +0.155 (ff)
+     - 0 (global)
+     - 0 router, 0 antenna; LVS and routing clean, DRC not judged
+     - 112,636
+     - 45.71%
+   * - clock-trials M and N (record clock_tree_4.rst)
+     - 39a10db, 0d98cd3
+     - detailed route; M: core_clk 2.691 - 3.391 ns, skew 0.699 ns; N:
+       2.798 - 3.413 ns, skew 0.616 ns, flop edges at tt under 0.098 ns
+     - +0.379 / +5.650 / +1.783 (N, route stage)
+     - 0
+     - \-
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 111,277 (N)
+     - 45.71% (N)
