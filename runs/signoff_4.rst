@@ -57,5 +57,45 @@ the third run pass. The failing lines are given below (the full list is in
   window by 13 ps and the skew by 16 ps, and an antenna load cell on one of
   its trunks takes a 0.723 ns edge (``runs/clock_tree_4.rst``).
 
-A clean-checkout run of commit 0d98cd3 was started after these fixes, and it
-had not passed its ECO stage when this record was written.
+4 Build of commit 0d98cd3
+=========================
+
+``make signoff`` then ran in the same clone, brought to commit 0d98cd3 (and
+3c151ce, which changes ``signoff/pending`` alone), and rebuilt every stage.
+Its ECO stage ran all four rounds, because the slew of a clock pin that it
+cannot repair kept the count of misses above zero, and took 96 minutes. It
+ended with every timing check met on its own extraction (setup +0.047 ns at
+ss_100C_1v60, hold +0.129 ns at ff_n40C_1v95, shift hold +0.153 ns), no
+router or antenna violation, 113,385 cells and 45.85% utilization. The full
+sign-off command would not have ended within this round of work, so it was
+stopped, and the following were run on the final views instead.
+
+* The clock report (``slow.func`` and ``typical.func``): FAIL. ``core_clk``
+  reaches 2.809 to 3.425 ns, a skew of 0.616 ns, both set in the output
+  banks. The compensation port flops lie at 3.060 to 3.212 ns (PASS), and
+  ``pix_clk``, ``mem_clk`` and gate coverage (99.45%) pass.
+* The floorplan check on the final DEF: PASS, every floorplan and scan
+  target met.
+* The sign-off command with ``--only electrical,slack,clocks`` and, in a
+  run of its own, ``--only drc`` (so no sign-off verdict). Slack: PASS, 42
+  of 42 items, setup +0.126 ns in ``func`` and +13.741 ns in ``shift`` at
+  ss_100C_1v60, hold +0.125 ns and +0.151 ns at ff_n40C_1v95. Electrical:
+  OPEN, 17 of 19 items, 23 clock pins over the slew limit at ss_100C_1v60
+  alone (worst ``antload92/A`` 0.727 ns, then the padding and leaves of the
+  ``mem_write_south`` taps), each under the pending row. No data pin misses,
+  so the ECO's detour fix holds in sign-off. Clocks: PASS, 16 of 16 items, so every flop's clock edge at
+  tt_025C_1v80 is now within 150 ps and the port registers sit near their
+  mean arrival in both modes.
+  The DRC deck was started in a run of its own; its result is given in
+  section 5 if it ended before this record was committed.
+
+The scan flush, the four-state check and the hand-off views were not run on
+this layout.
+
+The routed layout (``runs/route.png``) shows the cause of the remaining
+clock misses and of the ECO's hardest routes. The trunks that climb through
+the middle gap of the output banks form one dense vertical bundle up the
+centre of the die, and the gap's mouth at the top of the output banks
+(about x 1,734 um, y 492 um) is where the ECO's router took longest to close
+its last violations.
+
