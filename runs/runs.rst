@@ -263,3 +263,15 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 111,277 (N)
      - 45.71% (N)
+   * - signoff-4, build of 0d98cd3 (record signoff_4.rst)
+     - 0d98cd3
+     - final views after ``make signoff`` in the clean clone; sign-off's
+       electrical, slack and clocks checks and DRC in runs of their own;
+       core_clk 2.809 - 3.425 ns, skew 0.616 ns
+     - +0.126 (sign-off, worst clock in func), shift +13.741
+     - 0
+     - func +0.125, shift +0.151 (ff)
+     - 0 (global)
+     - 0 router, 0 antenna; 23 clock pins over the slew limit
+     - 113,385
+     - 45.85%
