@@ -86,8 +86,8 @@ stopped, and the following were run on the final views instead.
   so the ECO's detour fix holds in sign-off. Clocks: PASS, 16 of 16 items, so every flop's clock edge at
   tt_025C_1v80 is now within 150 ps and the port registers sit near their
   mean arrival in both modes.
-  The DRC deck was started in a run of its own; its result is given in
-  section 5 if it ended before this record was committed.
+  The DRC deck, started in a run of its own, had not ended after 47
+  minutes and was stopped, so DRC is not judged on this layout.
 
 The scan flush, the four-state check and the hand-off views were not run on
 this layout.
