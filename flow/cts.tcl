@@ -597,6 +597,17 @@ proc trunk_points {from to climb_x inversions} {
     return [list $length [lreverse $points]]
 }
 
+# Whether the upright line at x from y0 to y1 crosses a macro (with halo).
+proc crosses_macro {x y0 y1} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 dict for {tap loads} $tap_loads {
     set driver [dict get $tap_gate $tap]
     lassign [tap_centre $tap] x y
@@ -608,8 +619,15 @@ dict for {tap loads} $tap_loads {
             set climb_x $gap
         }
     }
+    # A side clock's straight run that would cross a macro climbs through
+    # the gap as well: the router took one such trunk, to the mem_write
+    # tap below the output banks, 570 um aside to another gap (2.47 mm of
+    # wire for a 1.1 mm step), and its end missed the slew limit.
     if {[dict exists $side_muxes $driver]} {
-        set climb_x [lindex [location $driver] 0]
+        lassign [location $driver] mux_x mux_y
+        if {![crosses_macro $mux_x $mux_y $y]} {
+            set climb_x $mux_x
+        }
     }
     set inversions [dict get $tap_inversions $tap]
     lassign [trunk_points [location $driver] [list $x $y] $climb_x $inversions] length points

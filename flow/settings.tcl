@@ -188,13 +188,16 @@ set clock_enable_offset    8.0
 # the trunks make up the count of inversions. Leaves of clkinv_8 with 30 pins
 # left 1,345 flops with clock edges of up to 206 ps at tt_025C_1v80, over
 # sign-off's 150 ps. The leaves are clkbuf_16 of at most 20 pins, which is
-# stronger and loads the branches less, so a branch takes 20 leaves.
+# stronger and loads the branches less, so a branch takes 20 leaves. A
+# branch of 20 leaves over 495 by 337 um (1.64 mm of wire) missed the
+# 0.5 ns slew limit at ss_100C_1v60 on the 0d98cd3 build, so a branch
+# spans at most 400 um.
 set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_fanout      20
 set clock_leaf_span        120.0
 set clock_branch_cell      sky130_fd_sc_hd__clkinv_16
 set clock_branch_fanout    20
-set clock_branch_span      600.0
+set clock_branch_span      400.0
 set clock_tap_fanout       5
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
@@ -217,9 +220,12 @@ set clock_enable_registers {front_gate_enable$* inbank_gate_enable$* outbank_gat
 # target, at placement, and balanced to the latest tap on global routes. The
 # window and the skew are judged on nominal arrivals.
 set clock_pad_cell         sky130_fd_sc_hd__clkbuf_4
-# A clkbuf_4 stage measured 0.25 to 0.27 ns at placement and 0.25 to 0.28 ns
-# on global routes; the balance's first round counts it at this delay.
-set clock_pad_delay        0.26
+# A clkbuf_4 stage measured 0.25 to 0.27 ns at placement, and 0.30 to
+# 0.40 ns on the global routes of the 0d98cd3 build (route stage log). The
+# balance's first round counts each stage at the longest of these, so that
+# no tap passes the latest; later rounds count each tap's own.
+set clock_pad_delay        0.40
+set clock_balance_rounds   4
 set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
