@@ -110,30 +110,42 @@ foreach tap $taps {
     }
 }
 
-# Stages are counted down from an estimate of their delay, and a second
-# round measures it and pads what is left, so no tap overshoots its target.
-set stage_delay $clock_pad_delay
+# A padding stage delays its tap by 0.24 to 0.56 ns on global routes,
+# more where the trunk's end is slow, so a count taken from one mean
+# delay overshot the latest tap by up to 0.16 ns (design review 8.2).
+# The stages are counted down from the longest delay seen: in the first
+# round from clock_pad_delay, later from what each tap's own stages
+# measured, or the longest measured where a tap has none yet. No tap then
+# passes its target, and each ends less than one of its stages below it.
+set stage_delays {}
+set longest $clock_pad_delay
 set added 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     global_route -start_incremental
     set padded {}
     foreach tap $taps {
+        set name [plain_name $tap]
         set target [dict get $targets [dict get $tap_clocks $tap]]
-        set short [expr {$target - [lindex [dict get $latency [plain_name $tap]] 3]}]
-        set count [expr {int($short / $stage_delay)}]
+        set short [expr {$target - [lindex [dict get $latency $name] 3]}]
+        set delay [expr {[dict exists $stage_delays $name] ? [dict get $stage_delays $name] : $longest}]
+        set count [expr {int($short / $delay)}]
         if {$count < 1} continue
         set box [$tap getBBox]
         set x [microns [$box xMin]]
         set y [microns [expr {[$box yMax] + [dbu $row_height]}]]
         $tap setDoNotTouch 0
         for {set index 0} {$index < $count} {incr index} {
-            set name clock_balance_[string range [plain_name $tap] 10 end]_${round}_$index
-            insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [plain_name $tap]/A] \
-                -location [list $x $y] -buffer_name $name -net_name $name
+            set cell_name clock_balance_[string range $name 10 end]_${round}_$index
+            insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $name/A] \
+                -location [list $x $y] -buffer_name $cell_name -net_name $cell_name
         }
         $tap setDoNotTouch 1
-        dict set padded [plain_name $tap] $count
+        dict set padded $name $count
         incr added $count
+    }
+    if {[dict size $padded] == 0} {
+        global_route -end_incremental
+        break
     }
     detailed_placement
     foreach inst [find_instances clock_balance_*] {
@@ -144,15 +156,16 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     set before $latency
     set latency [report_region_latency balance$round $tap_pins]
-    if {[dict size $padded] == 0} break
-    set gain 0.0
     set stages 0
-    dict for {tap count} $padded {
-        set gain [expr {$gain + [lindex [dict get $latency $tap] 3] - [lindex [dict get $before $tap] 3]}]
+    dict for {name count} $padded {
+        set gain [expr {[lindex [dict get $latency $name] 3] - [lindex [dict get $before $name] 3]}]
+        set delay [expr {max(0.6 * $clock_pad_delay, $gain / $count)}]
+        dict set stage_delays $name $delay
         incr stages $count
     }
-    set stage_delay [expr {max(0.05, $gain / $stages)}]
-    puts [format "route  balance round %d added %d stages of %.3f ns" $round $stages $stage_delay]
+    set longest [tcl::mathfunc::max {*}[dict values $stage_delays]]
+    puts [format "route  balance round %d added %d stages, %.3f to %.3f ns a stage" $round $stages \
+        [tcl::mathfunc::min {*}[dict values $stage_delays]] $longest]
 }
 dict for {clock target} $targets {
     puts [format "route  %s regions padded to a mean insertion of %.3f ns" $clock $target]
