@@ -329,7 +329,7 @@ proc electrical_misses {} {
 # covers the difference between this extraction and sign-off's. Rerouted
 # nets and the new buffers' own wires move slews and slacks, so each further
 # round repairs what the detailed route left, on a fresh extraction, until
-# nothing is left or the rounds run out.
+# nothing is left, a round lessens nothing or the rounds run out.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
         read_parasitics
@@ -337,6 +337,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set electrical [electrical_misses]
         puts "eco: round [expr {$round - 1}] leaves $timing timing misses and $electrical slew or capacitance misses"
         if {$timing == 0 && $electrical == 0} break
+        # Misses that a round cannot lessen, such as slews on the clock
+        # cells kept as built, end the rounds instead of using them all up.
+        if {$round > 2 && $timing >= $last_timing && $electrical >= $last_electrical} {
+            puts "eco: round [expr {$round - 1}] lessened no miss, so the rounds end"
+            break
+        }
+        set last_timing $timing
+        set last_electrical $electrical
         start_changes
     }
     repair_design -slew_margin $eco_slew_margin
