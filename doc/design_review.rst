@@ -463,12 +463,12 @@ The findings are given in the following table.
 |     | on 67 of these paths, down to -0.495 |          |                                      |                                |
 |     | ns.                                  |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 8.2 | The balance counts a stage at 0.26   | minor    | Not fixed. Count stages by the       | open: on the tree of 0d98cd3   |
-|     | ns, but one stage ahead of the       |          | nearest whole stage with the delay   | a stage took 0.300 ns, and     |
-|     | outbank_east_north tap added 0.383   |          | measured ahead of each tap, and let  | core_clk reaches 2.798 to      |
-|     | ns (2.889 to 3.272 ns mean) and      |          | the second round take a stage out of | 3.413 ns (runs/                |
-|     | ahead of outbank_west_north 0.364 ns |          | a tap that ends more than half a     | clock_tree_4.rst)              |
-|     | (2.888 to 3.252 ns), against the     |          | stage past its target. The sign-off  |                                |
+| 8.2 | The balance counts a stage at 0.26   | minor    | Not fixed. Count stages by the       | fixed in 573d292: no tap       |
+|     | ns, but one stage ahead of the       |          | nearest whole stage with the delay   | passes its target; on the      |
+|     | outbank_east_north tap added 0.383   |          | measured ahead of each tap, and let  | route stage of the trial       |
+|     | ns (2.889 to 3.272 ns mean) and      |          | the second round take a stage out of | build, core_clk 2.774 to 3.222 |
+|     | ahead of outbank_west_north 0.364 ns |          | a tap that ends more than half a     | ns, skew 0.447 ns              |
+|     | (2.888 to 3.252 ns), against the     |          | stage past its target. The sign-off  | (runs/clock_tree_5.rst)        |
 |     | 3.188 ns target. The 29 stages took  |          | extraction must confirm the window   |                                |
 |     | 0.281 ns on average. Six large taps  |          | and the skew.                        |                                |
 |     | were left short by up to a stage     |          |                                      |                                |
@@ -482,17 +482,17 @@ The findings are given in the following table.
 |     | lane0_north lie below the 2.6 ns     |          |                                      |                                |
 |     | floor of the window.                 |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 8.3 | The spacing rule of the trunk, tap   | minor    | Not fixed. Give the balance nets the | open: on the tree of 0d98cd3   |
-|     | and branch nets is not kept on every |          | clock rule, type the mux and gate    | antload92 on a clock trunk     |
-|     | clock net. Of the 244 nets driven by |          | output nets as clock nets, and       | takes a 0.723 ns edge at ss,   |
-|     | trunk, tap, branch, balance and root |          | repair antennas on clock nets with   | listed in signoff/pending      |
-|     | cells, 12 nets between balance       |          | diodes only.                         |                                |
-|     | stages and their taps carry no       |          |                                      |                                |
-|     | non-default rule. The output nets of |          |                                      |                                |
-|     | the three clock muxes and of the     |          |                                      |                                |
-|     | regional gates are typed as signal   |          |                                      |                                |
-|     | nets, with no rule. The antenna      |          |                                      |                                |
-|     | repair after the balance hung 20     |          |                                      |                                |
+| 8.3 | The spacing rule of the trunk, tap   | minor    | Not fixed. Give the balance nets the | partly: the 0.727 ns end of    |
+|     | and branch nets is not kept on every |          | clock rule, type the mux and gate    | the mem_clk trunk came from    |
+|     | clock net. Of the 244 nets driven by |          | output nets as clock nets, and       | the router's detour, fixed in  |
+|     | trunk, tap, branch, balance and root |          | repair antennas on clock nets with   | 4861469 (trunk through the     |
+|     | cells, 12 nets between balance       |          | diodes only.                         | gap); a diode-only repair on   |
+|     | stages and their taps carry no       |          |                                      | clock nets was tried and       |
+|     | non-default rule. The output nets of |          |                                      | rejected                       |
+|     | the three clock muxes and of the     |          |                                      | (runs/clock_tree_5.rst, trial  |
+|     | regional gates are typed as signal   |          |                                      | P), so load cells stay; the    |
+|     | nets, with no rule. The antenna      |          |                                      | balance, mux and gate nets     |
+|     | repair after the balance hung 20     |          |                                      | still have no rule             |
 |     | cells with open outputs (antload76   |          |                                      |                                |
 |     | to antload95) on the last trunk net  |          |                                      |                                |
 |     | of 20 taps, one of them 767 um from  |          |                                      |                                |

@@ -694,14 +694,15 @@ by location into taps of at most 700 um across and 2,000 sinks, and the free
 taps are split once the enable registers and the reset controller stand at
 the root. Below each tap inverter the sinks are gathered into leaves of
 ``clkbuf_16`` (at most 20 pins within 120 um) under branches of ``clkinv_16``
-(at most 20 leaves), and the tap drives at most five branches. A trunk runs
-from a small head cell beside its gate through ``clkinv_16`` stages about 1100
-um apart, across to the nearest gap of the output bank row, up, and across to
-the centre of its tap. The head is an inverter (``clkinv_4``) where the count
+(at most 20 leaves within 400 um), and the tap drives at most five branches.
+A trunk runs from a small head cell beside its gate through ``clkinv_16``
+stages about 1100 um apart, across to the nearest gap of the output bank row,
+up, and across to the centre of its tap. The head is an inverter (``clkinv_4``) where the count
 of inversions down to the sinks would otherwise be odd, and a ``clkbuf_4``
 elsewhere. Trunk, tap and branch nets are routed on met3 and met4 with double
 spacing. ``pix_clk`` and ``mem_clk`` have taps of the same kind from their
-muxes.
+muxes; their trunks run straight from the mux, except where that line would
+cross a macro, and then climb through the nearest bank gap as well.
 
 The insertion window and the skew of section 7.1 are targets of the clock
 trees. They are judged on the propagated arrival at every flop and SRAM clock
@@ -712,10 +713,14 @@ clock report prints the derated arrivals beside the nominal ones, and fails
 on a nominal arrival outside a window, on skew over its limit and on gate
 coverage under 92%.
 
-Padding (``clkbuf_4``, about 0.26 ns a stage) goes ahead of each tap. At
-placement the ``core_clk`` taps are padded only up to 2.5 ns, because routing
-delays the far taps more than the near ones, and on global routes every tap
-is padded to the latest tap of its clock. The stages of the latest sink, in
+Padding (``clkbuf_4``) goes ahead of each tap. At placement the ``core_clk``
+taps are padded only up to 2.5 ns, because routing delays the far taps more
+than the near ones, and on global routes every tap is padded towards the
+latest tap of its clock. A stage there takes 0.24 to 0.56 ns, depending on
+the slew at the trunk's end, so the balance counts stages at 0.40 ns in its
+first round and at each tap's own measured stage delay afterwards, in up to
+four rounds. No tap passes its target, and each ends less than one of its own
+stages below it. The stages of the latest sink, in
 the north half of the front, are given in the following table, as measured on
 global routes at ss_100C_1v60 without derate.
 
@@ -731,10 +736,11 @@ leaf buffer (20 flops)                      0.46       3.52
 
 The leaves were chosen for sign-off's clock edge of 150 ps at the flops at
 tt_025C_1v80. Leaves of ``clkinv_8`` with 30 pins reached the sinks 0.14 ns
-earlier, but with edges up to 206 ps. On the route stage's database of commit
-0d98cd3 the ``core_clk`` sinks lie at 2.798 to 3.413 ns, a skew of 0.616 ns,
-so the window and the skew are missed by 13 and 16 ps in the output banks
-(``runs/clock_tree_4.rst``).
+earlier, but with edges up to 206 ps. With the balance counted from a single
+stage delay of 0.26 ns, the ``core_clk`` sinks of commit 0d98cd3 lay at 2.798
+to 3.413 ns on its route stage, a skew of 0.616 ns (``runs/clock_tree_4.rst``).
+With the counting above, the trial build of ``runs/clock_tree_5.rst`` reaches
+them at 2.774 to 3.222 ns, a skew of 0.447 ns.
 
 8 Sizes and margins
 ===================
