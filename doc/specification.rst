@@ -719,8 +719,9 @@ than the near ones, and on global routes every tap is padded towards the
 latest tap of its clock. A stage there takes 0.24 to 0.56 ns, depending on
 the slew at the trunk's end, so the balance counts stages at 0.40 ns in its
 first round and at each tap's own measured stage delay afterwards, in up to
-four rounds. No tap passes its target, and each ends less than one of its own
-stages below it. The stages of the latest sink, in
+four rounds. No tap passes its target, and each ends less than the stage
+delay it was counted at below it (up to 0.56 ns for a tap that got no
+stage). The stages of the latest sink, in
 the north half of the front, are given in the following table, as measured on
 global routes at ss_100C_1v60 without derate.
 
