@@ -108,4 +108,10 @@ earliest sinks lie in two read-side taps near the mux, whose sinks spread
 by 0.23 and 0.26 ns within the tap (``mem_read_west_east`` 2.366 to 2.596
 ns, ``mem_read_east_west`` 2.482 to 2.740 ns), while the other six
 ``mem_clk`` taps spread by 0.04 ns at most, apart from
-``mem_write_south_north`` (0.18 ns). The cause of that spread was not read.
+``mem_write_south_north`` (0.18 ns). Read on the route stage's database, the
+``mem_read_west_east`` tap drives four branches, one of them 440 um south of
+the tap beside the pointer synchronizers (1.67 mm of wire on the tap's net),
+and its 15 leaves drive 1 to 20 sinks each: the halving of the sinks by
+count and span leaves groups of 10 and 20 beside groups of one to three.
+Leaves of even load, or padding below the tap, would narrow it; neither was
+tried in this build.
