@@ -321,6 +321,15 @@ foreach blockage [[block] getBlockages] {
 
 set eco_detour_passes 2
 
+# In the trial build of 6b619be the setup repair of the third round
+# reached -0.342 ns on the path from u_packer.words_committed to the output
+# bank SRAMs, then took its steps back, because at the default price
+# 1% of the period was worth only 1.2% of cell area; the path stayed at
+# -1.498 ns over nine slew buffers through the middle bank gap, with 115
+# endpoints missing. The core has room (the repair reported 278% of the
+# cells' area free), so here a percent of period is worth 30% of area.
+set_opt_config -area_per_period 30
+
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
