@@ -115,7 +115,8 @@ route: $(FLOW_DIR)/route.odb
 #------------------------------------------------------------------------------
 # Timing repair on the routed design, from sign-off's parasitics where a run
 # has left them.
-ECO_INPUTS       = $(FLOW_DIR)/route.odb $(FLOW_SDC) constraints/shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
+ECO_INPUTS       = $(FLOW_DIR)/route.odb $(FLOW_SDC) constraints/shift.sdc $(FLOW_SCRIPTS) flow/eco.tcl flow/clock_trim.tcl \
+                   flow/report.tcl
 
 $(FLOW_DIR)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS),eco)

@@ -309,6 +309,42 @@ read_parasitics -allow_connection_faults
 report_stage_slack before
 report_shift_slack before
 
+#------------------------------------------------------------------------------
+# Clock trim on the routed extraction
+#------------------------------------------------------------------------------
+# A session of its own (flow/clock_trim.tcl) times the functional mode
+# alone on the routed extraction and lists the taps that get one stage;
+# here the shift mode's scan_clk arrivals would mix into the arrivals.
+set clock_trim_cell sky130_fd_sc_hd__clkbuf_16
+set trim_list [stage_file eco_trim txt]
+file delete -force $trim_list
+exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 \
+    -log [stage_file eco_trim log] [file join $flow_root flow clock_trim.tcl] > /dev/null
+if {![file exists $trim_list]} {
+    error "eco: the clock trim wrote no list; see [stage_file eco_trim log]"
+}
+set file [open $trim_list]
+set trim_taps [split [string trim [read $file]] "\n"]
+close $file
+foreach name $trim_taps {
+    if {$name eq ""} continue
+    set tap [lindex [find_instances $name] 0]
+    set box [$tap getBBox]
+    set cell_name clock_trim_[string range $name 10 end]
+    $tap setDoNotTouch 0
+    insert_buffer -buffer_cell $clock_trim_cell -load_pins [list $name/A] \
+        -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [dbu $row_height]}]]] \
+        -buffer_name $cell_name -net_name $cell_name
+    $tap setDoNotTouch 1
+    # The name given gets a number appended.
+    set added [find_instances ${cell_name}*]
+    if {[llength $added] != 1} {
+        error "eco: trim: [llength $added] cells named $cell_name*"
+    }
+    [lindex $added 0] setDoNotTouch 1
+    puts "eco: trim: [plain_name [lindex $added 0]] added ahead of $name"
+}
+
 # Buffers that repair puts into the gaps between banks share the gaps with
 # the clock trunks, and the router then took their nets up to 2.5 mm round a
 # bank. Hard blockages over the gaps keep the ECO's new cells out of them.
