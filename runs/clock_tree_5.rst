@@ -115,3 +115,31 @@ and its 15 leaves drive 1 to 20 sinks each: the halving of the sinks by
 count and span leaves groups of 10 and 20 beside groups of one to three.
 Leaves of even load, or padding below the tap, would narrow it; neither was
 tried in this build.
+
+4 ECO stage of trial Q
+======================
+
+The ECO stage of commit 6b619be ran on the route stage of trial Q (86
+minutes, all four rounds, 115,418 cells). It left setup at ss_100C_1v60 at
+-1.503 ns on 115 ``core_clk`` endpoints. The worst path runs from
+``u_packer.words_committed[0]`` (1654, 549 um) through the mouth of the
+middle bank gap and down the gap to the adder below the output banks and on
+to the ``csb1`` pin of ``u_outbank.g_bank[0]``. On the route stage it held
+two repair buffers and met setup; the ECO's slew repair put nine buffers on
+it over three rounds (2.5 ns between 4.78 and 7.07 ns). The third round's
+setup repair brought it to -0.342 ns with one endpoint left, then took its
+steps back: at the default price a percent of period was worth only 1.2% of
+cell area, although the repair reported 278% of the cells' area free.
+Commit c5eba4e sets that price to 30% in the ECO stage.
+
+The clock report on that ECO's database (ss_100C_1v60, nominal) gave
+``core_clk`` 2.792 to 3.264 ns, skew 0.472 ns, and ``mem_clk`` at most 2.891
+ns with a skew of 0.524 ns, over the 0.5 ns limit: the routing of the ECO
+moved ``mem_write_south_south`` 0.04 ns later, against the read tap beside the
+mux that starts at 2.366 ns. Commit e1859f9 lets the ECO put one
+``clkbuf_16`` ahead of each tap whose earliest sink lies within 0.05 ns of
+its clock's skew limit before the clock's latest sink, where the stage,
+counted at 0.25 ns, keeps the tap's latest sink at or below the clock's
+latest. On the route stage of trial Q that is ``mem_read_west_east`` alone
+(2.366 to 2.596 ns against 2.850 ns). Both changes are judged on the
+clean-checkout build, not on a trial of their own.
