@@ -275,3 +275,36 @@ stage did not produce the figure.
      - 0 router, 0 antenna; 23 clock pins over the slew limit
      - 113,385
      - 45.85%
+   * - clock-trials P, Q and R (record clock_tree_5.rst)
+     - 6b619be and trial settings
+     - detailed route; Q: core_clk 2.774 - 3.222 ns, skew 0.447 ns, mem_clk
+       skew 0.484 ns; P: lane 1 to 3.818 ns (diodes on a trunk); R: 9,171
+       repair buffers
+     - +0.470 / +4.926 / +1.817 (Q, route stage); P +0.392; R -0.014
+     - 0 (Q)
+     - +0.082 (Q); P -0.116; R -0.289
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 110,924 (Q), 113,928 (P), 118,382 (R)
+     - 45.84% (Q)
+   * - trial Q, ECO of 6b619be (record clock_tree_5.rst)
+     - 6b619be
+     - ECO stage, four rounds; mem_clk skew 0.524 ns after it
+     - -1.503 / -0.346 / +0.996 (ECO's extraction)
+     - -30.804 (core)
+     - +0.134
+     - \-
+     - 0 router, 0 antenna
+     - 115,418
+     - 46.14%
+   * - signoff-5 (record signoff_5.rst)
+     - e1859f9 (stages to route built at cca233d, same inputs)
+     - ECO stage, final views, sign-off command; clock report PASS:
+       core_clk 2.803 - 3.250 ns, skew 0.447 ns, mem_clk skew 0.453 ns
+     - -0.859 / +0.038 / +1.408 (ECO's extraction), shift +13.527
+     - -70.102 (core)
+     - func +0.134, shift +0.152 (ff)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 118,079
+     - 46.29%
