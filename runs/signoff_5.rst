@@ -85,10 +85,19 @@ Hold is met in both modes at every corner: at ff_n40C_1v95 by 0.130 ns in
 clock gating check passes. The clocks check passes 16 of 16 items, so the
 clock edges at the flops at tt_025C_1v80 stay under 150 ps and the port
 registers stay within their bounds. The slack row of ``signoff/pending``
-(commit dcc0a74) was pulled 55 s after the command had started, and it did
-not name the output budget, so the slack check reads FAIL.
+(commit dcc0a74) was pulled 55 s after the command had started and did not
+name the output budget; ``signoff/pending`` now lists all three misses
+(commit 5e0b8a4).
 
 Passed: lock, design, size, bench, coverage, structure, equiv, mutants
 (four survivors noted), crossings, gatesim (24 of 24), antenna, grid, macros,
-rtl, power, placement, parasitics, corners, exceptions, constrained, clocks
-and sdc.
+rtl, power, placement, parasitics, corners, exceptions, constrained, clocks,
+sdc, IR drop (0.42%, 7.51 mV at tt_025C_1v80), routing (6 of 6) and LVS (10
+of 10).
+
+The DRC deck was still running after 52 minutes when this record was
+written, so DRC, goals, the record and the verdict were not reached, and
+``runs/signoff.csv`` was not renewed. With the slack and electrical checks
+failing, the verdict cannot be SIGNOFF PASS. The hand-off step of ``make
+signoff``, which follows the command, did not run on this layout. The
+command's printed lines are in ``runs/excerpts/signoff_5.txt``.
