@@ -95,9 +95,9 @@ rtl, power, placement, parasitics, corners, exceptions, constrained, clocks,
 sdc, IR drop (0.42%, 7.51 mV at tt_025C_1v80), routing (6 of 6) and LVS (10
 of 10).
 
-The DRC deck was still running after 52 minutes when this record was
-written, so DRC, goals, the record and the verdict were not reached, and
-``runs/signoff.csv`` was not renewed. With the slack and electrical checks
-failing, the verdict cannot be SIGNOFF PASS. The hand-off step of ``make
-signoff``, which follows the command, did not run on this layout. The
-command's printed lines are in ``runs/excerpts/signoff_5.txt``.
+DRC passed (3 of 3) after 5,838 s, and goals passed (4 of 4). The verdict
+was SIGNOFF FAIL with 27 checks passed and slack and electrical failed; the
+command wrote its 17 figures to ``runs/signoff.csv`` (setup -0.444 ns, hold
++0.130 ns, 71,729 synthesized cells, 129.73 mW). The hand-off step of ``make
+signoff``, which follows the command, had not run when this record was
+written. The command's printed lines are in ``runs/excerpts/signoff_5.txt``.
