@@ -13,8 +13,7 @@
 # beside the mux came 0.524 ns before the latest after the ECO, against the
 # 0.5 ns limit. The stage is a clkbuf_16 beside the tap, which adds less
 # delay than a padding stage, since its input loads the trunk far less than
-# the tap inverter did. The walks repeat those of the route stage's
-# balance, whose script is an input of that stage alone.
+# the tap inverter did. The walks from a tap are those of report.tcl.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow report.tcl]
@@ -34,63 +33,20 @@ set trim_delay  0.25
 set trim_margin 0.05
 set skew_limits [dict create core_clk $clock_skew_limit pix_clk 0.5 mem_clk 0.5]
 
-proc clock_cell {inst} {
-    return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
-}
-
-proc tap_sinks {tap} {
-    set sinks {}
-    set work [list $tap]
-    while {[llength $work]} {
-        set next {}
-        foreach inst $work {
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach iterm [[$output getNet] getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    if {[clock_cell [$iterm getInst]]} {
-                        lappend next [$iterm getInst]
-                    } else {
-                        lappend sinks "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-                    }
-                }
-            }
-        }
-        set work $next
-    }
-    return $sinks
-}
-
-proc trunk_clock {tap} {
-    set cell $tap
-    while {[regexp {^clock_(trunk|pad|balance|tap)_} [plain_name $cell]]} {
-        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        set cell $driver
-    }
-    foreach {clock mux} $::clock_side_muxes {
-        if {[plain_name $cell] eq $mux} {
-            return $clock
-        }
-    }
-    return core_clk
-}
-
 set taps {}
 set tap_pins {}
+set tap_clocks {}
 foreach tap [find_instances clock_tap_*] {
     set sinks [tap_sinks $tap]
     if {[llength $sinks] == 0} continue
     lappend taps $tap
     dict set tap_pins [plain_name $tap] $sinks
+    dict set tap_clocks [plain_name $tap] [trunk_clock $tap]
 }
 set latency [report_region_latency trim $tap_pins]
 set latest {}
 foreach tap $taps {
-    set clock [trunk_clock $tap]
+    set clock [dict get $tap_clocks [plain_name $tap]]
     set high [lindex [dict get $latency [plain_name $tap]] 5]
     if {![dict exists $latest $clock] || [dict get $latest $clock] < $high} {
         dict set latest $clock $high
@@ -99,7 +55,7 @@ foreach tap $taps {
 set trimmed {}
 foreach tap $taps {
     set name [plain_name $tap]
-    set clock [trunk_clock $tap]
+    set clock [dict get $tap_clocks $name]
     lassign [dict get $latency $name] count early late mean low high
     set last [dict get $latest $clock]
     if {$low >= $last - [dict get $skew_limits $clock] + $trim_margin} continue

@@ -106,3 +106,55 @@ proc report_stage_area {stage} {
 proc report_stage_time {stage start} {
     puts [format "%-6s run time %d s" $stage [expr {[clock seconds] - $start}]]
 }
+
+#------------------------------------------------------------------------------
+# Clock taps
+#------------------------------------------------------------------------------
+# The walks below a tap and above it, shared by the balance on global routes
+# and the clock trim of the ECO stage.
+proc clock_cell {inst} {
+    return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
+}
+
+proc tap_sinks {tap} {
+    set sinks {}
+    set work [list $tap]
+    while {[llength $work]} {
+        set next {}
+        foreach inst $work {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach iterm [[$output getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    if {[clock_cell [$iterm getInst]]} {
+                        lappend next [$iterm getInst]
+                    } else {
+                        lappend sinks "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+        }
+        set work $next
+    }
+    return $sinks
+}
+
+# A trunk's clock is that of the cell above its head, a clock mux of the
+# side clocks or the core_clk root and gates.
+proc trunk_clock {tap} {
+    set cell $tap
+    while {[regexp {^clock_(trunk|pad|balance|tap)_} [plain_name $cell]]} {
+        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set cell $driver
+    }
+    foreach {clock mux} $::clock_side_muxes {
+        if {[plain_name $cell] eq $mux} {
+            return $clock
+        }
+    }
+    return core_clk
+}

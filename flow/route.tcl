@@ -46,53 +46,6 @@ report_stage_slack global
 # Routed clock nets carry more wire than the placement estimate, and the
 # crowded lanes more than the rest, so each tap is padded again to its
 # clock's latest tap, ahead of the tap at the end of its trunk.
-proc clock_cell {inst} {
-    return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
-}
-
-proc tap_sinks {tap} {
-    set sinks {}
-    set work [list $tap]
-    while {[llength $work]} {
-        set next {}
-        foreach inst $work {
-            foreach output [$inst getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach iterm [[$output getNet] getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    if {[clock_cell [$iterm getInst]]} {
-                        lappend next [$iterm getInst]
-                    } else {
-                        lappend sinks "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-                    }
-                }
-            }
-        }
-        set work $next
-    }
-    return $sinks
-}
-
-# A trunk's clock is that of the cell above its head, a clock mux of the
-# side clocks or the core_clk root and gates.
-proc trunk_clock {tap} {
-    set cell $tap
-    while {[regexp {^clock_(trunk|pad|balance|tap)_} [plain_name $cell]]} {
-        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        set cell $driver
-    }
-    foreach {clock mux} $::clock_side_muxes {
-        if {[plain_name $cell] eq $mux} {
-            return $clock
-        }
-    }
-    return core_clk
-}
-
 set taps [find_instances clock_tap_*]
 set tap_pins {}
 foreach tap $taps {
