@@ -41,8 +41,24 @@ set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $
 set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
 
 # The bank rows set the smallest core that can hold the bands.
-set gap [expr {ceil($bank_gap / $site_width) * $site_width}]
-set row_width [expr {4 * $sram_width + 3 * $gap}]
+proc site_round {length} {
+    return [expr {ceil($length / $::site_width) * $::site_width}]
+}
+set gaps(inbank)  [lrepeat 3 [site_round $bank_gap]]
+set gaps(outbank) [list [site_round $bank_gap] [site_round $centre_gap] [site_round $bank_gap]]
+proc row_width {row} {
+    return [expr {4 * $::sram_width + [tcl::mathop::+ {*}$::gaps($row)]}]
+}
+
+# Each row is centred on the core.
+proc bank_x {row bank} {
+    set x [expr {$::core_x0 + round(($::core_width - [row_width $row]) / 2 / $::site_width) * $::site_width}]
+    for {set index 0} {$index < $bank} {incr index} {
+        set x [expr {$x + $::sram_width + [lindex $::gaps($row) $index]}]
+    }
+    return $x
+}
+set row_width [tcl::mathfunc::max [row_width inbank] [row_width outbank]]
 set middle_height [expr {$core_height - 2 * ($channel_height + $sram_height)}]
 if {$row_width + 4 * $tap_distance > $core_width || $middle_height < $sram_height} {
     error [format "floorplan: a %.1f x %.1f um core cannot hold the bank rows" $core_width $core_height]
@@ -85,7 +101,7 @@ foreach {row pattern y} [list inbank $inbank_pattern $inbank_y outbank $outbank_
             error "floorplan: [llength $found] instances match [format $pattern $bank]"
         }
         set inst [lindex $found 0]
-        set x [expr {$row_x0 + $bank * ($sram_width + $gap)}]
+        set x [bank_x $row $bank]
         $inst setOrient $bank_orientation
         $inst setLocation [dbu $x] [dbu $y]
         $inst setPlacementStatus FIRM
@@ -113,8 +129,8 @@ if {$sram_count != [llength $banks] / 3} {
 # blockages keep the placer's logic out of them, but let buffers in.
 foreach {row y} [list inbank $inbank_y outbank $outbank_y] {
     for {set bank 0} {$bank < 3} {incr bank} {
-        set x0 [expr {$row_x0 + $bank * ($sram_width + $gap) + $sram_width}]
-        set x1 [expr {$x0 + $gap}]
+        set x0 [expr {[bank_x $row $bank] + $sram_width}]
+        set x1 [expr {[bank_x $row [expr {$bank + 1}]]}]
         set y0 [expr {$y - $mouth_depth}]
         set y1 [expr {$y + $sram_height + $mouth_depth}]
         set blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]

@@ -35,6 +35,13 @@ set tap_halo               2.0
 # channel. Each bank row holds banks 0 to 3 from west to east, mirrored (MX).
 set channel_height         60.0
 set bank_gap               60.0
+
+# The clock root, the regional gates, their enable registers and the core
+# reset sit in the south channel under the output row's centre gap, so that
+# gap carries every trunk into the middle band, the gate enables, the reset
+# copies, the scan chains and the write-back path. At 60 um the router led
+# about 80 of its nets up to 1.5 mm round a bank, and their slews failed.
+set centre_gap             150.0
 set bank_orientation       MX
 set inbank_pattern         {u_inbank.g_bank\[%d\].u_sram.u_macro}
 set outbank_pattern        {u_outbank.g_bank\[%d\].u_sram.u_macro}
