@@ -357,15 +357,6 @@ foreach blockage [[block] getBlockages] {
 
 set eco_detour_passes 2
 
-# In the trial build of 6b619be the setup repair of the third round
-# reached -0.342 ns on the path from u_packer.words_committed to the output
-# bank SRAMs, then took its steps back, because at the default price
-# 1% of the period was worth only 1.2% of cell area; the path stayed at
-# -1.498 ns over nine slew buffers through the middle bank gap, with 115
-# endpoints missing. The core has room (the repair reported 278% of the
-# cells' area free), so here a percent of period is worth 30% of area.
-set_opt_config -area_per_period 30
-
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -375,6 +366,7 @@ proc electrical_misses {} {
 # nets and the new buffers' own wires move slews and slacks, so each further
 # round repairs what the detailed route left, on a fresh extraction, until
 # nothing is left, a round lessens nothing or the rounds run out.
+puts "eco: before the rounds, [timing_misses] timing misses and [electrical_misses] slew or capacitance misses"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
         read_parasitics
@@ -394,7 +386,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     route_changes $round
 }
 foreach blockage $gap_blockages {

@@ -297,9 +297,14 @@ set eco_slew_margin        15
 set eco_route_calls        4
 set eco_rounds             4
 
-# Each reroute moves the lane decoders' paths by up to 0.1 ns, so the ECO
-# aims its setup repair above zero.
-set eco_setup_margin       0.15
+# Setup is repaired on missing paths only, and hold to a smaller margin than
+# before routing. With a setup margin of 0.15 ns and a hold margin of
+# 0.10 ns, the first round of e1859f9 rebuffered 3,854 paths that met
+# setup and added 943 hold buffers, and the routed changes left 271 misses
+# where there had been none. Its extraction read the worst path 0.4 ns
+# later than sign-off did.
+set eco_setup_margin       0.0
+set eco_hold_margin        0.05
 
 # Shift mode is timed beside the functional one. Its port registers share
 # scan_clk, so padding on the scan_clk input of a clock mux brings a domain
