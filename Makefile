@@ -5,6 +5,7 @@
 include tools/tools.mk
 include signoff/signoff.mk
 include scripts/checks.mk
+include scripts/mutant_proof.mk
 
 .DEFAULT_GOAL := place
 

@@ -12,43 +12,57 @@ Mutant survivors and their answers
 The sign-off command's bench, coverage and mutant checks were run on the RTL
 of commit bca6157 with the bench of commit 47f2a12, and again on the RTL of
 commit ff54ef5, which adds the gate enable registers and the core reset
-copies, with the bench of commit 6c11a30. Both runs drew the same mutants, and the
-command replaced the same two that its own proofs found equivalent.
-The results are given in the following table.
+copies, with the bench of commit 6c11a30. They were run a third time on the
+RTL and bench of commit 6c456c3, after the answers of sections 2 and 3 were
+tried. Every run drew the same mutants, and in the third the command replaced
+mutants 11 and 98, which its own proofs found equivalent. The results are
+given in the following table.
 
-=========================== ============ ============
-Figure                      bca6157      ff54ef5
-=========================== ============ ============
-mutants caught, all         28 of 30     29 of 30
-mutants caught, control     17 of 20     17 of 20
-lines covered               99.2%        99.2%
-branches covered            98.4%        98.4%
-twelve runs, simulation     1.56 s       1.36 s
-=========================== ============ ============
+=========================== ============ ============ ============
+Figure                      bca6157      ff54ef5      6c456c3
+=========================== ============ ============ ============
+mutants caught, all         28 of 30     29 of 30     29 of 30
+mutants caught, control     17 of 20     17 of 20     17 of 20
+lines covered               99.2%        99.2%        99.2%
+branches covered            98.4%        98.4%        98.4%
+twelve runs, simulation     1.56 s       1.36 s       1.29 s
+=========================== ============ ============ ============
+
+The command lists four survivors on 6c456c3, as follows.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1550 s
+   note: survivor 16 (all): rtl/smc_rstctl.v:56: u_pix_reset.reset_active stuck at 0 in '~reset_active', ...
+   note: survivor 99 (control): rtl/smc_outbank.v:192: 'words_committed != read_word' stuck at 1 in ...
+   note: survivor 104 (control): rtl/smc_inbank.v:192: '~header_busy' stuck at 1 in ...
+   note: survivor 109 (control): rtl/smc_front.v:514: u_front.entry_lost stuck at 0 in '~entry_lost', ...
+
+Mutants 104 and 109 are proved equivalent below, so two survivors remain.
 
 2 Survivors
 ===========
 
-The survivors of the first run and their outcome are given in the following
-table.
+The survivors and their outcome are given in the following table.
 
 ====== ================================ ===================================
 Number Mutation                         Outcome
 ====== ================================ ===================================
 5      ``u_wr_fifo.rd_bin_seen[2]``     caught by ``test=capacity``
        stuck at 0 (``smc_afifo.v``)
-16     ``u_pix_reset.reset_active``     survives, not proved
-       stuck at 0 in ``internal_rst_n``
-       (``smc_rstctl.v``)
+16     ``u_pix_reset.reset_active``     survives, changes the pixel port
+       stuck at 0 in ``internal_rst_n`` only when ``pix_clk`` is slower
+       (``smc_rstctl.v``)               than three ``core_clk`` cycles
 99     ``words_committed != read_word`` survives, changes power alone
        stuck at 1 in ``clock_request``
        (``smc_outbank.v``)
 104    ``~header_busy`` stuck at 1 in   equivalent, proved
        ``pipeline_idle``
        (``smc_inbank.v``)
-109    ``~entry_lost`` stuck at 1 in    survives, proof undecided
-       the packet buffer write
-       (``smc_front.v``)
+109    ``~entry_lost`` stuck at 1 in    equivalent, proved by a model
+       the packet buffer write          check of the buffer's write
+       (``smc_front.v``)                control; the equivalence checker
+                                        gave no answer
 ====== ================================ ===================================
 
 Mutant 5 halves the write FIFO's room on alternate passes of the read
@@ -63,23 +77,98 @@ Mutant 104 drops a term that the other two already cover, because
 mutated ``smc_inbank``, synthesized, equal to the original RTL from a reset
 of two clock cycles, with registers matched freely and the SRAMs compared at
 their pins. The proof took 315 s and its certificate was checked. The
-module is unchanged in ff54ef5.
+module is unchanged in ff54ef5 and 6c456c3.
+
+Mutant 109 also writes the word that follows a lost packet word into the
+packet buffer, at the slot of the cut packet's next word. The buffer is read
+only by the staged-register writes of a checked packet, one slot a cycle
+from slot 0. A packet that is applied has written each of its slots before
+its check word, and the packet received while another is applied writes its
+slot k at least one cycle after that slot is read, so the stray word is never
+read. The equivalence checker was run again on ``smc_front`` with a budget
+of 3,600 s on two threads, and again gave no answer. Its search for a
+relation between the registers of the two designs used up its share of the
+budget at 2,743 s without finding one, and it reported the stray slot bits
+as points that differ when registers are paired by name.
+
+The buffer's write control was then checked alone, and the make target
+``prove-mutant`` repeats that check. It builds a copy of ``smc_front`` (four
+lanes, the top's value) with the mutant and one flag for each buffer slot,
+set by a write that only the mutant makes and cleared by a write that both
+make, with the property that no flagged slot is read while a packet is
+applied. Both buffers start equal, so a slot without its flag holds the same
+word in both designs, and the property therefore makes the mutant equal to
+the design at every output. The model check runs from a start of zeros with
+every input free, ``rst_n`` included, so it covers every state reached after
+a reset. The target passes only on a proof, and a counterexample, an
+undecided result or a time-out (300 s by default) fails it. The target
+``test-prove-mutant`` runs the same check on a planted fault, a flag set on
+the last data slot by the check word, and passes only when the check finds a
+counterexample. On the RTL of 6c456c3 the two targets gave the following
+lines.
+
+.. code-block:: text
+
+   mutant_proof: PASS m109: property proved in 10 s, invariant of 438 clauses over 461 flops
+   mutant_proof: FAIL planted: counterexample in frame 3, after 0 s
+   test-prove-mutant: the check fails on the planted fault
+
+Frame 3 is the first in which a packet can be applied. A first run of the
+check, made before the targets were written, also took 10 s and found an
+invariant of 492 clauses.
+
+A model check of the two whole ``smc_front`` copies against each other was
+stopped after about 20 minutes without an answer, and so was a check that
+compared the buffer contents in place of the flags.
 
 3 Open
 ======
 
-Mutant 109 writes a lost packet word into the packet buffer. The packet is
-cut by that word, which is then read as a header, and every packet that is
-later applied writes each of its buffer words before its check word, so the
-stray word is never applied. The equivalence checker found no difference in
-``smc_front`` but gave no answer within its 723 s budget.
-
 Mutant 16 leaves the pixel domain's internal reset inactive. The pixel FIFO's
-own request already holds its write half and clears its pointers, and the
-port register is blocked by the request, so no port change is expected.
-Mutant 99 keeps the output banks' gate open in every cycle, so it changes
-power and no port. Both change a module output, so a proof of the module
-alone cannot hold, and a proof of the whole block was not run. A test of
-either would have to watch a gate or an internal reset inside the design,
-which the bench does not do, because its runs must also pass on the flat
-netlists.
+own request holds its write half and clears its pointers at the first
+``pix_clk`` edge, and the port register is blocked by the request. The
+design's internal reset holds the write half's handshake flops for one more
+``pix_clk`` cycle after the request falls, so the mutant's hold ends one edge
+earlier. At the specified clocks the port's blocking ends at the same edge as
+the mutant's hold, because the core half's acknowledge falls within three
+``core_clk`` cycles (40.0 ns) of the request's fall, before the second
+``pix_clk`` edge (42.7 ns), which samples it, so the blocking ends at the
+third edge. With ``pix_clk`` slower than three ``core_clk`` cycles the first
+edge samples it, and the mutant's pixel port then takes its first word one
+cycle before the design's. Both timings meet the rule of the specification
+(section 7.3) that the port opens once every acknowledge has fallen, so no
+test of the specification can catch the mutant, and a proof with free clock
+ratios cannot hold. A simulation of four pixel resets on the RTL of 6c456c3,
+at each ``pix_clk`` period, gave the following times from the reset's rise to
+the first word taken into the pixel FIFO.
+
+=============== =================== ===================
+``pix_clk``     Design              Mutant 16
+=============== =================== ===================
+21.367 ns       129.9 to 142.0 ns   129.9 to 142.0 ns
+30.0 ns         182.8 to 206.6 ns   182.8 to 206.6 ns
+45.0 ns         274.1 to 309.8 ns   229.1 to 264.8 ns
+60.0 ns         392.3 to 410.9 ns   332.3 to 350.9 ns
+=============== =================== ===================
+
+Mutant 99 keeps the output banks' gate open in every cycle. It changes no
+port, because the extra edges reach the output banks only while they are
+idle and hold their state, so only a check of the gate can catch it. A bench
+check was tried in which a probe, bound to the kit's gate cell, counted the
+edges of each regional gate and required every gate to stay closed in the
+last 1 us of the 3 us that follow a case's last beat. It passed all twelve
+runs on the design, failed the eight case runs on the mutant (75 edges of
+the ``outbank`` gate in 1 us), and in the command's mutant check the mutant
+was caught by ``test=clamp``, with 18 of 20 control mutants caught. The
+command's design check refuses such a bench, so the check was withdrawn.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 3 s
+   fail bench/inside: 1 places where the bench reaches inside the design:
+   tb/lifou_smc_tb.sv:66 bind sky130_fd_sc_hd__sdlclkp_4
+
+A proof at the block's ports was not run for mutant 99. It would compare the
+output banks' SRAMs at their pins, where the clock pins see the extra edges.
+Mutants 16 and 99 therefore stay survivors, and the command's bars are met
+with them.
