@@ -131,16 +131,33 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 eco: $(FLOW_DIR)/eco.odb
 
 #------------------------------------------------------------------------------
+# Clock reroute
+#------------------------------------------------------------------------------
+REROUTE_INPUTS   = $(FLOW_DIR)/eco.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/reroute.tcl flow/report.tcl
+
+$(FLOW_DIR)/reroute.sum: $(REROUTE_INPUTS) FORCE
+	$(call content_stamp,$(REROUTE_INPUTS),reroute)
+
+$(FLOW_DIR)/reroute.odb: $(FLOW_DIR)/reroute.sum
+	rm -f $@
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_DIR)/reroute.log flow/reroute.tcl > /dev/null \
+	    || { grep '^reroute' $(FLOW_DIR)/reroute.log; tail -5 $(FLOW_DIR)/reroute.log; exit 1; }
+	@grep '^reroute' $(FLOW_DIR)/reroute.log
+
+reroute: $(FLOW_DIR)/reroute.odb
+
+#------------------------------------------------------------------------------
 # Final views
 #------------------------------------------------------------------------------
-# The final views start from the ECO stage, which also repairs hold, port
-# skew and slew in the shift mode that routing does not time.
-FINAL_FROM       = eco
+# The final views start from the clock reroute after the ECO stage, which
+# also repairs hold, port skew and slew in the shift mode that routing does
+# not time.
+FINAL_FROM       = reroute
 FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/finish.tcl flow/report.tcl
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(FINAL_INPUTS) FORCE
 	@test -f $(FLOW_DIR)/route.misses || { echo "final: $(FLOW_DIR)/route.misses is missing"; exit 1; }
-	$(if $(filter eco,$(FINAL_FROM)),$(MAKE) eco)
+	$(if $(filter-out route,$(FINAL_FROM)),$(MAKE) $(FINAL_FROM))
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_FROM).odb $(FINAL_INPUTS),final $(FINAL_FROM))
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sum
@@ -228,5 +245,5 @@ ci:
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(SYNTH_DIR)
 
-.PHONY: ci floorplan place cts route eco final gds ci-flow check-floorplan test-check-floorplan picture \
+.PHONY: ci floorplan place cts route eco reroute final gds ci-flow check-floorplan test-check-floorplan picture \
         route-picture clean
