@@ -522,3 +522,28 @@ spans 0.224 ns and ``mem_clk`` 0.283 ns.
 Setup in ``shift`` keeps 13.99 ns at ss_100C_1v60. The extraction with the
 kit's rules of the sign-off corners, the ECO stage on this layout and the
 spacing of the routed clock wires were not checked.
+
+9 Finding of the sixth layout run
+=================================
+
+The sixth sign-off run (``runs/signoff_6.rst``) found one more fault in the
+plan's floorplan, given in the following table.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Finding                              | Severity | Fix                                  | Covered by                     |
++=====+======================================+==========+======================================+================================+
+| 9.1 | The plan gives 60 um between the     | major    | The output row's centre gap is 150   | fixed in d83384f: the worst    |
+|     | SRAMs, but the clock root, the       |          | um wide, and each bank row is        | detour fell from 1,736 um to   |
+|     | regional gates, their enable         |          | centred on its own. The other gaps   | 769 um, and the ECO of f4d7caa |
+|     | registers and the core reset sit in  |          | stay at 60 um.                       | met every slew, setup and hold |
+|     | the south channel under the output   |          |                                      | check in three rounds          |
+|     | row's centre gap, so every trunk     |          |                                      | (runs/signoff_6.rst)           |
+|     | into the middle band, the gate       |          |                                      |                                |
+|     | enables, the reset copies, the scan  |          |                                      |                                |
+|     | chains and the write-back path cross |          |                                      |                                |
+|     | it. On the route of e1859f9 the      |          |                                      |                                |
+|     | router led 80 nets up to 1.7 mm      |          |                                      |                                |
+|     | round a bank, and 168 pins missed    |          |                                      |                                |
+|     | the slew limit at the kit's slow     |          |                                      |                                |
+|     | extraction.                          |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+

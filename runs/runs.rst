@@ -308,3 +308,26 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 118,079
      - 46.29%
+   * - trial S, ECO of f4d7caa on the route of e1859f9 (record
+       signoff_6.rst)
+     - f4d7caa ECO settings, e1859f9 route
+     - ECO stage, four rounds
+     - -0.127 / +0.882 / +1.620 (ECO's extraction)
+     - -0.227 (core)
+     - +0.123
+     - \-
+     - 0 router, 0 antenna; 2 slew pins at 0.51 ns
+     - 112,528
+     - 45.97%
+   * - signoff-6 (record signoff_6.rst)
+     - f4d7caa (sign-off command at 9c0635c)
+     - ECO stage in three rounds, final views, sign-off command; clock
+       report PASS: core_clk 2.616 - 3.154 ns, skew 0.538 ns, mem_clk skew
+       0.467 ns
+     - +0.203 / +4.298 / +0.556 (ECO's extraction), shift +13.529
+     - 0
+     - func +0.099, shift +0.116 (ff)
+     - 0 (global)
+     - 0 router, 0 antenna, 0 slew or capacitance misses
+     - 118,367
+     - 45.99%
