@@ -1,5 +1,5 @@
 #==============================================================================
-# reroute.tcl  Slow clock nets routed again on wide tracks
+# reroute.tcl  Slow clock trunk nets shortened and routed again
 #==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -55,34 +55,77 @@ proc lower_length {net} {
 # is about six times that of met4. In the sixth sign-off run a 1.2 mm trunk
 # net with 647 um on met2 gave its inverter 0.524 ns of slew at sign-off
 # against 0.492 ns on this extraction, while its twin on met4 stayed within
-# the limit. Routing it again first kept the met2 run. Clock nets above the
-# target get tracks of twice the width and spacing on met2 to met4 instead,
-# which took that net to 0.412 ns. A tap net at 0.477 ns passed sign-off,
-# and on wide tracks it led a data net in lane 1 round it from 0.350 to
-# 0.504 ns, so the target lies between the two.
-set clock_slew_target 0.48
-set wide_rule clock_wide
+# the limit. Routing it again first kept the met2 run, and tracks of twice
+# the width and spacing read 0.457 ns here but 0.583 ns at sign-off. The
+# load inverter of such a trunk net is moved towards its driver instead,
+# which shortens the slow net and lengthens the next one, on met4.
+set clock_slew_target 0.45
+set clock_move_distance 150.0
 read_parasitics
-set nets {}
+set moved {}
 foreach net [[block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
     set slew [load_slew $net]
-    if {$slew > $clock_slew_target} {
-        lappend nets $net
-        puts [format "reroute: %s, %.3f ns at its loads, %.0f um on met1 and met2" \
-            [$net getName] $slew [lower_length $net]]
+    if {$slew <= $clock_slew_target || ![string match clock_trunk_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads [$iterm getInst]
+        }
     }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    lappend moved [list [lindex $loads 0] $driver]
+    puts [format "reroute: %s, %.3f ns at its load, %.0f um on met1 and met2" \
+        [$net getName] $slew [lower_length $net]]
 }
 
 #------------------------------------------------------------------------------
-# Route
+# Move and route
 #------------------------------------------------------------------------------
-if {[llength $nets] > 0} {
-    create_ndr -name $wide_rule -width {met2:met4 *2} -spacing {met2:met4 *2}
+set nets {}
+if {[llength $moved] > 0} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     global_route -start_incremental
+    foreach pair $moved {
+        lassign $pair load driver
+        lassign [$load getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+        set step [expr {min([dbu $clock_move_distance], $distance / 2.0) / $distance}]
+        $load setDoNotTouch 0
+        $load setPlacementStatus PLACED
+        $load setLocation [expr {round($x + $step * ($driver_x - $x))}] [expr {round($y + $step * ($driver_y - $y))}]
+        foreach iterm [$load getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    detailed_placement
+    foreach pair $moved {
+        set load [lindex $pair 0]
+        $load setPlacementStatus FIRM
+        $load setDoNotTouch 1
+        lassign [$load getLocation] x y
+        puts [format "reroute: %s moved to %.1f %.1f" [$load getName] [microns $x] [microns $y]]
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     foreach net $nets {
-        assign_ndr -ndr $wide_rule -net [$net getName]
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     global_route -end_incremental
     detailed_route -output_drc [stage_file reroute_drc rpt] -verbose 1 \
@@ -115,7 +158,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$electrical > 0} {
     error "reroute: $electrical pins over the slew or capacitance limit after the reroute"
 }
-puts "reroute  [llength $nets] clock nets over $clock_slew_target ns routed again on $wide_rule"
+puts "reroute  [llength $moved] trunk inverters over $clock_slew_target ns moved, [llength $nets] nets routed again"
 puts "reroute  router violations $router_violations, antenna violations $antennas"
 report_stage_area reroute
 report_stage_time reroute $stage_start
