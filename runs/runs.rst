@@ -320,14 +320,25 @@ stage did not produce the figure.
      - 112,528
      - 45.97%
    * - signoff-6 (record signoff_6.rst)
-     - f4d7caa (sign-off command at 9c0635c)
-     - ECO stage in three rounds, final views, sign-off command; clock
-       report PASS: core_clk 2.616 - 3.154 ns, skew 0.538 ns, mem_clk skew
-       0.467 ns
+     - f4d7caa, then 5ad1872 (reroute)
+     - ECO stage in three rounds, reroute, final views, sign-off command
+       (electrical fails on one clock pin, 0.583 ns); clock report PASS:
+       core_clk 2.619 - 3.154 ns, skew 0.535 ns, mem_clk skew 0.471 ns
      - +0.203 / +4.298 / +0.556 (ECO's extraction), shift +13.529
      - 0
      - func +0.099, shift +0.116 (ff)
      - 0 (global)
      - 0 router, 0 antenna, 0 slew or capacitance misses
+     - 118,367
+     - 45.99%
+   * - reroute by a moved inverter (record signoff_6.rst)
+     - 8d099f8, build of signoff-6
+     - reroute stage and final views; sign-off's electrical (19 of 19) and
+       slack (42 of 42) checks alone
+     - +0.397 (sign-off, worst clock in func)
+     - 0
+     - +0.096 (sign-off)
+     - \-
+     - 0 router, 0 antenna
      - 118,367
      - 45.99%

@@ -172,3 +172,73 @@ with a target of 0.45 ns also took the ``lane1_south`` tap net (0.477 ns,
 within the limit at sign-off), and its wide tracks led a data net in lane 1
 round them, from 0.350 to 0.504 ns, so the target was set between the two.
 The stage fails if any pin is then over the slew or capacitance limit.
+
+The reroute stage of the clean clone (brought to 5ad1872) took the trunk net
+from 0.492 to 0.457 ns at its load on the flow's extraction, in 575 s, with
+no router or antenna violation and no pin over the slew or capacitance
+limit. The final views then had 118,368 cells at 45.99%.
+
+7 Second and third sign-off commands
+====================================
+
+``make signoff`` was started again with ``--release --record``. The command
+refused the pair at once, because a release run compares its figures with
+the record, which must be written in a run of its own::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The own checks that followed it ran on the rerouted final views and all
+passed: the clock report, the scan flush, the four-state check, the
+floorplan check and the hand-off views with the Liberty check of each
+corner (552 arcs, worst difference -0.006 ns at ss_100C_1v60). The clock
+report gives ``core_clk`` 2.619 to 3.154 ns with a skew of 0.535 ns,
+``mem_clk`` at most 2.830 ns with a skew of 0.471 ns, and a worst clock pin
+slew of 0.478 ns, at ``clock_branch1_lane1_south_0/A``. ``make signoff`` was
+then run a third time with ``--record -j 14``.
+
+8 Third sign-off command and the moved inverter
+===============================================
+
+The third command on the rerouted final views of 5ad1872 ended in SIGNOFF
+FAIL with 28 checks passed. Electrical failed on the same pin alone::
+
+   FAIL  electrical   17 of 19 items passed, 1554 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst clock_trunk_inram_west_east_1/A 0.5831 ns (at most 0.5)
+   PASS  slack        42 of 42 items passed, 1561 s
+   PASS  ir           2 of 2 items passed, 1592 s
+   PASS  clocks       16 of 16 items passed, 1970 s
+   PASS  routing      6 of 6 items passed, 2639 s
+   PASS  lvs          10 of 10 items passed, 2660 s
+   PASS  drc          3 of 3 items passed, 5320 s
+   SIGNOFF FAIL lifou_smc (not signed off): 28 passed; failed: electrical
+
+Setup holds +0.397 ns and hold +0.096 ns. The IR drop is 0.43% (7.81 mV) on
+VGND and 0.42% (7.62 mV) on VPWR at tt_025C_1v80, with the corrected feed
+points, and the power 129.19 mW. The command wrote its 17 figures to
+``runs/signoff.csv``. The own checks that ``make signoff`` runs after it
+(clock report, scan flush, four-state check, floorplan check and hand-off
+views) all passed again.
+
+The wide tracks read 0.457 ns on the flow's extraction and 0.583 ns at
+sign-off, so widening is the wrong fix for this net. The cause of the gap
+between the two readings was not found. With sign-off's via resistances
+(mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm a cut) the flow's
+extraction still read 0.448 ns.
+
+The reroute stage now moves the load inverter of a trunk net over 0.45 ns
+150 um towards its driver, legalizes it and routes its two nets again first
+(commit 8d099f8). In a fresh clone of 8d099f8, given the build folder of
+the sixth run, only the reroute stage and the final views were made again.
+The inverter moved to (1,750.8, 1,096.2) um (118,367 cells, 45.99%), its input net read 0.420 ns and
+its output net 0.269 ns on the flow's extraction, and the stage left no
+router, antenna, slew or capacitance violation. The sign-off command's
+electrical and slack checks alone on those views gave::
+
+   PASS  electrical   19 of 19 items passed, 1168 s
+   PASS  slack        42 of 42 items passed, 1170 s
+   figures: period_ns=13.333 setup_slack_ns=0.39662 hold_slack_ns=0.095695
+
+A full ``make signoff`` of 8d099f8 was not run in this session, so that
+layout is not signed off, and its clock report, DRC, LVS and the other
+checks were not run on it. ``signoff/pending`` lists the slew miss of
+5ad1872 with this state.
