@@ -18,28 +18,63 @@ memory streams. What is seen at the ports and in the registers is given in
 *Lifou-SMC interface datasheet*, and the codec itself in *Lifou-SMC stress map
 codec: specification*.
 
-The figures in these notes come from the development layout, which
-``make signoff`` built from a clean clone of commit 3f1fc87 (RTL frozen at
-commit bca6157), and which is recorded in ``runs/signoff_3.rst``. They will be
-replaced by those of the release layout. The main figures are given in the
-following table.
+The SRAMs stand in two rows of four. The input banks sit under the north
+channel with their read ports facing the middle band, and the output banks sit
+over the south channel with their write ports facing it. Each row holds banks
+0 to 3 from west to east, mirrored (MX), and is centred on the core on its own.
+The banks are 60 um apart, except at the middle of the output row, where the
+gap is 150 um wide, and each gap is rounded up to whole sites. The clock root,
+the regional gates, their enable registers and the core reset controller sit
+in the south channel under that gap, and every clock trunk into the middle
+band, the gate enables, the reset copies, the scan chains and the write-back
+path pass through it. The rows are given in the following table, as the
+floorplan check found them on the final views.
 
-======================== ============================= ===============================
-Figure                   Plan                          Development layout
-======================== ============================= ===============================
-synthesized cells        at most 76,000                71,913
-cells after routing                                    123,009
-die                                                    3,467.94 x 2,320.16 um
-utilization              46%, cells, taps and SRAMs    47.46% after routing
-setup WNS, ss_100C_1v60  not negative                  -0.057 / +5.688 / +0.053 ns
+========= ============== ==========================================================
+Row       Top edge (um)  Gaps between banks, x (um)
+========= ============== ==========================================================
+input     y 2,284.70     989.0 to 1,049.3, 1,732.4 to 1,792.6, 2,475.7 to 2,536.0
+output    y 490.70       943.9 to 1,004.2, 1,687.3 to 1,837.7, 2,520.8 to 2,581.1
+========= ============== ==========================================================
+
+The figures in these notes come from the final views of commit 5ad1872,
+after its clock reroute stage (section 5.2), which ``make signoff`` built in a
+clean clone for the sixth sign-off run (``runs/signoff_6.rst``). The other
+layout scripts are those of commit f4d7caa, and the RTL is frozen at commit
+8686162. The main figures are given in the following table.
+
+======================== ============================= ============================================
+Figure                   Plan                          Sixth run, final views
+======================== ============================= ============================================
+synthesized cells        at most 76,000                71,729 (sign-off's count)
+cells                                                  118,368, without fill, decap, taps and SRAMs
+cell area                                              1,391,432 um2, the same cells
+die                                                    3,524.98 x 2,358.24 um
+core                     3:2                           3,504.74 x 2,336.48 um
+utilization              46%, cells, taps and SRAMs    45.99%
+setup WNS, ss_100C_1v60  not negative                  +0.203 / +5.575 / +0.648 ns
                                                        (core, pix, mem)
-hold WNS, ff_n40C_1v95   not negative                  +0.146 / +0.176 ns (core, mem)
-power, tt_025C_1v80      from the workload activity    128.6 mW
-======================== ============================= ===============================
+hold WNS, ff_n40C_1v95   not negative                  +0.127 / +0.099 / +0.116 ns
+                                                       (core, pix, mem)
+setup and hold, shift    not negative                  +13.529 ns at ss, +0.116 ns at ff
+power, tt_025C_1v80      from the workload activity    129.19 mW (sign-off)
+======================== ============================= ============================================
 
-The setup miss in ``core_clk`` is the clock gating check of two regional gates,
-whose enable comes from the core reset controller's flop. The layout is not
-signed off.
+The cell count and the cell area are those of the final views, which add
+only fill cells to the database of the reroute stage. The ``func`` setup and
+hold figures are those of the reroute stage on its own extraction. That stage
+does not time ``shift`` mode, so the ``shift`` figures are those of the ECO
+stage, which precedes it. The core sits 10.12 um inside the west and east
+edges of the die and 10.88 um inside the south and north edges, which is the
+10 um margin rounded up to whole sites and rows. The utilization is that of
+the floorplan check on the final layout.
+
+The layout is not signed off. The sign-off command on these views ended in
+SIGNOFF FAIL with 28 checks passed, among them slack (setup +0.397 ns, hold
++0.096 ns), DRC, LVS, routing, IR drop and clocks. Its electrical check found
+one clock pin over the 0.5 ns slew limit (``clock_trunk_inram_west_east_1/A``
+at 0.583 ns, section 5.2). The synthesized cell count, the IR drop and the
+power come from that run (``runs/signoff_6.rst``).
 
 2 Hand-off views
 ================
@@ -75,7 +110,7 @@ lines, because a driving cell would be counted into every arc. The SDC views
 keep the block's driving cells, which name no library.
 
 The LEF gives the 317 signal pins, one obstruction over the die on each of
-li1, met1, met2, met3 and met4, and the 83 ``VPWR`` and 83 ``VGND`` met5
+li1, met1, met2, met3 and met4, and the 85 ``VPWR`` and 84 ``VGND`` met5
 straps as supply pins. met5 carries no obstruction, so the chip grid can
 connect to the strap ends.
 
@@ -102,66 +137,67 @@ that ignores clock latency.
 The tolerance of 20 ps is about three times the largest difference measured,
 which comes from interpolating the 15 fF output load between the model's
 table points. It is below the 50 ps hold uncertainty of every clock. The
-results on the development layout are given in the following table.
+results on these views are given in the following table.
 
 ============== ============== ========== ===================================
 Corner         Arcs compared  Misses     Worst difference (model - full)
 ============== ============== ========== ===================================
-ss_100C_1v60   552            0          -0.007 ns, ``mwr_data[58]``, late
-tt_025C_1v80   552            0          -0.005 ns, ``comp_data[53]``, late
-ff_n40C_1v95   552            0          -0.002 ns, ``mwr_data[22]``, late
+ss_100C_1v60   552            0          -0.006 ns, ``mwr_data[40]``, early
+tt_025C_1v80   552            0          -0.005 ns, ``mwr_data[29]``, late
+ff_n40C_1v95   552            0          -0.002 ns, ``mwr_data[29]``, late
 ============== ============== ========== ===================================
 
 ``make test-liberty-check``, run after ``make handoff``, times the
 ff_n40C_1v95 model against the ss_100C_1v60 block and requires the check to
-fail. On the development layout 536 of the 552 arcs missed, by up to
-6.735 ns.
+fail. It is not part of ``make signoff``, and no result of it on these views
+is given here.
 
 3 Pins
 ======
 
 The pins of each interface stand on one edge, as given in the following table.
 
-============== ===================================================================
-Edge           Pins
-============== ===================================================================
-west           ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sof``,
-               ``pix_cfg``, ``pix_data``
-north, west    ``mem_clk``, ``mrd_valid``, ``mrd_data``, ``mrd_first``,
-half           ``mrd_last``, ``mrd_ready``
-north, east    ``mem_rst_n``, ``mwr_valid``, ``mwr_data``, ``mwr_first``,
-half           ``mwr_last``, ``mwr_abort``, ``mwr_ready``
-east           ``comp_valid``, ``comp_data``, ``comp_sof``, ``comp_ready``,
-               ``stat_irq``, ``stat_flags``
-south          ``core_clk`` at the middle of the edge, ``core_rst_n``,
-               ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
-               ``scan_out``
-============== ===================================================================
+================ =================================================================
+Edge             Pins
+================ =================================================================
+west             ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sof``,
+                 ``pix_cfg``, ``pix_data``
+north, west half ``mrd_valid``, ``mrd_data``, ``mrd_first``, ``mrd_last``,
+                 ``mrd_ready``
+north, middle    ``mem_rst_n``, ``mem_clk``
+north, east half ``mwr_valid``, ``mwr_data``, ``mwr_first``, ``mwr_last``,
+                 ``mwr_abort``, ``mwr_ready``
+east             ``comp_valid``, ``comp_data``, ``comp_sof``, ``comp_ready``,
+                 ``stat_irq``, ``stat_flags``
+south            ``core_clk`` at the middle of the edge, ``core_rst_n``,
+                 ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+                 ``scan_out``
+================ =================================================================
 
-The layers and positions of the signal pins in the development layout are
-given in the following table. Positions are pin centres along the edge, as x
-from the west edge or y from the south edge, and the LEF is the reference for
-them.
+The layers and positions of the signal pins are given in the following table.
+Positions are pin centres along the edge, as x from the west edge or y from
+the south edge, and the LEF is the reference for them.
 
 ======= ====== ===== ======================================== =======================
 Edge    Layer  Pins  Group                                    Position (um)
 ======= ====== ===== ======================================== =======================
-west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,157.70 to 1,394.34
-north   met2   68    memory read                              x 1,177.83 to 1,629.55
-north   met2   1     ``mem_clk``                              x 1,665.43
-north   met2   1     ``mem_rst_n``                            x 1,802.51
-north   met2   69    memory write                             x 1,838.39 to 1,940.51
-east    met3   67    compensation                             y 1,212.10 to 1,372.58
-east    met3   9     status                                   y 1,671.78 to 1,682.66
-south   met2   16    ``scan_in``                              x 693.91 to 1,455.67
-south   met2   4     ``scan_en``, ``scan_clk``,               x 1,526.51 to 1,599.19
-                     ``scan_mode``, ``core_rst_n``
-south   met2   1     ``core_clk``                             x 1,734.43
-south   met2   16    ``scan_out``                             x 2,015.03 to 2,030.67
+west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,258.34 to 1,515.38
+north   met2   68    memory read                              x 1,237.63 to 1,656.23
+north   met2   1     ``mem_rst_n``                            x 1,692.11
+north   met2   1     ``mem_clk``                              x 1,832.87
+north   met2   69    memory write                             x 1,868.75 to 1,931.31
+east    met3   67    compensation                             y 1,420.18 to 1,586.10
+east    met3   9     status                                   y 1,698.98 to 1,709.86
+south   met2   16    ``scan_in``                              x 705.87 to 1,479.59
+south   met2   4     ``scan_clk``, ``scan_en``,               x 1,551.35 to 1,691.19
+                     ``core_rst_n``, ``scan_mode``
+south   met2   1     ``core_clk``                             x 1,762.95
+south   met2   16    ``scan_out``                             x 2,046.31 to 2,063.79
 ======= ====== ===== ======================================== =======================
 
-``core_clk`` lies 0.46 um east of the middle of the die (x = 1,733.97 um).
-``mem_clk`` and ``mem_rst_n`` sit between the read and write streams.
+``core_clk`` lies 0.46 um east of the middle of the die (x = 1,762.49 um),
+south of the middle gaps of both bank rows. ``mem_rst_n`` and ``mem_clk`` sit
+between the read and write streams.
 
 Every input is budgeted with a ``sky130_fd_sc_hd__buf_2`` driver and every
 output with a 15 fF load. The port budgets are given in the interface
@@ -176,33 +212,38 @@ met4 vertical straps and met5 horizontal straps, and the met5 straps cross
 the SRAMs to their met4 pins. The grid is given in the following table.
 Pitches are between straps of one net.
 
-==================== =========== ========== ======================================
+==================== =========== ========== ==========================================
 Layer                Pitch (um)  Width (um) Use
-==================== =========== ========== ======================================
-met5                 27.6        1.6        83 straps a net, supply pins of the LEF
+==================== =========== ========== ==========================================
+met5                 27.6        1.6        85 ``VPWR`` and 84 ``VGND`` straps, supply
+                                            pins of the LEF
 met4                 55.2        1.6        vertical straps, inside the block
 met1                 one row     0.48       cell rails
-==================== =========== ========== ======================================
+==================== =========== ========== ==========================================
 
 Each met5 strap runs the full width of the die, the supply straps from
-y = 24.68 um and each ground strap 13.8 um above a supply strap. The chip grid
-must feed both ends of every strap, at x = 0 and x = 3,467.94 um, which makes
-166 feed points a net. These points are the sources of the block's IR
-analysis.
+y = 24.68 um to y = 2,343.08 um and each ground strap 13.8 um above a supply
+strap. The chip grid must feed both ends of every strap, at x = 0.800 um and
+x = 3,524.180 um, the centres of the strap's pin shapes at the west and east
+edges. This makes 170 feed points on ``VPWR`` and 168 on ``VGND``. These
+points are the sources of the block's IR analysis.
 
 The static drop inside the block must stay within 3% of the supply on each
 rail, from the strap ends to every cell. The SRAMs have no characterized
 power, so each is counted at 6 mW. This is an estimate, and so is every drop
-figure below. The figures of the development layout are given in the
-following table.
+figure. The figures are given in the following table.
 
-=============================== ============== ==================================
-Figure                          Limit          Development layout
-=============================== ============== ==================================
-static drop, ``VPWR``           3%             7.5 mV (0.42%), estimate
-static drop, ``VGND``           3%             7.5 mV (0.42%), estimate
-power at tt_025C_1v80                          128.6 mW (71 mA at 1.80 V)
-=============================== ============== ==================================
+=============================== ============== ==========================================
+Figure                          Limit          Sixth run, final views
+=============================== ============== ==========================================
+static drop, ``VPWR``           3%             7.62 mV (0.42%), estimate
+static drop, ``VGND``           3%             7.81 mV (0.43%), estimate
+power at tt_025C_1v80                          129.19 mW
+=============================== ============== ==========================================
+
+These figures come from the sign-off run recorded in ``runs/signoff_6.rst``.
+The drop figures of runs before commit 04ceec4 are not used, because their
+east feed points lay short of the strap ends.
 
 The chip's own drop up to the strap ends adds to the block's, so the chip
 must keep that drop within its own share of the budget. Signals route on met1
@@ -228,6 +269,12 @@ mem_clk     14.992       66.7 MHz    at most 3.5 ns            0.5 ns
 scan_clk    40.0         25 MHz      not bound                 not bound
 =========== ============ =========== ========================= ==========
 
+Insertion and skew are judged on nominal arrivals at every flop and SRAM clock
+pin. The clock report also requires the compensation port flops to arrive
+within 0.4 ns of 3.0 ns (section 5.3) and at least 92% of the ``core_clk``
+flops to sit behind a regional gate. Clock pins, like every pin, are held to
+a 0.5 ns slew (section 7).
+
 ``pix_clk`` comes from the video receiver and ``mem_clk`` is the memory
 controller's user clock. Both are asynchronous to ``core_clk`` and to each
 other. Every crossing is inside the block, so the chip needs no timing between
@@ -243,45 +290,61 @@ trunk of inverters carries the gated clock to the centre of its sinks, where
 the region's tree starts. The nearer taps are padded to the latest.
 
 The clock report (``make clock-report``) gives the arrival at every flop and
-SRAM clock pin of each region at each corner. Its figures on the development
-layout in ``func`` mode are given in the following table. Minimum, mean and
+SRAM clock pin of each region at each corner. Its figures on these views in
+``func`` mode are given in the following table. Minimum, mean and
 maximum are nominal, and the spread beside them carries the early and late
 derates.
 
-=========== ====================== ========================== ========================== ==========================
-Region      Content                ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
-                                   min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
-=========== ====================== ========================== ========================== ==========================
-lane 0      ``g_lane[0].u_lane``   4.065 / 4.101 / 4.146,     2.219 / 2.240 / 2.265,     1.458 / 1.473 / 1.490,
-                                   3.862 to 4.354             2.108 to 2.378             1.385 to 1.565
-lane 1      ``g_lane[1].u_lane``   4.026 / 4.100 / 4.168,     2.200 / 2.244 / 2.282,     1.448 / 1.474 / 1.495,
-                                   3.825 to 4.376             2.090 to 2.396             1.376 to 1.570
-lane 2      ``g_lane[2].u_lane``   4.020 / 4.082 / 4.161,     2.202 / 2.232 / 2.273,     1.440 / 1.465 / 1.495,
-                                   3.819 to 4.369             2.092 to 2.387             1.368 to 1.570
-lane 3      ``g_lane[3].u_lane``   4.023 / 4.307 / 4.615,     2.202 / 2.358 / 2.533,     1.450 / 1.551 / 1.664,
-                                   3.822 to 4.846             2.092 to 2.660             1.377 to 1.747
-inbank      ``u_inbank``, core     4.093 / 4.144 / 4.898,     2.229 / 2.260 / 2.687,     1.470 / 1.489 / 1.768,
-            half of ``u_rd_fifo``  3.889 to 5.143             2.117 to 2.822             1.396 to 1.857
-outbank     ``u_outbank``, core    3.956 / 4.033 / 4.209,     2.162 / 2.201 / 2.298,     1.411 / 1.434 / 1.507,
-            half of ``u_wr_fifo``  3.758 to 4.419             2.054 to 2.413             1.340 to 1.582
-packer      ``u_packer``           4.154 / 4.191 / 4.230,     2.265 / 2.283 / 2.306,     1.494 / 1.504 / 1.517,
-                                   3.946 to 4.442             2.152 to 2.421             1.419 to 1.593
-front       ``u_front``,           4.006 / 4.106 / 4.534,     2.199 / 2.256 / 2.488,     1.453 / 1.490 / 1.643,
-            ``u_comp``, core half  3.805 to 4.760             2.089 to 2.612             1.380 to 1.726
+=========== ====================== ======= ========================== ========================== ==========================
+Region      Content                Sinks   ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
+                                           min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
+=========== ====================== ======= ========================== ========================== ==========================
+lane 0      ``g_lane[0].u_lane``   2,754   2.807 / 2.897 / 2.961,     1.542 / 1.599 / 1.637,     1.036 / 1.078 / 1.102,
+                                           2.667 to 3.109             1.465 to 1.719             0.984 to 1.157
+lane 1      ``g_lane[1].u_lane``   2,754   2.900 / 3.058 / 3.153,     1.584 / 1.680 / 1.741,     1.057 / 1.121 / 1.160,
+                                           2.755 to 3.310             1.505 to 1.828             1.004 to 1.218
+lane 2      ``g_lane[2].u_lane``   2,754   2.815 / 2.947 / 3.026,     1.547 / 1.624 / 1.672,     1.037 / 1.091 / 1.123,
+                                           2.674 to 3.177             1.470 to 1.756             0.985 to 1.179
+lane 3      ``g_lane[3].u_lane``   2,754   2.839 / 2.958 / 3.076,     1.580 / 1.647 / 1.713,     1.067 / 1.111 / 1.150,
+                                           2.697 to 3.229             1.501 to 1.799             1.014 to 1.207
+inbank      ``u_inbank``, core     226     2.684 / 3.032 / 3.079,     1.461 / 1.666 / 1.693,     0.967 / 1.112 / 1.130,
+            half of ``u_rd_fifo``          2.549 to 3.233             1.388 to 1.778             0.919 to 1.187
+outbank     ``u_outbank``, core    746     2.619 / 2.942 / 3.047,     1.445 / 1.617 / 1.684,     0.963 / 1.081 / 1.126,
+            half of ``u_wr_fifo``          2.488 to 3.199             1.372 to 1.768             0.915 to 1.182
+packer      ``u_packer``           1,014   2.773 / 2.810 / 2.862,     1.520 / 1.540 / 1.569,     1.019 / 1.030 / 1.048,
+                                           2.635 to 3.005             1.444 to 1.647             0.968 to 1.100
+front       ``u_front``,           4,106   2.745 / 3.086 / 3.154,     1.526 / 1.710 / 1.752,     1.023 / 1.155 / 1.184,
+            ``u_comp``, core half          2.608 to 3.312             1.450 to 1.839             0.972 to 1.243
             of ``u_pix_fifo``
-root        synchronizers and      4.032 / 4.150 / 4.309,     2.203 / 2.274 / 2.372,     1.447 / 1.496 / 1.552,
-            gate enables on the    3.830 to 4.524             2.093 to 2.491             1.374 to 1.629
+root        synchronizers and      37      2.745 / 2.908 / 3.024,     1.530 / 1.610 / 1.674,     1.034 / 1.080 / 1.121,
+            gate enables on the            2.608 to 3.175             1.454 to 1.757             0.982 to 1.177
             ungated clock
-all         17,128 sinks           3.956 / 4.135 / 4.898,     2.162 / 2.263 / 2.687,     1.411 / 1.489 / 1.768,
-                                   3.758 to 5.143             2.054 to 2.822             1.340 to 1.857
-=========== ====================== ========================== ========================== ==========================
+all         every ``core_clk``     17,145  2.619 / 2.984 / 3.154,     1.445 / 1.649 / 1.752,     0.963 / 1.108 / 1.184,
+            sink                           2.488 to 3.312             1.372 to 1.839             0.915 to 1.243
+=========== ====================== ======= ========================== ========================== ==========================
 
-At ss_100C_1v60 every region misses the insertion window by 0.4 to 1.5 ns,
-and the skew over the block is 0.942 ns against the limit of 0.6 ns. The
-latest pins are the clock pin of input bank 2 and the north half of lane 3.
-The skew is 0.525 ns at tt_025C_1v80 and 0.357 ns at ff_n40C_1v95. At least
-92% of the ``core_clk`` flops must sit behind a regional gate, and 99.54% of
-17,112 do, so the load on the chip's clock source changes with the frame.
+At ss_100C_1v60 every region lies within the insertion window. The earliest
+sink (``u_wr_fifo.store[0][25]``) arrives at 2.619 ns, 0.019 ns above the
+window, and the latest (``u_front.staged_spans[5]``) at 3.154 ns. The skew
+over the block is 0.535 ns against the limit of 0.6 ns. It is 0.307 ns at
+tt_025C_1v80 and 0.221 ns at ff_n40C_1v95. The 17,145 sinks are 17,129 flops
+and the 16 SRAM clock pins. At least 92% of the ``core_clk`` flops must sit
+behind a regional gate, and 99.45% of the 17,129 do, so the load on the chip's
+clock source changes with the frame.
+
+The worst clock pin slew in the clock report is 0.478 ns at ss_100C_1v60,
+0.304 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95, each at
+``clock_branch1_lane1_south_0/A`` in lane 1.
+
+The reroute stage after the ECO gives every clock net whose load slew exceeds
+0.48 ns tracks of twice the width and spacing on met2 to met4, and routes it
+again ahead of the other nets. It was added because the sign-off command's
+extraction had read 0.524 ns, over the limit, at the input of an input-bank
+trunk inverter (``runs/signoff_6.rst``, section 5). On these views it
+rerouted one net, ``clock_trunk_inram_west_east_2_out``, which drives that
+pin, and took its load slew from 0.492 ns to 0.457 ns on the stage's own
+extraction. The sign-off extraction of the rerouted views is part of the
+sign-off run recorded in ``runs/signoff_6.rst``.
 
 5.3 Compensation port
 ---------------------
@@ -295,19 +358,19 @@ that point with no delay of its own.
 
 The block's port flops are the registers that launch ``comp_valid``,
 ``comp_data`` and ``comp_sof`` and those that capture ``comp_ready``, 542 in
-all, in the front region. Their arrival on the development layout is given in
-the following table.
+all, in the front region. Their arrival on these views is given in the
+following table.
 
 ============== ======================== ====================== =================
 Corner         Nominal min / mean / max  Against 3.0 ns         With derates
 ============== ======================== ====================== =================
-ss_100C_1v60   4.032 / 4.516 / 4.534    +1.032 to +1.534 ns    3.831 to 4.760
-tt_025C_1v80   2.203 / 2.477 / 2.488    -0.797 to -0.512 ns    2.093 to 2.612
-ff_n40C_1v95   1.447 / 1.637 / 1.643    -1.553 to -1.357 ns    1.375 to 1.726
+ss_100C_1v60   2.756 / 2.933 / 3.050    -0.244 to +0.050 ns    2.618 to 3.202
+tt_025C_1v80   1.526 / 1.625 / 1.691    -1.474 to -1.309 ns    1.450 to 1.776
+ff_n40C_1v95   1.023 / 1.092 / 1.138    -1.977 to -1.862 ns    0.972 to 1.195
 ============== ======================== ====================== =================
 
-The balance is judged at ss_100C_1v60, where the block's side is 1.0 to 1.5 ns
-late, so the 0.4 ns goal is missed on this layout.
+The balance is judged at ss_100C_1v60, where the block's side lies from
+0.244 ns early to 0.050 ns late, within the 0.4 ns goal.
 
 5.4 pix_clk and mem_clk
 -----------------------
@@ -317,25 +380,37 @@ Their arrival at every flop of the domain is given in the following table.
 =========== ============== =========================== ============
 Clock       Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-pix_clk     ss_100C_1v60   2.180 / 2.197 / 2.228 ns    0.048 ns
-pix_clk     tt_025C_1v80   1.193 / 1.204 / 1.219 ns    0.026 ns
-pix_clk     ff_n40C_1v95   0.794 / 0.804 / 0.811 ns    0.017 ns
-mem_clk     ss_100C_1v60   3.066 / 3.166 / 3.196 ns    0.129 ns
-mem_clk     tt_025C_1v80   1.670 / 1.730 / 1.743 ns    0.072 ns
-mem_clk     ff_n40C_1v95   1.100 / 1.149 / 1.160 ns    0.060 ns
+pix_clk     ss_100C_1v60   1.501 / 1.592 / 1.641 ns    0.140 ns
+pix_clk     tt_025C_1v80   0.821 / 0.875 / 0.906 ns    0.086 ns
+pix_clk     ff_n40C_1v95   0.552 / 0.594 / 0.618 ns    0.066 ns
+mem_clk     ss_100C_1v60   2.359 / 2.638 / 2.830 ns    0.471 ns
+mem_clk     tt_025C_1v80   1.284 / 1.440 / 1.545 ns    0.261 ns
+mem_clk     ff_n40C_1v95   0.861 / 0.963 / 1.031 ns    0.170 ns
 =========== ============== =========================== ============
 
-With derates ``pix_clk`` arrives at most at 2.340 ns and ``mem_clk`` at
-3.355 ns at ss_100C_1v60, both within 3.5 ns. The port budgets of the
-interface datasheet, section 2.2, count from the mean arrival of each clock.
+With derates ``pix_clk`` arrives at most at 1.723 ns and ``mem_clk`` at
+2.972 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
+0.029 ns under its limit. The port budgets of the interface datasheet,
+section 2.1, count from the mean arrival of each clock.
 
 5.5 Test clock
 --------------
 
 Each functional clock root is a mux that selects ``scan_clk`` while
 ``scan_mode`` is 1. ``scan_clk`` enters at the south edge and is defined only
-in ``shift`` mode. At ss_100C_1v60 it reaches the core flops at 6.274 to
-7.215 ns and the pixel and memory flops at most at 6.601 and 6.671 ns.
+in ``shift`` mode. Its arrival at the sinks of each domain is given in the
+following table, in ns.
+
+=========== ============== =========================== ============
+Domain      Corner         Nominal min / mean / max    Skew
+=========== ============== =========================== ============
+core        ss_100C_1v60   5.736 / 6.101 / 6.271       0.535
+pix         ss_100C_1v60   5.951 / 6.042 / 6.090       0.140
+mem         ss_100C_1v60   5.801 / 6.080 / 6.273       0.471
+core        ff_n40C_1v95   2.045 / 2.190 / 2.266       0.221
+pix         ff_n40C_1v95   2.107 / 2.149 / 2.173       0.066
+mem         ff_n40C_1v95   2.048 / 2.150 / 2.217       0.170
+=========== ============== =========================== ============
 
 6 Resets
 ========
@@ -382,19 +457,20 @@ The constraints contain the exceptions given in the following table. Each
 maximum delay ignores clock latency and takes the hold check off the same
 paths.
 
-=================================== ========== =================================================
-Paths                               Bound      Reason
-=================================== ========== =================================================
-from ``core_rst_n``, ``pix_rst_n``,  10.0 ns    asserted at any time, they reach only the reset
-``mem_rst_n``                                  synchronizers, whose release is timed in each
-                                               domain
-to every synchronizer first stage   10.0 ns    the stage samples another clock's Gray pointer,
-(``*first_stage*/D``)                          reset request or acknowledge, so the bits of a
-                                               pointer must land within one cycle of each other
-from the words of ``u_pix_fifo``,   10.0 ns    a word is read two reader cycles after its Gray
-``u_rd_fifo`` and ``u_wr_fifo`` to             write pointer has passed the synchronizer
-the reading clock
-=================================== ========== =================================================
+================================ ========== ======================================================
+Paths                            Bound      Reason
+================================ ========== ======================================================
+from the reset inputs            10.0 ns    ``core_rst_n``, ``pix_rst_n`` and ``mem_rst_n`` are
+                                            asserted at any time and reach only the reset
+                                            synchronizers, whose release is timed in each domain
+to ``*first_stage*/D``           10.0 ns    every synchronizer's first stage samples another
+                                            clock's Gray pointer, reset request or acknowledge,
+                                            so the bits of a pointer must land within one cycle
+                                            of each other
+from FIFO words to the reader    10.0 ns    a word of ``u_pix_fifo``, ``u_rd_fifo`` or
+                                            ``u_wr_fifo`` is read two reader cycles after its
+                                            Gray write pointer has passed the synchronizer
+================================ ========== ======================================================
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are held at 0 by case
 analysis, and in ``shift`` mode both at 1. In ``shift`` mode the reset inputs
@@ -422,7 +498,7 @@ Mode       ``scan_mode``  ``scan_en``  Behaviour
 The chip must hold ``scan_mode`` and ``scan_en`` at 0 in functional
 operation. Each chain stays within one clock domain, the chains of a domain
 are balanced, and they are stitched by placement. No chain ends on a
-synchronizer's first stage. The layout holds 18,553 scan flops, split between
+synchronizer's first stage. The layout holds 18,570 scan flops, split between
 the domains as given in the following table.
 
 ======== ========= ======== ================
@@ -430,10 +506,10 @@ Domain   Chains    Flops    Flops per chain
 ======== ========= ======== ================
 pix      0         801      801
 mem      1         640      640
-core     2 to 15   17,112   1,222 or 1,223
+core     2 to 15   17,129   1,223 or 1,224
 ======== ========= ======== ================
 
-A full load therefore takes 1,223 ``scan_clk`` cycles (48.92 us at 40.0 ns).
+A full load therefore takes 1,224 ``scan_clk`` cycles (48.96 us at 40.0 ns).
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a timed mode of
 the block, so neither the block's constraints nor its sign-off cover capture
 cycles.
@@ -511,19 +587,26 @@ which acts at the next frame start.
 12 Verification status
 ======================
 
-The following table gives what was run on the development layout and what
-rests on estimates.
+The following table gives what was run on the final views of the sixth
+sign-off run and what rests on estimates or is still open.
 
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off command                      failed on setup slack (-0.057 ns, gating check)
-                                      and open on slew (9 pins over 0.5 ns)
-clock report                          insertion window, skew and compensation
-                                      balance missed at ss_100C_1v60 (section 5)
+sign-off verdict and figures          SIGNOFF FAIL, 28 checks passed, one clock
+                                      pin over the slew limit (``runs/signoff_6.rst``)
+clock report                          passed every target at ss_100C_1v60
+                                      (section 5)
 Liberty model check                   passed at all three corners (section 2.2)
 LEF abstract                          pins, obstructions and straps checked by
                                       ``make handoff``, not yet read into a chip
+scan flush                            passed on the final netlist, 16 chains,
+                                      18,570 flops
+four-state check                      passed on the RTL and the synthesized
+                                      netlist
+floorplan check                       passed on the final layout (section 1)
+clock reroute of commit 5ad1872       one clock net rerouted on wide tracks, in
+                                      these views (section 5.2)
 SRAM timing at ss and ff              estimate, from the typical view with 10%
                                       derates
 IR drop and power                     estimate, with 6 mW for each SRAM

@@ -800,9 +800,13 @@ a span boundary deep in a frame takes 48.
 -----------
 
 The core is sized for 46% utilization by cells, taps and SRAMs, with the cell
-area grown by 1.29, the growth from synthesis to placement measured on the
-four-lane netlist. The synthesized cells take 992,064 um2 (1,279,763 um2 once
-placed), and with the eight SRAMs (2,276,308 um2) and 74,905 taps this gives a
-core of 3,447.70 x 2,298.40 um at an aspect ratio of 1.5, or 46.06% once the
-core is rounded to whole rows and sites. A margin of about 10 um on each side
-makes the die 3,467.94 x 2,320.16 um.
+area grown by 1.41, the growth from synthesis to the routed layout measured
+on the full netlist. In the sixth sign-off run (``runs/signoff_6.rst``) the
+synthesized cells with their scan twins take 987,319 um2 (1,392,120 um2 once
+grown), and with the eight SRAMs (2,276,308 um2) and 78,323 taps this gives a
+core of 3,504.74 x 2,336.48 um at an aspect ratio of 1.5, or 46.00% once the
+core is rounded to whole rows and sites. The 10 um margin, rounded up to
+whole sites and rows, is 10.12 um at the west and east edges and 10.88 um at
+the south and north edges, so the die is 3,524.98 x 2,358.24 um. The final
+views of that run, after the clock reroute of commit 5ad1872, hold
+1,391,432 um2 of cells and fill 45.99% of the core.
