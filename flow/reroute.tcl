@@ -143,11 +143,11 @@ if {$router_violations > 0} {
 }
 set antennas [check_antennas -report_file [stage_file reroute_antenna rpt]]
 
-save_stage reroute
-
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
+# The database is saved under the stage's name only once these pass, so that
+# a failed stage leaves no result for the final views to start from.
 read_parasitics
 foreach net $nets {
     puts [format "reroute: %s now %.3f ns at its loads" [$net getName] [load_slew $net]]
@@ -156,8 +156,11 @@ report_stage_slack reroute
 report_check_types -max_slew -max_capacitance -violators
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical > 0} {
+    save_stage reroute_failed
     error "reroute: $electrical pins over the slew or capacitance limit after the reroute"
 }
+
+save_stage reroute
 puts "reroute  [llength $moved] trunk inverters over $clock_slew_target ns moved, [llength $nets] nets routed again"
 puts "reroute  router violations $router_violations, antenna violations $antennas"
 report_stage_area reroute
