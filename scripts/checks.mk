@@ -210,6 +210,10 @@ cell-growth:
 SIGNOFF_BUILD   ?= final
 SIGNOFF_RUN     ?= signoff run signoff/$(TOP).toml
 
+# The command's verdict is its last line: SIGNOFF PASS, alone or followed by
+# its count. OPEN, PARTIAL, FAIL and ERROR are not signed off.
+signoff_passed = tail -1 $(1) | grep -qE '^SIGNOFF PASS( |$$)'
+
 signoff_step = { $(2); } > $(CHECKS_DIR)/signoff_$(1).log 2>&1 \
                && echo "PASS  $(1)" \
                || { echo "FAIL  $(1)"; echo $(1) >> $(CHECKS_DIR)/signoff.failed; \
@@ -220,7 +224,7 @@ signoff:
 	@rm -f $(CHECKS_DIR)/signoff.failed
 	$(if $(SIGNOFF_BUILD),$(MAKE) $(SIGNOFF_BUILD))
 	@$(call signoff_step,command,$(SIGNOFF_RUN) && \
-	    tail -1 $(CHECKS_DIR)/signoff_command.log | grep -qx 'SIGNOFF PASS')
+	    $(call signoff_passed,$(CHECKS_DIR)/signoff_command.log))
 	@$(call signoff_step,clock,$(MAKE) clock-report CLOCK_DB=$(FINAL_DB))
 	@$(call signoff_step,scan,$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST))
 	@$(call signoff_step,xcheck,$(MAKE) xcheck)
@@ -230,5 +234,21 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
+# The verdict test must accept both forms of the pass line and refuse every
+# other last line.
+VERDICT_CASES   := tests/cases/signoff_verdict
+
+test-signoff-verdict:
+	@for case in pass pass_bare; do \
+	    $(call signoff_passed,$(VERDICT_CASES)/$$case.log) \
+	        || { echo "test-signoff-verdict: $$case.log was refused"; exit 1; }; \
+	done
+	@for case in fail open partial pass_not_last pass_misspelt empty; do \
+	    test -f $(VERDICT_CASES)/$$case.log || { echo "test-signoff-verdict: $$case.log is missing"; exit 1; }; \
+	    if $(call signoff_passed,$(VERDICT_CASES)/$$case.log); then \
+	        echo "test-signoff-verdict: $$case.log was taken as a pass"; exit 1; fi; \
+	done
+	@echo "test-signoff-verdict: 2 pass lines accepted, 6 other last lines refused"
+
 .PHONY: cell-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
-        handoff test-liberty-check signoff
+        handoff test-liberty-check signoff test-signoff-verdict
