@@ -527,7 +527,8 @@ spacing of the routed clock wires were not checked.
 =================================
 
 The sixth sign-off run (``runs/signoff_6.rst``) found one more fault in the
-plan's floorplan, given in the following table.
+plan's floorplan and one in the clock trunk's routing, given in the following
+table.
 
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | No. | Finding                              | Severity | Fix                                  | Covered by                     |
@@ -546,4 +547,18 @@ plan's floorplan, given in the following table.
 |     | round a bank, and 168 pins missed    |          |                                      |                                |
 |     | the slew limit at the kit's slow     |          |                                      |                                |
 |     | extraction.                          |          |                                      |                                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 9.2 | The trunk net into                   | minor    | The reroute stage moves the load     | fixed: 0.420 ns on the flow's  |
+|     | ``clock_trunk_inram_west_east_1``    |          | inverter of a trunk net over 0.45 ns | extraction; sign-off's         |
+|     | runs 1.2 mm up the output row's      |          | 150 um towards its driver and routes | electrical check 19 of 19 on   |
+|     | centre gap, and the router left it   |          | its two nets again (8d099f8), and    | release 1.0                    |
+|     | with 647 um on met2. Sign-off's      |          | saves its database only once its     | (runs/signoff_7.rst)           |
+|     | extraction read 0.524 ns at the      |          | slew check passes (a045f5b).         |                                |
+|     | inverter's input at ss_100C_1v60,    |          |                                      |                                |
+|     | over the 0.5 ns limit, and 0.583 ns  |          |                                      |                                |
+|     | once the net had tracks of twice the |          |                                      |                                |
+|     | width and spacing, although the      |          |                                      |                                |
+|     | flow's extraction read 0.457 ns; the |          |                                      |                                |
+|     | cause of that difference was not     |          |                                      |                                |
+|     | found.                               |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+

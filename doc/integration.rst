@@ -37,27 +37,28 @@ input     y 2,284.70     989.0 to 1,049.3, 1,732.4 to 1,792.6, 2,475.7 to 2,536.
 output    y 490.70       943.9 to 1,004.2, 1,687.3 to 1,837.7, 2,520.8 to 2,581.1
 ========= ============== ==========================================================
 
-The figures in these notes come from the final views of commit 5ad1872,
-after its clock reroute stage (section 5.2), which ``make signoff`` built in a
-clean clone for the sixth sign-off run (``runs/signoff_6.rst``). The other
-layout scripts are those of commit f4d7caa, and the RTL is frozen at commit
-8686162. The main figures are given in the following table.
+The figures in these notes come from the final views of release 1.0, commit
+d7a3923, after its clock reroute stage (section 5.2), which ``make signoff``
+built in a clean clone for the seventh sign-off run (``runs/signoff_7.rst``).
+The reroute stage is that of commit a045f5b, the other layout scripts are
+those of commit f4d7caa, and the RTL is frozen at commit 8686162. The main
+figures are given in the following table.
 
 ======================== ============================= ============================================
-Figure                   Plan                          Sixth run, final views
+Figure                   Plan                          Release 1.0, final views
 ======================== ============================= ============================================
 synthesized cells        at most 76,000                71,729 (sign-off's count)
-cells                                                  118,368, without fill, decap, taps and SRAMs
-cell area                                              1,391,432 um2, the same cells
+cells                                                  118,367, without fill, decap, taps and SRAMs
+cell area                                              1,391,429 um2, the same cells
 die                                                    3,524.98 x 2,358.24 um
 core                     3:2                           3,504.74 x 2,336.48 um
 utilization              46%, cells, taps and SRAMs    45.99%
-setup WNS, ss_100C_1v60  not negative                  +0.203 / +5.575 / +0.648 ns
+setup WNS, ss_100C_1v60  not negative                  +0.203 / +5.575 / +0.650 ns
                                                        (core, pix, mem)
 hold WNS, ff_n40C_1v95   not negative                  +0.127 / +0.099 / +0.116 ns
                                                        (core, pix, mem)
 setup and hold, shift    not negative                  +13.529 ns at ss, +0.116 ns at ff
-power, tt_025C_1v80      from the workload activity    129.19 mW (sign-off)
+power, tt_025C_1v80      from the workload activity    129.18 mW (sign-off)
 ======================== ============================= ============================================
 
 The cell count and the cell area are those of the final views, which add
@@ -69,12 +70,11 @@ edges of the die and 10.88 um inside the south and north edges, which is the
 10 um margin rounded up to whole sites and rows. The utilization is that of
 the floorplan check on the final layout.
 
-The layout is not signed off. The sign-off command on these views ended in
-SIGNOFF FAIL with 28 checks passed, among them slack (setup +0.397 ns, hold
-+0.096 ns), DRC, LVS, routing, IR drop and clocks. Its electrical check found
-one clock pin over the 0.5 ns slew limit (``clock_trunk_inram_west_east_1/A``
-at 0.583 ns, section 5.2). The synthesized cell count, the IR drop and the
-power come from that run (``runs/signoff_6.rst``).
+The layout is signed off. The sign-off command on these views, run with
+``--release`` and nothing pending, ended in SIGNOFF PASS with 30 checks
+passed, among them slack (setup +0.397 ns, hold +0.096 ns), electrical (19
+of 19), DRC, LVS, routing, IR drop and clocks. The synthesized cell count,
+the IR drop and the power come from that run (``runs/signoff_7.rst``).
 
 2 Hand-off views
 ================
@@ -234,14 +234,14 @@ power, so each is counted at 6 mW. This is an estimate, and so is every drop
 figure. The figures are given in the following table.
 
 =============================== ============== ==========================================
-Figure                          Limit          Sixth run, final views
+Figure                          Limit          Release 1.0, final views
 =============================== ============== ==========================================
 static drop, ``VPWR``           3%             7.62 mV (0.42%), estimate
 static drop, ``VGND``           3%             7.81 mV (0.43%), estimate
-power at tt_025C_1v80                          129.19 mW
+power at tt_025C_1v80                          129.18 mW
 =============================== ============== ==========================================
 
-These figures come from the sign-off run recorded in ``runs/signoff_6.rst``.
+These figures come from the sign-off run recorded in ``runs/signoff_7.rst``.
 The drop figures of runs before commit 04ceec4 are not used, because their
 east feed points lay short of the strap ends.
 
@@ -299,35 +299,35 @@ derates.
 Region      Content                Sinks   ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
                                            min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
 =========== ====================== ======= ========================== ========================== ==========================
-lane 0      ``g_lane[0].u_lane``   2,754   2.807 / 2.897 / 2.961,     1.542 / 1.599 / 1.637,     1.036 / 1.078 / 1.102,
-                                           2.667 to 3.109             1.465 to 1.719             0.984 to 1.157
-lane 1      ``g_lane[1].u_lane``   2,754   2.900 / 3.058 / 3.153,     1.584 / 1.680 / 1.741,     1.057 / 1.121 / 1.160,
-                                           2.755 to 3.310             1.505 to 1.828             1.004 to 1.218
+lane 0      ``g_lane[0].u_lane``   2,754   2.806 / 2.897 / 2.961,     1.541 / 1.599 / 1.637,     1.036 / 1.078 / 1.102,
+                                           2.666 to 3.109             1.464 to 1.719             0.984 to 1.157
+lane 1      ``g_lane[1].u_lane``   2,754   2.896 / 3.056 / 3.152,     1.582 / 1.679 / 1.740,     1.055 / 1.121 / 1.160,
+                                           2.752 to 3.310             1.503 to 1.827             1.002 to 1.219
 lane 2      ``g_lane[2].u_lane``   2,754   2.815 / 2.947 / 3.026,     1.547 / 1.624 / 1.672,     1.037 / 1.091 / 1.123,
                                            2.674 to 3.177             1.470 to 1.756             0.985 to 1.179
 lane 3      ``g_lane[3].u_lane``   2,754   2.839 / 2.958 / 3.076,     1.580 / 1.647 / 1.713,     1.067 / 1.111 / 1.150,
                                            2.697 to 3.229             1.501 to 1.799             1.014 to 1.207
-inbank      ``u_inbank``, core     226     2.684 / 3.032 / 3.079,     1.461 / 1.666 / 1.693,     0.967 / 1.112 / 1.130,
-            half of ``u_rd_fifo``          2.549 to 3.233             1.388 to 1.778             0.919 to 1.187
-outbank     ``u_outbank``, core    746     2.619 / 2.942 / 3.047,     1.445 / 1.617 / 1.684,     0.963 / 1.081 / 1.126,
-            half of ``u_wr_fifo``          2.488 to 3.199             1.372 to 1.768             0.915 to 1.182
+inbank      ``u_inbank``, core     226     2.687 / 3.043 / 3.104,     1.463 / 1.674 / 1.711,     0.969 / 1.118 / 1.143,
+            half of ``u_rd_fifo``          2.552 to 3.260             1.390 to 1.796             0.920 to 1.200
+outbank     ``u_outbank``, core    746     2.616 / 2.938 / 3.043,     1.443 / 1.615 / 1.682,     0.962 / 1.080 / 1.125,
+            half of ``u_wr_fifo``          2.485 to 3.195             1.371 to 1.766             0.914 to 1.181
 packer      ``u_packer``           1,014   2.773 / 2.810 / 2.862,     1.520 / 1.540 / 1.569,     1.019 / 1.030 / 1.048,
                                            2.635 to 3.005             1.444 to 1.647             0.968 to 1.100
 front       ``u_front``,           4,106   2.745 / 3.086 / 3.154,     1.526 / 1.710 / 1.752,     1.023 / 1.155 / 1.184,
             ``u_comp``, core half          2.608 to 3.312             1.450 to 1.839             0.972 to 1.243
             of ``u_pix_fifo``
-root        synchronizers and      37      2.745 / 2.908 / 3.024,     1.530 / 1.610 / 1.674,     1.034 / 1.080 / 1.121,
+root        synchronizers and      37      2.745 / 2.907 / 3.024,     1.530 / 1.610 / 1.674,     1.034 / 1.079 / 1.121,
             gate enables on the            2.608 to 3.175             1.454 to 1.757             0.982 to 1.177
             ungated clock
-all         every ``core_clk``     17,145  2.619 / 2.984 / 3.154,     1.445 / 1.649 / 1.752,     0.963 / 1.108 / 1.184,
-            sink                           2.488 to 3.312             1.372 to 1.839             0.915 to 1.243
+all         every ``core_clk``     17,145  2.616 / 2.984 / 3.154,     1.443 / 1.648 / 1.752,     0.962 / 1.108 / 1.184,
+            sink                           2.485 to 3.312             1.371 to 1.839             0.914 to 1.243
 =========== ====================== ======= ========================== ========================== ==========================
 
 At ss_100C_1v60 every region lies within the insertion window. The earliest
-sink (``u_wr_fifo.store[0][25]``) arrives at 2.619 ns, 0.019 ns above the
+sink (``u_wr_fifo.store[0][25]``) arrives at 2.616 ns, 0.016 ns above the
 window, and the latest (``u_front.staged_spans[5]``) at 3.154 ns. The skew
-over the block is 0.535 ns against the limit of 0.6 ns. It is 0.307 ns at
-tt_025C_1v80 and 0.221 ns at ff_n40C_1v95. The 17,145 sinks are 17,129 flops
+over the block is 0.538 ns against the limit of 0.6 ns. It is 0.309 ns at
+tt_025C_1v80 and 0.222 ns at ff_n40C_1v95. The 17,145 sinks are 17,129 flops
 and the 16 SRAM clock pins. At least 92% of the ``core_clk`` flops must sit
 behind a regional gate, and 99.45% of the 17,129 do, so the load on the chip's
 clock source changes with the frame.
@@ -336,15 +336,17 @@ The worst clock pin slew in the clock report is 0.478 ns at ss_100C_1v60,
 0.304 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95, each at
 ``clock_branch1_lane1_south_0/A`` in lane 1.
 
-The reroute stage after the ECO gives every clock net whose load slew exceeds
-0.48 ns tracks of twice the width and spacing on met2 to met4, and routes it
-again ahead of the other nets. It was added because the sign-off command's
-extraction had read 0.524 ns, over the limit, at the input of an input-bank
-trunk inverter (``runs/signoff_6.rst``, section 5). On these views it
-rerouted one net, ``clock_trunk_inram_west_east_2_out``, which drives that
-pin, and took its load slew from 0.492 ns to 0.457 ns on the stage's own
-extraction. The sign-off extraction of the rerouted views is part of the
-sign-off run recorded in ``runs/signoff_6.rst``.
+The reroute stage after the ECO moves the load inverter of every clock trunk
+net whose load slew exceeds 0.45 ns 150 um towards its driver, legalizes it
+and routes its two nets again ahead of the other nets. It was added because
+the sign-off command's extraction had read 0.524 ns, and 0.583 ns once the
+net was given wide tracks, at the input of an input-bank trunk inverter,
+``clock_trunk_inram_west_east_1/A`` (``runs/signoff_6.rst``, sections 5 to
+8). On these views it moved that inverter to (1,750.8, 1,096.2) um and took
+the load slew of ``clock_trunk_inram_west_east_2_out`` from 0.492 ns to
+0.420 ns, and that of the inverter's output net to 0.269 ns, on the stage's
+own extraction. The sign-off command's electrical check passes 19 of 19 on
+these views (``runs/signoff_7.rst``).
 
 5.3 Compensation port
 ---------------------
@@ -383,14 +385,14 @@ Clock       Corner         Nominal min / mean / max    Skew
 pix_clk     ss_100C_1v60   1.501 / 1.592 / 1.641 ns    0.140 ns
 pix_clk     tt_025C_1v80   0.821 / 0.875 / 0.906 ns    0.086 ns
 pix_clk     ff_n40C_1v95   0.552 / 0.594 / 0.618 ns    0.066 ns
-mem_clk     ss_100C_1v60   2.359 / 2.638 / 2.830 ns    0.471 ns
-mem_clk     tt_025C_1v80   1.284 / 1.440 / 1.545 ns    0.261 ns
-mem_clk     ff_n40C_1v95   0.861 / 0.963 / 1.031 ns    0.170 ns
+mem_clk     ss_100C_1v60   2.359 / 2.638 / 2.826 ns    0.467 ns
+mem_clk     tt_025C_1v80   1.284 / 1.440 / 1.542 ns    0.258 ns
+mem_clk     ff_n40C_1v95   0.861 / 0.963 / 1.029 ns    0.168 ns
 =========== ============== =========================== ============
 
 With derates ``pix_clk`` arrives at most at 1.723 ns and ``mem_clk`` at
-2.972 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
-0.029 ns under its limit. The port budgets of the interface datasheet,
+2.967 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
+0.033 ns under its limit. The port budgets of the interface datasheet,
 section 2.1, count from the mean arrival of each clock.
 
 5.5 Test clock
@@ -404,12 +406,12 @@ following table, in ns.
 =========== ============== =========================== ============
 Domain      Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-core        ss_100C_1v60   5.736 / 6.101 / 6.271       0.535
+core        ss_100C_1v60   5.732 / 6.101 / 6.271       0.538
 pix         ss_100C_1v60   5.951 / 6.042 / 6.090       0.140
-mem         ss_100C_1v60   5.801 / 6.080 / 6.273       0.471
-core        ff_n40C_1v95   2.045 / 2.190 / 2.266       0.221
+mem         ss_100C_1v60   5.800 / 6.079 / 6.267       0.467
+core        ff_n40C_1v95   2.044 / 2.190 / 2.266       0.222
 pix         ff_n40C_1v95   2.107 / 2.149 / 2.173       0.066
-mem         ff_n40C_1v95   2.048 / 2.150 / 2.217       0.170
+mem         ff_n40C_1v95   2.047 / 2.149 / 2.215       0.168
 =========== ============== =========================== ============
 
 6 Resets
@@ -587,14 +589,14 @@ which acts at the next frame start.
 12 Verification status
 ======================
 
-The following table gives what was run on the final views of the sixth
-sign-off run and what rests on estimates or is still open.
+The following table gives what was run on the final views of release 1.0
+(the seventh sign-off run) and what rests on estimates or is still open.
 
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off verdict and figures          SIGNOFF FAIL, 28 checks passed, one clock
-                                      pin over the slew limit (``runs/signoff_6.rst``)
+sign-off verdict and figures          SIGNOFF PASS with ``--release``, 30 checks
+                                      passed, nothing pending (``runs/signoff_7.rst``)
 clock report                          passed every target at ss_100C_1v60
                                       (section 5)
 Liberty model check                   passed at all three corners (section 2.2)
@@ -605,8 +607,8 @@ scan flush                            passed on the final netlist, 16 chains,
 four-state check                      passed on the RTL and the synthesized
                                       netlist
 floorplan check                       passed on the final layout (section 1)
-clock reroute of commit 5ad1872       one clock net rerouted on wide tracks, in
-                                      these views (section 5.2)
+clock reroute of commit a045f5b       one trunk inverter moved and its two nets
+                                      rerouted, in these views (section 5.2)
 SRAM timing at ss and ff              estimate, from the typical view with 10%
                                       derates
 IR drop and power                     estimate, with 6 mW for each SRAM

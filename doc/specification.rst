@@ -808,5 +808,6 @@ core of 3,504.74 x 2,336.48 um at an aspect ratio of 1.5, or 46.00% once the
 core is rounded to whole rows and sites. The 10 um margin, rounded up to
 whole sites and rows, is 10.12 um at the west and east edges and 10.88 um at
 the south and north edges, so the die is 3,524.98 x 2,358.24 um. The final
-views of that run, after the clock reroute of commit 5ad1872, hold
-1,391,432 um2 of cells and fill 45.99% of the core.
+views of release 1.0 (seventh sign-off run, ``runs/signoff_7.rst``), after
+the clock reroute of commit a045f5b, hold 1,391,429 um2 of cells and fill
+45.99% of the core.

@@ -342,3 +342,15 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 118,367
      - 45.99%
+   * - signoff-7, release 1.0 (record signoff_7.rst)
+     - d7a3923 (reroute and final views built at a045f5b, same inputs)
+     - reroute, final views, ``make signoff`` with the sign-off command run
+       with ``--release``: SIGNOFF PASS, 30 checks; clock report PASS:
+       core_clk 2.616 - 3.154 ns, skew 0.538 ns, mem_clk skew 0.467 ns
+     - +0.203 / +5.575 / +0.650 (reroute's extraction); +0.397 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna; sign-off DRC 3 of 3
+     - 118,367
+     - 45.99%
