@@ -11,8 +11,8 @@ lifou_smc,exceptions,10
 lifou_smc,hold_slack_ns,0.095695
 lifou_smc,max_delays_ns,10
 lifou_smc,period_ns,13.333
-lifou_smc,power_mw,129.187
+lifou_smc,power_mw,129.184
 lifou_smc,setup_slack_ns,0.396619
 lifou_smc,synth_cells,71729
 lifou_smc,timed_endpoints,102721
-lifou_smc,wire_length_um,9.86141e+06
+lifou_smc,wire_length_um,9.86103e+06

@@ -125,11 +125,15 @@ hand-off views     LEF (317 signal pins, 85 VPWR and 84 VGND straps on met5),
 
 The per-region clock latency is given in the integration notes, section 5.
 
-6 Not run
-=========
+6 Record, and what was not run
+===============================
 
-* No ``--record`` run was made on this layout. ``runs/signoff.csv`` holds
-  the sixth run's recording run (5ad1872), and the release run's record
-  check found every figure within its bound (19 of 19).
+* The sign-off command's figures were recorded in a third run on the same
+  build at d7a3923, ``signoff run signoff/lifou_smc.toml --record -j 12``,
+  after the release run: SIGNOFF PASS, 29 checks passed, the record itself
+  not compared. ``runs/signoff.csv`` now holds its figures, which equal the
+  release run's.
+* The build was not remade from synthesis for this run; the stages up to
+  the ECO are the sixth run's, with the same inputs (section 2).
 * The chip-level reading of the LEF, Liberty and SPEF views, which is the
   chip's own step.
