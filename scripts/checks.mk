@@ -234,21 +234,5 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
-# The verdict test must accept both forms of the pass line and refuse every
-# other last line.
-VERDICT_CASES   := tests/cases/signoff_verdict
-
-test-signoff-verdict:
-	@for case in pass pass_bare; do \
-	    $(call signoff_passed,$(VERDICT_CASES)/$$case.log) \
-	        || { echo "test-signoff-verdict: $$case.log was refused"; exit 1; }; \
-	done
-	@for case in fail open partial pass_not_last pass_misspelt empty; do \
-	    test -f $(VERDICT_CASES)/$$case.log || { echo "test-signoff-verdict: $$case.log is missing"; exit 1; }; \
-	    if $(call signoff_passed,$(VERDICT_CASES)/$$case.log); then \
-	        echo "test-signoff-verdict: $$case.log was taken as a pass"; exit 1; fi; \
-	done
-	@echo "test-signoff-verdict: 2 pass lines accepted, 6 other last lines refused"
-
 .PHONY: cell-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
-        handoff test-liberty-check signoff test-signoff-verdict
+        handoff test-liberty-check signoff

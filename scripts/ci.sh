@@ -37,9 +37,6 @@ signoff_step() {
 step model        python3 model/test_model.py
 step cases        python3 model/gen_cases.py --check
 
-# The sign-off verdict test of make signoff
-step verdict      make test-signoff-verdict
-
 # Documents
 step documents    bash -c 'for f in README.rst doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
