@@ -202,6 +202,22 @@ cell-growth:
 	done
 
 #------------------------------------------------------------------------------
+# Setup paths by kind
+#------------------------------------------------------------------------------
+# The worst setup paths of a stage, one for each net of high fanout or start
+# point, each marked as high fanout, long wire or deep logic.
+PATHS_STAGE     ?= global_place
+PATHS_COUNT     ?= 20
+
+setup-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(FLOW_DIR)/$(PATHS_STAGE).odb || { echo "setup-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb is missing"; exit 1; }
+	$(FLOW_ENV) PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT) $(PNR_RUN) \
+	    -log $(CHECKS_DIR)/paths_$(PATHS_STAGE).log scripts/setup_paths.tcl > /dev/null \
+	    || { tail -3 $(CHECKS_DIR)/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep '^paths' $(CHECKS_DIR)/paths_$(PATHS_STAGE).log
+
+#------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 # Every level is rebuilt to GDS, then the sign-off command and the project's
@@ -234,5 +250,5 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
-.PHONY: cell-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
+.PHONY: cell-growth setup-paths clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
         handoff test-liberty-check signoff
