@@ -61,6 +61,33 @@ module smc_lane #(
   );
 
   // ==========================================================================
+  // Stage register
+  // ==========================================================================
+
+  // The front's bus crosses the middle band, so it is registered here
+  // before it reaches the slot enables. The data loads every cycle without
+  // an enable, and only stage_valid marks a tile for this lane.
+  reg         stage_valid;
+  reg [159:0] stage_codes;
+  reg [15:0]  stage_blank;
+  reg [1:0]   stage_color;
+
+  wire pixel_take = tile_pixel_valid & tile_pixel_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= pixel_take;
+  end
+
+  always @(posedge clk) begin
+    stage_codes <= tile_codes;
+    stage_blank <= tile_blank;
+    stage_color <= tile_color;
+  end
+
+  // ==========================================================================
   // Pixel slots
   // ==========================================================================
 
@@ -71,10 +98,11 @@ module smc_lane #(
   reg         slot_read;
   reg [1:0]   slot_count;
 
-  wire pixel_take = tile_pixel_valid & tile_pixel_ready;
   wire pass_end;
 
-  assign tile_pixel_ready = (slot_count != 2'd2);
+  // The tile in the stage register holds a slot, so a taken tile always
+  // finds one free a cycle later.
+  assign tile_pixel_ready = ~slot_count[1] & ~(slot_count[0] & stage_valid);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,19 +110,19 @@ module smc_lane #(
       slot_read  <= 1'b0;
       slot_count <= 2'd0;
     end else begin
-      if (pixel_take)
+      if (stage_valid)
         slot_write <= ~slot_write;
       if (pass_end)
         slot_read <= ~slot_read;
-      slot_count <= slot_count + {1'b0, pixel_take} - {1'b0, pass_end};
+      slot_count <= slot_count + {1'b0, stage_valid} - {1'b0, pass_end};
     end
   end
 
   always @(posedge clk) begin
-    if (pixel_take) begin
-      slot_codes[slot_write] <= tile_codes;
-      slot_blank[slot_write] <= tile_blank;
-      slot_color[slot_write] <= tile_color;
+    if (stage_valid) begin
+      slot_codes[slot_write] <= stage_codes;
+      slot_blank[slot_write] <= stage_blank;
+      slot_color[slot_write] <= stage_color;
     end
   end
 
@@ -200,6 +228,6 @@ module smc_lane #(
       tiles_held <= tiles_held + {2'd0, pass_start} - {2'd0, coded_take};
   end
 
-  assign lane_busy = pixel_full | (tiles_held != 3'd0) | dec_busy;
+  assign lane_busy = stage_valid | pixel_full | (tiles_held != 3'd0) | dec_busy;
 
 endmodule
