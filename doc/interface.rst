@@ -472,7 +472,8 @@ A low ``comp_ready`` stops the block in the following order.
    new tile once the queue has no room for four more beats.
 2. Each lane finishes the tiles already in its two map slots and then stops.
 3. The front fills each lane's two pixel slots and its own span assembler
-   (8 pairs), and then stops reading the pixel FIFO.
+   (8 pairs), and then stops reading the pixel FIFO. A tile in a lane's stage
+   register holds one of its two slots.
 4. The pixel FIFO (8 pairs) fills, and the next pair is dropped.
 
 Decoded values never wait for room, because the fetch reserves four beats
@@ -482,7 +483,7 @@ full, and the write stream when no coded tile is left.
 The pairs that the block takes before the first drop depend on how far the
 fetch has run ahead of the pixels when ``comp_ready`` falls. The testbench
 sweeps the start of the stall over 25 phases at four lanes. The least room,
-37 pairs (60 ``core_clk`` cycles), is found shortly after a frame start, when
+37 pairs (59 ``core_clk`` cycles), is found shortly after a frame start, when
 the fetch has gained little on the pixels, and a stall on a span boundary deep
 in a frame takes 48 pairs. The specification therefore states that
 ``comp_ready`` may stay low for 36 pair times (770 ns at the full pixel rate)

@@ -408,14 +408,25 @@ Values 0 to 3 end at window bit 105 at the latest (offset 31, then
 6.3 Lane pass
 -------------
 
-A lane holds two pixel slots and two map slots. A tile's pass starts when its
-pixel slot and map slot are both full. The pass takes one subpixel a cycle:
-the one-value decoder gives ``vk``, the weighting lane computes the update,
-and the encoder lane stores it in the filling one of its two 16 x 32-bit
-buffers and tracks ``dmax`` and ``dmin``. The other buffer is coded one
-residual a cycle, and the finished tile (mode, drop, base and residuals,
-LSB-aligned) waits for the packer. The map slot and pixel slot are freed at
-the end of the pass.
+A lane holds a stage register, two pixel slots and two map slots. The front's
+tile bus runs from the west end of the middle band to every lane column, so
+each lane registers it before any wide logic. The stage register loads the
+bus in every cycle, and its valid bit is set only when the lane takes a tile.
+A tile taken at edge ``n`` is in the stage register from edge ``n`` and in its
+pixel slot from edge ``n + 1``. The staged tile counts against the two pixel
+slots, so a taken tile always finds a slot free one cycle later, and
+``tile_pixel_ready[i]`` is formed from the slot count and the stage valid bit
+alone. The lane is busy (``lane_busy[i]``) while its stage register, a slot,
+the decoder or the encoder holds a tile, and the front waits for every lane to
+be idle before it commits the next frame.
+
+A tile's pass starts when its pixel slot and map slot are both full. The pass
+takes one subpixel a cycle: the one-value decoder gives ``vk``, the weighting
+lane computes the update, and the encoder lane stores it in the filling one of
+its two 16 x 32-bit buffers and tracks ``dmax`` and ``dmin``. The other buffer
+is coded one residual a cycle, and the finished tile (mode, drop, base and
+residuals, LSB-aligned) waits for the packer. The map slot and pixel slot are
+freed at the end of the pass.
 
 6.4 Packer
 ----------
@@ -461,10 +472,13 @@ interfaces between the core units are given in the following table.
      - active output shift
    * - ``tile_pixel_valid[i]``, ``tile_pixel_ready[i]``
      - front, lane
-     - one tile of codes for lane ``i``
+     - one tile of codes for lane ``i``, taken into the lane's stage register; ready comes from lane registers alone
    * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
      - front, lanes
-     - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus)
+     - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus, registered in every lane)
+   * - ``lane_busy[i]``
+     - lane, front
+     - a tile is in the lane's stage register, a pixel or map slot, the decoder window or the encoder
    * - ``read_words[127:0]``
      - inbank, lanes
      - the current access, word 0 in 31:0, zero for a zero tile
@@ -513,6 +527,12 @@ interfaces between the core units are given in the following table.
    * - ``pix_down``, ``mem_down``
      - reset control, core
      - the far domain is in reset
+
+The tile bus is the one unit interface that is registered where it arrives
+(section 6.3). The front sends at most one tile a cycle and holds it until its lane takes
+it, and a lane's ready counts its staged tile, so the stage costs the lanes
+no rate. It is not on the fetch path, so the compensation latency of section
+6.2 does not include it.
 
 7 Clocks, resets and modes
 ==========================
@@ -795,6 +815,14 @@ the pixel FIFO (8 pairs). The least room is found shortly after a frame start,
 when the fetch has gained little on the pixels, and a few pairs before a span
 boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
 a span boundary deep in a frame takes 48.
+
+These figures do not depend on the lane's stage register (section 6.3),
+because a staged tile holds one of the lane's two pixel slots, so the stall
+leaves as many tiles in each lane. The bench's ``fifo_full`` run, which
+sweeps the stall over 25 phases after a frame start, was repeated with the
+stage register in place. Each phase took the same number of pairs as
+without it, and the worst again took 37 pairs in 59 ``core_clk`` cycles. The
+stall deep in a frame was not measured again.
 
 8.4 Outline
 -----------
