@@ -61,68 +61,49 @@ module smc_lane #(
   );
 
   // ==========================================================================
-  // Stage register
+  // Stage register and pixel slot
   // ==========================================================================
 
-  // The front's bus crosses the middle band, so it is registered here
-  // before it reaches the slot enables. The data loads every cycle without
-  // an enable, and only stage_valid marks a tile for this lane.
+  // The front's bus crosses the middle band, so the lane registers it before
+  // any wide logic. The stage follows the bus while empty and holds a taken
+  // tile until the slot frees, and its enable and the ready are both lane
+  // registers.
   reg         stage_valid;
   reg [159:0] stage_codes;
   reg [15:0]  stage_blank;
   reg [1:0]   stage_color;
-
-  wire pixel_take = tile_pixel_valid & tile_pixel_ready;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stage_valid <= 1'b0;
-    else
-      stage_valid <= pixel_take;
-  end
-
-  always @(posedge clk) begin
-    stage_codes <= tile_codes;
-    stage_blank <= tile_blank;
-    stage_color <= tile_color;
-  end
-
-  // ==========================================================================
-  // Pixel slots
-  // ==========================================================================
-
-  reg [159:0] slot_codes [0:1];
-  reg [15:0]  slot_blank [0:1];
-  reg [1:0]   slot_color [0:1];
-  reg         slot_write;
-  reg         slot_read;
-  reg [1:0]   slot_count;
+  reg         pixel_full;
+  reg [159:0] slot_codes;
+  reg [15:0]  slot_blank;
+  reg [1:0]   slot_color;
 
   wire pass_end;
 
-  // The tile in the stage register holds a slot, so a taken tile always
-  // finds one free a cycle later.
-  assign tile_pixel_ready = ~slot_count[1] & ~(slot_count[0] & stage_valid);
+  assign tile_pixel_ready = ~stage_valid;
+
+  wire pixel_take = tile_pixel_valid & tile_pixel_ready;
+  wire slot_load  = stage_valid & (~pixel_full | pass_end);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_write <= 1'b0;
-      slot_read  <= 1'b0;
-      slot_count <= 2'd0;
+      stage_valid <= 1'b0;
+      pixel_full  <= 1'b0;
     end else begin
-      if (stage_valid)
-        slot_write <= ~slot_write;
-      if (pass_end)
-        slot_read <= ~slot_read;
-      slot_count <= slot_count + {1'b0, stage_valid} - {1'b0, pass_end};
+      stage_valid <= stage_valid ? ~slot_load : pixel_take;
+      pixel_full  <= slot_load | (pixel_full & ~pass_end);
     end
   end
 
   always @(posedge clk) begin
-    if (stage_valid) begin
-      slot_codes[slot_write] <= stage_codes;
-      slot_blank[slot_write] <= stage_blank;
-      slot_color[slot_write] <= stage_color;
+    if (!stage_valid) begin
+      stage_codes <= tile_codes;
+      stage_blank <= tile_blank;
+      stage_color <= tile_color;
+    end
+    if (slot_load) begin
+      slot_codes <= stage_codes;
+      slot_blank <= stage_blank;
+      slot_color <= stage_color;
     end
   end
 
@@ -135,7 +116,6 @@ module smc_lane #(
   wire        encoder_ready;
   reg  [3:0]  pass_index;
 
-  wire        pixel_full = (slot_count != 2'd0);
   wire        pass_start = map_valid & map_ready & (pass_index == 4'd0);
   wire        map_take   = map_valid & map_ready;
 
@@ -157,9 +137,6 @@ module smc_lane #(
   reg        issue_blank;
   reg [1:0]  issue_color;
 
-  wire [159:0] pass_codes = slot_codes[slot_read];
-  wire [15:0]  pass_blank = slot_blank[slot_read];
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       issue_valid <= 1'b0;
@@ -169,9 +146,9 @@ module smc_lane #(
 
   always @(posedge clk) begin
     issue_value <= map_value;
-    issue_code  <= pass_codes[10*pass_index +: 10];
-    issue_blank <= pass_blank[pass_index];
-    issue_color <= slot_color[slot_read];
+    issue_code  <= slot_codes[10*pass_index +: 10];
+    issue_blank <= slot_blank[pass_index];
+    issue_color <= slot_color;
   end
 
   // ==========================================================================
