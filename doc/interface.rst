@@ -471,9 +471,8 @@ A low ``comp_ready`` stops the block in the following order.
 1. The compensation queue (8 beats, two tiles) fills, and the fetch issues no
    new tile once the queue has no room for four more beats.
 2. Each lane finishes the tiles already in its two map slots and then stops.
-3. The front fills each lane's two pixel slots and its own span assembler
-   (8 pairs), and then stops reading the pixel FIFO. A tile in a lane's stage
-   register holds one of its two slots.
+3. The front fills each lane's stage register and pixel slot (two tiles) and
+   its own span assembler (8 pairs), and then stops reading the pixel FIFO.
 4. The pixel FIFO (8 pairs) fills, and the next pair is dropped.
 
 Decoded values never wait for room, because the fetch reserves four beats

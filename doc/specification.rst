@@ -408,17 +408,17 @@ Values 0 to 3 end at window bit 105 at the latest (offset 31, then
 6.3 Lane pass
 -------------
 
-A lane holds a stage register, two pixel slots and two map slots. The front's
+A lane holds a stage register, a pixel slot and two map slots. The front's
 tile bus runs from the west end of the middle band to every lane column, so
-each lane registers it before any wide logic. The stage register loads the
-bus in every cycle, and its valid bit is set only when the lane takes a tile.
-A tile taken at edge ``n`` is in the stage register from edge ``n`` and in its
-pixel slot from edge ``n + 1``. The staged tile counts against the two pixel
-slots, so a taken tile always finds a slot free one cycle later, and
-``tile_pixel_ready[i]`` is formed from the slot count and the stage valid bit
-alone. The lane is busy (``lane_busy[i]``) while its stage register, a slot,
-the decoder or the encoder holds a tile, and the front waits for every lane to
-be idle before it commits the next frame.
+each lane registers it before any wide logic. The stage register follows the
+bus while it is empty. A tile taken at edge ``n`` is held in it from edge
+``n``, and it moves to the pixel slot at the first later edge at which the
+slot is empty or a pass ends. ``tile_pixel_ready[i]`` is the inverse of the
+stage register's valid bit, so the front sees a lane register alone, and the
+stage register and the slot together hold two tiles. Every enable of the stage register and the
+slot comes from lane registers. The lane is busy (``lane_busy[i]``) while its
+stage register, a slot, the decoder or the encoder holds a tile, and the front
+waits for every lane to be idle before it commits the next frame.
 
 A tile's pass starts when its pixel slot and map slot are both full. The pass
 takes one subpixel a cycle: the one-value decoder gives ``vk``, the weighting
@@ -426,7 +426,8 @@ lane computes the update, and the encoder lane stores it in the filling one of
 its two 16 x 32-bit buffers and tracks ``dmax`` and ``dmin``. The other buffer
 is coded one residual a cycle, and the finished tile (mode, drop, base and
 residuals, LSB-aligned) waits for the packer. The map slot and pixel slot are
-freed at the end of the pass.
+freed at the end of the pass, and a staged tile enters the pixel slot at the
+same edge, so passes can follow each other without a gap.
 
 6.4 Packer
 ----------
@@ -472,7 +473,7 @@ interfaces between the core units are given in the following table.
      - active output shift
    * - ``tile_pixel_valid[i]``, ``tile_pixel_ready[i]``
      - front, lane
-     - one tile of codes for lane ``i``, taken into the lane's stage register; ready comes from lane registers alone
+     - one tile of codes for lane ``i``, taken into the lane's stage register; ready is high while that register is empty
    * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
      - front, lanes
      - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus, registered in every lane)
@@ -529,10 +530,11 @@ interfaces between the core units are given in the following table.
      - the far domain is in reset
 
 The tile bus is the one unit interface that is registered where it arrives
-(section 6.3). The front sends at most one tile a cycle and holds it until its lane takes
-it, and a lane's ready counts its staged tile, so the stage costs the lanes
-no rate. It is not on the fetch path, so the compensation latency of section
-6.2 does not include it.
+(section 6.3). A tile taken into an empty lane reaches its pixel slot one edge
+after the take. The front sends at most one tile a cycle and holds it until
+its lane takes it, and the lane's ready rises in the cycle after a staged tile
+enters the slot, so the stage costs the lanes no rate. It is not on the fetch
+path, so the compensation latency of section 6.2 does not include it.
 
 7 Clocks, resets and modes
 ==========================
@@ -810,19 +812,18 @@ With pixels arriving at the full rate, ``comp_ready`` may stay low for 36
 pair times (770 ns, 57 ``core_clk`` cycles) before a pixel pair is dropped.
 The stall first stops the fetch once the compensation queue (8 beats) holds
 two tiles. The lanes then finish the tiles in their map slots, and the pairs
-that arrive meanwhile fill the pixel slots, the span buffers of the front and
-the pixel FIFO (8 pairs). The least room is found shortly after a frame start,
-when the fetch has gained little on the pixels, and a few pairs before a span
-boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
+that arrive meanwhile fill the lanes' stage registers and pixel slots, the
+span buffers of the front and the pixel FIFO (8 pairs). The least room is
+found shortly after a frame start, when the fetch has gained little on the
+pixels, and a few pairs before a span boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
 a span boundary deep in a frame takes 48.
 
-These figures do not depend on the lane's stage register (section 6.3),
-because a staged tile holds one of the lane's two pixel slots, so the stall
-leaves as many tiles in each lane. The bench's ``fifo_full`` run, which
-sweeps the stall over 25 phases after a frame start, was repeated with the
-stage register in place. Each phase took the same number of pairs as
-without it, and the worst again took 37 pairs in 59 ``core_clk`` cycles. The
-stall deep in a frame was not measured again.
+The stage register and the pixel slot of a lane (section 6.3) together hold
+two tiles, so the stage neither adds room nor takes any. The bench's
+``fifo_full`` run sweeps the stall over 25 phases after a frame start. With
+the stage register in place each phase took the same number of pairs as on
+release 1.0, and the worst again took 37 pairs in 59 ``core_clk`` cycles.
+The stall deep in a frame was not measured again.
 
 8.4 Outline
 -----------
