@@ -37,16 +37,22 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ============================================================================
-# Drivers, loads and pin limits
+# Drivers, loads and slew limits
 # ============================================================================
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
-# The SRAM view limits its address and mask pins to 0.04 ns, the end of its
-# own tables, which no cell of the kit can drive. Its other inputs allow
-# 0.5 ns, so the whole design is held to 0.5 ns and those pins with it.
-set_max_transition 0.5 [current_design]
+# Data nets take 1.5 ns, the output limit of every cell at the slow corner,
+# which its delay tables cover. The limit stands on the design because the
+# reset and scan nets carry no clock.
+set_max_transition 1.5 [current_design]
+
+# Clock networks take 0.5 ns, the edge that the trees are built for.
+set_max_transition -clock_path 0.5 [all_clocks]
+
+# The SRAM's address and mask pins keep 0.5 ns through the layout's copy of
+# its view, because a slew limit can't name a pin.
 
 # ============================================================================
 # Interfaces
