@@ -27,6 +27,15 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $threads
 
 # ============================================================================
+# Layout estimate
+# ============================================================================
+# The layout swaps every flop for its scan twin, whose setup is up to 0.38 ns
+# longer at the slow corner (edfxtp_1 against sedfxtp_1), so each path aims
+# 3% short of its period. Port budgets count from the registers' own clock
+# arrival, as placement times them, so no clock tree is added at the ports.
+set_layout_estimate -figures {aim 0.97 latency 0}
+
+# ============================================================================
 # Design rules
 # ============================================================================
 # Registers keep their names and polarity so that the sign-off RTL check and
