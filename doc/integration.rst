@@ -272,8 +272,8 @@ scan_clk    40.0         25 MHz      not bound                 not bound
 Insertion and skew are judged on nominal arrivals at every flop and SRAM clock
 pin. The clock report also requires the compensation port flops to arrive
 within 0.4 ns of 3.0 ns (section 5.3) and at least 92% of the ``core_clk``
-flops to sit behind a regional gate. Clock pins, like every pin, are held to
-a 0.5 ns slew (section 7).
+flops to sit behind a regional gate. The clock networks are held to a
+0.5 ns slew (section 7).
 
 ``pix_clk`` comes from the video receiver and ``mem_clk`` is the memory
 controller's user clock. Both are asynchronous to ``core_clk`` and to each
@@ -478,9 +478,10 @@ In ``func`` mode ``scan_mode`` and ``scan_en`` are held at 0 by case
 analysis, and in ``shift`` mode both at 1. In ``shift`` mode the reset inputs
 reach no timed pin and carry no bound. Every mode derates cells and wires by
 0.95 early and 1.05 late, and the SRAMs by 0.90 and 1.10 because their view
-is typical only. Every pin is held to a 0.5 ns slew, which replaces the
-SRAM view's 0.04 ns limit on its address and mask pins that no cell of the
-kit can drive.
+is typical only. The clock networks are held to a 0.5 ns slew and every
+other net to 1.5 ns, the output limit of the kit's slow corner. The SRAM's
+address and mask pins keep 0.5 ns in place of the 0.04 ns of its view, which
+no cell of the kit can drive (specification, section 8.5).
 
 8 Scan
 ======

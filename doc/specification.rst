@@ -811,3 +811,50 @@ the south and north edges, so the die is 3,524.98 x 2,358.24 um. The final
 views of release 1.0 (seventh sign-off run, ``runs/signoff_7.rst``), after
 the clock reroute of commit a045f5b, hold 1,391,429 um2 of cells and fill
 45.99% of the core.
+
+8.5 Slew limits
+---------------
+
+Each pin is held to the slew limit of the path that it lies on, as given in
+the following table. The limits apply at ss_100C_1v60 in both modes.
+
+============================== ========== ========================================
+Pins                           Limit (ns) Set by
+============================== ========== ========================================
+clock networks of every clock  0.5        ``set_max_transition -clock_path`` on
+                                          every clock
+SRAM address and mask inputs   0.5        the layout's copy of the SRAM view
+every other pin                1.5        ``set_max_transition`` on the design
+============================== ========== ========================================
+
+The data limit is the kit's own. Every output pin of sky130_fd_sc_hd at
+ss_100C_1v60 has a ``max_transition`` of 1.5 ns, which is also the library's
+``default_max_transition``. The delay and transition tables index the input
+transition at 0.01, 0.028, 0.079, 0.224, 0.630, 1.775 and 5.0 ns, so a slew
+up to the limit is read between characterized points at both ends of a net.
+The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns. The
+limit is 11% of the ``core_clk`` period. By the tables, an edge of 1.5 ns
+makes the cell that receives it 0.19 ns (``inv_1``) to 0.32 ns (``buf_4``)
+slower than an edge of 0.5 ns, at most 2.4% of the period. Setup timing
+counts this delay, and repair shortens such nets only on paths that miss.
+
+The limit stands on the design rather than on the data paths of the clocks,
+because a clock's limit reaches only the pins that its arrivals reach. The
+reset inputs, ``scan_en`` and the ``scan_clk`` feed to the clock muxes carry
+no clock in ``func`` mode.
+
+The clock limit is the edge for which the trees of section 7.5 are built. The
+clock report reads the slew at every pin of every clock tree (buffers,
+inverters, gates, muxes and clock pins) against it, at each corner and in
+each mode, and fails where one is over. In ``shift`` mode it also covers the
+``scan_clk`` feed from its pin to the three clock muxes. Sign-off further
+holds the flops' clock pins to 150 ps at tt_025C_1v80.
+
+The SRAM view limits its address and mask pins to 0.04 ns, the last point of
+its tables, which no cell of the kit can drive. Its setup (0.103 ns) and hold
+(-0.056 ns) are the same at every point of those tables, and the view's
+``default_max_transition`` is 0.5 ns, which these pins keep. A slew limit in
+the constraints can name the design, a port or a clock, but never a pin, so
+the layout takes this limit from its run-time copy of the view. Sign-off reads
+the kit's view, and holds the pins that its configuration lists as macro pins
+to the limit of the constraints instead.
