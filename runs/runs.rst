@@ -354,3 +354,15 @@ stage did not produce the figure.
      - 0 router, 0 antenna; sign-off DRC 3 of 3
      - 118,367
      - 45.99%
+   * - slew limits by path and synthesis estimate, run K (record: Slew limits
+       and the synthesis estimate)
+     - 6b8a71c
+     - placement, core sized by release 1.0's growth factor of 1.41; the
+       record lists 15 other placements
+     - +1.327 / +6.907 / +2.568
+     - 0
+     - \-
+     - \-
+     - \-
+     - 79,306 placed, 69,664 synthesized
+     - 42.3%
