@@ -114,7 +114,10 @@ as the flow (``repair_timing``)     B     7,561        1,039,288    +1.228
 =================================== ===== ============ ============ ==============
 
 No option removed the buffering on paths that meet in every run, and
-``-few_cells`` repaired none of run B's 194 failing endpoints. The setup
+``-few_cells`` repaired none of run B's 194 failing endpoints. Leaving setup
+repair out at placement in run H3 left 76,419 cells (+0.171 ns), but the
+clock tree stage's own setup repair then inserted 5,446 buffers and removed
+2,412, for 80,853 cells after the tree against 77,865 in run H. The setup
 count at placement therefore moves by up to 6,500 cells between runs of the
 same netlist, while the cell area stays within 0.5%.
 
