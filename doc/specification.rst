@@ -836,7 +836,8 @@ The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns. The
 limit is 11% of the ``core_clk`` period. By the tables, an edge of 1.5 ns
 makes the cell that receives it 0.19 ns (``inv_1``) to 0.32 ns (``buf_4``)
 slower than an edge of 0.5 ns, at most 2.4% of the period. Setup timing
-counts this delay, and repair shortens such nets only on paths that miss.
+counts this delay, so such a net is sped up only where its path needs the
+time.
 
 The limit stands on the design rather than on the data paths of the clocks,
 because a clock's limit reaches only the pins that its arrivals reach. The
