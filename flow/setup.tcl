@@ -32,7 +32,8 @@ set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
 set kit_ref      [file join $::env(PDK_ROOT) sky130A libs.ref]
 
 # The SRAM views are run-time copies: the LEF with antenna gate areas on its
-# inputs, the Liberty without the 0.04 ns slew limit that no cell can meet.
+# inputs, the Liberty with the 0.04 ns slew limit that no cell can meet
+# raised to the view's default of 0.5 ns.
 set tech_lef     [file join $platform_dir lef sky130_fd_sc_hd.tlef]
 set cell_lef     [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
 set sram_lef     [file join $views_dir $sram_master.lef]

@@ -39,7 +39,7 @@ sdc  = ["constraints/shift.sdc"]
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, its own table range, which no cell of the kit can drive. The SDC holds them, and the whole design, to 0.5 ns"
+reason = "the SRAM view limits these pins to 0.04 ns, its own table range, which no cell of the kit can drive. The layout holds them to 0.5 ns, the view's default limit, through its run-time copy of the view, and the SDC holds them to its data limit of 1.5 ns"
 
 # ============================================================================
 # Scan

@@ -18,12 +18,14 @@ $(SRAM_LEF_RUN): $(SRAM_KIT)/lef/$(SRAM_NAME).lef signoff/signoff.mk
 	mv $@.new $@
 
 # The kit view limits address and mask slew to 0.04 ns, its own table range,
-# which stops timing repair. The layout reads a copy without that limit, and
-# the constraints hold those pins to their own limit instead.
+# which no cell of the kit can drive and which stops timing repair. The
+# layout reads a copy that holds those pins to the view's default limit of
+# 0.5 ns instead, since a slew limit in the constraints can't name a pin.
 $(SRAM_LIB_RUN): $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib signoff/signoff.mk
 	@mkdir -p $(@D)
-	grep -v -E '^ *max_transition *: *0\.04 *;' $< > $@.new
-	test $$(grep -c -E '^ *max_transition' $@.new) -eq 0
+	sed -E 's/^( *max_transition *: *)0\.04 *;/\10.5 ;/' $< > $@.new
+	test $$(grep -c -E '^ *max_transition *: *0\.5 *;' $@.new) -eq 3
+	test $$(grep -c -E '^ *max_transition *: *0\.04' $@.new) -eq 0
 	mv $@.new $@
 
 views: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
