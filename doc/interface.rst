@@ -303,8 +303,13 @@ is written as ``+2^a - 2^a``. The reset table has zero offsets and the slope
 ----------
 
 The staged set is committed to the active set at the first ``pix_sof`` after
-the previous frame has drained from every unit, the output banks included. The fetch and the compensation stream of a frame start after its
-commit, so a frame never mixes two configurations. Whether a packet joins a
+the previous frame has drained from every unit, as the specification defines
+in section 3.3. By then every compensation beat of that frame has been taken,
+and its read map has been taken up to ``mrd_last`` unless a memory-domain reset
+abandoned it. Up to nine beats of its write map, eight in the write FIFO and
+one at the port, can still be waiting for ``mwr_ready``, and they leave ahead
+of the next map. The fetch and the compensation stream of a frame start after
+its commit, so a frame never mixes two configurations. Whether a packet joins a
 commit is decided by stream order alone. A packet whose last word comes
 before the frame's ``pix_sof`` pair is part of that commit, and the commit waits
 until the packet has been checked and staged. A ``pix_sof`` pair that comes

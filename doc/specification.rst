@@ -194,7 +194,15 @@ Word         Content
 A packet is buffered whole and checked, and its words are then written to the
 staged register set. The staged set is committed to the active set at the
 first frame start (``pix_sof``) after the previous frame has drained from every
-unit. A packet that completes before the frame-start pair in the stream is staged
+unit. A frame has drained when the front has counted its last pair and holds
+none of its pairs or tiles, and every other unit is done with it, as its
+status signal shows: ``fetch_busy``, every ``lane_busy[i]``, ``pack_busy``,
+``writeback_busy`` and ``comp_busy`` are low (section 6.5). The condition must
+hold at two successive edges. The write FIFO and the memory port are not part
+of it, so the last beats of the write map can still be waiting for
+``mwr_ready`` at the commit.
+
+A packet that completes before the frame-start pair in the stream is staged
 before that commit. The status clear acts at the next commit, skipped or not,
 and ``map_clear`` at the next commit of a frame that is not skipped. Each is
 cleared in the staged set once it has acted. A frame start that arrives before the previous frame has drained
@@ -415,10 +423,8 @@ bus while it is empty. A tile taken at edge ``n`` is held in it from edge
 ``n``, and it moves to the pixel slot at the first later edge at which the
 slot is empty or a pass ends. ``tile_pixel_ready[i]`` is the inverse of the
 stage register's valid bit, so the front sees a lane register alone, and the
-stage register and the slot together hold two tiles. Every enable of the stage register and the
-slot comes from lane registers. The lane is busy (``lane_busy[i]``) while its
-stage register, a slot, the decoder or the encoder holds a tile, and the front
-waits for every lane to be idle before it commits the next frame.
+stage register and the slot together hold two tiles. Every enable of the stage
+register and the slot comes from lane registers.
 
 A tile's pass starts when its pixel slot and map slot are both full. The pass
 takes one subpixel a cycle: the one-value decoder gives ``vk``, the weighting
@@ -477,9 +483,21 @@ interfaces between the core units are given in the following table.
    * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
      - front, lanes
      - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus, registered in every lane)
+   * - ``fetch_busy``
+     - inbank, front and packer
+     - high from ``frame_start`` until every tile has been issued and read, and the read map's last beat is in the input ring or a memory-domain reset has abandoned the frame
    * - ``lane_busy[i]``
      - lane, front
-     - a tile is in the lane's stage register, a pixel or map slot, the decoder window or the encoder
+     - high while the lane holds any part of a tile: in its stage register or pixel slot, in the decoder window from E1 to E5, in a map slot or the one-value decoder's output, or from the start of its pass until the packer takes the coded tile (``coded_valid[i]`` and ``coded_ready[i]``)
+   * - ``pack_busy``
+     - packer, front
+     - high from ``frame_start`` until the map's last word is in the output ring and ``map_end`` is sent
+   * - ``writeback_busy``
+     - outbank, front
+     - high from ``frame_start`` until the map's last beat has been passed to the write FIFO
+   * - ``comp_busy``
+     - comp, front
+     - high while beats reserved by ``comp_reserve`` have not been taken at the port
    * - ``read_words[127:0]``
      - inbank, lanes
      - the current access, word 0 in 31:0, zero for a zero tile
@@ -565,8 +583,9 @@ sits behind its own gate near the ``core_clk`` root. A region's enable is a
 register on the ungated root clock that holds the region's request, so the
 region is clocked one cycle after its request rises. A transfer into a region
 is accepted only in a cycle in which the region's enable register is high. The
-lanes and the packer run from one cycle before a frame's commit until the frame
-has drained, so they stop in every blanking interval. The front also runs while
+request of the lanes and the packer is the front's frame window (``frame_window``), which opens at
+a frame's commit and closes at the second successive edge at which the frame
+has drained (section 3.3), so they stop in every blanking interval. The front also runs while
 the pixel FIFO holds an entry or a packet is open, the input banks while the
 read FIFO holds a beat, and the output banks while the write-back has beats to
 send. The synchronizers of each FIFO's core half run on the ungated root clock,
