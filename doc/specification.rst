@@ -426,6 +426,15 @@ stage register's valid bit, so the front sees a lane register alone, and the
 stage register and the slot together hold two tiles. Every enable of the stage
 register and the slot comes from lane registers.
 
+The bus joins two gated regions, so the top level gates each side of the
+handshake with the other side's enable register (section 7.2). The front's
+ready input for lane ``i`` is ``tile_pixel_ready[i]`` and ``g_lane[i].enable``,
+and the lane's valid input is ``tile_pixel_valid[i]`` and ``front_enable``. A
+tile therefore moves only at an edge at which both enable registers are high,
+and the front and the lane count the same transfers. Both registers are high
+whenever the front holds a tile, because the front holds tiles only while the
+frame window is open and keeps its own clock request while it holds one.
+
 A tile's pass starts when its pixel slot and map slot are both full. The pass
 takes one subpixel a cycle: the one-value decoder gives ``vk``, the weighting
 lane computes the update, and the encoder lane stores it in the filling one of
@@ -479,7 +488,7 @@ interfaces between the core units are given in the following table.
      - active output shift
    * - ``tile_pixel_valid[i]``, ``tile_pixel_ready[i]``
      - front, lane
-     - one tile of codes for lane ``i``, taken into the lane's stage register; ready is high while that register is empty
+     - one tile of codes for lane ``i``, taken into the lane's stage register; the lane's ready is high while that register is empty, and each side is gated by the other side's enable register (section 6.3)
    * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
      - front, lanes
      - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus, registered in every lane)
@@ -582,8 +591,9 @@ Each region (``front``, ``inbank``, ``outbank``, ``packer`` and each lane)
 sits behind its own gate near the ``core_clk`` root. A region's enable is a
 register on the ungated root clock that holds the region's request, so the
 region is clocked one cycle after its request rises. A transfer into a region
-is accepted only in a cycle in which the region's enable register is high. The
-request of the lanes and the packer is the front's frame window (``frame_window``), which opens at
+is accepted only in a cycle in which the region's enable register is high, and
+a tile on the bus from the front to a lane needs both regions' enable registers
+(section 6.3). The request of the lanes and the packer is the front's frame window (``frame_window``), which opens at
 a frame's commit and closes at the second successive edge at which the frame
 has drained (section 3.3), so they stop in every blanking interval. The front also runs while
 the pixel FIFO holds an entry or a packet is open, the input banks while the
