@@ -838,21 +838,32 @@ either whole or blank, as the drop accounting of section 4.2 requires.
 -----------------------
 
 With pixels arriving at the full rate, ``comp_ready`` may stay low for 36
-pair times (770 ns, 57 ``core_clk`` cycles) before a pixel pair is dropped.
-The stall first stops the fetch once the compensation queue (8 beats) holds
-two tiles. The lanes then finish the tiles in their map slots, and the pairs
-that arrive meanwhile fill the lanes' stage registers and pixel slots, the
-span buffers of the front and the pixel FIFO (8 pairs). The least room is
+pair times (770 ns, or 57 whole ``core_clk`` cycles) before a pixel pair is
+dropped. The stall first stops the fetch once the compensation queue (8 beats)
+holds two tiles. The lanes then finish the tiles in their map slots, and the
+pairs that arrive meanwhile fill the lanes' stage registers and pixel slots,
+the span buffers of the front and the pixel FIFO (8 pairs). The least room is
 found shortly after a frame start, when the fetch has gained little on the
-pixels, and a few pairs before a span boundary. The worst phase measured by the bench takes 37 pairs, and a stall on
-a span boundary deep in a frame takes 48.
+pixels, and a few pairs before a span boundary. The worst phase measured by
+the bench takes 37 pairs. A stall on a span boundary deep in a frame took 48
+pairs on release 1.0. That figure was not measured again, and no run of the
+present bench measures it, because the ``fifo_full`` run uses frames of 4
+spans by 6 lines and starts every measured stall within the first 24 pairs of a
+frame.
+
+The ``fifo_full`` run sweeps the stall over 25 phases after a frame start. It
+prints the fewest pairs taken from the fall of ``comp_ready`` to the first
+dropped pair (``comp_stall_pairs``) and, for that phase, the time from the
+fall to the arrival of the first dropped pair in ``core_clk`` periods, rounded
+to the nearest (``comp_stall_cycles``). The fall comes up to one pair time
+before the first pair counted, so 37 pairs (790.6 ns, 59.3 cycles) print as 59
+to 61 cycles, depending on the phase of the clocks.
 
 The stage register and the pixel slot of a lane (section 6.3) together hold
-two tiles, so the stage neither adds room nor takes any. The bench's
-``fifo_full`` run sweeps the stall over 25 phases after a frame start. With
-the stage register in place each phase took the same number of pairs as on
-release 1.0, and the worst again took 37 pairs in 59 ``core_clk`` cycles.
-The stall deep in a frame was not measured again.
+two tiles, so the stage neither adds room nor takes any. With the stage
+register in place each phase took the same number of pairs as on release 1.0,
+and the worst again took 37 pairs, printed as 59 cycles as in release 1.0's
+seventh sign-off run (``runs/signoff_7.rst``).
 
 8.4 Outline
 -----------
