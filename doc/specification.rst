@@ -444,6 +444,17 @@ residuals, LSB-aligned) waits for the packer. The map slot and pixel slot are
 freed at the end of the pass, and a staged tile enters the pixel slot at the
 same edge, so passes can follow each other without a gap.
 
+The stage register was added for timing. On release 1.0's placement the bus
+reached lane columns up to about 2.7 mm from the front, and a take enabled 356
+slot flops in the same cycle (178 in each of the two pixel slots, a fanout of
+178 on each enable net at global placement). That path, from the front's lane
+select to the slot enables, had 5.74 ns of setup slack after placement repair.
+With the stage register the bus into it has 8.38 ns, and the ready path from
+the lane back to the front's pixel head logic has 1.78 ns. These figures come
+from placements of the lane change (commit 66f068b) and of a rebuild of
+release 1.0 (commit d7a3923), made with the flow's placement stage at
+ss_100C_1v60.
+
 6.4 Packer
 ----------
 
