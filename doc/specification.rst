@@ -570,8 +570,9 @@ interfaces between the core units are given in the following table.
 The tile bus is the one unit interface that is registered where it arrives
 (section 6.3). A tile taken into an empty lane reaches its pixel slot one edge
 after the take. The front sends at most one tile a cycle and holds it until
-its lane takes it, and the lane's ready rises in the cycle after a staged tile
-enters the slot, so the stage costs the lanes no rate. It is not on the fetch
+its lane takes it. The lane's ready is high from the edge at which the staged
+tile enters the pixel slot, so the lane can take its next tile at the
+following edge, and the stage costs the lanes no rate. It is not on the fetch
 path, so the compensation latency of section 6.2 does not include it.
 
 7 Clocks, resets and modes
