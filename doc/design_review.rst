@@ -562,3 +562,94 @@ table.
 |     | cause of that difference was not     |          |                                      |                                |
 |     | found.                               |          |                                      |                                |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+10 Review of the lane stage register
+====================================
+
+The lane stage register of commit 66f068b changed the pipeline, and with it
+sections 6.3, 6.5 and 8.3 of the specification and section 6.3 of the
+interface datasheet. The change was read by reviewers who had no part in it,
+who were given only the requirements and the changed plan and worked concrete
+cases through it. Working back-to-back tiles to one lane and to different
+lanes, a pass running when the stage fills, a core reset with a tile staged,
+pixel and memory resets alone, blanking, throughput, stall room and
+compensation latency, they found no fault in the pipeline itself. Their
+findings on the documents are given in the following table.
+
+The testbench is locked for release 1.1, so no run or assertion could be
+added. The last column names the existing runs that exercise each case, as
+traced in those runs on the RTL of 66f068b, and marks what no run covers as
+an open item.
+
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No.  | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++======+======================================+==========+======================================+================================+
+| 10.1 | Section 3.3 and the interface        | moderate | Section 3.3 gives the drain          | ``+test=packets``,             |
+|      | datasheet's section 4.4 commit a     |          | condition once, as ``smc_front``     | ``+test=capacity`` and         |
+|      | frame only after the previous one    |          | forms it: the front's own state and  | ``+test=fifo_full`` hold a     |
+|      | has drained from every unit, but     |          | ``fetch_busy``, every ``lane_busy``, | frame start at the head of the |
+|      | section 6.3 named only               |          | ``pack_busy``, ``writeback_busy``    | pixel FIFO while the frame     |
+|      | ``lane_busy``, and section 6.5 gave  |          | and ``comp_busy`` low at two         | before drains (for up to 58,   |
+|      | the front no status from the fetch,  |          | successive edges, without the write  | 458 and 72 cycles) and check   |
+|      | the packer, the output banks or the  |          | FIFO and the memory port. Section    | the written maps, so an early  |
+|      | compensation queue. Once the packer  |          | 6.5 lists the four missing signals   | commit would show. In every    |
+|      | has taken the last coded tile, every |          | and defines ``lane_busy`` once, up   | such wait the write-back was   |
+|      | ``lane_busy`` is low while the       |          | to the packer's take of the coded    | the last unit busy. Open: no   |
+|      | packer still flushes its tail word   |          | tile. Section 7.2 closes the frame   | run makes the fetch, a lane,   |
+|      | and the write-back reader still      |          | window on that condition. The RTL    | the packer or the compensation |
+|      | reads the ring, so a commit on       |          | waits for every unit.                | queue the last unit at a       |
+|      | ``lane_busy`` alone would restart    |          |                                      | commit, and no assertion ties  |
+|      | both and cut the map. Sections 6.3   |          |                                      | the commit to the condition.   |
+|      | and 6.5 also gave ``lane_busy`` two  |          |                                      |                                |
+|      | extents, and neither reached a coded |          |                                      |                                |
+|      | tile waiting for ``coded_ready``.    |          |                                      |                                |
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 10.2 | Section 7.2 accepts a transfer into  | minor    | Section 6.3 gives the handshake as   | Every run moves every tile     |
+|      | a region only while the region's     |          | ``lifou_smc`` wires it: the front's  | through the gated handshake,   |
+|      | enable register is high, but section |          | ready for lane ``i`` is              | and a lost or doubled tile     |
+|      | 6.3 made ``tile_pixel_ready`` the    |          | ``tile_pixel_ready[i]`` and          | shows in the compared          |
+|      | stage register's empty state alone.  |          | ``g_lane[i].enable``, and the lane's | compensation beats and written |
+|      | Read so, a tile offered while a      |          | valid is ``tile_pixel_valid[i]`` and | maps. Open: no run offers a    |
+|      | lane's enable register is low would  |          | ``front_enable``, so a tile moves    | tile while either enable       |
+|      | count as taken at the front and be   |          | only while both enable registers are | register is low, because both  |
+|      | lost at the lane.                    |          | high. Sections 6.5 and 7.2 refer to  | are high whenever the front    |
+|      |                                      |          | it.                                  | holds a tile, so the gating    |
+|      |                                      |          |                                      | itself is never exercised.     |
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 10.3 | Release 1.0's interface datasheet    | minor    | Section 8.3 says how                 | ``+test=fifo_full`` prints     |
+|      | gave the 37 pairs as 60 ``core_clk`` |          | ``+test=fifo_full`` counts: from the | ``comp_stall_pairs`` 37 and    |
+|      | cycles and the change printed 59,    |          | fall of ``comp_ready`` to the        | ``comp_stall_cycles`` 59 and   |
+|      | while 37 pair times are 790.6 ns, or |          | arrival of the first dropped pair,   | fails below 36 pairs. On the   |
+|      | 59.3 cycles. Neither document said   |          | rounded to the nearest whole period, | RTL of d7a3923 it takes the    |
+|      | how the bench counts the cycles, and |          | so 37 pairs print as 59 to 61 cycles | same pairs in every phase. The |
+|      | the 48 pairs of a stall deep in a    |          | by phase. Release 1.0's seventh      | cycle figure is printed, not   |
+|      | frame read as a figure of the        |          | sign-off run printed 59 as well, so  | checked. Open: no run stalls   |
+|      | present design.                      |          | the 60 was not the bench's figure.   | deep in a frame, so the 48     |
+|      |                                      |          | Section 8.3 and the interface        | pairs are not confirmed on the |
+|      |                                      |          | datasheet's section 6.3 mark the 48  | stage register.                |
+|      |                                      |          | pairs as a release 1.0 figure that   |                                |
+|      |                                      |          | was not measured again.              |                                |
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 10.4 | The documents gave no reason for the | minor    | Section 6.3 gives the reason with    | No bench run applies. The      |
+|      | stage register, so a reader could    |          | figures. On release 1.0's placement  | figures come from placements   |
+|      | not tell what it gained against the  |          | the bus ran up to about 2.7 mm, and  | of 66f068b and of a rebuild of |
+|      | edge that it adds on each tile's way |          | a take enabled 356 slot flops        | d7a3923, made with the flow's  |
+|      | to its pass.                         |          | (fanout 178 on each enable net) with | placement stage at             |
+|      |                                      |          | 5.74 ns of setup slack. With the     | ss_100C_1v60. Open: they have  |
+|      |                                      |          | stage the bus has 8.38 ns, and the   | no record in runs/, and the    |
+|      |                                      |          | ready path back to the front's pixel | setup paths of the next placed |
+|      |                                      |          | head logic 1.78 ns.                  | run (``make setup-paths``) are |
+|      |                                      |          |                                      | to confirm them.               |
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 10.5 | Section 6.5 said that ready rises in | minor    | Section 6.5 says that ready is high  | ``+test=capacity``,            |
+|      | the cycle after a staged tile enters |          | from the edge at which the staged    | ``+test=fifo_full`` and        |
+|      | the slot. Read as one cycle after    |          | tile enters the pixel slot, since    | ``+test=resets`` take a tile   |
+|      | the slot load, a lane that loads its |          | ``smc_lane`` clears the stage's      | at the edge after a slot load  |
+|      | slot at edge m, with the front's     |          | valid bit at that edge, so the next  | (2,789, 624 and 8 times), and  |
+|      | next tile for it waiting, would take |          | tile can be taken at the following   | the first two check the        |
+|      | that tile at edge m+2 rather than    |          | edge.                                | capacity (300.1 M subpixels/s  |
+|      | m+1.                                 |          |                                      | against 281) and the stall     |
+|      |                                      |          |                                      | room (37 pairs against 36).    |
+|      |                                      |          |                                      | Open: no assertion checks the  |
+|      |                                      |          |                                      | edge at which ready rises.     |
++------+--------------------------------------+----------+--------------------------------------+--------------------------------+
