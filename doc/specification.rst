@@ -499,7 +499,7 @@ interfaces between the core units are given in the following table.
      - active output shift
    * - ``tile_pixel_valid[i]``, ``tile_pixel_ready[i]``
      - front, lane
-     - one tile of codes for lane ``i``, taken into the lane's stage register; the lane's ready is high while that register is empty, and each side is gated by the other side's enable register (section 6.3)
+     - one tile of codes for lane ``i``, taken into the lane's stage register while it is empty (the lane's ready), with each side gated by the other side's enable register (section 6.3)
    * - ``tile_codes[159:0]``, ``tile_blank[15:0]``, ``tile_color[1:0]``
      - front, lanes
      - code ``k`` in bits ``10k+9:10k``, blank mask and color (shared bus, registered in every lane)
