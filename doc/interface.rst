@@ -486,18 +486,17 @@ full, and the write stream when no coded tile is left.
 
 The pairs that the block takes before the first drop depend on how far the
 fetch has run ahead of the pixels when ``comp_ready`` falls. The testbench
-sweeps the start of the stall over 25 phases at four lanes. The least room,
-37 pairs, is found shortly after a frame start, when the fetch has gained
-little on the pixels. At the full pixel rate 37 pairs are 790.6 ns, and the
-testbench prints the stall as 59 ``core_clk`` cycles, counted as the
-specification gives in section 8.3. A stall on a span boundary deep in a frame took 48 pairs
-on release 1.0, and that figure was not measured again. The specification therefore states that
-``comp_ready`` may stay low for 36 pair times (770 ns at the full pixel rate)
-before a pair is dropped, and the bench holds the design to it. Blanking adds
-to this time. Over every
-line the compensation block must also take at least ``12 S`` beats (1,440 for
-the panel) in the 1,667 ``core_clk`` cycles of a line time, or the buffers
-fill and pixels are lost.
+sweeps the start of the stall over 25 phases at four lanes. The least room, 37
+pairs, is found shortly after a frame start, when the fetch has gained little
+on the pixels. At the full pixel rate 37 pairs are 790.6 ns, and the testbench
+prints the stall as 59 ``core_clk`` cycles, counted as the specification gives
+in section 8.3. A stall on a span boundary deep in a frame took 48 pairs on
+release 1.0, and that figure was not measured again. The specification
+therefore states that ``comp_ready`` may stay low for 36 pair times (770 ns at
+the full pixel rate) before a pair is dropped, and the bench holds the design
+to it. Blanking adds to this time. Over every line the compensation block must
+also take at least ``12 S`` beats (1,440 for the panel) in the 1,667
+``core_clk`` cycles of a line time, or the buffers fill and pixels are lost.
 
 7 Status
 ========

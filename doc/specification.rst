@@ -604,15 +604,16 @@ sits behind its own gate near the ``core_clk`` root. A region's enable is a
 register on the ungated root clock that holds the region's request, so the
 region is clocked one cycle after its request rises. A transfer into a region
 is accepted only in a cycle in which the region's enable register is high, and
-a tile on the bus from the front to a lane needs both regions' enable registers
-(section 6.3). The request of the lanes and the packer is the front's frame window (``frame_window``), which opens at
-a frame's commit and closes at the second successive edge at which the frame
-has drained (section 3.3), so they stop in every blanking interval. The front also runs while
-the pixel FIFO holds an entry or a packet is open, the input banks while the
-read FIFO holds a beat, and the output banks while the write-back has beats to
-send. The synchronizers of each FIFO's core half run on the ungated root clock,
-so a waiting entry can wake its region. At least 92% of ``core_clk`` flops sit
-behind a regional gate.
+a tile on the bus from the front to a lane needs both regions' enable
+registers (section 6.3). The request of the lanes and the packer is the
+front's frame window (``frame_window``), which opens at a frame's commit and
+closes at the second successive edge at which the frame has drained (section
+3.3), so they stop in every blanking interval. The front also runs while the
+pixel FIFO holds an entry or a packet is open, the input banks while the read
+FIFO holds a beat, and the output banks while the write-back has beats to
+send. The synchronizers of each FIFO's core half run on the ungated root
+clock, so a waiting entry can wake its region. At least 92% of ``core_clk``
+flops sit behind a regional gate.
 
 The gates take their clock from the mux, at about 0.5 ns, about 2.5 ns
 before the flops of the regions. Each gate's enable pin is therefore driven by a gate enable
