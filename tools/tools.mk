@@ -22,6 +22,9 @@ EQ_THREADS     ?= 4
 # Place and route: append -log FILE SCRIPT.tcl. The script sees OpenROAD's Tcl.
 PNR_RUN         = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Options of laypnr's own that the layout scripts take, sourced by them.
+PNR_HOOKS      := tools/pnr_hooks.tcl
+
 # Simulation: compile and run in one call, four-state; exits 1 on $error.
 SIM_RUN         = $(SIM) sim --threads $(SIM_THREADS)
 SIM_VERILATE    = $(SIM) verilate
