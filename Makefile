@@ -11,13 +11,13 @@ include scripts/mutant_proof.mk
 
 FLOW_DIR        := build/flow
 FLOW_SDC        := constraints/func.sdc
-FLOW_SCRIPTS    := flow/setup.tcl flow/settings.tcl
+FLOW_SCRIPTS    := flow/setup.tcl flow/settings.tcl $(PNR_HOOKS)
 LAYOUT_VIEWER   ?= openroad -no_init -no_splash -exit
 IMAGE_SHRINK    ?= convert -resize 640x -colors 48
 
 # Environment of every layout step.
 FLOW_ENV         = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-                   FLOW_VIEWS=$(VIEWS_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES)
+                   FLOW_VIEWS=$(VIEWS_DIR) FLOW_OVERRIDES=$(FLOW_OVERRIDES) FLOW_HOOKS=$(PNR_HOOKS)
 
 #------------------------------------------------------------------------------
 # Content stamps

@@ -779,7 +779,7 @@ estimate_parasitics -placement
 report_stage_slack built
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

@@ -138,7 +138,7 @@ proc worst_setup_slack {} {
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

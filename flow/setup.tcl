@@ -28,6 +28,14 @@ if {$overrides ne ""} {
     source $overrides
 }
 
+# Options that only the layout tool in use takes, such as those of its
+# setup repair, come from a hook file of the tool settings.
+set repair_setup_options {}
+set hooks [flow_env FLOW_HOOKS ""]
+if {$hooks ne ""} {
+    source $hooks
+}
+
 set platform_dir [file join $::env(FLOW_HOME) platforms sky130hd]
 set kit_ref      [file join $::env(PDK_ROOT) sky130A libs.ref]
 
