@@ -136,7 +136,13 @@ if {[llength $moved] > 0} {
         detailed_route -output_drc [stage_file reroute_drc rpt] -verbose 1
     }
 }
-set router_violations [detailed_route_num_drvs]
+
+# With no net moved the router does not run here, and the ECO stage's
+# database is taken as it routed it.
+set router_violations 0
+if {[llength $moved] > 0} {
+    set router_violations [detailed_route_num_drvs]
+}
 if {$router_violations > 0} {
     save_stage reroute_failed
     error "reroute: $router_violations router violations, listed in [stage_file reroute_drc rpt]"
