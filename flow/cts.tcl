@@ -88,42 +88,7 @@ proc centre {iterms} {
 #------------------------------------------------------------------------------
 # A clock cell goes to a point in the core, clear of the macros and their
 # halo, and is legalized later with the rest.
-set macro_boxes {}
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[microns [$box xMin]] - $tap_halo}] \
-            [expr {[microns [$box yMin]] - $tap_halo}] \
-            [expr {[microns [$box xMax]] + $tap_halo}] [expr {[microns [$box yMax]] + $tap_halo}]]
-    }
-}
-set core_box [[block] getCoreArea]
-set core_x0 [microns [$core_box xMin]]
-set core_y0 [microns [$core_box yMin]]
-set core_x1 [microns [$core_box xMax]]
-set core_y1 [microns [$core_box yMax]]
-
-proc clear_point {x y} {
-    set x [expr {min(max($x, $::core_x0 + 10.0), $::core_x1 - 10.0)}]
-    set y [expr {min(max($y, $::core_y0 + 3.0), $::core_y1 - 3.0)}]
-    foreach box $::macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x0 - 5.0}] $y] [list [expr {$x1 + 5.0}] $y] \
-                        [list $x [expr {$y0 - 3.0}]] [list $x [expr {$y1 + 3.0}]]]
-        set best ""
-        foreach move $moves {
-            lassign $move mx my
-            set distance [expr {abs($mx - $x) + abs($my - $y)}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set point $move
-            }
-        }
-        return $point
-    }
-    return [list $x $y]
-}
+find_macro_boxes $tap_halo
 
 proc move_cell {inst x y} {
     lassign [clear_point $x $y] x y
@@ -464,33 +429,6 @@ dict for {tap loads} $tap_loads {
 #------------------------------------------------------------------------------
 # Distribution below the taps
 #------------------------------------------------------------------------------
-# Below each tap the sinks are split by location into leaf clusters of at
-# most clock_leaf_fanout pins within clock_leaf_span, each with a leaf buffer
-# at its centre. The leaf buffers are split the same way into groups of
-# clock_branch_fanout under branch buffers, level by level, until the tap
-# drives at most clock_tap_fanout of them. Leaf or branch cells may be
-# inverters, and the trunks then make up the count of inversions.
-proc split_items {items count_limit span_limit} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set size [llength $items]
-    set parts [expr {int(ceil(double($size) / $count_limit))}]
-    if {$parts < 2 && max($width, $height) > $span_limit && $size > 1} {
-        set parts 2
-    }
-    if {$parts < 2} {
-        return [list $items]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $items]
-    set cut [expr {int(round(double($size) * ($parts / 2) / $parts))}]
-    set cut [expr {max(1, min($size - 1, $cut))}]
-    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $count_limit $span_limit] \
-                   [split_items [lrange $sorted $cut end] $count_limit $span_limit]]
-}
-
 # A macro's clock pins lie far apart on its edges, so each pin counts at
 # its own place.
 proc pin_item {iterm} {
@@ -501,16 +439,12 @@ proc pin_item {iterm} {
     return [list [pin_name $iterm] [microns $x] [microns $y]]
 }
 
-proc group_centre {group} {
-    set x 0.0
-    set y 0.0
-    foreach item $group {
-        set x [expr {$x + [lindex $item 1]}]
-        set y [expr {$y + [lindex $item 2]}]
-    }
-    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
+# Below each tap the sinks are split by location into leaf clusters of at
+# most clock_leaf_fanout pins within clock_leaf_span, each with a leaf buffer
+# at its centre. The leaf buffers are split the same way into groups of
+# clock_branch_fanout under branch buffers, level by level, until the tap
+# drives at most clock_tap_fanout of them. Leaf or branch cells may be
+# inverters, and the trunks then make up the count of inversions.
 set distribution_cells 0
 set tap_inversions {}
 dict for {tap tap_buffer} $tap_buffers {

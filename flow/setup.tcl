@@ -151,3 +151,79 @@ proc find_instances {pattern} {
     return $found
 }
 
+#------------------------------------------------------------------------------
+# Cells placed by the flow
+#------------------------------------------------------------------------------
+# Macro outlines grown by a halo, and the core, in microns.
+proc find_macro_boxes {halo} {
+    set ::macro_boxes {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::macro_boxes [list [expr {[microns [$box xMin]] - $halo}] \
+                [expr {[microns [$box yMin]] - $halo}] \
+                [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+        }
+    }
+    set core [[block] getCoreArea]
+    set ::core_x0 [microns [$core xMin]]
+    set ::core_y0 [microns [$core yMin]]
+    set ::core_x1 [microns [$core xMax]]
+    set ::core_y1 [microns [$core yMax]]
+}
+
+# The nearest point of the core outside every macro box.
+proc clear_point {x y} {
+    set x [expr {min(max($x, $::core_x0 + 10.0), $::core_x1 - 10.0)}]
+    set y [expr {min(max($y, $::core_y0 + 3.0), $::core_y1 - 3.0)}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - 5.0}] $y] [list [expr {$x1 + 5.0}] $y] \
+                        [list $x [expr {$y0 - 3.0}]] [list $x [expr {$y1 + 3.0}]]]
+        set best ""
+        foreach move $moves {
+            lassign $move mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set point $move
+            }
+        }
+        return $point
+    }
+    return [list $x $y]
+}
+
+# Items are {name x y}. They are halved across the longer side of their
+# spread until each group holds at most count_limit within span_limit.
+proc split_items {items count_limit span_limit} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set size [llength $items]
+    set parts [expr {int(ceil(double($size) / $count_limit))}]
+    if {$parts < 2 && max($width, $height) > $span_limit && $size > 1} {
+        set parts 2
+    }
+    if {$parts < 2} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set cut [expr {int(round(double($size) * ($parts / 2) / $parts))}]
+    set cut [expr {max(1, min($size - 1, $cut))}]
+    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $count_limit $span_limit] \
+                   [split_items [lrange $sorted $cut end] $count_limit $span_limit]]
+}
+
+proc group_centre {group} {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
