@@ -138,6 +138,7 @@ global_placement -density $place_density -random_seed $place_seed
 scan_stitch_chains
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
+scan_enable_tree
 global_connect
 save_stage global_place
 
@@ -177,12 +178,10 @@ foreach region [[block] getRegions] {
 
 buffer_ports
 
-# scan_en is held constant in functional mode, which would keep its loads
-# off the repair. It is released for the repair so that it gets a buffer
-# tree of its own, as the shift mode needs.
-unset_case_analysis [get_ports $scan_enable_port]
+# scan_en stays under its case analysis here, so repair leaves its planned
+# tree alone. The clock gates on its port buffer reach the root only at the
+# clock tree step, whose repair times the tree with scan_en free.
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Long nets of high fanout (resets, lane status) miss by far before the tree
 # is built. A first round of timing repair buffers them, which the clock
@@ -211,6 +210,34 @@ report_clock_slack placed
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} \
     -digits 3 > [stage_file place_paths rpt]
 report_design_area
+
+# The scan enable tree below its root, timed with scan_en free
+proc scan_enable_slews {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set worst 0.0
+    set over 0
+    set cells 0
+    set work [list [[[[block] findInst scan_enable_root] findITerm X] getNet]]
+    while {[llength $work]} {
+        set next {}
+        foreach net $work {
+            foreach iterm [$net getITerms] {
+                set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+                incr over [expr {$slew > 0.5}]
+                if {[$iterm isInputSignal] && [string match scan_enable_* [plain_name [$iterm getInst]]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                    incr cells
+                }
+            }
+        }
+        set work $next
+    }
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+    puts [format "place: scan enable tree of %d buffers, worst slew %.3f ns, %d pins over 0.5 ns" \
+        [expr {$cells + 1}] $worst $over]
+}
+scan_enable_slews
 
 # Congestion from a trial global route, which is not saved.
 global_route -allow_congestion -verbose -congestion_report_file [stage_file place_congestion rpt]

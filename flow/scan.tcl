@@ -383,3 +383,110 @@ proc scan_stitch_chains {} {
         puts [format "scan: chain %2d  %-4s %6d flops" $index $domain [llength $chain]]
     }
 }
+
+#------------------------------------------------------------------------------
+# Scan enable tree
+#------------------------------------------------------------------------------
+# The tree is planned with the placement regions. The scan flops of each
+# region, and those outside every region by clock domain, get leaves and
+# branches of their own at the centres of what they drive, up to one buffer
+# at the region. The regions' buffers are joined in pairs up to a root
+# beside the port buffer. The port buffer keeps the clock gates, which stand
+# beside it from the clock tree step on. A link longer than scan_enable_step
+# gets repeaters spread evenly along it. Timing repair would take the
+# buffers of a net held constant for its own, so they are kept untouchable.
+proc scan_enable_cell {name x y loads {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::scan_enable_branch_cell
+    }
+    lassign [clear_point $x $y] x y
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create [block] $master $name]
+    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] \
+        [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] ${name}_out]
+    [$inst findITerm X] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    lappend ::scan_enable_cells $inst
+    return [list [$inst findITerm A] $x $y]
+}
+
+proc scan_enable_link {item x y} {
+    lassign $item load load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    set stages [expr {int(ceil($distance / $::scan_enable_step)) - 1}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {double($stage) / ($stages + 1)}]
+        set load [lindex [scan_enable_cell scan_enable_repeater_[llength $::scan_enable_cells] [expr {$x + ($load_x - $x) * $share}] \
+            [expr {$y + ($load_y - $y) * $share}] [list $load]] 0]
+    }
+    return $load
+}
+
+# One level of the tree: each group of items gets a buffer at its centre.
+# Where the span keeps every item apart, the items are joined in pairs.
+proc scan_enable_level {items fanout span prefix {cell ""}} {
+    set groups [split_items $items $fanout $span]
+    if {[llength $groups] == [llength $items]} {
+        set groups [split_items $items 2 1e9]
+    }
+    set next {}
+    foreach group $groups {
+        set name ${prefix}_[llength $next]
+        lassign [clear_point {*}[group_centre $group]] x y
+        set loads [lmap item $group {scan_enable_link $item $x $y}]
+        lappend next [scan_enable_cell $name $x $y $loads $cell]
+    }
+    return $next
+}
+
+proc scan_enable_tree {} {
+    find_macro_boxes $::tap_halo
+    set ::scan_enable_cells {}
+    set port_net [port_load_net $::scan_enable_port]
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_scan_flop [$iterm getInst]]} continue
+        set group [[$iterm getInst] getGroup]
+        set region [expr {$group eq "NULL" ? [clock_domain [$iterm getInst]] : [$group getName]}]
+        dict lappend sinks $region [concat [list $iterm] [location_of [$iterm getInst]]]
+    }
+
+    set tops {}
+    dict for {region items} $sinks {
+        set items [scan_enable_level $items $::scan_enable_leaf_fanout $::scan_enable_leaf_span \
+            scan_enable_${region}_leaf $::scan_enable_leaf_cell]
+        for {set level 1} {[llength $items] > 1} {incr level} {
+            set items [scan_enable_level $items $::scan_enable_branch_fanout $::scan_enable_branch_span \
+                scan_enable_${region}_$level]
+        }
+        lappend tops {*}$items
+        puts [format "scan: enable tree  %-8s %6d flops, %d levels" $region [llength [dict get $sinks $region]] $level]
+    }
+    for {set level 1} {[llength $tops] > 1} {incr level} {
+        set tops [scan_enable_level $tops 2 1e9 scan_enable_feed$level]
+    }
+
+    set port [[block] findBTerm $::scan_enable_port]
+    set box [$port getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [clear_point $x $y] x y
+    set load [scan_enable_link [lindex $tops 0] $x $y]
+    lassign [scan_enable_cell scan_enable_root $x $y [list $load]] input
+    $input connect $port_net
+    foreach inst $::scan_enable_cells {
+        $inst setDoNotTouch 1
+    }
+    puts "scan: enable tree of [llength $::scan_enable_cells] buffers"
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
