@@ -182,9 +182,9 @@ proc flop_center {flop} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order: rows of bins from south to north, alternately walked
-# east and west, so that neighbours in a chain stay close.
-proc serpentine_order {flops} {
+# Serpentine order: rows of bins from south to north, or north to south,
+# alternately walked east and west, so that neighbours in a chain stay close.
+proc serpentine_order {flops {direction -increasing}} {
     set bin [dbu $::scan_bin_size]
     set keyed {}
     foreach flop $flops {
@@ -194,8 +194,64 @@ proc serpentine_order {flops} {
         lappend keyed [list $row $along $flop]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    foreach entry [lsort $direction -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# The regional clock gate above a flop, or its clock mux where no gate is.
+proc clock_gate {flop} {
+    set pin [$flop findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$flop findITerm CLK_N]
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set clock_input [$inst findITerm CLK]
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        foreach {domain mux} $::scan_domains {
+            if {[string match $mux* [$inst getName]]} {
+                return [$inst getName]
+            }
+        }
+        if {$clock_input eq "NULL"} {
+            set clock_input [$inst findITerm A]
+        }
+        if {$clock_input eq "NULL"} break
+        set net [$clock_input getNet]
+    }
+    return ""
+}
+
+# A domain's walk visits the flops of one clock gate after another, from
+# west to east, each by a serpentine of its own that starts where the last
+# one ended. A chain then links flops of two gates' trees only where the
+# walk passes from one gate to the next, and every other link joins flops
+# whose clocks share a gate and a region.
+proc domain_order {flops} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [clock_gate $flop] $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set x 0.0
+        foreach flop $members {
+            set x [expr {$x + [lindex [flop_center $flop] 0]}]
+        }
+        lappend keyed [list [expr {$x / [llength $members]}] $gate]
+    }
+    set ordered {}
+    set direction -increasing
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend ordered {*}[serpentine_order [dict get $groups [lindex $entry 1]] $direction]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
     return $ordered
 }
@@ -322,10 +378,10 @@ proc scan_stitch_chains {} {
     }
     set shares [share_chains $counts $::scan_chains]
 
-    # Cut each domain's serpentine walk into chains of equal length.
+    # Cut each domain's walk into chains of equal length.
     set chains {}
     dict for {domain flops} $members {
-        set ordered [serpentine_order $flops]
+        set ordered [domain_order $flops]
         set count [llength $ordered]
         set parts [dict get $shares $domain]
         set start 0
