@@ -350,9 +350,10 @@ make_region outbank $members(outbank) [list \
     [list [expr {$centre_x + $root_zone / 2}] [expr {$core_y0 + $half}] $row_x1 [expr {$outbank_y - $tap_halo}]]]
 
 # The middle band: front, lanes 0 to LANES-1 and comp as columns from west to
-# east, each as wide as its share of their logic, and the packer under the
-# lanes at the south centre. The pixel port logic keeps a strip at the west
-# edge.
+# east, and the packer under the lanes at the south centre. The pixel port
+# logic keeps a strip at the west edge. A column over the packer starts above
+# it, so the widths are found in a few rounds that give every column the
+# same density of its logic.
 set packer_area [expr {[cells_area $members(packer)] / $region_density}]
 set packer_width [expr {sqrt($packer_area * $packer_aspect) + $region_channel}]
 set packer_x0 [expr {$centre_x - $packer_width / 2}]
@@ -366,22 +367,29 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend columns lane$lane
 }
 lappend columns comp
-set column_area 0.0
+set band_x0 [expr {$core_x0 + $pixel_margin}]
+set band_width [expr {$core_x1 - $band_x0}]
 foreach column $columns {
     set share($column) [cells_area $members($column)]
-    set column_area [expr {$column_area + $share($column)}]
+    set bottom($column) $band_y0
 }
-set x [expr {$core_x0 + $pixel_margin}]
-set band_width [expr {$core_x1 - $x}]
-foreach column $columns {
-    set width [expr {$column_area > 0 ? $band_width * $share($column) / $column_area : 0}]
-    set y0 $band_y0
-    if {$x < $packer_x1 && $x + $width > $packer_x0} {
-        set y0 $packer_y1
+for {set round 0} {$round < 10} {incr round} {
+    set total 0.0
+    foreach column $columns {
+        set total [expr {$total + $share($column) / ($bus_y0 - $bottom($column))}]
     }
-    make_region $column $members($column) [list [list [expr {$x + $half}] [expr {$y0 + $half}] \
-        [expr {$x + $width - $half}] [expr {$bus_y0 - $half}]]]
-    set x [expr {$x + $width}]
+    set x $band_x0
+    foreach column $columns {
+        set width($column) [expr {$band_width * $share($column) / ($bus_y0 - $bottom($column)) / $total}]
+        set bottom($column) [expr {$x < $packer_x1 && $x + $width($column) > $packer_x0 ? $packer_y1 : $band_y0}]
+        set x [expr {$x + $width($column)}]
+    }
+}
+set x $band_x0
+foreach column $columns {
+    make_region $column $members($column) [list [list [expr {$x + $half}] [expr {$bottom($column) + $half}] \
+        [expr {$x + $width($column) - $half}] [expr {$bus_y0 - $half}]]]
+    set x [expr {$x + $width($column)}]
 }
 
 #------------------------------------------------------------------------------
