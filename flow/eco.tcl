@@ -315,7 +315,6 @@ report_shift_slack before
 # A session of its own (flow/clock_trim.tcl) times the functional mode
 # alone on the routed extraction and lists the taps that get one stage;
 # here the shift mode's scan_clk arrivals would mix into the arrivals.
-set clock_trim_cell sky130_fd_sc_hd__clkbuf_16
 set trim_list [stage_file eco_trim txt]
 file delete -force $trim_list
 exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 \
@@ -328,21 +327,8 @@ set trim_taps [split [string trim [read $file]] "\n"]
 close $file
 foreach name $trim_taps {
     if {$name eq ""} continue
-    set tap [lindex [find_instances $name] 0]
-    set box [$tap getBBox]
-    set cell_name clock_trim_[string range $name 10 end]
-    $tap setDoNotTouch 0
-    insert_buffer -buffer_cell $clock_trim_cell -load_pins [list $name/A] \
-        -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [dbu $row_height]}]]] \
-        -buffer_name $cell_name -net_name $cell_name
-    $tap setDoNotTouch 1
-    # The name given gets a number appended.
-    set added [find_instances ${cell_name}*]
-    if {[llength $added] != 1} {
-        error "eco: trim: [llength $added] cells named $cell_name*"
-    }
-    [lindex $added 0] setDoNotTouch 1
-    puts "eco: trim: [plain_name [lindex $added 0]] added ahead of $name"
+    set added [add_trim_stage $name eco]
+    puts "eco: trim: [plain_name $added] added ahead of $name"
 }
 
 # Buffers that repair puts into the gaps between banks share the gaps with

@@ -143,7 +143,7 @@ proc tap_sinks {tap} {
 # side clocks or the core_clk root and gates.
 proc trunk_clock {tap} {
     set cell $tap
-    while {[regexp {^clock_(trunk|pad|balance|tap)_} [plain_name $cell]]} {
+    while {[regexp {^clock_(trunk|pad|balance|trim|tap)_} [plain_name $cell]]} {
         foreach iterm [[[$cell findITerm A] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
@@ -157,4 +157,56 @@ proc trunk_clock {tap} {
         }
     }
     return core_clk
+}
+
+# Taps below the aim of their clock: an earliest sink more than the skew aim
+# before the clock's latest sink, or on core_clk below the floor. Returns
+# the taps that take a trim stage and prints those too late for one.
+proc trim_taps {stage latency tap_clocks} {
+    set latest {}
+    dict for {name clock} $tap_clocks {
+        set high [lindex [dict get $latency $name] 5]
+        if {![dict exists $latest $clock] || [dict get $latest $clock] < $high} {
+            dict set latest $clock $high
+        }
+    }
+    set trimmed {}
+    dict for {name clock} $tap_clocks {
+        lassign [dict get $latency $name] count early late mean low high
+        set last [dict get $latest $clock]
+        set floor [expr {$last - $::clock_skew_aim}]
+        if {$clock eq "core_clk"} {
+            set floor [expr {max($floor, $::clock_latency_floor)}]
+        }
+        if {$low >= $floor} continue
+        if {$high + $::clock_trim_delay > $last} {
+            puts [format "%-6s %s reaches %.3f to %.3f ns, %s's latest %.3f ns, too late for a stage" \
+                $stage $name $low $high $clock $last]
+            continue
+        }
+        lappend trimmed $name
+        puts [format "%-6s %s reaches %.3f to %.3f ns, %s's latest %.3f ns; a stage goes ahead" \
+            $stage $name $low $high $clock $last]
+    }
+    return $trimmed
+}
+
+# A trim stage beside a tap, ahead of its input, named after the stage
+# that adds it.
+proc add_trim_stage {name stage} {
+    set tap [lindex [find_instances $name] 0]
+    set box [$tap getBBox]
+    set cell_name clock_trim_${stage}_[string range $name 10 end]
+    $tap setDoNotTouch 0
+    insert_buffer -buffer_cell $::clock_trim_cell -load_pins [list $name/A] \
+        -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [dbu $::row_height]}]]] \
+        -buffer_name $cell_name -net_name $cell_name
+    $tap setDoNotTouch 1
+    # The name given gets a number appended.
+    set added [lsearch -all -inline -not [find_instances ${cell_name}*] $tap]
+    if {[llength $added] != 1} {
+        error "trim: [llength $added] cells named $cell_name*"
+    }
+    [lindex $added 0] setDoNotTouch 1
+    return [lindex $added 0]
 }

@@ -45,7 +45,8 @@ report_stage_slack global
 #------------------------------------------------------------------------------
 # Routed clock nets carry more wire than the placement estimate, and the
 # crowded lanes more than the rest, so each tap is padded again to its
-# clock's latest tap, ahead of the tap at the end of its trunk.
+# clock's latest tap, ahead of the tap at the end of its trunk. core_clk
+# taps are padded at least to the aim of the window.
 set taps [find_instances clock_tap_*]
 set tap_pins {}
 foreach tap $taps {
@@ -62,6 +63,7 @@ foreach tap $taps {
         dict set targets $clock $mean
     }
 }
+dict set targets core_clk [expr {max([dict get $targets core_clk], $clock_latency_aim)}]
 
 # A padding stage delays its tap by 0.24 to 0.56 ns on global routes,
 # more where the trunk's end is slow, so a count taken from one mean
@@ -124,6 +126,31 @@ dict for {clock target} $targets {
     puts [format "route  %s regions padded to a mean insertion of %.3f ns" $clock $target]
 }
 puts "route  $added padding stages added"
+
+# Taps left below the aim by the stages' coarse delay
+set trim_clocks {}
+foreach tap $taps {
+    dict set trim_clocks [plain_name $tap] [dict get $tap_clocks $tap]
+}
+set trimmed [trim_taps trim $latency $trim_clocks]
+if {[llength $trimmed]} {
+    global_route -start_incremental
+    foreach name $trimmed {
+        add_trim_stage $name route
+    }
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    set latency [report_region_latency trimmed $tap_pins]
+}
+foreach clock [lsort -unique [dict values $trim_clocks]] {
+    set figures [dict values [dict filter $latency script {name figures} {
+        expr {[dict get $trim_clocks $name] eq $clock}}]]
+    set low [tcl::mathfunc::min {*}[lmap entry $figures {lindex $entry 4}]]
+    set high [tcl::mathfunc::max {*}[lmap entry $figures {lindex $entry 5}]]
+    puts [format "route  %s insertion %.3f to %.3f ns, skew %.3f ns" $clock $low $high [expr {$high - $low}]]
+}
 
 #------------------------------------------------------------------------------
 # Repair on global routes

@@ -251,6 +251,26 @@ set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
 set clock_pad_rounds       4
 
+# Aim of the core_clk trees inside the window. The chip's owner balances the
+# compensation block's port flops to 3.0 ns, so the regions are balanced on
+# global routes to a mean of at least 3.0 ns, with the earliest sink at
+# 2.70 ns or later and the skew at 0.50 ns or less. That leaves 0.1 ns of
+# the window below the earliest sink and 0.1 ns of the skew limit for the
+# owner's balance. The floor and the skew aim keep 0.05 ns more for the move
+# from global routes to the extracted layout, where the earliest sink of
+# release 1.0 came 0.06 ns sooner.
+set clock_latency_aim      3.0
+set clock_latency_floor    2.75
+set clock_skew_aim         0.45
+
+# A tap whose earliest sink lies below the aim gets one trim stage ahead of
+# it, where its latest sink, with the stage counted at clock_trim_delay,
+# stays at or below its clock's latest. The stage is a clkbuf_16 beside the
+# tap, which adds less delay than a padding stage, since its input loads the
+# trunk far less than the tap inverter did.
+set clock_trim_cell        sky130_fd_sc_hd__clkbuf_16
+set clock_trim_delay       0.25
+
 set clock_tree_layers      met3-met4
 set clock_ndr              clock_spaced
 set clock_ndr_width        {}
