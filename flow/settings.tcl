@@ -71,7 +71,14 @@ set region_members {
 set lane_members           {g_lane\[%1$d\].u_lane.* g_lane\[%1$d\].reset_n*}
 set read_bus_height        60.0
 set packer_aspect          2.0
-set region_density         0.45
+
+# Detailed routing on met1 to met4 fills a placed window whose cells, taps
+# and repair buffers cover up to 45% of its free area, as the run record on
+# placement density shows.
+# Repair, the trees and the ECO grow the placed cells by placement_growth,
+# so the placer and the packer's box aim at that share of it.
+set route_density          0.45
+set region_density         [expr {$route_density / $placement_growth}]
 set region_channel         30.0
 set pixel_margin           60.0
 set root_zone              300.0
@@ -159,11 +166,7 @@ set supply_layers          {met1 met4 met5}
 # the two clock layers.
 set clock_wire_layer       met3
 
-# At 0.50 the four-lane netlist of the RTL freeze left lane 0's decoder at
-# 170% of what detailed routing can fill once repair had buffered it, and
-# 13,637 router violations stood after the detailed route. At 0.45 the
-# crowded area halves, and 0.40 overflows global routing.
-set place_density          0.45
+set place_density          $region_density
 set place_seed             1
 
 # Cells that repair must not add: probes, the low-power kit and delay cells.
