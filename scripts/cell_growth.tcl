@@ -30,10 +30,12 @@ set causes {
 }
 
 set counts [dict create]
+set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {__(fill|decap|tapvpwrvgnd)_} $master]} continue
+    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
     set name [$inst getName]
     set cause synthesis
     foreach {prefix label} $causes {
@@ -57,3 +59,4 @@ foreach cause {synthesis slew capacitance fanout setup hold clock scan ports ant
     puts [format "growth %-12s %7d" $cause $count]
 }
 puts [format "growth %-12s %7d" total $total]
+puts [format "growth %-12s %7.0f um2" area $area]

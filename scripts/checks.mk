@@ -201,6 +201,15 @@ cell-growth:
 	    grep '^growth' $(CHECKS_DIR)/growth_$$stage.log | sed "s/^growth/$$stage/"; \
 	done
 
+# The growth of the cell area from the floorplan's netlist, scan twins
+# counted, to the final views' layout. It sizes the core (placement_growth).
+placement-growth:
+	@$(MAKE) --no-print-directory cell-growth GROWTH_STAGES="floorplan $(FINAL_FROM)" > /dev/null
+	@awk '/^growth area/ { area[++count] = $$3 } \
+	     END { printf "placement growth %.3f: %.0f um2 of cells in %s, %.0f um2 in the floorplan\n", \
+	           area[2] / area[1], area[2], "$(FINAL_FROM)", area[1] }' \
+	    $(CHECKS_DIR)/growth_floorplan.log $(CHECKS_DIR)/growth_$(FINAL_FROM).log
+
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
@@ -234,5 +243,5 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
-.PHONY: cell-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
+.PHONY: cell-growth placement-growth clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
         handoff test-liberty-check signoff
