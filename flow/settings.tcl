@@ -20,8 +20,12 @@ set ground_net             VGND
 #------------------------------------------------------------------------------
 # Core size: cells, taps and macros fill this share of a 3:2 core once the
 # design is routed. Repair, the clock trees, routing and the ECO grow the
-# cell area of the netlist (scan twins counted) by the given factor, as
-# measured on the routed full netlist.
+# cell area of the floorplan's netlist (scan twins counted) by
+# placement_growth, which make placement-growth measures on a routed build:
+# the final views' cell area over the floorplan's, without taps, fill and
+# decap. Release 1.0 gave 1.41 (1,391,429 over 987,319 um2). A new netlist
+# is sized with the last measured figure, and its own first routed build
+# gives the figure that its outline is then sized with.
 set utilization            0.46
 set aspect_ratio           1.5
 set core_margin            10.0
@@ -72,12 +76,14 @@ set lane_members           {g_lane\[%1$d\].u_lane.* g_lane\[%1$d\].reset_n*}
 set read_bus_height        60.0
 set packer_aspect          2.0
 
-# Detailed routing on met1 to met4 fills a placed window whose cells, taps
-# and repair buffers cover up to 45% of its free area, as the run record on
-# placement density shows.
-# Repair, the trees and the ECO grow the placed cells by placement_growth,
-# so the placer and the packer's box aim at that share of it.
-set route_density          0.45
+# Density of the placed logic. Release 1.0 was placed at 0.46 and routed
+# clean, with nearly every 55 um window of logic holding at most 65% of its
+# free area once repair had grown the cells. A lower target spreads the
+# logic and lengthens its wires: at 0.32 the router foresaw a fifth fewer
+# violations at placement, but placement repair added 20,000 more cells.
+# The placer and the packer's box therefore aim at that share over
+# placement_growth, so a netlist that grows less is placed denser.
+set route_density          0.65
 set region_density         [expr {$route_density / $placement_growth}]
 set region_channel         30.0
 set pixel_margin           60.0
