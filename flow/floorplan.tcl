@@ -353,8 +353,9 @@ make_region outbank $members(outbank) [list \
 # east, and the packer under the lanes at the south centre. The pixel port
 # logic keeps a strip at the west edge. A column over the packer starts above
 # it, so the widths are found in a few rounds that give every column the
-# same density of its logic.
-set packer_area [expr {[cells_area $members(packer)] / $region_density}]
+# same density of its logic. The packer's box leaves room for its taps, so
+# that it holds its logic at the placement density and no higher.
+set packer_area [expr {[cells_area $members(packer)] / ($region_density - $tap_share)}]
 set packer_width [expr {sqrt($packer_area * $packer_aspect) + $region_channel}]
 set packer_x0 [expr {$centre_x - $packer_width / 2}]
 set packer_x1 [expr {$centre_x + $packer_width / 2}]
