@@ -9,9 +9,10 @@ set stage_start [clock seconds]
 load_stage place
 set_layer_parasitics
 
-# Scan chains run within each functional clock domain, so the shift paths
-# are timed in this mode once scan_en is left free, and hold repair covers
-# them.
+# scan_en is left free, so that repair_design checks the slews of its
+# planned tree. Timing repair holds it constant again: the hold checks of the
+# shift paths at the scan data pins stand either way, and with scan_en free
+# setup repair rebuffered 739 of the tree's leaf nets.
 set ::scan_en_free 1
 read_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
@@ -713,8 +714,10 @@ estimate_parasitics -placement
 report_stage_slack built
 
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable_port]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -347,7 +347,8 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# With scan_mode free, repair_design buffers its net as well. The margin
+# With scan_mode free, repair_design buffers its net as well, and scan_en
+# is constant for timing repair, as in the tree step. The margin
 # covers the difference between this extraction and sign-off's. Rerouted
 # nets and the new buffers' own wires move slews and slacks, so each further
 # round repairs what the detailed route left, on a fresh extraction, until
@@ -371,8 +372,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         start_changes
     }
     repair_design -slew_margin $eco_slew_margin
+    set_case_analysis 0 [get_ports $scan_enable_port]
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    unset_case_analysis [get_ports $scan_enable_port]
     route_changes $round
 }
 foreach blockage $gap_blockages {

@@ -9,6 +9,9 @@ set stage_start [clock seconds]
 load_stage cts
 set_layer_parasitics
 set ::clock_tree_built 1
+
+# scan_en is free for repair_design and constant for timing repair, as in
+# the tree step.
 set ::scan_en_free 1
 read_constraints
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
@@ -165,8 +168,10 @@ proc worst_setup_slack {} {
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
+    set_case_analysis 0 [get_ports $scan_enable_port]
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    unset_case_analysis [get_ports $scan_enable_port]
     detailed_placement
     global_route -end_incremental
     global_connect
