@@ -149,18 +149,20 @@ set scan_domains {
 # Chains are cut from a serpentine walk over bins of this size.
 set scan_bin_size          100.0
 
-# Scan enable tree. At ss_100C_1v60 a buf_12 drives 0.25 pF and a buf_16
-# 0.29 pF with a 0.45 ns edge, and placement prices wire at met1's 0.17 fF
-# and 0.89 ohm per um. A leaf takes 40 enable pins of 4 fF (0.16 pF) and the
-# wire that joins them within 200 um. A branch takes 12 buffers within
-# 600 um, and a link runs 600 um (0.10 pF) between repeaters.
-set scan_enable_leaf_cell     sky130_fd_sc_hd__buf_12
-set scan_enable_leaf_fanout   40
-set scan_enable_leaf_span     200.0
+# Scan enable tree. At ss_100C_1v60 a buf_16 drives 0.29 pF with a 0.45 ns
+# edge. Its nets are sized for their global routes, which on met1 and met2
+# carry more than the placement's estimate: leaves of 40 enable pins within
+# 200 um on buf_12, and branches of 12 buffers within 600 um, reached 0.4 to
+# 0.65 ns there although the estimate gave 0.29 ns at most. A leaf takes 30
+# enable pins of 4 fF within 160 um, a branch 8 buffers within 400 um, and a
+# link runs at most 400 um between repeaters.
+set scan_enable_leaf_cell     sky130_fd_sc_hd__buf_16
+set scan_enable_leaf_fanout   30
+set scan_enable_leaf_span     160.0
 set scan_enable_branch_cell   sky130_fd_sc_hd__buf_16
-set scan_enable_branch_fanout 12
-set scan_enable_branch_span   600.0
-set scan_enable_step          600.0
+set scan_enable_branch_fanout 8
+set scan_enable_branch_span   400.0
+set scan_enable_step          400.0
 
 #------------------------------------------------------------------------------
 # Placement
