@@ -682,7 +682,18 @@ forced on through its test enable, and every internal reset is held inactive.
 Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
 ``scan_en`` 0) is not a timed mode of this block. Scan is full scan over 16 chains,
 each within one clock domain, balanced within each domain, stitched by
-placement, and never ending on a synchronizer's first stage.
+placement, and never ending on a synchronizer's first stage. Within a domain
+a chain takes the flops of one regional gate after another, so consecutive
+flops share a gate's tree except where the chain passes to the next gate.
+
+``scan_en`` reaches the flops through a buffer tree of ``buf_16`` planned
+with the placement regions. Leaves (at most 30 flops within 160 um) and
+branches (at most 8 buffers within 400 um) are built for each region, up to
+one buffer at the region, and these are joined in pairs up to a root beside
+the port buffer, with a repeater at least every 400 um. The sizes keep the
+tree's edges under 0.5 ns at ss_100C_1v60 on its global routes, so that
+repair does not rebuild it. The port buffer also drives the test enables of
+the regional gates, which stand beside it.
 
 7.5 Clock trees
 ---------------
@@ -716,14 +727,15 @@ coverage under 92%.
 Padding (``clkbuf_4``) goes ahead of each tap. At placement the ``core_clk``
 taps are padded only up to 2.5 ns, because routing delays the far taps more
 than the near ones, and on global routes every tap is padded towards the
-latest tap of its clock. A stage there takes 0.24 to 0.56 ns, depending on
-the slew at the trunk's end, so the balance counts stages at 0.40 ns in its
-first round and at each tap's own measured stage delay afterwards, in up to
-four rounds. No tap passes its target, and each ends less than the stage
-delay it was counted at below it (up to 0.56 ns for a tap that got no
-stage). The stages of the latest sink, in
-the north half of the front, are given in the following table, as measured on
-global routes at ss_100C_1v60 without derate.
+latest tap of its clock, and a ``core_clk`` tap at least to a mean of 3.0 ns,
+where the chip owner balances the compensation block's port flops. A stage
+there takes 0.24 to 0.56 ns, depending on the slew at the trunk's end, so the
+balance counts stages at 0.40 ns in its first round and at each tap's own
+measured stage delay afterwards, in up to four rounds. No tap passes its
+target, and each ends less than the stage delay it was counted at below it
+(up to 0.56 ns for a tap that got no stage). The stages of the latest sink,
+in the north half of the front, are given in the following table, as
+measured on global routes at ss_100C_1v60 without derate.
 
 =========================================== ========== ============
 Stage                                       Delay (ns) Arrival (ns)
@@ -742,6 +754,17 @@ stage delay of 0.26 ns, the ``core_clk`` sinks of commit 0d98cd3 lay at 2.798
 to 3.413 ns on its route stage, a skew of 0.616 ns (``runs/clock_tree_4.rst``).
 With the counting above, the trial build of ``runs/clock_tree_5.rst`` reaches
 them at 2.774 to 3.222 ns, a skew of 0.447 ns.
+
+The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
+skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
+and of the skew limit. The balance leaves a tap up to one stage below its
+target, and a tap with a wide spread of its own can then reach below the
+aim. Each tap whose earliest sink lies below 2.75 ns, or more than 0.45 ns
+before its clock's latest sink, therefore gets a trim stage (``clkbuf_16``,
+counted at 0.25 ns) ahead of it, where its latest sink stays at or below the
+clock's latest. This is done on global routes and again by the ECO on the
+extracted layout. The aims keep 0.05 ns for the move from global routes to
+the extracted layout, where release 1.0's earliest sink came 0.06 ns sooner.
 
 8 Sizes and margins
 ===================
@@ -799,15 +822,48 @@ a span boundary deep in a frame takes 48.
 8.4 Outline
 -----------
 
-The core is sized for 46% utilization by cells, taps and SRAMs, with the cell
-area grown by 1.41, the growth from synthesis to the routed layout measured
-on the full netlist. In the sixth sign-off run (``runs/signoff_6.rst``) the
-synthesized cells with their scan twins take 987,319 um2 (1,392,120 um2 once
-grown), and with the eight SRAMs (2,276,308 um2) and 78,323 taps this gives a
-core of 3,504.74 x 2,336.48 um at an aspect ratio of 1.5, or 46.00% once the
-core is rounded to whole rows and sites. The 10 um margin, rounded up to
-whole sites and rows, is 10.12 um at the west and east edges and 10.88 um at
-the south and north edges, so the die is 3,524.98 x 2,358.24 um. The final
-views of release 1.0 (seventh sign-off run, ``runs/signoff_7.rst``), after
-the clock reroute of commit a045f5b, hold 1,391,429 um2 of cells and fill
-45.99% of the core.
+The core is a 3:2 rectangle sized for 46% utilization by cells, taps and
+SRAMs once the design is routed. A tap of 0.46 um stands in every 28 um of
+row, so taps take a fixed 1.64% of the core, and the core area is
+
+::
+
+    A_core = (g x A_cells + 0.9836 x A_SRAM) / (0.46 - 0.0164)
+
+where ``A_cells`` is the area of the synthesized cells with every flop
+replaced by its scan twin, ``A_SRAM`` that of the eight SRAMs and ``g`` the
+placement growth. The height is rounded to whole rows and the width to whole
+sites, and a margin of 10 um, rounded up to whole sites and rows, surrounds
+the core.
+
+The growth ``g`` is the cell area of the final views, without taps, fill and
+decap, over ``A_cells``. It is measured on a routed build of the netlist,
+never estimated, and ``make placement-growth`` prints it. A new netlist is
+floorplanned first with the last measured growth, and its outline is fixed
+with the growth that its own first routed build gives. The placement density
+follows the same figure (section 8.5).
+
+For release 1.0 the sixth sign-off run (``runs/signoff_6.rst``) measured
+``g`` = 1.41. The synthesized cells with their scan twins take 987,319 um2
+(1,392,120 um2 once grown), and with the SRAMs (2,276,308 um2) and 78,323
+taps this gives a core of 3,504.74 x 2,336.48 um, or 46.00% once the core is
+rounded to whole rows and sites. The margin is 10.12 um at the west and east
+edges and 10.88 um at the south and north edges, so the die is 3,524.98 x
+2,358.24 um. The final views of release 1.0 (seventh sign-off run,
+``runs/signoff_7.rst``), after the clock reroute of commit a045f5b, hold
+1,391,429 um2 of cells, a growth of 1.409, and fill 45.99% of the core.
+
+8.5 Placement density
+---------------------
+
+The placer packs the logic of each region up to its target density, and
+repair, the clock trees, routing and the ECO then add cells among it.
+Release 1.0 was placed at 0.46 and routed without a violation. On its
+placement, after repair, 96% of the 55 um windows that hold logic are filled
+to 65% of their free area or less. The target is therefore 0.65 over the
+placement growth of section 8.4, 0.46 for release 1.0, and a netlist that
+grows less is placed denser. A lower target spreads the logic and lengthens
+its wires: at 0.32 the router foresaw a fifth fewer violations at placement,
+but repair added 20,000 more cells. The packer's region is sized for the
+same density, and the columns of the middle band are sized so that each
+holds the same density of its own logic.
