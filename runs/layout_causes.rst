@@ -137,8 +137,8 @@ output's taps (5).
 4 Placement density and regions
 ===============================
 
-The router's foresight at placement (``check_routability``) was counted in
-windows of 55.2 um against the share of each window's free area that its
+The violations that the router foresees on a copy of the placed design were
+counted in windows of 55.2 um against the share of each window's free area that its
 cells, taps and repair buffers fill. Windows more than half under a macro
 are left out. On the base placement the foreseen violations are given in the
 following table.
@@ -189,8 +189,8 @@ B           12.5%, 133% at 1835, 469  12%, 148% at 1808, 690    23,393
 C           12.3%, 134% at 1835, 469  12%, 161% at 1932, 1463   36,467
 =========== ========================= ========================= ===============
 
-Each entry gives the share of the die that asks more than detailed routing
-can fill and the tightest place in um. Every build routed without a router
+Each entry gives the share of the die whose demand exceeds what the global
+router expects detailed routing to carry, and the tightest place in um. Every build routed without a router
 violation.
 
 5 Clock aim
