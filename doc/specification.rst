@@ -881,18 +881,36 @@ seventh sign-off run (``runs/signoff_7.rst``).
 8.4 Outline
 -----------
 
-The core is sized for 46% utilization by cells, taps and SRAMs, with the cell
-area grown by 1.41, the growth from synthesis to the routed layout measured
-on the full netlist. In the sixth sign-off run (``runs/signoff_6.rst``) the
-synthesized cells with their scan twins take 987,319 um2 (1,392,120 um2 once
-grown), and with the eight SRAMs (2,276,308 um2) and 78,323 taps this gives a
-core of 3,504.74 x 2,336.48 um at an aspect ratio of 1.5, or 46.00% once the
-core is rounded to whole rows and sites. The 10 um margin, rounded up to
-whole sites and rows, is 10.12 um at the west and east edges and 10.88 um at
-the south and north edges, so the die is 3,524.98 x 2,358.24 um. The final
-views of release 1.0 (seventh sign-off run, ``runs/signoff_7.rst``), after
-the clock reroute of commit a045f5b, hold 1,391,429 um2 of cells and fill
-45.99% of the core.
+The core is a 3:2 rectangle sized for 46% utilization by cells, taps and
+SRAMs once the design is routed. A tap of 0.46 um stands in every 28 um of
+row, so taps take a fixed 1.64% of the core, and the core area is
+
+::
+
+    A_core = (g x A_cells + 0.9836 x A_SRAM) / (0.46 - 0.0164)
+
+where ``A_cells`` is the area of the synthesized cells with every flop
+replaced by its scan twin, ``A_SRAM`` that of the eight SRAMs and ``g`` the
+placement growth. The height is rounded to whole rows and the width to whole
+sites, and a margin of 10 um, rounded up to whole sites and rows, surrounds
+the core.
+
+The growth ``g`` is the cell area of the final views, without taps, fill and
+decap, over ``A_cells``. It is measured on a routed build of the netlist,
+never estimated, and ``make placement-growth`` prints it. A new netlist is
+floorplanned first with the last measured growth, and its outline is fixed
+with the growth that its own first routed build gives. The placement density
+follows the same figure (section 8.6).
+
+For release 1.0 the sixth sign-off run (``runs/signoff_6.rst``) measured
+``g`` = 1.41. The synthesized cells with their scan twins take 987,319 um2
+(1,392,120 um2 once grown), and with the SRAMs (2,276,308 um2) and 78,323
+taps this gives a core of 3,504.74 x 2,336.48 um, or 46.00% once the core is
+rounded to whole rows and sites. The margin is 10.12 um at the west and east
+edges and 10.88 um at the south and north edges, so the die is 3,524.98 x
+2,358.24 um. The final views of release 1.0 (seventh sign-off run,
+``runs/signoff_7.rst``), after the clock reroute of commit a045f5b, hold
+1,391,429 um2 of cells, a growth of 1.409, and fill 45.99% of the core.
 
 8.5 Slew limits
 ---------------
@@ -941,3 +959,18 @@ the constraints can name the design, a port or a clock, but never a pin, so
 the layout takes this limit from its run-time copy of the view. Sign-off reads
 the kit's view, and holds the pins that its configuration lists as macro pins
 to the limit of the constraints instead.
+
+8.6 Placement density
+---------------------
+
+The placer packs the logic of each region up to its target density, and
+repair, the clock trees, routing and the ECO then add cells among it.
+Release 1.0 was placed at 0.46 and routed without a violation. On its
+placement, after repair, 96% of the 55 um windows that hold logic are filled
+to 65% of their free area or less. The target is therefore 0.65 over the
+placement growth of section 8.4, 0.46 for release 1.0, and a netlist that
+grows less is placed denser. A lower target spreads the logic and lengthens
+its wires: at 0.32 the router foresaw a fifth fewer violations at placement,
+but repair added 20,000 more cells. The packer's region is sized for the
+same density, and the columns of the middle band are sized so that each
+holds the same density of its own logic.

@@ -20,8 +20,12 @@ set ground_net             VGND
 #------------------------------------------------------------------------------
 # Core size: cells, taps and macros fill this share of a 3:2 core once the
 # design is routed. Repair, the clock trees, routing and the ECO grow the
-# cell area of the netlist (scan twins counted) by the given factor, as
-# measured on the routed full netlist.
+# cell area of the floorplan's netlist (scan twins counted) by
+# placement_growth, which make placement-growth measures on a routed build:
+# the final views' cell area over the floorplan's, without taps, fill and
+# decap. Release 1.0 gave 1.41 (1,391,429 over 987,319 um2). A new netlist
+# is sized with the last measured figure, and its own first routed build
+# gives the figure that its outline is then sized with.
 set utilization            0.46
 set aspect_ratio           1.5
 set core_margin            10.0
@@ -71,7 +75,16 @@ set region_members {
 set lane_members           {g_lane\[%1$d\].u_lane.* g_lane\[%1$d\].reset_n*}
 set read_bus_height        60.0
 set packer_aspect          2.0
-set region_density         0.45
+
+# Density of the placed logic. Release 1.0 was placed at 0.46 and routed
+# clean, with nearly every 55 um window of logic holding at most 65% of its
+# free area once repair had grown the cells. A lower target spreads the
+# logic and lengthens its wires: at 0.32 the router foresaw a fifth fewer
+# violations at placement, but placement repair added 20,000 more cells.
+# The placer and the packer's box therefore aim at that share over
+# placement_growth, so a netlist that grows less is placed denser.
+set route_density          0.65
+set region_density         [expr {$route_density / $placement_growth}]
 set region_channel         30.0
 set pixel_margin           60.0
 set root_zone              300.0
@@ -136,6 +149,21 @@ set scan_domains {
 # Chains are cut from a serpentine walk over bins of this size.
 set scan_bin_size          100.0
 
+# Scan enable tree. At ss_100C_1v60 a buf_16 drives 0.29 pF with a 0.45 ns
+# edge. Its nets are sized for their global routes, which on met1 and met2
+# carry more than the placement's estimate: leaves of 40 enable pins within
+# 200 um on buf_12, and branches of 12 buffers within 600 um, reached 0.4 to
+# 0.65 ns there although the estimate gave 0.29 ns at most. A leaf takes 30
+# enable pins of 4 fF within 160 um, a branch 8 buffers within 400 um, and a
+# link runs at most 400 um between repeaters.
+set scan_enable_leaf_cell     sky130_fd_sc_hd__buf_16
+set scan_enable_leaf_fanout   30
+set scan_enable_leaf_span     160.0
+set scan_enable_branch_cell   sky130_fd_sc_hd__buf_16
+set scan_enable_branch_fanout 8
+set scan_enable_branch_span   400.0
+set scan_enable_step          400.0
+
 #------------------------------------------------------------------------------
 # Placement
 #------------------------------------------------------------------------------
@@ -146,11 +174,7 @@ set supply_layers          {met1 met4 met5}
 # the two clock layers.
 set clock_wire_layer       met3
 
-# At 0.50 the four-lane netlist of the RTL freeze left lane 0's decoder at
-# 170% of what detailed routing can fill once repair had buffered it, and
-# 13,637 router violations stood after the detailed route. At 0.45 the
-# crowded area halves, and 0.40 overflows global routing.
-set place_density          0.45
+set place_density          $region_density
 set place_seed             1
 
 # Cells that repair must not add: probes, the low-power kit and delay cells.
@@ -237,6 +261,26 @@ set clock_latency_target   2.5
 set clock_latency_window   {2.6 3.4}
 set clock_skew_limit       0.6
 set clock_pad_rounds       4
+
+# Aim of the core_clk trees inside the window. The chip's owner balances the
+# compensation block's port flops to 3.0 ns, so the regions are balanced on
+# global routes to a mean of at least 3.0 ns, with the earliest sink at
+# 2.70 ns or later and the skew at 0.50 ns or less. That leaves 0.1 ns of
+# the window below the earliest sink and 0.1 ns of the skew limit for the
+# owner's balance. The floor and the skew aim keep 0.05 ns more for the move
+# from global routes to the extracted layout, where the earliest sink of
+# release 1.0 came 0.06 ns sooner.
+set clock_latency_aim      3.0
+set clock_latency_floor    2.75
+set clock_skew_aim         0.45
+
+# A tap whose earliest sink lies below the aim gets one trim stage ahead of
+# it, where its latest sink, with the stage counted at clock_trim_delay,
+# stays at or below its clock's latest. The stage is a clkbuf_16 beside the
+# tap, which adds less delay than a padding stage, since its input loads the
+# trunk far less than the tap inverter did.
+set clock_trim_cell        sky130_fd_sc_hd__clkbuf_16
+set clock_trim_delay       0.25
 
 set clock_tree_layers      met3-met4
 set clock_ndr              clock_spaced
