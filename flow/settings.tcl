@@ -25,11 +25,13 @@ set ground_net             VGND
 # the final views' cell area over the floorplan's, without taps, fill and
 # decap. Release 1.0 gave 1.41 (1,391,429 over 987,319 um2). A new netlist
 # is sized with the last measured figure, and its own first routed build
-# gives the figure that its outline is then sized with.
+# gives the figure that its outline is then sized with. The netlist of
+# release 1.1 gave 1.156 (1,113,732 over 963,678 um2) on its first routed
+# build, sized at 1.41 (runs/area_recovery.rst).
 set utilization            0.46
 set aspect_ratio           1.5
 set core_margin            10.0
-set placement_growth       1.41
+set placement_growth       1.16
 
 # Taps: one every 2 x tap_distance of row, on alternate rows.
 set tap_distance           14.0
