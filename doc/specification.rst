@@ -746,7 +746,18 @@ forced on through its test enable, and every internal reset is held inactive.
 Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
 ``scan_en`` 0) is not a timed mode of this block. Scan is full scan over 16 chains,
 each within one clock domain, balanced within each domain, stitched by
-placement, and never ending on a synchronizer's first stage.
+placement, and never ending on a synchronizer's first stage. Within a domain
+a chain takes the flops of one regional gate after another, so consecutive
+flops share a gate's tree except where the chain passes to the next gate.
+
+``scan_en`` reaches the flops through a buffer tree of ``buf_16`` planned
+with the placement regions. Leaves (at most 30 flops within 160 um) and
+branches (at most 8 buffers within 400 um) are built for each region, up to
+one buffer at the region, and these are joined in pairs up to a root beside
+the port buffer, with a repeater at least every 400 um. The sizes keep the
+tree's edges under 0.5 ns at ss_100C_1v60 on its global routes, so that
+repair does not rebuild it. The port buffer also drives the test enables of
+the regional gates, which stand beside it.
 
 7.5 Clock trees
 ---------------
@@ -780,14 +791,15 @@ coverage under 92%.
 Padding (``clkbuf_4``) goes ahead of each tap. At placement the ``core_clk``
 taps are padded only up to 2.5 ns, because routing delays the far taps more
 than the near ones, and on global routes every tap is padded towards the
-latest tap of its clock. A stage there takes 0.24 to 0.56 ns, depending on
-the slew at the trunk's end, so the balance counts stages at 0.40 ns in its
-first round and at each tap's own measured stage delay afterwards, in up to
-four rounds. No tap passes its target, and each ends less than the stage
-delay it was counted at below it (up to 0.56 ns for a tap that got no
-stage). The stages of the latest sink, in
-the north half of the front, are given in the following table, as measured on
-global routes at ss_100C_1v60 without derate.
+latest tap of its clock, and a ``core_clk`` tap at least to a mean of 3.0 ns,
+where the chip owner balances the compensation block's port flops. A stage
+there takes 0.24 to 0.56 ns, depending on the slew at the trunk's end, so the
+balance counts stages at 0.40 ns in its first round and at each tap's own
+measured stage delay afterwards, in up to four rounds. No tap passes its
+target, and each ends less than the stage delay it was counted at below it
+(up to 0.56 ns for a tap that got no stage). The stages of the latest sink,
+in the north half of the front, are given in the following table, as
+measured on global routes at ss_100C_1v60 without derate.
 
 =========================================== ========== ============
 Stage                                       Delay (ns) Arrival (ns)
@@ -806,6 +818,17 @@ stage delay of 0.26 ns, the ``core_clk`` sinks of commit 0d98cd3 lay at 2.798
 to 3.413 ns on its route stage, a skew of 0.616 ns (``runs/clock_tree_4.rst``).
 With the counting above, the trial build of ``runs/clock_tree_5.rst`` reaches
 them at 2.774 to 3.222 ns, a skew of 0.447 ns.
+
+The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
+skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
+and of the skew limit. The balance leaves a tap up to one stage below its
+target, and a tap with a wide spread of its own can then reach below the
+aim. Each tap whose earliest sink lies below 2.75 ns, or more than 0.45 ns
+before its clock's latest sink, therefore gets a trim stage (``clkbuf_16``,
+counted at 0.25 ns) ahead of it, where its latest sink stays at or below the
+clock's latest. This is done on global routes and again by the ECO on the
+extracted layout. The aims keep 0.05 ns for the move from global routes to
+the extracted layout, where release 1.0's earliest sink came 0.06 ns sooner.
 
 8 Sizes and margins
 ===================
