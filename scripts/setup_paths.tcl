@@ -27,7 +27,7 @@ proc pin_location {pin} {
         set box [[$iterm getInst] getBBox]
         return [list [microns [$box xCenter]] [microns [$box yCenter]]]
     }
-    set bterm [sta::sta_to_db_port [sta::pin_port $pin]]
+    set bterm [[block] findBTerm [get_full_name $pin]]
     set box [$bterm getBBox]
     return [list [microns [$box xCenter]] [microns [$box yCenter]]]
 }
