@@ -823,12 +823,21 @@ The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
 and of the skew limit. The balance leaves a tap up to one stage below its
 target, and a tap with a wide spread of its own can then reach below the
-aim. Each tap whose earliest sink lies below 2.75 ns, or more than 0.45 ns
-before its clock's latest sink, therefore gets a trim stage (``clkbuf_16``,
-counted at 0.25 ns) ahead of it, where its latest sink stays at or below the
-clock's latest. This is done on global routes and again by the ECO on the
-extracted layout. The aims keep 0.05 ns for the move from global routes to
-the extracted layout, where release 1.0's earliest sink came 0.06 ns sooner.
+aim. A tap therefore gets one trim stage (``clkbuf_16``, counted at 0.25 ns)
+ahead of it where its earliest sink lies more than 0.45 ns before the latest
+sink of its clock, or on ``core_clk`` below 2.75 ns, and where its latest sink
+with 0.25 ns added stays at or below its clock's latest. A trim that takes
+no more than the 0.25 ns counted thus leaves its clock's latest sink where it
+was, and a tap too late for a stage keeps none and is listed. This is done on global routes after the balance and again
+by the ECO on the extraction of the route stage, at ss_100C_1v60 in ``func``,
+each time against the latest sinks measured before that pass's trims. The
+aims keep 0.05 ns for the move from global routes to the extracted layout,
+where release 1.0's earliest sink came 0.06 ns sooner.
+
+The registers of each port group are judged by sign-off's clocks check, which
+bounds their spread about the group's mean arrival at every corner, and those
+of the compensation port also by the clock report, which holds them within
+0.4 ns of 3.0 ns at ss_100C_1v60 in ``func``.
 
 8 Sizes and margins
 ===================
