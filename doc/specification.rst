@@ -749,6 +749,14 @@ each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage. Within a domain
 a chain takes the flops of one regional gate after another, so consecutive
 flops share a gate's tree except where the chain passes to the next gate.
+The gates' groups are taken from west to east by the mean position of their
+flops, each in a serpentine of its own. Flops clocked from the ungated root
+(the reset controller, the regions' reset copies, the enable and gate enable
+registers, and the core side of the FIFOs and synchronizers) form one more
+group, which takes its place in that order by the mean position of its flops
+as a gate's group does. The ``pix_clk`` and ``mem_clk`` domains have no gates
+and are one group each. The walk of each domain is then cut into chains of
+equal length.
 
 ``scan_en`` reaches the flops through a buffer tree of ``buf_16`` planned
 with the placement regions. Leaves (at most 30 flops within 160 um) and
@@ -757,7 +765,11 @@ one buffer at the region, and these are joined in pairs up to a root beside
 the port buffer, with a repeater at least every 400 um. The sizes keep the
 tree's edges under 0.5 ns at ss_100C_1v60 on its global routes, so that
 repair does not rebuild it. The port buffer also drives the test enables of
-the regional gates, which stand beside it.
+the regional gates, which stand beside it. The layout holds the tree to the
+data slew limit of section 8.5, because its slew repair runs with ``scan_en``
+free. Its delay, and with it the 10 ns budget of the port (section 5.1), is
+timed in no mode, because ``func`` and ``shift`` both hold ``scan_en``
+constant and capture, the one use in which it switches, is not timed.
 
 7.5 Clock trees
 ---------------
