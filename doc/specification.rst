@@ -971,17 +971,38 @@ SRAM address and mask inputs   0.5        the layout's copy of the SRAM view
 every other pin                1.5        ``set_max_transition`` on the design
 ============================== ========== ========================================
 
-The data limit is the kit's own. Every output pin of sky130_fd_sc_hd at
-ss_100C_1v60 has a ``max_transition`` of 1.5 ns, which is also the library's
-``default_max_transition``. The delay and transition tables index the input
+The data limit is the ``default_max_transition`` of sky130_fd_sc_hd at
+ss_100C_1v60. The output pins of the library carry limits of their own, and
+a pin is held to the tighter of its own and the design's. Of the 454 output
+pins, 438 are limited to between 1.437 ns (``mux2i_1``) and 1.561 ns, 13 to
+between 1.77 ns and 11.87 ns (``buf_8``), and the outputs of the tie cell
+``conb_1`` to 1.0 ns. The delay and transition tables index the input
 transition at 0.01, 0.028, 0.079, 0.224, 0.630, 1.775 and 5.0 ns, so a slew
 up to the limit is read between characterized points at both ends of a net.
-The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns. The
-limit is 11% of the ``core_clk`` period. By the tables, an edge of 1.5 ns
-makes the cell that receives it 0.19 ns (``inv_1``) to 0.32 ns (``buf_4``)
-slower than an edge of 0.5 ns, at most 2.4% of the period. Setup timing
-counts this delay, so such a net is sped up only where its path needs the
-time.
+The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns.
+
+The limit is 11% of the ``core_clk`` period. The cost of an edge of 1.5 ns
+against one of 0.5 ns is given in the following table for a few cells, from
+the tables of ss_100C_1v60. A delay is that of the cell that receives the
+edge, over both edges and every input, and a setup is taken with a clock edge
+of 0.3 ns.
+
+============================== ============ =============== ===============
+Cell and arc                   Load         Added (ns)      Share of period
+============================== ============ =============== ===============
+``inv_1``, delay               5 fF         0.18 to 0.21    1.6%
+``inv_1``, delay               50 fF        0.45            3.3%
+``nand2_1``, delay             50 fF        0.38 to 0.46    3.4%
+``buf_4``, delay               5 to 50 fF   0.26 to 0.35    2.7%
+``dfxtp_1``, setup at D                     0.26 to 0.41    3.1%
+``sdfxtp_1``, setup at D                    0.28 to 0.39    2.9%
+============================== ============ =============== ===============
+
+The setup grows most for falling data. On the half-cycle read from the input
+banks (section 6.2) an edge of 1.5 ns is 22.5% of the half period. Timing
+reads the slew of every pin from the layout and counts it in every path, so
+the timing stays valid at any slew up to the limit, and a net is sped up only
+where its path needs the time.
 
 The limit stands on the design rather than on the data paths of the clocks,
 because a clock's limit reaches only the pins that its arrivals reach. The
