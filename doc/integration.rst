@@ -479,9 +479,10 @@ analysis, and in ``shift`` mode both at 1. In ``shift`` mode the reset inputs
 reach no timed pin and carry no bound. Every mode derates cells and wires by
 0.95 early and 1.05 late, and the SRAMs by 0.90 and 1.10 because their view
 is typical only. The clock networks are held to a 0.5 ns slew and every
-other net to 1.5 ns, the default limit of the kit's slow corner. The SRAM's
-address and mask pins keep 0.5 ns in place of the 0.04 ns of its view, which
-no cell of the kit can drive (specification, section 8.5).
+other net to 1.5 ns, the default limit of the kit's slow corner. The layout
+holds the SRAM's address and mask pins to 0.5 ns in place of the 0.04 ns of
+its view, which no cell of the kit can drive, and sign-off holds them to
+1.5 ns (specification, section 8.5).
 
 8 Scan
 ======

@@ -1016,14 +1016,21 @@ each mode, and fails where one is over. In ``shift`` mode it also covers the
 ``scan_clk`` feed from its pin to the three clock muxes. Sign-off further
 holds the flops' clock pins to 150 ps at tt_025C_1v80.
 
-The SRAM view limits its address and mask pins to 0.04 ns, the last point of
-its tables, which no cell of the kit can drive. Its setup (0.103 ns) and hold
-(-0.056 ns) are the same at every point of those tables, and the view's
-``default_max_transition`` is 0.5 ns, which these pins keep. A slew limit in
-the constraints can name the design, a port or a clock, but never a pin, so
-the layout takes this limit from its run-time copy of the view. Sign-off reads
-the kit's view, and holds the pins that its configuration lists as macro pins
-to the limit of the constraints instead.
+The SRAM view limits its address and mask pins (``addr0``, ``addr1`` and
+``wmask0``) to 0.04 ns, the last point of its tables, which no cell of the
+kit can drive. Their setup (0.103 ns) and hold (-0.056 ns) are the same at
+every point of those tables. A slew limit in the constraints can name the
+design, a port or a clock, but never a pin, so the layout holds these pins to
+0.5 ns, the view's ``default_max_transition``, through its run-time copy of
+the view. The copy states ``max_transition : 0.5`` on each of the three
+buses, because the timer applies a library's default limit to output pins
+only. The other inputs of the SRAM (``din0``, ``csb0``, ``web0`` and
+``csb1``) carry no limit in the view and are held to the data limit of
+1.5 ns. Sign-off reads the kit's view, and holds the pins that its
+configuration lists as macro pins, the address and mask pins, to the 1.5 ns
+of the constraints. Their 0.5 ns is therefore held only by the layout's slew
+repair against the copy of the view, last by the ECO's, and no own check of
+``make signoff`` reads their slew on the final views, which is an open item.
 
 8.6 Placement density
 ---------------------
