@@ -413,6 +413,12 @@ E4-E6  beats 1 to 3 in the port register, one a cycle
 Values 0 to 3 end at window bit 105 at the latest (offset 31, then
 ``7 + 32 + 3 x 12`` bits), so words 0 to 3 always hold them.
 
+The SRAM has a timing view at the typical corner only (tt, 1.8 V, 25 C), so
+every timing figure of a path through it, the half-cycle read included, is an
+estimate at ss_100C_1v60 and ff_n40C_1v95. The constraints derate the SRAM's
+own delays by 10% (0.90 early, 1.10 late) in place of the 5% of the cells,
+and take the setup and hold at its pins from the typical view without derate.
+
 6.3 Lane pass
 -------------
 
@@ -999,10 +1005,10 @@ Cell and arc                   Load         Added (ns)      Share of period
 ============================== ============ =============== ===============
 
 The setup grows most for falling data. On the half-cycle read from the input
-banks (section 6.2) an edge of 1.5 ns is 22.5% of the half period. Timing
-reads the slew of every pin from the layout and counts it in every path, so
-the timing stays valid at any slew up to the limit, and a net is sped up only
-where its path needs the time.
+banks, whose timing is an estimate (section 6.2), an edge of 1.5 ns is 22.5%
+of the half period. Timing reads the slew of every pin from the layout and
+counts it in every path, so the timing stays valid at any slew up to the
+limit, and a net is sped up only where its path needs the time.
 
 The limit stands on the design rather than on the data paths of the clocks,
 because a clock's limit reaches only the pins that its arrivals reach. The
@@ -1017,20 +1023,21 @@ each mode, and fails where one is over. In ``shift`` mode it also covers the
 holds the flops' clock pins to 150 ps at tt_025C_1v80.
 
 The SRAM view limits its address and mask pins (``addr0``, ``addr1`` and
-``wmask0``) to 0.04 ns, the last point of its tables, which no cell of the
-kit can drive. Their setup (0.103 ns) and hold (-0.056 ns) are the same at
-every point of those tables. A slew limit in the constraints can name the
+``wmask0``) to 0.04 ns, the last point of its tables, which no cell of the kit
+can drive. Their setup (0.103 ns) and hold (-0.056 ns) are the same at every
+point of those tables, and are estimates at ss_100C_1v60, like every figure of
+the typical view (section 6.2). A slew limit in the constraints can name the
 design, a port or a clock, but never a pin, so the layout holds these pins to
 0.5 ns, the view's ``default_max_transition``, through its run-time copy of
-the view. The copy states ``max_transition : 0.5`` on each of the three
-buses, because the timer applies a library's default limit to output pins
-only. The other inputs of the SRAM (``din0``, ``csb0``, ``web0`` and
-``csb1``) carry no limit in the view and are held to the data limit of
-1.5 ns. Sign-off reads the kit's view, and holds the pins that its
-configuration lists as macro pins, the address and mask pins, to the 1.5 ns
-of the constraints. Their 0.5 ns is therefore held only by the layout's slew
-repair against the copy of the view, last by the ECO's, and no own check of
-``make signoff`` reads their slew on the final views, which is an open item.
+the view. The copy states ``max_transition : 0.5`` on each of the three buses,
+because the timer applies a library's default limit to output pins only. The
+other inputs of the SRAM (``din0``, ``csb0``, ``web0`` and ``csb1``) carry no
+limit in the view and are held to the data limit of 1.5 ns. Sign-off reads the
+kit's view, and holds the pins that its configuration lists as macro pins, the
+address and mask pins, to the 1.5 ns of the constraints. Their 0.5 ns is
+therefore held only by the layout's slew repair against the copy of the view,
+last by the ECO's, and no own check of ``make signoff`` reads their slew on
+the final views, which is an open item.
 
 8.6 Placement density
 ---------------------
