@@ -653,3 +653,119 @@ an open item.
 |      |                                      |          |                                      | Open: no assertion checks the  |
 |      |                                      |          |                                      | edge at which ready rises.     |
 +------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+11 Review of the release 1.1 layout changes
+===========================================
+
+Release 1.1 changed the slew limits (section 8.5), the outline (section 8.4),
+the placement density (section 8.6), the aim of the clock trees (section 7.5),
+and the scan stitching and scan enable tree (section 7.4). The changes were
+read by reviewers who had no part in them, who were given only the
+requirements and the changed plan and worked concrete cases through it. The
+outline arithmetic of release 1.0 and that of the growth of 1.16, the density
+figures, the range of the data slew limit, the gate enable path (about 9 ns of
+slack), the port budgets, the nominal window, the slew in shift mode, the
+scaling of IR drop at a fixed aspect and the pin pitches showed no fault.
+Their findings are given in the following table.
+
+Findings 11.1, 11.2, 11.4 and 11.9 are settled by the first build of the
+recovered outline, from which sections 8.4 and 7.5 are rewritten. The last
+column marks as open what no check or run covers.
+
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No.   | Failing case                         | Severity | Fix, or reason for none              | Covered by                     |
++=======+======================================+==========+======================================+================================+
+| 11.1  | Section 8.4 still sized the core     | serious  | Section 8.4 rewritten from the first | ``make placement-growth`` and  |
+|       | with release 1.0's growth of 1.41    |          | build of the recovered outline. The  | the floorplan check on that    |
+|       | and gave no outline for release 1.1. |          | text of sections 7.4 and 7.5 is      | build                          |
+|       | Sections 7.4 and 7.5 lacked the      |          | restored (commit 5bc77cc).           | (``runs/area_recovery.rst``).  |
+|       | chain order, the scan enable tree    |          |                                      |                                |
+|       | and the aim of the clock trees,      |          |                                      |                                |
+|       | which the resolution of a merge had  |          |                                      |                                |
+|       | dropped.                             |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.2  | The stage table of section 7.5 puts  | serious  | Section 7.5's stage table rewritten  | ``make placement-growth`` and  |
+|       | the latest sink at 3.52 ns on global |          | from the first build of the          | the floorplan check on that    |
+|       | routes, over the window's 3.4 ns,    |          | recovered outline.                   | build                          |
+|       | and contradicts the arrivals given   |          |                                      | (``runs/area_recovery.rst``).  |
+|       | after it (2.774 to 3.222 ns).        |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.3  | A trim stage takes 0.24 to 0.56 ns,  | serious  | Answered by the rule, which section  | The trim lines of the route    |
+|       | and the band from the earliest-sink  |          | 7.5 now states as the flow applies   | stage and of the ECO, and the  |
+|       | aim of 2.70 ns to 3.20 ns is only    |          | it. The trim is a ``clkbuf_16``      | clock report on the final      |
+|       | 0.50 ns wide, so a trim could push a |          | counted at 0.25 ns, not a padding    | views against the window (2.6  |
+|       | tap's sinks out of it.               |          | stage, and goes ahead of a tap only  | to 3.4 ns) and the skew limit  |
+|       |                                      |          | where the tap's latest sink with     | (0.6 ns). Open: no check       |
+|       |                                      |          | 0.25 ns added stays at or below its  | compares a trim's delay with   |
+|       |                                      |          | clock's latest. A trim that takes    | the 0.25 ns counted, and none  |
+|       |                                      |          | its counted delay therefore moves    | judges the aims.               |
+|       |                                      |          | neither end of its clock's spread    |                                |
+|       |                                      |          | outward. A tap too late for a stage  |                                |
+|       |                                      |          | stays below the aim and is listed.   |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.4  | The growth of 1.16 that sizes the    | moderate | Section 8.4 rewritten from the first | ``make placement-growth`` and  |
+|       | new outline was measured on a build  |          | build of the recovered outline, on   | the floorplan check on that    |
+|       | at release 1.0's outline and         |          | which the growth is measured again   | build                          |
+|       | density, which the new outline and   |          | to confirm the outline.              | (``runs/area_recovery.rst``).  |
+|       | density change, so the figure is     |          |                                      |                                |
+|       | circular.                            |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.5  | Section 8.5 holds the SRAM's address | moderate | Section 8.5 states how each SRAM     | The ECO's slew repair against  |
+|       | and mask pins to 0.5 ns, but         |          | input is held. The layout's copy of  | the copy of the view. Open: no |
+|       | sign-off holds the pins listed in    |          | the view states a limit of 0.5 ns on | own check of ``make signoff``  |
+|       | its configuration to the             |          | each of ``addr0``, ``addr1`` and     | reads the SRAM pins' slew on   |
+|       | constraints' 1.5 ns, so a slew       |          | ``wmask0``, because the timer        | the final views.               |
+|       | between 0.5 and 1.5 ns there on the  |          | applies a library's default to       |                                |
+|       | final views passes. The section also |          | output pins only. ``din0``,          |                                |
+|       | read as if the view's default limit  |          | ``csb0``, ``web0`` and ``csb1``      |                                |
+|       | kept the pins at 0.5 ns.             |          | carry no limit in the view and are   |                                |
+|       |                                      |          | held to the data limit of 1.5 ns.    |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.6  | The SRAM's timing at ss_100C_1v60    | moderate | Sections 6.2 and 8.5 mark the        | Sign-off's slack check, which  |
+|       | rests on its typical view (tt, 1.8   |          | SRAM-path figures as estimates. The  | notes the paths through the    |
+|       | V, 25 C), yet sections 6.2 and 8.5   |          | constraints derate the SRAM's own    | SRAMs as estimates. Open: no   |
+|       | gave the SRAM paths' figures as if   |          | delays by 10%, and its setup and     | view of the SRAM at the slow   |
+|       | they were characterized there.       |          | hold come from the typical view      | or fast corner exists to       |
+|       |                                      |          | without derate.                      | confirm the 10%.               |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.7  | Sign-off's clocks check requires the | moderate | None in the trees. Section 7.5       | Sign-off's clocks check on the |
+|       | port registers of each group within  |          | states that port groups are judged   | final views.                   |
+|       | 2% of the period or 300 ps of their  |          | by that check, and the clock         |                                |
+|       | mean (3% or 500 ps with macros) at   |          | report's compensation port line      |                                |
+|       | every corner, but the plan bounds    |          | holds those registers within 0.4 ns  |                                |
+|       | only the domain's window and skew.   |          | of 3.0 ns. A timing run of sign-off  |                                |
+|       |                                      |          | on the trial build of release 1.1's  |                                |
+|       |                                      |          | netlist passed the check, 16 of 16   |                                |
+|       |                                      |          | items.                               |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.8  | Section 8.5 understated the cost of  | minor    | Section 8.5 corrected from the kit's | Setup and hold in every mode   |
+|       | a 1.5 ns edge. At ss_100C_1v60 and   |          | tables, which give 0.38 to 0.46 ns   | and corner, in the layout's    |
+|       | 50 fF, ``nand2_1`` is 0.42 to 0.46   |          | for ``nand2_1`` over both inputs and | timing and in sign-off's,      |
+|       | ns slower than with 0.5 ns (3.4% of  |          | edges, 0.26 to 0.41 ns for the setup | which read the slew of every   |
+|       | the period), ``inv_1`` 0.45 ns, and  |          | of ``dfxtp_1``, and 1.0 ns on the    | pin.                           |
+|       | the setup of ``dfxtp_1`` about 0.4   |          | tie cell ``conb_1``. The 1.5 ns is   |                                |
+|       | ns larger. On the half-cycle SRAM    |          | the library's default limit. The     |                                |
+|       | read 1.5 ns is 22.5% of the half     |          | limit stands, because timing counts  |                                |
+|       | period. Output pin limits run from   |          | the slew of every pin in every path. |                                |
+|       | 1.437 ns (``mux2i_1``) to 11.87 ns   |          |                                      |                                |
+|       | (``buf_8``), so not every output pin |          |                                      |                                |
+|       | has 1.5 ns.                          |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.9  | Section 8.4 states the taps' share   | minor    | Section 8.4 rewritten from the first | ``make placement-growth`` and  |
+|       | two ways, as a fixed 1.64% of the    |          | build of the recovered outline.      | the floorplan check on that    |
+|       | core in its text and, through the    |          |                                      | build                          |
+|       | term 0.9836 x A_SRAM of its formula, |          |                                      | (``runs/area_recovery.rst``).  |
+|       | as 1.64% of the core outside the     |          |                                      |                                |
+|       | SRAMs.                               |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 11.10 | Stitching gate by gate gave no place | minor    | Section 7.4 states that the ungated  | The scan shift simulation      |
+|       | in the chain order for the flops on  |          | flops of a domain form one group,    | through every chain on the     |
+|       | the ungated root clock (gate enable  |          | which takes its place among the      | final netlist                  |
+|       | registers, reset copies).            |          | gates' groups by the mean position   | (``make scan-flush``), and the |
+|       | ``scan_en`` is held constant in both |          | of its flops. It also states that    | layout's slew repair with      |
+|       | modes, so its tree and the 10 ns     |          | the layout holds the scan enable     | ``scan_en`` free. Open:        |
+|       | budget of its port are timed in no   |          | tree to the data slew limit, and     | capture timing, with the delay |
+|       | mode, and capture is not a mode of   |          | that its delay is not timed because  | of the scan enable tree, is    |
+|       | the specification.                   |          | both modes hold ``scan_en``          | not covered.                   |
+|       |                                      |          | constant.                            |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
