@@ -413,6 +413,12 @@ E4-E6  beats 1 to 3 in the port register, one a cycle
 Values 0 to 3 end at window bit 105 at the latest (offset 31, then
 ``7 + 32 + 3 x 12`` bits), so words 0 to 3 always hold them.
 
+The SRAM has a timing view at the typical corner only (tt, 1.8 V, 25 C), so
+every timing figure of a path through it, the half-cycle read included, is an
+estimate at ss_100C_1v60 and ff_n40C_1v95. The constraints derate the SRAM's
+own delays by 10% (0.90 early, 1.10 late) in place of the 5% of the cells,
+and take the setup and hold at its pins from the typical view without derate.
+
 6.3 Lane pass
 -------------
 
@@ -749,6 +755,14 @@ each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage. Within a domain
 a chain takes the flops of one regional gate after another, so consecutive
 flops share a gate's tree except where the chain passes to the next gate.
+The gates' groups are taken from west to east by the mean position of their
+flops, each in a serpentine of its own. Flops clocked from the ungated root
+(the reset controller, the regions' reset copies, the enable and gate enable
+registers, and the core side of the FIFOs and synchronizers) form one more
+group, which takes its place in that order by the mean position of its flops
+as a gate's group does. The ``pix_clk`` and ``mem_clk`` domains have no gates
+and are one group each. The walk of each domain is then cut into chains of
+equal length.
 
 ``scan_en`` reaches the flops through a buffer tree of ``buf_16`` planned
 with the placement regions. Leaves (at most 30 flops within 160 um) and
@@ -757,7 +771,11 @@ one buffer at the region, and these are joined in pairs up to a root beside
 the port buffer, with a repeater at least every 400 um. The sizes keep the
 tree's edges under 0.5 ns at ss_100C_1v60 on its global routes, so that
 repair does not rebuild it. The port buffer also drives the test enables of
-the regional gates, which stand beside it.
+the regional gates, which stand beside it. The layout holds the tree to the
+data slew limit of section 8.5, because its slew repair runs with ``scan_en``
+free. Its delay, and with it the 10 ns budget of the port (section 5.1), is
+timed in no mode, because ``func`` and ``shift`` both hold ``scan_en``
+constant and capture, the one use in which it switches, is not timed.
 
 7.5 Clock trees
 ---------------
@@ -823,12 +841,21 @@ The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
 and of the skew limit. The balance leaves a tap up to one stage below its
 target, and a tap with a wide spread of its own can then reach below the
-aim. Each tap whose earliest sink lies below 2.75 ns, or more than 0.45 ns
-before its clock's latest sink, therefore gets a trim stage (``clkbuf_16``,
-counted at 0.25 ns) ahead of it, where its latest sink stays at or below the
-clock's latest. This is done on global routes and again by the ECO on the
-extracted layout. The aims keep 0.05 ns for the move from global routes to
-the extracted layout, where release 1.0's earliest sink came 0.06 ns sooner.
+aim. A tap therefore gets one trim stage (``clkbuf_16``, counted at 0.25 ns)
+ahead of it where its earliest sink lies more than 0.45 ns before the latest
+sink of its clock, or on ``core_clk`` below 2.75 ns, and where its latest sink
+with 0.25 ns added stays at or below its clock's latest. A trim that takes
+no more than the 0.25 ns counted thus leaves its clock's latest sink where it
+was, and a tap too late for a stage keeps none and is listed. This is done on global routes after the balance and again
+by the ECO on the extraction of the route stage, at ss_100C_1v60 in ``func``,
+each time against the latest sinks measured before that pass's trims. The
+aims keep 0.05 ns for the move from global routes to the extracted layout,
+where release 1.0's earliest sink came 0.06 ns sooner.
+
+The registers of each port group are judged by sign-off's clocks check, which
+bounds their spread about the group's mean arrival at every corner, and those
+of the compensation port also by the clock report, which holds them within
+0.4 ns of 3.0 ns at ss_100C_1v60 in ``func``.
 
 8 Sizes and margins
 ===================
@@ -950,17 +977,38 @@ SRAM address and mask inputs   0.5        the layout's copy of the SRAM view
 every other pin                1.5        ``set_max_transition`` on the design
 ============================== ========== ========================================
 
-The data limit is the kit's own. Every output pin of sky130_fd_sc_hd at
-ss_100C_1v60 has a ``max_transition`` of 1.5 ns, which is also the library's
-``default_max_transition``. The delay and transition tables index the input
+The data limit is the ``default_max_transition`` of sky130_fd_sc_hd at
+ss_100C_1v60. The output pins of the library carry limits of their own, and
+a pin is held to the tighter of its own and the design's. Of the 454 output
+pins, 438 are limited to between 1.437 ns (``mux2i_1``) and 1.561 ns, 13 to
+between 1.77 ns and 11.87 ns (``buf_8``), and the outputs of the tie cell
+``conb_1`` to 1.0 ns. The delay and transition tables index the input
 transition at 0.01, 0.028, 0.079, 0.224, 0.630, 1.775 and 5.0 ns, so a slew
 up to the limit is read between characterized points at both ends of a net.
-The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns. The
-limit is 11% of the ``core_clk`` period. By the tables, an edge of 1.5 ns
-makes the cell that receives it 0.19 ns (``inv_1``) to 0.32 ns (``buf_4``)
-slower than an edge of 0.5 ns, at most 2.4% of the period. Setup timing
-counts this delay, so such a net is sped up only where its path needs the
-time.
+The setup, hold, recovery and removal tables index 0.01, 2.5 and 5.0 ns.
+
+The limit is 11% of the ``core_clk`` period. The cost of an edge of 1.5 ns
+against one of 0.5 ns is given in the following table for a few cells, from
+the tables of ss_100C_1v60. A delay is that of the cell that receives the
+edge, over both edges and every input, and a setup is taken with a clock edge
+of 0.3 ns.
+
+============================== ============ =============== ===============
+Cell and arc                   Load         Added (ns)      Share of period
+============================== ============ =============== ===============
+``inv_1``, delay               5 fF         0.18 to 0.21    1.6%
+``inv_1``, delay               50 fF        0.45            3.3%
+``nand2_1``, delay             50 fF        0.38 to 0.46    3.4%
+``buf_4``, delay               5 to 50 fF   0.26 to 0.35    2.7%
+``dfxtp_1``, setup at D                     0.26 to 0.41    3.1%
+``sdfxtp_1``, setup at D                    0.28 to 0.39    2.9%
+============================== ============ =============== ===============
+
+The setup grows most for falling data. On the half-cycle read from the input
+banks, whose timing is an estimate (section 6.2), an edge of 1.5 ns is 22.5%
+of the half period. Timing reads the slew of every pin from the layout and
+counts it in every path, so the timing stays valid at any slew up to the
+limit, and a net is sped up only where its path needs the time.
 
 The limit stands on the design rather than on the data paths of the clocks,
 because a clock's limit reaches only the pins that its arrivals reach. The
@@ -974,14 +1022,22 @@ each mode, and fails where one is over. In ``shift`` mode it also covers the
 ``scan_clk`` feed from its pin to the three clock muxes. Sign-off further
 holds the flops' clock pins to 150 ps at tt_025C_1v80.
 
-The SRAM view limits its address and mask pins to 0.04 ns, the last point of
-its tables, which no cell of the kit can drive. Its setup (0.103 ns) and hold
-(-0.056 ns) are the same at every point of those tables, and the view's
-``default_max_transition`` is 0.5 ns, which these pins keep. A slew limit in
-the constraints can name the design, a port or a clock, but never a pin, so
-the layout takes this limit from its run-time copy of the view. Sign-off reads
-the kit's view, and holds the pins that its configuration lists as macro pins
-to the limit of the constraints instead.
+The SRAM view limits its address and mask pins (``addr0``, ``addr1`` and
+``wmask0``) to 0.04 ns, the last point of its tables, which no cell of the kit
+can drive. Their setup (0.103 ns) and hold (-0.056 ns) are the same at every
+point of those tables, and are estimates at ss_100C_1v60, like every figure of
+the typical view (section 6.2). A slew limit in the constraints can name the
+design, a port or a clock, but never a pin, so the layout holds these pins to
+0.5 ns, the view's ``default_max_transition``, through its run-time copy of
+the view. The copy states ``max_transition : 0.5`` on each of the three buses,
+because the timer applies a library's default limit to output pins only. The
+other inputs of the SRAM (``din0``, ``csb0``, ``web0`` and ``csb1``) carry no
+limit in the view and are held to the data limit of 1.5 ns. Sign-off reads the
+kit's view, and holds the pins that its configuration lists as macro pins, the
+address and mask pins, to the 1.5 ns of the constraints. Their 0.5 ns is
+therefore held only by the layout's slew repair against the copy of the view,
+last by the ECO's, and no own check of ``make signoff`` reads their slew on
+the final views, which is an open item.
 
 8.6 Placement density
 ---------------------
