@@ -43,7 +43,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
-# Data nets take 1.5 ns, the output limit of every cell at the slow corner,
+# Data nets take 1.5 ns, the slow corner library's default output limit,
 # which its delay tables cover. The limit stands on the design because the
 # reset and scan nets carry no clock.
 set_max_transition 1.5 [current_design]
