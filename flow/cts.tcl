@@ -746,3 +746,58 @@ report_clock_skew -scenes slow
 report_stage_slack cts
 report_stage_area cts
 report_stage_time cts $stage_start
+
+#------------------------------------------------------------------------------
+# Shift mode clock feed
+#------------------------------------------------------------------------------
+# In functional mode the scan_clk feed to the clock muxes carries no clock
+# and is held to the data slew limit. Shift mode holds it to the clock limit,
+# so a repair in a shift scene follows the reports, whose clock arrivals
+# would otherwise mix the two modes. The first named mode replaces the
+# default one and its constraints, which are therefore read again.
+set_mode func
+read_constraints
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list $cell_lib(slow) $sram_lib]
+read_sdc $shift_sdc_file
+set_mode func
+estimate_parasitics -placement
+repair_design
+
+# Repair leaves clock nets alone, and in shift mode the feed is one. A feed
+# whose mux input is still over the aim gets a clock buffer halfway along
+# it, kept as built like the mux.
+set scan_feed_aim 0.45
+proc feed_slew {pin} {
+    set_scene shift_slow
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set_scene slow
+    return $slew
+}
+foreach mux [concat $clock_mux [dict values $clock_side_muxes]] {
+    set pin [get_pins $mux/A1]
+    set slew [feed_slew $pin]
+    if {$slew > $scan_feed_aim} {
+        set load [sta::sta_to_db_pin $pin]
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set middle [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
+        unset_dont_touch [get_cells $mux]
+        set buffer [insert_buffer -buffer_cell $clock_root_cell -load_pins [list [get_full_name $pin]] \
+            -location $middle -buffer_name scan_feed -net_name scan_feed]
+        set_dont_touch [get_cells $mux]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        puts [format "cts: %s/A1 at %.3f ns in shift mode, a buffer halfway to its driver gives %.3f ns" \
+            $mux $slew [feed_slew $pin]]
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+save_stage cts
