@@ -70,7 +70,9 @@ their enable registers, the reset controller and the trunk heads stand.
 3 Open
 ======
 
-The causes are counted but not yet fixed. Registering the front's broadcast
-at the lane columns would change the RTL after its freeze, and no such change
-was made. The slew pins that the ECO stage leaves are recorded in the
+The causes are counted here as they stood in release 1.0. Release 1.1
+takes them at their causes, and its baseline rebuild and first passes are
+recorded in ``runs/area_recovery.rst``, where the front's broadcast is
+registered at the lane columns by the RTL freeze of release 1.1. The slew
+pins that the ECO stage leaves are recorded in the
 sign-off run record.

@@ -366,3 +366,49 @@ stage did not produce the figure.
      - \-
      - 79,306 placed, 69,664 synthesized
      - 42.3%
+   * - baseline, clean rebuild of release 1.0 (record area_recovery.rst)
+     - d7a3923, every stage from synthesis
+     - final views; sign-off's power and IR checks alone (129.18 mW, 0.434%)
+     - +0.203 / +4.298 / +0.556 (ECO's extraction)
+     - 0
+     - +0.099 (ECO, ff)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 118,367
+     - 45.99%
+   * - trial, release 1.1 netlist on release 1.0's outline (record
+       area_recovery.rst)
+     - de312a8 with the flow of 0bf850f merged (not kept)
+     - final views; sign-off's slack, electrical, clocks, sdc and constrained
+       checks alone, all passed
+     - +0.307 (sign-off, worst clock in func)
+     - 0
+     - +0.102 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 82,344
+     - 42.98%
+   * - recovery-1, first full pass on the recovered outline (record
+       area_recovery.rst)
+     - 0220920, every stage from synthesis
+     - final views; full sign-off run stopped after 29 checks (slack 42 of
+       42, electrical 19 of 19, LVS 10 of 10, IR stopped on old feed
+       points); clock report failed one shift-mode pin
+     - -0.008 / +4.414 / +0.274 (ECO's extraction)
+     - -0.008
+     - +0.112 (ECO, ff)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 89,129
+     - 46.59%
+   * - recovery-2, shift-mode clock feed repaired (record area_recovery.rst)
+     - defe36d, every stage from synthesis
+     - final views; full sign-off run (record area_recovery.rst, section 7);
+       every own check passed
+     - +0.037 / +5.344 / +0.302 (ECO's extraction)
+     - 0
+     - +0.110 (ECO, ff)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 80,717
+     - 46.28%

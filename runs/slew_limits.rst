@@ -103,18 +103,22 @@ H3 in sessions of their own, and are given in the following table.
 Repair after slew repair            Run   Setup cells  Area um2     WNS core (ns)
 =================================== ===== ============ ============ ==============
 as the flow (``repair_timing``)     B     7,561        1,039,288    +1.228
-``-few_cells``                      B     0            1,020,020    -0.742
+failing paths' cells only (hook)    B     0            1,020,020    -0.742
 ``-setup_margin -0.01``             B     7,464        1,039,551    +1.130
 ``-skip_buffering``                 B     7,727        1,040,845    +1.099
-``-area_per_period 0`` (opt config)  B     7,537        1,037,793    +1.320
-``set_opt_config -spend_slack 1``   B     0            1,038,943    +0.195
-``set_opt_config -spend_slack 1``   H     6,333        1,034,819    +0.405
-``set_opt_config -spend_slack 1``   H3    89           1,039,197    +0.528
+no price of period in area          B     7,537        1,037,793    +1.320
+slack spent on area                 B     0            1,038,943    +0.195
+slack spent on area                 H     6,333        1,034,819    +0.405
+slack spent on area                 H3    89           1,039,197    +0.528
 ``-skip_buffering``                 H3    7,794        1,040,569    +1.444
 =================================== ===== ============ ============ ==============
 
-No option removed the buffering on paths that meet in every run, and
-``-few_cells`` repaired none of run B's 194 failing endpoints. Leaving setup
+The rows without an option name use settings of the layout tool's own, of
+which the first is kept in ``tools/pnr_hooks.tcl``. No setting removed the
+buffering on paths that meet in every run, and repair limited to the cells
+of failing paths repaired none of run B's 194 failing endpoints at
+placement. The clock tree and route stages now use that limit, since
+after slew repair few endpoints fail there (``runs/area_recovery.rst``). Leaving setup
 repair out at placement in run H3 left 76,419 cells (+0.171 ns), but the
 clock tree stage's own setup repair then inserted 5,446 buffers and removed
 2,412, for 80,853 cells after the tree against 77,865 in run H. The setup
