@@ -815,9 +815,11 @@ there takes 0.24 to 0.56 ns, depending on the slew at the trunk's end, so the
 balance counts stages at 0.40 ns in its first round and at each tap's own
 measured stage delay afterwards, in up to four rounds. No tap passes its
 target, and each ends less than the stage delay it was counted at below it
-(up to 0.56 ns for a tap that got no stage). The stages of the latest sink,
-in the north half of the front, are given in the following table, as
-measured on global routes at ss_100C_1v60 without derate.
+(up to 0.56 ns for a tap that got no stage). The stages of the latest sink
+of release 1.0's commit 0d98cd3, in the north half of the front, are given
+in the following table, as measured on its global routes at ss_100C_1v60
+without derate, before the balance counted stages as above. They show where
+the insertion goes, not a latency that the trees reach.
 
 =========================================== ========== ============
 Stage                                       Delay (ns) Arrival (ns)
@@ -835,7 +837,10 @@ earlier, but with edges up to 206 ps. With the balance counted from a single
 stage delay of 0.26 ns, the ``core_clk`` sinks of commit 0d98cd3 lay at 2.798
 to 3.413 ns on its route stage, a skew of 0.616 ns (``runs/clock_tree_4.rst``).
 With the counting above, the trial build of ``runs/clock_tree_5.rst`` reaches
-them at 2.774 to 3.222 ns, a skew of 0.447 ns.
+them at 2.774 to 3.222 ns, a skew of 0.447 ns. On release 1.1's outline the
+route stage of recovery-2 reaches them at 2.753 to 3.159 ns on global routes
+(skew 0.406 ns), and its final views at 2.728 to 3.064 ns (skew 0.337 ns,
+``runs/area_recovery.rst``).
 
 The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
@@ -933,7 +938,8 @@ seventh sign-off run (``runs/signoff_7.rst``).
 
 The core is a 3:2 rectangle sized for 46% utilization by cells, taps and
 SRAMs once the design is routed. A tap of 0.46 um stands in every 28 um of
-row, so taps take a fixed 1.64% of the core, and the core area is
+row outside the SRAMs, so taps take 1.64% of the row area that the SRAMs
+leave (about 87,000 um2 for release 1.1), and the core area is
 
 ::
 
@@ -961,6 +967,19 @@ edges and 10.88 um at the south and north edges, so the die is 3,524.98 x
 2,358.24 um. The final views of release 1.0 (seventh sign-off run,
 ``runs/signoff_7.rst``), after the clock reroute of commit a045f5b, hold
 1,391,429 um2 of cells, a growth of 1.409, and fill 45.99% of the core.
+
+Release 1.1's netlist takes 963,678 um2 with its scan twins. Its first
+routed build, on release 1.0's outline, measured ``g`` = 1.156
+(``runs/area_recovery.rst``), and the core was sized with ``g`` = 1.16
+(1,117,855 um2 once grown) and 70,404 taps at 3,369.96 x 2,246.72 um. The
+margin is 10.12 um at the west and east edges and 10.88 um at the south and
+north edges, so the die is 3,390.20 x 2,268.48 um (7.691 mm2). The bands
+keep their heights and the banks their 60 um gaps, with the output row's
+150 um centre gap, so the middle band loses what the core loses in height
+(90 um), and the output row of four 683.1 um banks leaves 368 um of the
+core's width outside its gaps. The first build on
+this outline, recovery-2, measured ``g`` = 1.182 and fills 46.28% of the
+core, inside 46% +-1. Sized with 1.182, the core would grow by 1.4% in area.
 
 8.5 Slew limits
 ---------------
