@@ -722,8 +722,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-save_stage cts
-
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
@@ -779,11 +777,7 @@ foreach mux [concat $clock_mux [dict values $clock_side_muxes]] {
     set slew [feed_slew $pin]
     if {$slew > $scan_feed_aim} {
         set load [sta::sta_to_db_pin $pin]
-        foreach iterm [[$load getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [net_driver [$load getNet]]
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$load getAvgXY] found load_x load_y
         set middle [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
