@@ -34,7 +34,10 @@ recovery-2 defe36d                                    6       recovery-1 with th
 
 Recovery-2 reran synthesis, floorplan and placement with results equal to
 recovery-1's (same cell counts and slack), and differs from the clock tree
-stage on. Commits after defe36d change records and documents only.
+stage on. Commits after defe36d change records and documents, but for
+94d2bc6, which reorders the clock tree stage's saves and reuses its driver
+lookup, and on recovery-2's placement gave the same tree stage (77,505
+cells, the same feed slews).
 
 2 Setup paths after global placement
 ====================================
