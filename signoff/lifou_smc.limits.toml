@@ -113,6 +113,6 @@ figure = "macro_area_um2"          # eight 512x32 SRAMs of 284,538 um2
 min = 2276000
 
 [[goal]]
-figure = "die_area_um2"            # no larger than release 1.0's outline (8.10 to 8.49 mm2); the
-max = 8490000                      # recovered outline's range joins at the next RTL freeze, and
-                                   # utilization itself is held by the floorplan check
+figure = "die_area_um2"            # 3:2 outline at 46% +-1 utilization of release 1.1's
+min = 7570000                      # cells, taps and SRAMs (7.69 mm2 die at 46.28%)
+max = 7910000
