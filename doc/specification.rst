@@ -642,6 +642,37 @@ Gate                     Enable register        Gate enable register
 ``g_lane[i].u_gate``     ``g_lane[i].enable``   ``g_lane[i].gate_enable``
 ======================== ====================== ==========================
 
+Below each lane's regional gate, the lane's wide registers that load once a
+tile sit behind local gates of their own (``smc_icg``, as the regional gates).
+These registers have no reset, and each loads only in cycles in which its
+enable is high, which on the workload is 1 to 2% of the cycles (``runs/power_split.rst``).
+A local gate takes its clock from ``lane_clk`` and its enable straight from
+the lane's logic, which is the same term that enabled the registers before,
+so each register loads in exactly the cycles in which it loaded before. The
+gate's latch holds the enable while ``lane_clk`` is low, so the enable is
+timed by the gate's clock-gating check at the lane's own clock and needs no
+register of its own. A local gate is forced open by ``scan_en`` as every other
+gate is, and in capture it passes the clock only when its enable is high, as
+its registers then load only with the enable high. The local gates of each
+lane are given in the following table.
+
+================================ ==================================== ============================== =====
+Gate                             Registers                            Enable                         Flops
+================================ ==================================== ============================== =====
+``u_lane.u_dec.u_gate_low``      ``window_low``, ``window_offset``    ``read_first``                 133
+``u_lane.u_dec.u_gate_high``     ``window_high``                      ``read_second``                122
+``u_lane.u_dec.u_gate_slot_0``   ``slot_0``                           ``slot_write & ~write_slot``   217
+``u_lane.u_dec.u_gate_slot_1``   ``slot_1``                           ``slot_write & write_slot``    217
+``u_lane.u_enc.u_gate_coded``    ``coded_bits``                       ``hand_over``                  219
+``u_lane.u_gate_slot``           ``slot_codes``, ``slot_blank``,      ``slot_load``                  178
+                                 ``slot_color``
+================================ ==================================== ============================== =====
+
+The four lanes thus hold 4,344 flops behind local gates. A regional gate that
+closes stops ``lane_clk`` low, so the local latches stay open and their
+outputs low, and no local gate can pass an edge that its regional gate has not
+passed. Every flop behind a local gate counts as behind its regional gate.
+
 7.3 Resets
 ----------
 
@@ -841,6 +872,16 @@ them at 2.774 to 3.222 ns, a skew of 0.447 ns. On release 1.1's outline the
 route stage of recovery-2 reaches them at 2.753 to 3.159 ns on global routes
 (skew 0.406 ns), and its final views at 2.728 to 3.064 ns (skew 0.337 ns,
 ``runs/area_recovery.rst``).
+
+A local gate of section 7.2 is copied once for each leaf cluster of its
+registers (at most 16 pins within 120 um), after the first timed placement.
+Each copy takes the gate's enable and test enable, stands at the centre of
+its cluster, and drives the cluster itself, in place of a leaf buffer. The
+copies of a lane form taps of their own, beside the lane's other taps, so the
+balance pads them as it pads any tap and the copies' longer delay (about
+0.4 ns at ss_100C_1v60, against 0.25 ns for a ``clkbuf_16`` leaf) is not
+seen as skew within a tap. A gate copy is a sink of its branch buffer, and its
+enable and test enable pins are timed as data.
 
 The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
