@@ -781,7 +781,12 @@ In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1, every functional clock root selects ``scan_clk``, every clock gate is
 forced on through its test enable, and every internal reset is held inactive.
 Only ``scan_clk`` is defined in ``shift``. Capture (``scan_mode`` 1,
-``scan_en`` 0) is not a timed mode of this block. Scan is full scan over 16 chains,
+``scan_en`` 0) is not a timed mode of this block. Its pulse comes from
+``scan_clk`` through every root, so in capture the paths between the
+functional domains launch and capture on one clock. The layout's shift
+scene therefore times hold on the data pins of those paths, and the hold
+buffers that it adds there are kept (678 on recovery-2, ``runs/area_recovery.rst``),
+so that a capture pulse loads the values that the functional logic presents. Scan is full scan over 16 chains,
 each within one clock domain, balanced within each domain, stitched by
 placement, and never ending on a synchronizer's first stage. Within a domain
 a chain takes the flops of one regional gate after another, so consecutive

@@ -113,9 +113,11 @@ and 0.254 ns at placement, the ECO found 6 misses before its rounds and
 added 678 hold buffers, and the clock report passes in shift mode.
 
 In shift mode every flop takes its scan input, so the hold checks on data
-pins between domains guard only a capture at ``scan_clk``, which is not a
-mode of the specification. They are left in: an exception would need a
-proof that the scan flops ignore their data pin while ``scan_en`` is high.
+pins between domains guard the capture pulse. In capture (``scan_mode`` high,
+``scan_en`` low) every root passes ``scan_clk``, so a path from one functional
+domain to another launches and captures on the same edge, and the layout's
+shift scene times its hold. The 678 buffers are kept for that pulse, as
+specification section 7.4 states, and are not an open item.
 
 5 Area, outline and power
 =========================
