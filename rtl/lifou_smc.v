@@ -594,6 +594,7 @@ module lifou_smc #(
         .LANE (i)
       ) u_lane (
         .clk              (lane_clk),
+        .test_enable      (scan_en),
         .rst_n            (rst_n),
         .frame_start      (frame_start),
         .cfg_table        (cfg_table),

@@ -4,6 +4,7 @@
 
 module smc_dec (
   input  wire         clk,
+  input  wire         test_enable,
   input  wire         rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire         frame_start,
@@ -72,13 +73,33 @@ module smc_dec (
   reg  [4:0]   window_offset;
   reg  [3:0]   stage;
 
-  always @(posedge clk) begin
-    if (read_first) begin
-      window_low <= read_words;
-      window_offset <= read_offset;
-    end
-    if (read_second)
-      window_high <= read_words[121:0];
+  // Local gates
+  // Each window half loads once a tile, so its clock runs only in the
+  // cycles in which it loads.
+  wire low_clk;
+  wire high_clk;
+
+  smc_icg u_gate_low (
+    .clk         (clk),
+    .enable      (read_first),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  smc_icg u_gate_high (
+    .clk         (clk),
+    .enable      (read_second),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
+  always @(posedge low_clk) begin
+    window_low <= read_words;
+    window_offset <= read_offset;
+  end
+
+  always @(posedge high_clk) begin
+    window_high <= read_words[121:0];
   end
 
   // stage[s] is high in the cycle after edge E(s+1)
@@ -203,11 +224,29 @@ module smc_dec (
   wire [SLOT_BITS-1:0] slot_entry = read_zero_late ? {SLOT_BITS{1'b0}} : slot_fields;
   wire                 slot_write = stage[1];
 
-  always @(posedge clk) begin
-    if (slot_write & ~write_slot)
-      slot_0 <= slot_entry;
-    if (slot_write & write_slot)
-      slot_1 <= slot_entry;
+  wire slot_0_clk;
+  wire slot_1_clk;
+
+  smc_icg u_gate_slot_0 (
+    .clk         (clk),
+    .enable      (slot_write & ~write_slot),
+    .test_enable (test_enable),
+    .gated_clk   (slot_0_clk)
+  );
+
+  smc_icg u_gate_slot_1 (
+    .clk         (clk),
+    .enable      (slot_write & write_slot),
+    .test_enable (test_enable),
+    .gated_clk   (slot_1_clk)
+  );
+
+  always @(posedge slot_0_clk) begin
+    slot_0 <= slot_entry;
+  end
+
+  always @(posedge slot_1_clk) begin
+    slot_1 <= slot_entry;
   end
 
   // --------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module smc_enc #(
   parameter LANE = 0
 ) (
   input  wire         clk,
+  input  wire         test_enable,
   input  wire         rst_n,
   input  wire         in_valid,
   input  wire [31:0]  in_value,
@@ -293,9 +294,18 @@ module smc_enc #(
   // Output register
   // ==========================================================================
 
-  always @(posedge clk) begin
-    if (hand_over)
-      coded_bits <= assembly;
+  // The register loads once a tile, so it has a local gate.
+  wire coded_clk;
+
+  smc_icg u_gate_coded (
+    .clk         (clk),
+    .enable      (hand_over),
+    .test_enable (test_enable),
+    .gated_clk   (coded_clk)
+  );
+
+  always @(posedge coded_clk) begin
+    coded_bits <= assembly;
   end
 
   assign coded_mode = coded_bits[1:0];

@@ -6,6 +6,7 @@ module smc_lane #(
   parameter LANE = 0
 ) (
   input  wire         clk,
+  input  wire         test_enable,
   input  wire         rst_n,
   input  wire         frame_start,
   input  wire [863:0] cfg_table,
@@ -43,6 +44,7 @@ module smc_lane #(
 
   smc_dec u_dec (
     .clk            (clk),
+    .test_enable    (test_enable),
     .rst_n          (rst_n),
     .frame_start    (frame_start),
     .read_words     (read_words),
@@ -100,11 +102,22 @@ module smc_lane #(
       stage_blank <= tile_blank;
       stage_color <= tile_color;
     end
-    if (slot_load) begin
-      slot_codes <= stage_codes;
-      slot_blank <= stage_blank;
-      slot_color <= stage_color;
-    end
+  end
+
+  // The slot loads once a tile, so it has a local gate.
+  wire slot_clk;
+
+  smc_icg u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always @(posedge slot_clk) begin
+    slot_codes <= stage_codes;
+    slot_blank <= stage_blank;
+    slot_color <= stage_color;
   end
 
   // ==========================================================================
@@ -177,6 +190,7 @@ module smc_lane #(
     .LANE (LANE)
   ) u_enc (
     .clk            (clk),
+    .test_enable    (test_enable),
     .rst_n          (rst_n),
     .in_valid       (weighted_valid),
     .in_value       (weighted_value),
