@@ -227,8 +227,12 @@ foreach {tap gate_name patterns} $taps {
         lappend gates $gate
     }
     set loads {}
+    set local_gates {}
     foreach iterm [net_loads [driven_net $gate]] {
-        if {[matches [plain_name [$iterm getInst]] $patterns]} {
+        if {![matches [plain_name [$iterm getInst]] $patterns]} continue
+        if {[regexp $local_gate_pattern [[$iterm getInst] getName]]} {
+            lappend local_gates $iterm
+        } else {
             lappend loads $iterm
         }
     }
@@ -237,6 +241,10 @@ foreach {tap gate_name patterns} $taps {
     }
     dict set tap_gate $tap $gate
     dict set tap_loads $tap $loads
+    if {[llength $local_gates]} {
+        dict set tap_gate ${tap}_gates $gate
+        dict set tap_loads ${tap}_gates $local_gates
+    }
 }
 set free_loads [net_loads $root_net]
 dict set tap_gate free $root
@@ -423,7 +431,7 @@ dict for {tap loads} $tap_loads {
     lassign [tap_centre $tap] x y
     set tap_buffer [add_inverter $clock_trunk_inverter [lmap iterm $loads {pin_name $iterm}] clock_tap_$tap $x $y]
     dict set tap_buffers $tap $tap_buffer
-    dict set tap_pins $tap [lmap iterm $loads {pin_name $iterm}]
+    dict set tap_pins $tap [tap_sinks $tap_buffer]
     lappend structure $tap_buffer
 }
 
@@ -455,6 +463,14 @@ dict for {tap tap_buffer} $tap_buffers {
     set cell $clock_leaf_cell
     set count_limit $clock_leaf_fanout
     set span_limit $clock_leaf_span
+
+    # The local gate copies of a tap are its leaves already.
+    if {[string match *_gates* $tap]} {
+        set level 1
+        set cell $clock_branch_cell
+        set count_limit $clock_branch_fanout
+        set span_limit $clock_branch_span
+    }
     while {[llength $items] > ($level == 0 ? 1 : $clock_tap_fanout)} {
         set next {}
         set index 0

@@ -138,6 +138,56 @@ global_placement -density $place_density -random_seed $place_seed
 scan_stitch_chains
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
+
+#------------------------------------------------------------------------------
+# Local clock gate copies
+#------------------------------------------------------------------------------
+# A local gate gets a copy for each leaf cluster of its flops, at the
+# cluster's centre and in the gate's region. The copy drives its cluster in
+# place of a leaf buffer, so the clock tree step starts its taps one level up.
+set gate_copies 0
+foreach inst [[block] getInsts] {
+    if {![regexp $local_gate_pattern [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [concat [list $iterm] [location_of [$iterm getInst]]]
+        }
+    }
+    set index 0
+    foreach group [split_items $items $local_gate_fanout $local_gate_span] {
+        lassign [clear_point {*}[group_centre $group]] x y
+        if {$index == 0} {
+            set copy $inst
+            set net $gated_net
+        } else {
+            set copy [odb::dbInst_create [block] [$inst getMaster] "[$inst getName]_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create [block] "[$gated_net getName]_$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            if {[$inst getGroup] ne "NULL"} {
+                [$inst getGroup] addInst $copy
+            }
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set master [$copy getMaster]
+        $copy setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] \
+            [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "place: $gate_copies local gate copies"
+
 scan_enable_tree
 global_connect
 save_stage global_place

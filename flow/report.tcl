@@ -113,7 +113,7 @@ proc report_stage_time {stage start} {
 # The walks below a tap and above it, shared by the balance on global routes
 # and the clock trim of the ECO stage.
 proc clock_cell {inst} {
-    return [regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]
+    return [regexp {__(clkbuf|clkinv|sdlclkp)_} [[$inst getMaster] getName]]
 }
 
 proc tap_sinks {tap} {

@@ -212,7 +212,8 @@ proc clock_gate {flop} {
         if {$driver eq ""} break
         set inst [$driver getInst]
         set clock_input [$inst findITerm CLK]
-        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]
+            && ![regexp $::local_gate_pattern [$inst getName]]} {
             return [$inst getName]
         }
         foreach {domain mux} $::scan_domains {
@@ -506,7 +507,8 @@ proc scan_enable_tree {} {
     set port_net [port_load_net $::scan_enable_port]
     set sinks {}
     foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal] || ![is_scan_flop [$iterm getInst]]} continue
+        if {[$iterm isOutputSignal]} continue
+        if {![is_scan_flop [$iterm getInst]] && ![regexp $::local_gate_pattern [[$iterm getInst] getName]]} continue
         set group [[$iterm getInst] getGroup]
         set region [expr {$group eq "NULL" ? [clock_domain [$iterm getInst]] : [$group getName]}]
         dict lappend sinks $region [concat [list $iterm] [location_of [$iterm getInst]]]

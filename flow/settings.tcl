@@ -233,6 +233,14 @@ set clock_branch_fanout    20
 set clock_branch_span      400.0
 set clock_tap_fanout       5
 
+# Local gates below the lane gates. Each gets a copy for every cluster of
+# its flops, which it drives as a leaf buffer would. A copy is about
+# 0.15 ns slower than a clkbuf_16 leaf of 20 pins at ss_100C_1v60, so it
+# takes fewer pins, and the copies of a lane form taps of their own.
+set local_gate_pattern     {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.(u_dec\.|u_enc\.)?u_gate_[a-z0-9_]+\.u_cell}
+set local_gate_fanout      16
+set local_gate_span        120.0
+
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
 # middle band, so it has a tap at each end. %d stands for the lane.
