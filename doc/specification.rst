@@ -646,14 +646,16 @@ Below each lane's regional gate, the lane's wide registers that load once a
 tile sit behind local gates of their own (``smc_icg``, as the regional gates).
 These registers have no reset, and each loads only in cycles in which its
 enable is high, which on the workload is 1 to 2% of the cycles (``runs/power_split.rst``).
-A local gate takes its clock from ``lane_clk`` and its enable straight from
-the lane's logic, which is the same term that enabled the registers before,
-so each register loads in exactly the cycles in which it loaded before. The
-gate's latch holds the enable while ``lane_clk`` is low, so the enable is
-timed by the gate's clock-gating check at the lane's own clock and needs no
-register of its own. A local gate is forced open by ``scan_en`` as every other
-gate is, and in capture it passes the clock only when its enable is high, as
-its registers then load only with the enable high. The local gates of each
+A local gate takes its clock from ``lane_clk`` and its enable from the
+term that enabled the registers before, so each register loads in exactly
+the cycles in which it loaded before. The enables come from lane registers,
+from the input bank's registers (``read_first``, ``read_second``) and, for
+``hand_over``, from the packer's ``coded_ready``, all on ``core_clk``. The
+gate's latch is transparent while ``lane_clk`` is low and holds while it is
+high, so the enable has a full cycle to the gate's clock-gating check and
+needs no register of its own. A local gate is forced open by ``scan_en`` as
+every other gate is, and in capture it passes the clock only when its enable
+is high, as its registers then load only with the enable high. The local gates of each
 lane are given in the following table.
 
 ================================ ==================================== ============================== =====
@@ -669,9 +671,9 @@ Gate                             Registers                            Enable    
 ================================ ==================================== ============================== =====
 
 The four lanes thus hold 4,344 flops behind local gates. A regional gate that
-closes stops ``lane_clk`` low, so the local latches stay open and their
-outputs low, and no local gate can pass an edge that its regional gate has not
-passed. Every flop behind a local gate counts as behind its regional gate.
+closes stops ``lane_clk`` low, so every gated clock below it stays low
+whatever the local latches hold, and no local gate can pass an edge that its
+regional gate has not passed. Every flop behind a local gate counts as behind its regional gate.
 
 7.3 Resets
 ----------
@@ -879,14 +881,18 @@ route stage of recovery-2 reaches them at 2.753 to 3.159 ns on global routes
 ``runs/area_recovery.rst``).
 
 A local gate of section 7.2 is copied once for each leaf cluster of its
-registers (at most 16 pins within 120 um), after the first timed placement.
+registers (at most 8 pins within 60 um), after the first timed placement.
+``sdlclkp_4``, the largest gate of the kit, keeps sign-off's clock edge of
+150 ps at tt_025C_1v80 up to about 0.046 pF, which sets the cluster.
 Each copy takes the gate's enable and test enable, stands at the centre of
 its cluster, and drives the cluster itself, in place of a leaf buffer. The
 copies of a lane form taps of their own, beside the lane's other taps, so the
-balance pads them as it pads any tap and the copies' longer delay (about
-0.4 ns at ss_100C_1v60, against 0.25 ns for a ``clkbuf_16`` leaf) is not
-seen as skew within a tap. A gate copy is a sink of its branch buffer, and its
-enable and test enable pins are timed as data.
+balance pads them as it pads any tap and the copies' delay, which differs
+from a ``clkbuf_16`` leaf's, is not seen as skew within a tap. A gate copy is
+a sink of its branch buffer, and the balance measures its tap at the flops
+behind the copies. Its enable is timed by its clock-gating check, and its
+test enable, a leaf of the ``scan_en`` tree, is held constant in both timed
+modes.
 
 The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window

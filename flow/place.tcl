@@ -145,6 +145,7 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # A local gate gets a copy for each leaf cluster of its flops, at the
 # cluster's centre and in the gate's region. The copy drives its cluster in
 # place of a leaf buffer, so the clock tree step starts its taps one level up.
+find_macro_boxes $tap_halo
 set gate_copies 0
 foreach inst [[block] getInsts] {
     if {![regexp $local_gate_pattern [$inst getName]]} continue

@@ -208,9 +208,11 @@ set clock_gate_reach       20.0
 set clock_root_registers   {u_core_reset.*}
 
 # A tap whose sinks spread wider or taller than this, or that has more of
-# them, is halved.
+# them, is halved. With its gated registers in taps of their own, lane 1
+# kept 1,666 sinks in one tap, whose sinks spread over 0.53 ns at placement,
+# so a tap takes at most 1,600.
 set clock_tap_span         700.0
-set clock_tap_sinks        2000
+set clock_tap_sinks        1600
 set clock_root_radius      150.0
 set clock_root_rise        30.0
 set clock_gate_pitch       14.0
@@ -234,12 +236,13 @@ set clock_branch_span      400.0
 set clock_tap_fanout       5
 
 # Local gates below the lane gates. Each gets a copy for every cluster of
-# its flops, which it drives as a leaf buffer would. A copy is about
-# 0.15 ns slower than a clkbuf_16 leaf of 20 pins at ss_100C_1v60, so it
-# takes fewer pins, and the copies of a lane form taps of their own.
+# its flops, which it drives as a leaf buffer would. sdlclkp_4, the largest
+# gate of the kit, keeps sign-off's 150 ps clock edge at tt_025C_1v80 up to
+# about 0.046 pF, which is 8 flops within 60 um. The copies of a lane form
+# taps of their own, because a copy is slower than a clkbuf_16 leaf.
 set local_gate_pattern     {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.(u_dec\.|u_enc\.)?u_gate_[a-z0-9_]+\.u_cell}
-set local_gate_fanout      16
-set local_gate_span        120.0
+set local_gate_fanout      8
+set local_gate_span        60.0
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
