@@ -70,6 +70,53 @@ test-clock-report: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
 	@echo "test-clock-report: the report fails on a missing database, a late region and a slew limit"
 
 #------------------------------------------------------------------------------
+# SRAM address and mask slew
+#------------------------------------------------------------------------------
+# One session for each corner and mode, on the final views.
+SLEW_DB         ?= $(FINAL_DB)
+SLEW_SESSIONS   ?= slow.func slow.shift typical.func typical.shift fast.func fast.shift
+SLEW_REPORT     ?= $(CHECKS_DIR)/sram_pin_slew.rpt
+
+slew_run = $(FLOW_ENV) SLEW_DB=$(1) SLEW_CORNER=$(2) SLEW_MODE=$(3) SLEW_REPORT=$(4) \
+           $(PNR_RUN) -log $(CHECKS_DIR)/$(5).log scripts/sram_pin_slew.tcl > /dev/null
+
+sram-pin-slew: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(SLEW_DB) || { echo "sram-pin-slew: $(SLEW_DB) is missing"; exit 1; }
+	@rm -f $(SLEW_REPORT) $(CHECKS_DIR)/sram_pin_slew.*.rpt
+	@status=0; \
+	for session in $(SLEW_SESSIONS); do \
+	    report=$(CHECKS_DIR)/sram_pin_slew.$$session.rpt; \
+	    $(call slew_run,$(SLEW_DB),$${session%.*},$${session#*.},$$report,sram_slew_$$session) || status=1; \
+	    grep -q '^sram_slew: PASS ' $(CHECKS_DIR)/sram_slew_$$session.log || status=1; \
+	    grep '^sram_slew: \(PASS\|FAIL\|[0-9]\)' $(CHECKS_DIR)/sram_slew_$$session.log | sed "s/^/$$session  /" \
+	        || { echo "sram-pin-slew: no verdict for $$session"; tail -3 $(CHECKS_DIR)/sram_slew_$$session.log; }; \
+	    test -f $$report && cat $$report >> $(SLEW_REPORT) && echo >> $(SLEW_REPORT) \
+	        || { echo "sram-pin-slew: no report for $$session"; status=1; }; \
+	done; \
+	echo "sram-pin-slew: report in $(SLEW_REPORT)"; \
+	exit $$status
+
+# The check must fail on a missing database and on an address pin whose
+# driver is swapped for the weakest buffer.
+test-sram-pin-slew: $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(SLEW_DB) || { echo "test-sram-pin-slew: $(SLEW_DB) is missing"; exit 1; }
+	@if $(call slew_run,$(CHECKS_DIR)/missing.odb,slow,func,$(CHECKS_DIR)/missing.rpt,sram_slew_missing); then \
+	    echo "test-sram-pin-slew: a missing database passed"; exit 1; fi
+	@grep '^sram_slew: FAIL setup: .* is missing' $(CHECKS_DIR)/sram_slew_missing.log
+	$(FLOW_ENV) SLEW_DB=$(SLEW_DB) BAD_DB=$(CHECKS_DIR)/weak_driver.odb $(PNR_RUN) \
+	    -log $(CHECKS_DIR)/weak_driver.log tests/sram_pin_slew/weak_driver.tcl > /dev/null \
+	    || { tail -3 $(CHECKS_DIR)/weak_driver.log; exit 1; }
+	@grep '^test: ' $(CHECKS_DIR)/weak_driver.log
+	@if $(call slew_run,$(CHECKS_DIR)/weak_driver.odb,slow,func,$(CHECKS_DIR)/weak_driver.rpt,sram_slew_weak_driver); then \
+	    echo "test-sram-pin-slew: a weak address driver passed"; exit 1; fi
+	@pin=$$(sed -n 's|^test: \([^ ]*\) driven by .*|\1|p' $(CHECKS_DIR)/weak_driver.log); \
+	grep -F "sram_slew: FAIL slew: $$pin " $(CHECKS_DIR)/sram_slew_weak_driver.log
+	@rm -f $(CHECKS_DIR)/weak_driver.odb
+	@echo "test-sram-pin-slew: the check fails on a missing database and a weak address driver"
+
+#------------------------------------------------------------------------------
 # Scan flush
 #------------------------------------------------------------------------------
 # The chain lengths come from the stitching step's report.
@@ -119,7 +166,7 @@ test-xcheck:
 	@grep '^xcheck: FAIL stat_flags unknown' $(CHECKS_DIR)/xcheck_lost_reset.log
 	@echo "test-xcheck: the check fails on the lost reset"
 
-test-checks: test-clock-report test-scan-flush test-xcheck test-liberty-check
+test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck test-liberty-check
 
 #------------------------------------------------------------------------------
 # Drain time of a full-size frame
@@ -251,6 +298,7 @@ signoff:
 	@$(call signoff_step,command,$(SIGNOFF_RUN) && \
 	    $(call signoff_passed,$(CHECKS_DIR)/signoff_command.log))
 	@$(call signoff_step,clock,$(MAKE) clock-report CLOCK_DB=$(FINAL_DB))
+	@$(call signoff_step,sram_slew,$(MAKE) sram-pin-slew SLEW_DB=$(FINAL_DB))
 	@$(call signoff_step,scan,$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST))
 	@$(call signoff_step,xcheck,$(MAKE) xcheck)
 	@$(call signoff_step,floorplan,$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final)
@@ -259,5 +307,5 @@ signoff:
 	    echo "make signoff: failed:" $$(cat $(CHECKS_DIR)/signoff.failed); exit 1; fi
 	@echo "make signoff: the sign-off command and every own check pass"
 
-.PHONY: cell-growth placement-growth setup-paths clock-report test-clock-report scan-flush test-scan-flush xcheck test-xcheck test-checks \
+.PHONY: cell-growth placement-growth setup-paths clock-report test-clock-report sram-pin-slew test-sram-pin-slew scan-flush test-scan-flush xcheck test-xcheck test-checks \
         handoff test-liberty-check signoff
