@@ -1095,9 +1095,11 @@ other inputs of the SRAM (``din0``, ``csb0``, ``web0`` and ``csb1``) carry no
 limit in the view and are held to the data limit of 1.5 ns. Sign-off reads the
 kit's view, and holds the pins that its configuration lists as macro pins, the
 address and mask pins, to the 1.5 ns of the constraints. Their 0.5 ns is
-therefore held only by the layout's slew repair against the copy of the view,
-last by the ECO's, and no own check of ``make signoff`` reads their slew on
-the final views, which is an open item.
+therefore held by the layout's slew repair against the copy of the view, last
+by the ECO's, and checked by the SRAM pin slew check of ``make signoff``
+(``make sram-pin-slew``). It reads the slew at all 176 of these pins on the
+final views, from the final database's own extraction, at each corner and in
+each mode, and fails where one is over 0.5 ns or where fewer pins are read.
 
 8.6 Placement density
 ---------------------
