@@ -769,3 +769,100 @@ column marks as open what no check or run covers.
 |       | the specification.                   |          | both modes hold ``scan_en``          | not covered.                   |
 |       |                                      |          | constant.                            |                                |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+12 Review of the local clock gates
+==================================
+
+Release 1.1 puts local clock gates below the lane gates for the lane
+registers that load once a tile (sections 7.2 and 7.5). Before the change was
+built, a reviewer who had no part in it was given the requirements and the
+changed plan and worked concrete cases through it: a gate's first cycle after
+reset, blanking, a regional gate closing while a local gate is open, shift and
+capture, and the gating check at the slow corner. The reviewer read the kit's
+model and timing views of ``sdlclkp_4`` and built nothing. The findings are
+given in the following table, in which the last column marks as open what no
+check or run covers.
+
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No.   | Case and finding                     | Severity | Fix, or reason for none              | Covered by                     |
++=======+======================================+==========+======================================+================================+
+| 12.1  | First cycle after reset. The gate    | note     | None needed.                         | The four-state check (make     |
+|       | enable register opens the lane       |          |                                      | xcheck) and the gate           |
+|       | during reset and every local enable  |          |                                      | simulation of the sign-off     |
+|       | is then low, so the gated registers  |          |                                      | command on the release build.  |
+|       | hold, as the enabled flops did.      |          |                                      |                                |
+|       | Before reset a four-state run shows  |          |                                      |                                |
+|       | X pulses on the gated clocks, which  |          |                                      |                                |
+|       | load X into registers that are X     |          |                                      |                                |
+|       | already.                             |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.2  | Blanking. The frame window closes    | note     | None needed.                         | The locked bench (18 of 18,    |
+|       | only once the lane has drained, so   |          |                                      | blanking in every frame).      |
+|       | every local enable is low in the     |          |                                      | Open: no assertion ties the    |
+|       | last cycles before the lane gate     |          |                                      | local enables to the lane      |
+|       | closes and until the first tile      |          |                                      | gate, since the bench is       |
+|       | after it opens.                      |          |                                      | locked.                        |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.3  | A regional gate closing while a      | note     | None needed.                         | The locked bench, coverage and |
+|       | local latch holds 1. The gated clock |          |                                      | the mutant check on the new    |
+|       | falls with lane_clk and stays low,   |          |                                      | RTL, the sign-off command's    |
+|       | and on reopening the latch takes the |          |                                      | rtl and equiv checks on the    |
+|       | enable at the first edge, so each    |          |                                      | release build. Open: no proof  |
+|       | register loads in exactly the cycles |          |                                      | of the old RTL against the new |
+|       | it loaded before.                    |          |                                      | one was run.                   |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.4  | Section 7.2 said that the latch      | note     | Reworded: the latch is transparent   | Section 7.2.                   |
+|       | holds the enable while lane_clk is   |          | while the clock is low, the gated    |                                |
+|       | low, that the latches stay open with |          | clock stays low, and read_first,     |                                |
+|       | outputs low while the lane gate is   |          | read_second and coded_ready come     |                                |
+|       | closed, and that every enable comes  |          | from the input bank and the packer   |                                |
+|       | from the lane's own logic.           |          | on core_clk (commit 73f8f85).        |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.5  | The gating check at ss. The copy's   | note     | None needed.                         | The sign-off command's slack   |
+|       | clock arrives at 2.3 to 2.6 ns, the  |          |                                      | check in both modes at every   |
+|       | enables launch at 2.7 to 3.2 ns, so  |          |                                      | corner, which times the gates' |
+|       | setup has about 11 ns and hold about |          |                                      | enable pins                    |
+|       | 0.3 ns, with no half-cycle path.     |          |                                      | (runs/release_1_1.rst).        |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.6  | Shift and capture. The gates are     | risk     | Section 7.5 reworded (commit         | The scan flush on the final    |
+|       | forced open in shift and pass a      |          | 73f8f85). The copies' test enables   | netlist and hold in shift mode |
+|       | capture pulse only with the enable   |          | are leaves of the scan enable tree.  | of the sign-off command's      |
+|       | high, as the enabled flops loaded.   |          |                                      | slack check.                   |
+|       | The test enable is held constant in  |          |                                      |                                |
+|       | both timed modes, so section 7.5's   |          |                                      |                                |
+|       | wording that it is timed as data was |          |                                      |                                |
+|       | wrong. Ordering chains by regional   |          |                                      |                                |
+|       | gate mixes flops of copy taps and    |          |                                      |                                |
+|       | leaf taps.                           |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.7  | A copy of sdlclkp_4 driving 16 flops | fault    | Clusters of at most 8 flops within   | The clock report's slew at     |
+|       | within 120 um gives 0.19 to 0.27 ns  |          | 60 um, which keep the copy under     | every corner and the sign-off  |
+|       | edges at tt, over sign-off's 150 ps, |          | about 0.046 pF (commit 73f8f85).     | command's clocks and           |
+|       | and 0.30 to 0.43 ns at ss.           |          |                                      | electrical checks on the       |
+|       |                                      |          |                                      | release build.                 |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.8  | Copies are slower than leaf buffers  | risk     | The copies of a lane form taps of    | The route stage's balance      |
+|       | and vary with their load, which      |          | their own, at most 40 copies a tap,  | table and the clock report on  |
+|       | threatens the aims of 2.70 ns and    |          | which the balance pads as any tap.   | the final views                |
+|       | 0.50 ns.                             |          |                                      | (runs/release_1_1.rst).        |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.9  | Hold on the direct register-to-      | risk     | The ECO repairs hold as on every     | The sign-off command's slack   |
+|       | register paths that lost the enable  |          | path.                                | check at ff and the ECO's      |
+|       | mux (stage to slot, assembly to      |          |                                      | buffer count.                  |
+|       | coded_bits).                         |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.10 | The flow's equivalence check of the  | risk     | None before it runs.                 | make eq in CI on the placed    |
+|       | placed netlist, which holds the gate |          |                                      | netlist.                       |
+|       | copies, is untried.                  |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.11 | Coverage. The clock report's walk    | note     | None needed.                         | The clock report's coverage    |
+|       | passes any clock gate and keeps the  |          |                                      | line on the final views.       |
+|       | regional gate it found, so the 4,344 |          |                                      |                                |
+|       | flops stay behind their regional     |          |                                      |                                |
+|       | gates.                               |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 12.12 | Section 7.2 cites a record that was  | note     | The record runs/power_split.rst is   | runs/power_split.rst.          |
+|       | on no branch of the plan, and its    |          | merged, and it states the clock      |                                |
+|       | enable shares are of all cycles,     |          | share of each group.                 |                                |
+|       | while the lanes run 40.4% of them.   |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
