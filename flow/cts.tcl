@@ -293,7 +293,8 @@ proc split_taps {work} {
         set ys [lmap point $points {lindex $point 1}]
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {(max($width, $height) <= $::clock_tap_span && [llength $loads] <= $::clock_tap_sinks) || [llength $loads] < 2} continue
+        set sink_limit [expr {[string match *_gates* $tap] ? $::clock_gate_tap_copies : $::clock_tap_sinks}]
+        if {(max($width, $height) <= $::clock_tap_span && [llength $loads] <= $sink_limit) || [llength $loads] < 2} continue
         if {$width >= $height} {
             set axis 0
             set sides {west east}

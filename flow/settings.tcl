@@ -213,6 +213,11 @@ set clock_root_registers   {u_core_reset.*}
 # so a tap takes at most 1,600.
 set clock_tap_span         700.0
 set clock_tap_sinks        1600
+
+# A tap of local gate copies takes at most this many copies. With about 110
+# copies under two branch levels, such a tap's flops spread over 0.18 to
+# 0.32 ns on global routes, which the balance of whole taps can't remove.
+set clock_gate_tap_copies  40
 set clock_root_radius      150.0
 set clock_root_rise        30.0
 set clock_gate_pitch       14.0
