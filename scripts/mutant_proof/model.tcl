@@ -1,20 +1,23 @@
 #==============================================================================
-# model.tcl  AIGER model of the mutant 109 property
+# model.tcl  AIGER model of a mutant property
 #==============================================================================
 
-# yosys -c model.tcl, with MUTANT_RTL and MUTANT_AIGER set
-set rtl   $::env(MUTANT_RTL)
-set aiger $::env(MUTANT_AIGER)
+# yosys -c model.tcl, with MUTANT_RTL, MUTANT_TOP, MUTANT_PROPERTY and
+# MUTANT_AIGER set
+set rtl      $::env(MUTANT_RTL)
+set top      $::env(MUTANT_TOP)
+set property $::env(MUTANT_PROPERTY)
+set aiger    $::env(MUTANT_AIGER)
 
-# Front at the top's lane count
-yosys read_verilog -sv $rtl
-yosys hierarchy -check -top smc_front -chparam LANES 4
+# Copy at the top's lane count
+yosys read_slang --top $top -G LANES=4 $rtl
+yosys hierarchy -check -top $top
 yosys proc
 yosys flatten
 
 # The property is the only output, so the model keeps just its cone.
-yosys delete -output smc_front/o:* smc_front/o:stray_read %d
-yosys select -assert-count 1 smc_front/o:*
+yosys delete -output $top/o:* $top/o:$property %d
+yosys select -assert-count 1 $top/o:*
 
 # Flops and gates
 yosys memory
