@@ -172,3 +172,108 @@ A proof at the block's ports was not run for mutant 99. It would compare the
 output banks' SRAMs at their pins, where the clock pins see the extra edges.
 Mutants 16 and 99 therefore stay survivors, and the command's bars are met
 with them.
+
+4 Release 1.1
+=============
+
+The mutant check was run again on the RTL of commit 0df1061, which adds the
+lanes' local clock gates. The front and the packer are unchanged from
+6c456c3. The check passed (2 of 2 items, 296 s), set mutant 104 aside by its
+own rule and redrew it, and listed four survivors. They are given in the
+following table.
+
+====== ================================== =================================
+Number Mutation                           Outcome
+====== ================================== =================================
+17     ``u_pix_reset.reset_active`` stuck the same mutation as 16, open as
+       at 0 (``smc_rstctl.v:56``)         in section 3
+99     ``words_committed != read_word``   open as in section 3
+       stuck at 1 (``smc_outbank.v:192``)
+109    ``entry_lost`` stuck at 0 in       equivalent, proof repeated
+       ``~entry_lost``
+       (``smc_front.v:514``)
+111    ``merge`` stuck at 1 in            equivalent, proved
+       ``merge && (distance == 0)``,
+       logic of ``slot_first``
+       (``smc_packer.v:200``)
+====== ================================== =================================
+
+The command now names mutant 109 by the signal (``entry_lost`` stuck at 0),
+where section 2 names the term (``~entry_lost`` stuck at 1). Both are the
+same change to the buffer write.
+
+4.1 Mutant 109
+--------------
+
+``make prove-mutant`` and ``make test-prove-mutant`` were repeated on the
+RTL of 0df1061 and gave the following lines. The first proof ran with the
+scripts of section 2. The scripts now read the RTL through slang, so the
+model differs slightly and the invariant has 520 clauses.
+
+.. code-block:: text
+
+   mutant_proof: PASS m109: property proved in 7 s, invariant of 438 clauses over 461 flops
+   mutant_proof: FAIL planted: counterexample in frame 3, after 0 s
+   mutant_proof: PASS m109: property proved in 10 s, invariant of 520 clauses over 461 flops
+   mutant_proof: FAIL planted: counterexample in frame 3, after 1 s
+
+4.2 Mutant 111
+--------------
+
+In every cycle without a merge the mutant also writes the slot of the bit
+pointer's word. The write keeps the bits below the bit offset and loads the
+bits above it from the selected lane's tile, or zeros outside the tile
+phase. The design holds zeros there. The next merge writes the same slot
+again, keeping only the bits below the offset, and the banks read only
+words below the pointer's word, so every word written to a bank is
+unchanged. Only ``bank_data`` of a bank whose ``bank_write`` is low can
+differ. That bank's SRAM write port is deselected in that cycle, so no
+output of the block changes.
+
+``make prove-mutant-111`` proves this on the packer alone. The copy adds a
+second staging array, written as the mutant writes it, and a second
+``bank_data`` register read from it as the banks read. The rest of the
+packer is shared, because ``slot_first`` drives only the staging writes. The
+target checks that claim on the unmodified packer in each run, with a
+selection of the output cone of ``slot_first``, which must reach
+``bank_data`` and no other output. The property is that no bank's written
+data differ. It is checked together with an invariant that makes it
+inductive:
+
+- at most 23 words are pending between ``drain_word`` and the pointer's
+  word;
+- ``slot_pointer`` equals ``drain_slot`` plus the pending count, modulo 24,
+  and ``drain_slot`` and ``drain_word`` agree in their two low bits;
+- the pending words' slots are equal in both arrays, and the pointer's slot
+  is equal below the bit offset.
+
+Every input of the packer is free in every cycle, ``rst_n`` included, at
+the top's four lanes. That covers every input the packer can be given,
+and the regional clock gate only removes edges, which the packer sees as
+cycles that it never had. The model starts from zeros. The staging has no
+reset, but after a reset no word is pending, so its contents are free.
+Property-directed reachability gave no answer on this copy in 300 s
+(frame 6), nor on a first copy without the invariant, which was stopped
+after about five minutes. The target therefore checks the first eight
+cycles from the start and then proves the property by one-step induction. A separate
+one-step induction with SMT (SymbiYosys, Yices) on the same copy, from any
+state after a reset, also passed, in 213 s. The same induction on Z3 had
+no answer after 14 minutes and was stopped.
+
+``make test-prove-mutant-111`` plants a fault in the copy, an extra write
+that also clears the previous tile's bits below the offset, and passes only
+on a counterexample. The two targets gave the following lines.
+
+.. code-block:: text
+
+   mutant_proof: slot_first reaches bank_data alone
+   mutant_proof: PASS m111: property proved by induction in 161 s over 1872 flops
+   mutant_proof: FAIL planted111: counterexample in frame 3, after 1 s
+   test-prove-mutant-111: the check fails on the planted fault
+
+The planted fault first breaks the invariant, in frame 3. Checked against
+the data property alone, without the invariant, the same fault made a
+bank's written word differ in frame 5.
+
+Mutants 109 and 111 are therefore equivalent, and mutants 17 and 99 stay
+survivors for the reasons of section 3.
