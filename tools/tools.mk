@@ -118,6 +118,10 @@ EQ_CLOCKS      := core_clk pix_clk mem_clk scan_clk
 EQ_IGNORED     := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* \
                   sky130_fd_sc_hd__diode_2
 
+# The layout's copies of each local clock gate are folded back into the gate,
+# after a check that each copy shares the gate's clock and, through buffers,
+# its enable and test enable, so that every flop meets the gate that the RTL
+# gives it.
 # Scan is compared in functional mode: scan_en is held low, and scan_out,
 # which only the layout drives, is taken off both designs. Where the RTL
 # leaves a value open (a read past the end of an array), the reference's x
@@ -130,7 +134,7 @@ eq: $(SYNTH_NETLIST)
 	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v \
 	    $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/remove_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	python3 tools/fold_gate_copies.py < $(EQ_NETLIST) | python3 tools/remove_ports.py scan_out > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(LIB_SLOW), $(SRAM_LIB)|' \
 	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(EQ_CLOCKS))|' \
