@@ -151,3 +151,18 @@ comma := ,
 
 .PHONY: synth eq FORCE
 FORCE:
+
+# The fold must take a copy whose enable is its gate's through a buffer, and
+# stop on one whose enable is another net.
+FOLD_CASES     := tests/cases/fold_gate_copies
+
+test-fold-gate-copies:
+	@mkdir -p $(EQ_DIR)
+	python3 tools/fold_gate_copies.py < $(FOLD_CASES)/good.v > $(EQ_DIR)/fold_good.v
+	@! grep -q 'u_cell_1\|gated_1' $(EQ_DIR)/fold_good.v || { echo "test-fold-gate-copies: the copy was not folded"; exit 1; }
+	@if python3 tools/fold_gate_copies.py < $(FOLD_CASES)/bad.v > /dev/null 2> $(EQ_DIR)/fold_bad.log; then \
+	    echo "test-fold-gate-copies: a copy on another enable was folded"; exit 1; fi
+	@grep 'GATE comes from scan_en' $(EQ_DIR)/fold_bad.log
+	@echo "test-fold-gate-copies: the fold stops on a copy with another enable"
+
+.PHONY: test-fold-gate-copies
