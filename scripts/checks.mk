@@ -166,7 +166,7 @@ test-xcheck:
 	@grep '^xcheck: FAIL stat_flags unknown' $(CHECKS_DIR)/xcheck_lost_reset.log
 	@echo "test-xcheck: the check fails on the lost reset"
 
-test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck test-liberty-check
+test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck test-liberty-check test-fold-gate-copies
 
 #------------------------------------------------------------------------------
 # Drain time of a full-size frame
