@@ -782,7 +782,6 @@ repair_design
 # Repair leaves clock nets alone, and in shift mode the feed is one. A feed
 # whose mux input is still over the aim gets a clock buffer halfway along
 # it, kept as built like the mux.
-set scan_feed_aim 0.45
 proc feed_slew {pin} {
     set_scene shift_slow
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

@@ -245,12 +245,14 @@ proc detoured_nets {nets} {
     return $found
 }
 
+# A hold check under eco_hold_floor counts as a miss, since the routes of a
+# round's new cells can take most of the hold margin that repair left.
 proc timing_misses {} {
     set misses 0
-    foreach {delay scenes} {max {slow shift_slow} min {slow fast shift_slow shift_fast}} {
+    foreach {delay floor scenes} [list max 0.0 {slow shift_slow} min $::eco_hold_floor {slow fast shift_slow shift_fast}] {
         foreach scene $scenes {
             incr misses [llength [find_timing_paths -path_delay $delay -scenes $scene \
-                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]]
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max $floor]]
         }
     }
     return $misses
@@ -343,6 +345,76 @@ foreach blockage [[block] getBlockages] {
 
 set eco_detour_passes 2
 
+# Repair leaves the scan_clk feed to the clock muxes alone, since shift
+# mode makes it a clock. On routes, a feed net whose loads are over the aim
+# in shift mode gets a clock buffer halfway from its driver to its loads.
+proc repair_scan_feeds {round} {
+    set work [list [[[block] findBTerm $::scan_clock_port] getNet]]
+    set added 0
+    while {[llength $work]} {
+        set next {}
+        foreach net $work {
+            set driver ""
+            set loads {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match *__diode_* $master]} continue
+                set pin [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]]
+                set_scene shift_slow
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                set_scene slow
+                lappend loads $pin
+                if {[regexp {__(buf|clkbuf|clkinv|inv)_} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            if {$driver eq "" || $worst <= $::scan_feed_aim} continue
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set x 0.0
+            set y 0.0
+            foreach pin $loads {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+            }
+            set middle [list [microns [expr {($driver_x + $x / [llength $loads]) / 2}]] \
+                [microns [expr {($driver_y + $y / [llength $loads]) / 2}]]]
+            # Kept cells among the loads, such as the clock muxes, are freed
+            # for this edit only.
+            set kept {}
+            foreach pin $loads {
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {[$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 0
+                    lappend kept $inst
+                }
+            }
+            set name scan_feed_eco${round}_$added
+            set buffer [insert_buffer -buffer_cell $::clock_root_cell -load_pins [lmap pin $loads {get_full_name $pin}] \
+                -location $middle -buffer_name $name -net_name $name]
+            foreach inst $kept {
+                $inst setDoNotTouch 1
+            }
+            set_dont_touch $buffer
+            puts [format "eco: round %d, %s at %.3f ns in shift mode gets %s" $round [$net getName] $worst \
+                [get_full_name $buffer]]
+            incr added
+        }
+        set work $next
+    }
+    return $added
+}
+
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -371,6 +443,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set last_electrical $electrical
         start_changes
     }
+    repair_scan_feeds $round
     repair_design -slew_margin $eco_slew_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
     repair_timing -setup -setup_margin $eco_setup_margin

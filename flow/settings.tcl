@@ -367,10 +367,15 @@ set eco_rounds             4
 # later than sign-off did.
 set eco_setup_margin       0.0
 set eco_hold_margin        0.05
+# A scan_clk feed buffer that round 1 added left 0.003 ns of hold in shift
+# mode at ff once routed, so a round that leaves less than this repairs again.
+set eco_hold_floor         0.02
 
 # Shift mode is timed beside the functional one. Its port registers share
 # scan_clk, so padding on the scan_clk input of a clock mux brings a domain
 # within this much of the latest one.
 set shift_sdc_file         constraints/shift.sdc
+set scan_clock_port        scan_clk
+set scan_feed_aim          0.45
 set scan_pad_tolerance     0.2
 set scan_pad_limit         16
