@@ -802,8 +802,8 @@ as a gate's group does. The ``pix_clk`` and ``mem_clk`` domains have no gates
 and are one group each. The walk of each domain is then cut into chains of
 equal length.
 
-``scan_en`` reaches the flops through a buffer tree of ``buf_16`` planned
-with the placement regions. Leaves (at most 30 flops within 160 um) and
+``scan_en`` reaches the flops and the local gate copies (section 7.5)
+through a buffer tree of ``buf_16`` planned with the placement regions. Leaves (at most 30 flops within 160 um) and
 branches (at most 8 buffers within 400 um) are built for each region, up to
 one buffer at the region, and these are joined in pairs up to a root beside
 the port buffer, with a repeater at least every 400 um. The sizes keep the
@@ -1032,6 +1032,17 @@ keep their heights and the banks their 60 um gaps, with the output row's
 core's width outside its gaps. The first build on
 this outline, recovery-2, measured ``g`` = 1.182 and fills 46.28% of the
 core, inside 46% +-1. Sized with 1.182, the core would grow by 1.4% in area.
+
+The local clock gates of section 7.2 took the synthesized cells with their
+scan twins from 963,668 to 916,568 um2, because the gated registers lost
+their enable. Sized by the formula with the growth of 1.16, the die would be
+3,361.68 x 2,249.44 um (7.562 mm2), and with the 1.186 that the first routed
+build of that netlist measured, about 7.58 mm2. Both change the outline by
+under 2%, and on the outline above that build's 1,086,710 um2 of cells, its
+taps and the SRAMs fill 45.6% of the core, inside 46% +-1. The outline is
+therefore held at 3,390.20 x 2,268.48 um, with its pins and supply feed
+points, and the floorplan takes the core size from ``core_outline`` in place
+of the formula.
 
 8.5 Slew limits
 ---------------

@@ -39,6 +39,9 @@ set core_area [expr {($placed_cells + $macro_area * (1.0 - $tap_share)) / ($util
 
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+if {[llength $core_outline]} {
+    lassign $core_outline core_width core_height
+}
 
 # The bank rows set the smallest core that can hold the bands.
 proc site_round {length} {

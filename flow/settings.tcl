@@ -33,6 +33,13 @@ set aspect_ratio           1.5
 set core_margin            10.0
 set placement_growth       1.16
 
+# The core is held at release 1.1's recovered outline while a netlist change
+# leaves the final utilization inside 46% +-1. The local clock gates took the
+# synthesized cells from 963,668 to 916,568 um2, which the formula above
+# would turn into a core 1.7% smaller, below the outline's range, and the
+# held core keeps 45.6% (specification, section 8.4).
+set core_outline           {3369.96 2246.72}
+
 # Taps: one every 2 x tap_distance of row, on alternate rows.
 set tap_distance           14.0
 set tap_halo               2.0
