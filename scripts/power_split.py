@@ -206,7 +206,7 @@ def tree_kind(name, cell):
                 "trunk": "trunks", "pad": "pads", "trim": "trims",
                 "balance": "balance buffers", "root": "root"}.get(match.group(1), "other")
     if "dlclkp" in cell:
-        return "regional gates"
+        return "local gates" if ".u_lane." in name else "regional gates"
     if "mux2" in cell:
         return "clock muxes"
     if name.startswith("antload"):
@@ -488,7 +488,7 @@ def main():
               "table's sum less its SRAM rows.")
     rows = [["registers", "%d" % sum(group.flops for group in ranked), milliwatts(register_w)]]
     for kind in ("leaf buffers", "taps", "branches", "trunks", "pads", "trims", "balance buffers",
-                 "root", "regional gates", "clock muxes", "antenna loads", "scan clock feed", "other"):
+                 "root", "regional gates", "local gates", "clock muxes", "antenna loads", "scan clock feed", "other"):
         if tree_count[kind]:
             rows.append(["clock tree, " + kind, "%d" % tree_count[kind], milliwatts(tree_w[kind])])
     rows.append(["clock tree, total", "%d" % sum(tree_count.values()), milliwatts(clock_w)])
