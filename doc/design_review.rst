@@ -809,7 +809,14 @@ check or run covers.
 |       | and on reopening the latch takes the |          |                                      | rtl and equiv checks on the    |
 |       | enable at the first edge, so each    |          |                                      | release build. Open: no proof  |
 |       | register loads in exactly the cycles |          |                                      | of the old RTL against the new |
-|       | it loaded before.                    |          |                                      | one was run.                   |
+|       | it loaded before.                    |          |                                      | one. The equivalence checker,  |
+|       |                                      |          |                                      | run with the new RTL as        |
+|       |                                      |          |                                      | reference against the          |
+|       |                                      |          |                                      | synthesized netlist of         |
+|       |                                      |          |                                      | 66f068b, ended undecided after |
+|       |                                      |          |                                      | 1,151 s, because the local     |
+|       |                                      |          |                                      | gates' latches have no partner |
+|       |                                      |          |                                      | in the old netlist.            |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | 12.4  | Section 7.2 said that the latch      | note     | Reworded: the latch is transparent   | Section 7.2.                   |
 |       | holds the enable while lane_clk is   |          | while the clock is low, the gated    |                                |
@@ -851,9 +858,14 @@ check or run covers.
 |       | mux (stage to slot, assembly to      |          |                                      | buffer count.                  |
 |       | coded_bits).                         |          |                                      |                                |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 12.10 | The flow's equivalence check of the  | risk     | None before it runs.                 | make eq in CI on the placed    |
-|       | placed netlist, which holds the gate |          |                                      | netlist.                       |
-|       | copies, is untried.                  |          |                                      |                                |
+| 12.10 | The flow's equivalence check of the  | fault    | The check folds each copy back into  | make eq in CI on the placed    |
+|       | placed netlist, which holds the gate |          | its gate after checking that the     | netlist, which proves it equal |
+|       | copies, is untried. Run on trial-2's |          | copy shares the gate's clock and,    | to the RTL (177 s in CI on     |
+|       | placed netlist, it found no partner  |          | through buffers, its enable and test | 8f992c0).                      |
+|       | for 665 registers and ended          |          | enable (commit 2b37964), and make    |                                |
+|       | undecided after 1,728 s.             |          | test-fold-gate-copies shows the fold |                                |
+|       |                                      |          | stopping on a copy with another      |                                |
+|       |                                      |          | enable.                              |                                |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
 | 12.11 | Coverage. The clock report's walk    | note     | None needed.                         | The clock report's coverage    |
 |       | passes any clock gate and keeps the  |          |                                      | line on the final views.       |

@@ -696,6 +696,10 @@ domain
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1, every functional clock root selects ``scan_clk``, every clock gate is
-forced on and every internal reset is held inactive. The 16 chains run from
+forced on, the lanes' local gates among them, and every internal reset is
+held inactive. In capture (``scan_mode`` 1, ``scan_en`` 0) a lane's local gate
+passes the capture pulse only when the enable of its registers is high, so
+those registers load in capture exactly where an enabled register would
+(specification, section 7.2). The 16 chains run from
 ``scan_in[i]`` to ``scan_out[i]``. Each chain stays within one clock domain,
 and no chain ends on a synchronizer's first stage.

@@ -412,3 +412,51 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 80,717
      - 46.28%
+   * - release 1.1 trial-1, local gates, at most 1,600 sinks a tap (record
+       release_1_1.rst)
+     - 73f8f85, every stage from synthesis, stopped after the route stage
+     - route stage; core_clk 2.716 to 3.252 ns on global routes, skew
+       0.536 ns
+     - +0.213 / +5.907 / +1.798 (route stage)
+     - 0
+     - +0.083 (route stage, ff)
+     - 0 (global)
+     - not read
+     - not read
+     - not read
+   * - release 1.1 trial-2, at most 40 gate copies a tap (record
+       release_1_1.rst)
+     - 16f6e48, every stage from synthesis, on the outline of the formula
+     - final views; full sign-off run with 26 checks passed, DRC among them,
+       IR and the die goal failed (7.562 mm2); clock report failed three
+       scan_clk feed pins in shift (0.608 ns)
+     - +0.151 / +2.299 / +1.104 (ECO's extraction)
+     - 0
+     - +0.136 (ECO, ff)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 82,572
+     - 46.30%
+   * - release 1.1 trial-3, ECO feed repair and hold floor (record
+       release_1_1.rst)
+     - f0ea875, the ECO alone on trial-2's routed database
+     - ECO stage
+     - +0.119 / +2.291 / +0.121 (ECO's extraction)
+     - 0
+     - +0.121 (ECO, every scene)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 83,145
+     - 46.33%
+   * - release 1.1 candidate, outline held (record release_1_1.rst)
+     - 7cafa83, every stage from synthesis in a clean clone
+     - final views; sign-off's recording runs (lock, bench, size, slack,
+       power, electrical, clocks, IR, routing and the timing checks all
+       passed); clock report, SRAM pin slew and floorplan checks passed
+     - +0.460 (sign-off, worst clock in func)
+     - 0
+     - +0.115 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 82,753
+     - 45.59%
