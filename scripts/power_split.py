@@ -112,6 +112,7 @@ def parse_arguments():
     parser.add_argument("--power-mw", type=float, help="sign-off's power_mw")
     parser.add_argument("--sram-mw", type=float, help="sign-off's SRAM estimate")
     parser.add_argument("--build", default="", help="build and run named in the heading")
+    parser.add_argument("--file", default="power_split.rst", help="file name in the banner")
     parser.add_argument("--top", type=int, default=40)
     return parser.parse_args()
 
@@ -468,7 +469,7 @@ def main():
 
     build = arguments.build or folder
     print(".. " + "=" * 76)
-    print(".. power_split.rst  Logic power split by register group")
+    print(".. %s  Logic power split by register group" % arguments.file)
     print(".. " + "=" * 76)
     print()
     print("=" * 35)
