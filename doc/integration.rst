@@ -27,54 +27,61 @@ gap is 150 um wide, and each gap is rounded up to whole sites. The clock root,
 the regional gates, their enable registers and the core reset controller sit
 in the south channel under that gap, and every clock trunk into the middle
 band, the gate enables, the reset copies, the scan chains and the write-back
-path pass through it. The rows are given in the following table, as the
-floorplan check found them on the final views.
+path pass through it. The rows are given in the following table, as read
+from the final views and the floorplan check.
 
-========= ============== ==========================================================
-Row       Top edge (um)  Gaps between banks, x (um)
-========= ============== ==========================================================
-input     y 2,284.70     989.0 to 1,049.3, 1,732.4 to 1,792.6, 2,475.7 to 2,536.0
-output    y 490.70       943.9 to 1,004.2, 1,687.3 to 1,837.7, 2,520.8 to 2,581.1
-========= ============== ==========================================================
+========= ====================== ===================== ==========================================================
+Row       y, bottom to top (um)  x, banks 0 to 3 (um)  Gaps between banks, x (um)
+========= ====================== ===================== ==========================================================
+input     1,778.46 to 2,195.00   238.28 to 3,151.46    921.4 to 981.6, 1,664.7 to 1,725.0, 2,408.1 to 2,468.4
+output    74.16 to 490.70        193.20 to 3,196.54    876.3 to 936.6, 1,619.7 to 1,770.1, 2,453.2 to 2,513.4
+========= ====================== ===================== ==========================================================
 
-The figures in these notes come from the final views of release 1.0, commit
-d7a3923, after its clock reroute stage (section 5.2), which ``make signoff``
-built in a clean clone for the seventh sign-off run (``runs/signoff_7.rst``).
-The reroute stage is that of commit a045f5b, the other layout scripts are
-those of commit f4d7caa, and the RTL is frozen at commit 8686162. The main
-figures are given in the following table.
+The figures in these notes come from the final views of release 1.1, commit
+4c95594, whose code is that of commit 7cafa83. The RTL was
+last changed at commit 0df1061, which added the local clock gates of
+section 5.2. The main figures are given in the following table.
 
 ======================== ============================= ============================================
-Figure                   Plan                          Release 1.0, final views
+Figure                   Plan                          Release 1.1, final views
 ======================== ============================= ============================================
-synthesized cells        at most 76,000                71,729 (sign-off's count)
-cells                                                  118,367, without fill, decap, taps and SRAMs
-cell area                                              1,391,429 um2, the same cells
-die                                                    3,524.98 x 2,358.24 um
-core                     3:2                           3,504.74 x 2,336.48 um
-utilization              46%, cells, taps and SRAMs    45.99%
-setup WNS, ss_100C_1v60  not negative                  +0.203 / +5.575 / +0.650 ns
+synthesized cells        at most 76,000                69,140 (sign-off's count)
+cells                                                  82,753, without fill, decap, taps and SRAMs
+cell area                                              1,087,596 um2, the same cells
+die                      7.57 to 7.91 mm2              3,390.20 x 2,268.48 um (7.691 mm2)
+core                     3:2                           3,369.96 x 2,246.72 um
+utilization              46% +-1, cells, taps and      45.59%
+                         SRAMs
+setup WNS, ss_100C_1v60  not negative                  +0.222 / +6.092 / +0.398 ns
                                                        (core, pix, mem)
-hold WNS, ff_n40C_1v95   not negative                  +0.127 / +0.099 / +0.116 ns
+hold WNS, ff_n40C_1v95   not negative                  +0.130 / +0.177 / +0.152 ns
                                                        (core, pix, mem)
-setup and hold, shift    not negative                  +13.529 ns at ss, +0.116 ns at ff
-power, tt_025C_1v80      from the workload activity    129.18 mW (sign-off)
+setup and hold, shift    not negative                  +14.002 ns at ss, +0.119 ns at ff
+power, tt_025C_1v80      from the workload activity    118.70 mW (sign-off), of which
+                                                       53.55 mW logic
 ======================== ============================= ============================================
 
 The cell count and the cell area are those of the final views, which add
 only fill cells to the database of the reroute stage. The ``func`` setup and
 hold figures are those of the reroute stage on its own extraction. That stage
 does not time ``shift`` mode, so the ``shift`` figures are those of the ECO
-stage, which precedes it. The core sits 10.12 um inside the west and east
-edges of the die and 10.88 um inside the south and north edges, which is the
-10 um margin rounded up to whole sites and rows. The utilization is that of
-the floorplan check on the final layout.
+stage, which precedes it. The utilization is that of the floorplan check on
+the final layout.
 
-The layout is signed off. The sign-off command on these views, run with
-``--release`` and nothing pending, ended in SIGNOFF PASS with 30 checks
-passed, among them slack (setup +0.397 ns, hold +0.096 ns), electrical (19
-of 19), DRC, LVS, routing, IR drop and clocks. The synthesized cell count,
-the IR drop and the power come from that run (``runs/signoff_7.rst``).
+The die is 3,390.20 x 2,268.48 um, against 3,524.98 x 2,358.24 um in release
+1.0, so it is 134.78 um narrower and 89.76 um lower. The core sits 10.12 um
+inside the west and east edges of the die and 10.88 um inside the south and
+north edges, which is the 10 um margin rounded up to whole sites and rows.
+The core size is derived in the specification, section 8.4.
+
+The sign-off command on these views, with extracted parasitics and 5% OCV,
+gives a setup slack of +0.460 ns (``func``, ss_100C_1v60) and a hold slack of
++0.115 ns (``shift``, ff_n40C_1v95), and its electrical check passes 19 of 19.
+The synthesized cell count, these slacks, the IR drop and the power come from
+the sign-off command. Release 1.1 is signed off by one run of ``make signoff``
+with ``--release`` in a clean clone of commit 4c95594, which rebuilds the
+block from synthesis and runs the sign-off command and the checks of
+section 12.
 
 2 Hand-off views
 ================
@@ -110,7 +117,7 @@ lines, because a driving cell would be counted into every arc. The SDC views
 keep the block's driving cells, which name no library.
 
 The LEF gives the 317 signal pins, one obstruction over the die on each of
-li1, met1, met2, met3 and met4, and the 85 ``VPWR`` and 84 ``VGND`` met5
+li1, met1, met2, met3 and met4, and the 81 ``VPWR`` and 81 ``VGND`` met5
 straps as supply pins. met5 carries no obstruction, so the chip grid can
 connect to the strap ends.
 
@@ -137,15 +144,8 @@ that ignores clock latency.
 The tolerance of 20 ps is about three times the largest difference measured,
 which comes from interpolating the 15 fF output load between the model's
 table points. It is below the 50 ps hold uncertainty of every clock. The
-results on these views are given in the following table.
-
-============== ============== ========== ===================================
-Corner         Arcs compared  Misses     Worst difference (model - full)
-============== ============== ========== ===================================
-ss_100C_1v60   552            0          -0.006 ns, ``mwr_data[40]``, early
-tt_025C_1v80   552            0          -0.005 ns, ``mwr_data[29]``, late
-ff_n40C_1v95   552            0          -0.002 ns, ``mwr_data[29]``, late
-============== ============== ========== ===================================
+check runs at all three corners in ``make handoff``, which ``make signoff``
+runs after the sign-off command.
 
 ``make test-liberty-check``, run after ``make handoff``, times the
 ff_n40C_1v95 model against the ss_100C_1v60 block and requires the check to
@@ -164,7 +164,7 @@ west             ``pix_clk``, ``pix_rst_n``, ``pix_valid``, ``pix_sof``,
                  ``pix_cfg``, ``pix_data``
 north, west half ``mrd_valid``, ``mrd_data``, ``mrd_first``, ``mrd_last``,
                  ``mrd_ready``
-north, middle    ``mem_rst_n``, ``mem_clk``
+north, middle    ``mem_clk``, ``mem_rst_n``
 north, east half ``mwr_valid``, ``mwr_data``, ``mwr_first``, ``mwr_last``,
                  ``mwr_abort``, ``mwr_ready``
 east             ``comp_valid``, ``comp_data``, ``comp_sof``, ``comp_ready``,
@@ -174,30 +174,33 @@ south            ``core_clk`` at the middle of the edge, ``core_rst_n``,
                  ``scan_out``
 ================ =================================================================
 
-The layers and positions of the signal pins are given in the following table.
-Positions are pin centres along the edge, as x from the west edge or y from
-the south edge, and the LEF is the reference for them.
+The layers and positions of the signal pins are given in the following table,
+as read from the final layout. Positions are pin centres along the edge, as x
+from the west edge or y from the south edge, and the LEF is the reference for
+them.
 
 ======= ====== ===== ======================================== =======================
 Edge    Layer  Pins  Group                                    Position (um)
 ======= ====== ===== ======================================== =======================
-west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,258.34 to 1,515.38
-north   met2   68    memory read                              x 1,237.63 to 1,656.23
-north   met2   1     ``mem_rst_n``                            x 1,692.11
-north   met2   1     ``mem_clk``                              x 1,832.87
-north   met2   69    memory write                             x 1,868.75 to 1,931.31
-east    met3   67    compensation                             y 1,420.18 to 1,586.10
-east    met3   9     status                                   y 1,698.98 to 1,709.86
-south   met2   16    ``scan_in``                              x 705.87 to 1,479.59
-south   met2   4     ``scan_clk``, ``scan_en``,               x 1,551.35 to 1,691.19
-                     ``core_rst_n``, ``scan_mode``
-south   met2   1     ``core_clk``                             x 1,762.95
-south   met2   16    ``scan_out``                             x 2,046.31 to 2,063.79
+west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,021.70 to 1,344.02
+north   met2   68    memory read                              x 1,113.43 to 1,592.75
+north   met2   1     ``mem_clk``                              x 1,627.71
+north   met2   1     ``mem_rst_n``                            x 1,628.63
+north   met2   69    memory write                             x 1,796.99 to 1,859.55
+east    met3   67    compensation                             y 1,210.74 to 1,489.54
+east    met3   9     status                                   y 1,633.70 to 1,644.58
+south   met2   16    ``scan_in``                              x 678.27 to 1,423.47
+south   met2   4     ``scan_mode``, ``scan_clk``,             x 1,492.47 to 1,626.79
+                     ``core_rst_n``, ``scan_en``
+south   met2   1     ``core_clk``                             x 1,695.33
+south   met2   16    ``scan_out``                             x 1,967.19 to 1,984.67
 ======= ====== ===== ======================================== =======================
 
-``core_clk`` lies 0.46 um east of the middle of the die (x = 1,762.49 um),
-south of the middle gaps of both bank rows. ``mem_rst_n`` and ``mem_clk`` sit
-between the read and write streams.
+``core_clk`` lies 0.23 um east of the middle of the die (x = 1,695.10 um),
+south of the middle gaps of both bank rows. Its pin is fixed and measures
+0.28 x 1.00 um. The other pins on met2 measure 0.14 x 0.485 um and those on
+met3 0.80 x 0.30 um. ``mem_clk`` and ``mem_rst_n`` sit between the read and
+write streams.
 
 Every input is budgeted with a ``sky130_fd_sc_hd__buf_2`` driver and every
 output with a 15 fF load. The port budgets are given in the interface
@@ -215,35 +218,42 @@ Pitches are between straps of one net.
 ==================== =========== ========== ==========================================
 Layer                Pitch (um)  Width (um) Use
 ==================== =========== ========== ==========================================
-met5                 27.6        1.6        85 ``VPWR`` and 84 ``VGND`` straps, supply
+met5                 27.6        1.6        81 ``VPWR`` and 81 ``VGND`` straps, supply
                                             pins of the LEF
 met4                 55.2        1.6        vertical straps, inside the block
 met1                 one row     0.48       cell rails
 ==================== =========== ========== ==========================================
 
 Each met5 strap runs the full width of the die, the supply straps from
-y = 24.68 um to y = 2,343.08 um and each ground strap 13.8 um above a supply
+y = 24.68 um to y = 2,232.68 um and each ground strap 13.8 um above a supply
 strap. The chip grid must feed both ends of every strap, at x = 0.800 um and
-x = 3,524.180 um, the centres of the strap's pin shapes at the west and east
-edges. This makes 170 feed points on ``VPWR`` and 168 on ``VGND``. These
+x = 3,389.400 um, the centres of the strap's pin shapes at the west and east
+edges. This makes 162 feed points on ``VPWR`` and 162 on ``VGND``. These
 points are the sources of the block's IR analysis.
 
 The static drop inside the block must stay within 3% of the supply on each
 rail, from the strap ends to every cell. The SRAMs have no characterized
-power, so each is counted at 6 mW. This is an estimate, and so is every drop
-figure. The figures are given in the following table.
+power, so each is counted at 6 mW in the drop analysis. The power is that of
+the testbench's workload run at tt_025C_1v80 in ``func`` mode, with the
+activity of that run. Its SRAM share is taken from the SRAM view and the
+6 mW figure, so the SRAM share and every drop figure are estimates, and the
+logic power is the total less the SRAM share. The figures are given in the
+following table.
 
-=============================== ============== ==========================================
-Figure                          Limit          Release 1.0, final views
-=============================== ============== ==========================================
-static drop, ``VPWR``           3%             7.62 mV (0.42%), estimate
-static drop, ``VGND``           3%             7.81 mV (0.43%), estimate
-power at tt_025C_1v80                          129.18 mW
-=============================== ============== ==========================================
+=============================== ============== ================================================
+Figure                          Limit          Release 1.1, final views
+=============================== ============== ================================================
+static drop, ``VPWR``           3%             7.04 mV (0.39%), estimate, at
+                                               ``clock_trunk_mem_write_north_1``
+static drop, ``VGND``           3%             7.25 mV (0.40%), estimate, at the SRAM
+                                               ``u_inbank.g_bank[1]``
+power at tt_025C_1v80                          118.70 mW
+SRAMs, of that power                           65.15 mW, estimate
+logic, of that power                           53.55 mW
+=============================== ============== ================================================
 
-These figures come from the sign-off run recorded in ``runs/signoff_7.rst``.
-The drop figures of runs before commit 04ceec4 are not used, because their
-east feed points lay short of the strap ends.
+These figures come from the sign-off command on the final views. Release 1.0
+took 129.18 mW on the same workload, with an SRAM estimate of 65.14 mW.
 
 The chip's own drop up to the strap ends adds to the block's, so the chip
 must keep that drop within its own share of the budget. Signals route on met1
@@ -299,54 +309,61 @@ derates.
 Region      Content                Sinks   ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
                                            min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
 =========== ====================== ======= ========================== ========================== ==========================
-lane 0      ``g_lane[0].u_lane``   2,754   2.806 / 2.897 / 2.961,     1.541 / 1.599 / 1.637,     1.036 / 1.078 / 1.102,
-                                           2.666 to 3.109             1.464 to 1.719             0.984 to 1.157
-lane 1      ``g_lane[1].u_lane``   2,754   2.896 / 3.056 / 3.152,     1.582 / 1.679 / 1.740,     1.055 / 1.121 / 1.160,
-                                           2.752 to 3.310             1.503 to 1.827             1.002 to 1.219
-lane 2      ``g_lane[2].u_lane``   2,754   2.815 / 2.947 / 3.026,     1.547 / 1.624 / 1.672,     1.037 / 1.091 / 1.123,
-                                           2.674 to 3.177             1.470 to 1.756             0.985 to 1.179
-lane 3      ``g_lane[3].u_lane``   2,754   2.839 / 2.958 / 3.076,     1.580 / 1.647 / 1.713,     1.067 / 1.111 / 1.150,
-                                           2.697 to 3.229             1.501 to 1.799             1.014 to 1.207
-inbank      ``u_inbank``, core     226     2.687 / 3.043 / 3.104,     1.463 / 1.674 / 1.711,     0.969 / 1.118 / 1.143,
-            half of ``u_rd_fifo``          2.552 to 3.260             1.390 to 1.796             0.920 to 1.200
-outbank     ``u_outbank``, core    746     2.616 / 2.938 / 3.043,     1.443 / 1.615 / 1.682,     0.962 / 1.080 / 1.125,
-            half of ``u_wr_fifo``          2.485 to 3.195             1.371 to 1.766             0.914 to 1.181
-packer      ``u_packer``           1,014   2.773 / 2.810 / 2.862,     1.520 / 1.540 / 1.569,     1.019 / 1.030 / 1.048,
-                                           2.635 to 3.005             1.444 to 1.647             0.968 to 1.100
-front       ``u_front``,           4,106   2.745 / 3.086 / 3.154,     1.526 / 1.710 / 1.752,     1.023 / 1.155 / 1.184,
-            ``u_comp``, core half          2.608 to 3.312             1.450 to 1.839             0.972 to 1.243
+lane 0      ``g_lane[0].u_lane``   2,752   2.756 / 2.993 / 3.101,     1.506 / 1.649 / 1.700,     1.007 / 1.108 / 1.141,
+                                           2.618 to 3.256             1.431 to 1.786             0.957 to 1.198
+lane 1      ``g_lane[1].u_lane``   2,752   2.788 / 2.998 / 3.130,     1.503 / 1.637 / 1.719,     0.993 / 1.090 / 1.146,
+                                           2.648 to 3.286             1.428 to 1.805             0.943 to 1.204
+lane 2      ``g_lane[2].u_lane``   2,752   2.762 / 2.981 / 3.140,     1.506 / 1.643 / 1.750,     1.008 / 1.104 / 1.172,
+                                           2.624 to 3.297             1.431 to 1.837             0.958 to 1.230
+lane 3      ``g_lane[3].u_lane``   2,752   2.783 / 3.017 / 3.187,     1.513 / 1.667 / 1.782,     1.009 / 1.121 / 1.206,
+                                           2.644 to 3.347             1.438 to 1.871             0.959 to 1.266
+inbank      ``u_inbank``, core     226     2.820 / 2.998 / 3.037,     1.539 / 1.648 / 1.669,     1.022 / 1.104 / 1.118,
+            half of ``u_rd_fifo``          2.679 to 3.188             1.462 to 1.753             0.971 to 1.174
+outbank     ``u_outbank``, core    746     2.781 / 2.957 / 3.012,     1.512 / 1.620 / 1.654,     1.004 / 1.078 / 1.098,
+            half of ``u_wr_fifo``          2.641 to 3.163             1.436 to 1.737             0.954 to 1.153
+packer      ``u_packer``           1,014   2.867 / 2.926 / 2.968,     1.562 / 1.600 / 1.623,     1.039 / 1.067 / 1.081,
+                                           2.724 to 3.116             1.484 to 1.704             0.987 to 1.135
+front       ``u_front``,           4,106   2.843 / 2.975 / 3.122,     1.577 / 1.657 / 1.748,     1.070 / 1.120 / 1.179,
+            ``u_comp``, core half          2.701 to 3.278             1.498 to 1.836             1.016 to 1.238
             of ``u_pix_fifo``
-root        synchronizers and      37      2.745 / 2.907 / 3.024,     1.530 / 1.610 / 1.674,     1.034 / 1.079 / 1.121,
-            gate enables on the            2.608 to 3.175             1.454 to 1.757             0.982 to 1.177
+root        synchronizers and      37      2.783 / 2.906 / 3.062,     1.543 / 1.613 / 1.710,     1.036 / 1.086 / 1.156,
+            gate enables on the            2.644 to 3.215             1.466 to 1.795             0.985 to 1.214
             ungated clock
-all         every ``core_clk``     17,145  2.616 / 2.984 / 3.154,     1.443 / 1.648 / 1.752,     0.962 / 1.108 / 1.184,
-            sink                           2.485 to 3.312             1.371 to 1.839             0.914 to 1.243
+all         every ``core_clk``     17,137  2.756 / 2.986 / 3.187,     1.503 / 1.647 / 1.782,     0.993 / 1.105 / 1.206,
+            sink                           2.618 to 3.347             1.428 to 1.871             0.943 to 1.266
 =========== ====================== ======= ========================== ========================== ==========================
 
 At ss_100C_1v60 every region lies within the insertion window. The earliest
-sink (``u_wr_fifo.store[0][25]``) arrives at 2.616 ns, 0.016 ns above the
-window, and the latest (``u_front.staged_spans[5]``) at 3.154 ns. The skew
-over the block is 0.538 ns against the limit of 0.6 ns. It is 0.309 ns at
-tt_025C_1v80 and 0.222 ns at ff_n40C_1v95. The 17,145 sinks are 17,129 flops
+sink (``g_lane[0].u_lane.u_dec.window_high[118]``) arrives at 2.756 ns,
+0.156 ns above the window, and the latest
+(``g_lane[3].u_lane.u_enc.assembly[177]``) at 3.187 ns. The skew over the
+block is 0.431 ns against the limit of 0.6 ns. It is 0.279 ns at
+tt_025C_1v80 and 0.213 ns at ff_n40C_1v95. The 17,137 sinks are 17,121 flops
 and the 16 SRAM clock pins. At least 92% of the ``core_clk`` flops must sit
-behind a regional gate, and 99.45% of the 17,129 do, so the load on the chip's
-clock source changes with the frame.
+behind a regional gate, and 99.45% of the 17,121 do, so the block's clock
+power changes with the frame.
 
-The worst clock pin slew in the clock report is 0.478 ns at ss_100C_1v60,
-0.304 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95, each at
-``clock_branch1_lane1_south_0/A`` in lane 1.
+The worst slew on the clock tree in the clock report is 0.396 ns at
+ss_100C_1v60, at ``clock_leaf_outbank_north_2458018/A``, and 0.246 ns at
+tt_025C_1v80 and 0.180 ns at ff_n40C_1v95, both at
+``clock_trunk_inram_east_east_2/A``. At the flops' clock pins the sign-off
+command reads at most 143 ps at tt_025C_1v80, against its limit of 150 ps.
+The reroute stage after the ECO moves the load inverter of any clock trunk
+net whose load slew exceeds 0.45 ns towards its driver and routes that net
+again. On these views no trunk net was over, so the stage moved nothing.
 
-The reroute stage after the ECO moves the load inverter of every clock trunk
-net whose load slew exceeds 0.45 ns 150 um towards its driver, legalizes it
-and routes its two nets again ahead of the other nets. It was added because
-the sign-off command's extraction had read 0.524 ns, and 0.583 ns once the
-net was given wide tracks, at the input of an input-bank trunk inverter,
-``clock_trunk_inram_west_east_1/A`` (``runs/signoff_6.rst``, sections 5 to
-8). On these views it moved that inverter to (1,750.8, 1,096.2) um and took
-the load slew of ``clock_trunk_inram_west_east_2_out`` from 0.492 ns to
-0.420 ns, and that of the inverter's output net to 0.269 ns, on the stage's
-own extraction. The sign-off command's electrical check passes 19 of 19 on
-these views (``runs/signoff_7.rst``).
+Below each lane's regional gate, the lane's registers that load once a tile
+sit behind six local clock gates of their own (specification, sections 7.2
+and 7.5), 4,344 flops over the four lanes. Each local gate is placed as one
+copy for each cluster of its registers, 600 copies of ``sdlclkp_4`` in all,
+which take the place of leaf buffers. Their flops count as behind the lane's
+regional gate and are part of the lane rows above. None of their pins is a
+port. Their enables come from registers inside the block, on ``core_clk``,
+and are timed by their clock-gating checks, and their test enables are
+leaves of the ``scan_en`` tree, so every local gate is open in ``shift``
+mode (section 8). A closed regional gate stops every local gate below it.
+For the chip they change only the block's clock power, which now also
+follows the tile rate within each lane.
 
 5.3 Compensation port
 ---------------------
@@ -366,13 +383,13 @@ following table.
 ============== ======================== ====================== =================
 Corner         Nominal min / mean / max  Against 3.0 ns         With derates
 ============== ======================== ====================== =================
-ss_100C_1v60   2.756 / 2.933 / 3.050    -0.244 to +0.050 ns    2.618 to 3.202
-tt_025C_1v80   1.526 / 1.625 / 1.691    -1.474 to -1.309 ns    1.450 to 1.776
-ff_n40C_1v95   1.023 / 1.092 / 1.138    -1.977 to -1.862 ns    0.972 to 1.195
+ss_100C_1v60   2.807 / 2.948 / 2.958    -0.193 to -0.042 ns    2.667 to 3.106
+tt_025C_1v80   1.557 / 1.651 / 1.657    -1.443 to -1.343 ns    1.480 to 1.740
+ff_n40C_1v95   1.047 / 1.117 / 1.121    -1.953 to -1.879 ns    0.994 to 1.178
 ============== ======================== ====================== =================
 
 The balance is judged at ss_100C_1v60, where the block's side lies from
-0.244 ns early to 0.050 ns late, within the 0.4 ns goal.
+0.193 ns to 0.042 ns early, within the 0.4 ns goal.
 
 5.4 pix_clk and mem_clk
 -----------------------
@@ -382,17 +399,17 @@ Their arrival at every flop of the domain is given in the following table.
 =========== ============== =========================== ============
 Clock       Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-pix_clk     ss_100C_1v60   1.501 / 1.592 / 1.641 ns    0.140 ns
-pix_clk     tt_025C_1v80   0.821 / 0.875 / 0.906 ns    0.086 ns
-pix_clk     ff_n40C_1v95   0.552 / 0.594 / 0.618 ns    0.066 ns
-mem_clk     ss_100C_1v60   2.359 / 2.638 / 2.826 ns    0.467 ns
-mem_clk     tt_025C_1v80   1.284 / 1.440 / 1.542 ns    0.258 ns
-mem_clk     ff_n40C_1v95   0.861 / 0.963 / 1.029 ns    0.168 ns
+pix_clk     ss_100C_1v60   1.496 / 1.609 / 1.698 ns    0.202 ns
+pix_clk     tt_025C_1v80   0.821 / 0.887 / 0.932 ns    0.111 ns
+pix_clk     ff_n40C_1v95   0.558 / 0.602 / 0.628 ns    0.070 ns
+mem_clk     ss_100C_1v60   2.182 / 2.392 / 2.548 ns    0.366 ns
+mem_clk     tt_025C_1v80   1.196 / 1.310 / 1.381 ns    0.185 ns
+mem_clk     ff_n40C_1v95   0.799 / 0.878 / 0.926 ns    0.127 ns
 =========== ============== =========================== ============
 
-With derates ``pix_clk`` arrives at most at 1.723 ns and ``mem_clk`` at
-2.967 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
-0.033 ns under its limit. The port budgets of the interface datasheet,
+With derates ``pix_clk`` arrives at most at 1.782 ns and ``mem_clk`` at
+2.676 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
+0.134 ns under its limit. The port budgets of the interface datasheet,
 section 2.1, count from the mean arrival of each clock.
 
 5.5 Test clock
@@ -406,12 +423,12 @@ following table, in ns.
 =========== ============== =========================== ============
 Domain      Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-core        ss_100C_1v60   5.732 / 6.101 / 6.271       0.538
-pix         ss_100C_1v60   5.951 / 6.042 / 6.090       0.140
-mem         ss_100C_1v60   5.800 / 6.079 / 6.267       0.467
-core        ff_n40C_1v95   2.044 / 2.190 / 2.266       0.222
-pix         ff_n40C_1v95   2.107 / 2.149 / 2.173       0.066
-mem         ff_n40C_1v95   2.047 / 2.149 / 2.215       0.168
+core        ss_100C_1v60   4.654 / 4.884 / 5.086       0.431
+pix         ss_100C_1v60   4.999 / 5.112 / 5.201       0.202
+mem         ss_100C_1v60   4.785 / 4.995 / 5.151       0.366
+core        ff_n40C_1v95   1.653 / 1.766 / 1.866       0.213
+pix         ff_n40C_1v95   1.806 / 1.851 / 1.877       0.070
+mem         ff_n40C_1v95   1.699 / 1.779 / 1.826       0.127
 =========== ============== =========================== ============
 
 6 Resets
@@ -484,6 +501,12 @@ holds the SRAM's address and mask pins to 0.5 ns in place of the 0.04 ns of
 its view, which no cell of the kit can drive, and sign-off holds them to
 1.5 ns (specification, section 8.5).
 
+``make signoff`` reads the slew of the address and mask pins of every SRAM
+on the final views at each corner in both modes and fails where one exceeds
+0.5 ns. On these views the worst is 0.367 ns at ss_100C_1v60, 0.216 ns at
+tt_025C_1v80 and 0.150 ns at ff_n40C_1v95, each at
+``u_inbank.g_bank[2].u_sram.u_macro/addr0[4]``.
+
 8 Scan
 ======
 
@@ -500,20 +523,22 @@ Mode       ``scan_mode``  ``scan_en``  Behaviour
 ========== ============== ============ ==============================================
 
 The chip must hold ``scan_mode`` and ``scan_en`` at 0 in functional
-operation. Each chain stays within one clock domain, the chains of a domain
-are balanced, and they are stitched by placement. No chain ends on a
-synchronizer's first stage. The layout holds 18,570 scan flops, split between
-the domains as given in the following table.
+operation. ``scan_en`` reaches every scan flop, the regional gates and the
+600 local gate copies (section 5.2) through a buffer tree inside the block,
+so its pin drives one buffer. Each chain stays within one clock domain, the
+chains of a domain are balanced, and they are stitched by placement. No chain
+ends on a synchronizer's first stage. The layout holds 18,562 scan flops,
+split between the domains as given in the following table.
 
-======== ========= ======== ================
-Domain   Chains    Flops    Flops per chain
-======== ========= ======== ================
-pix      0         801      801
-mem      1         640      640
-core     2 to 15   17,129   1,223 or 1,224
-======== ========= ======== ================
+======== ======================== ======== ================
+Domain   Chains                   Flops    Flops per chain
+======== ======================== ======== ================
+pix      0                        801      801
+mem      4                        640      640
+core     1 to 3 and 5 to 15       17,121   1,222 or 1,223
+======== ======================== ======== ================
 
-A full load therefore takes 1,224 ``scan_clk`` cycles (48.96 us at 40.0 ns).
+A full load therefore takes 1,223 ``scan_clk`` cycles (48.92 us at 40.0 ns).
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a timed mode of
 the block, so neither the block's constraints nor its sign-off cover capture
 cycles.
@@ -591,29 +616,37 @@ which acts at the next frame start.
 12 Verification status
 ======================
 
-The following table gives what was run on the final views of release 1.0
-(the seventh sign-off run) and what rests on estimates or is still open.
+The following table gives what was run on the final views of release 1.1
+and what rests on estimates or is still open.
 
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off verdict and figures          SIGNOFF PASS with ``--release``, 30 checks
-                                      passed, nothing pending (``runs/signoff_7.rst``)
-clock report                          passed every target at ss_100C_1v60
+sign-off command                      slack, clocks, electrical (19 of 19), power,
+                                      IR drop, routing, placement, macros,
+                                      constraints and exceptions passed on these
+                                      views; the verdict is that of the release
+                                      run of ``make signoff`` with ``--release``
+clock report                          passed every target at ss_100C_1v60 in both
+                                      modes, and the slew limit at every corner
                                       (section 5)
-Liberty model check                   passed at all three corners (section 2.2)
+SRAM address and mask slew            passed at all three corners in both modes,
+                                      worst 0.367 ns (section 7)
+floorplan check                       passed on the final layout, 45.59%, 317 of
+                                      317 pins on their edges, 16 chains
+                                      (sections 1, 3 and 8)
+Liberty model check                   part of ``make handoff`` in the release run
+                                      (section 2.2)
 LEF abstract                          pins, obstructions and straps checked by
                                       ``make handoff``, not yet read into a chip
-scan flush                            passed on the final netlist, 16 chains,
-                                      18,570 flops
-four-state check                      passed on the RTL and the synthesized
-                                      netlist
-floorplan check                       passed on the final layout (section 1)
-clock reroute of commit a045f5b       one trunk inverter moved and its two nets
-                                      rerouted, in these views (section 5.2)
+scan flush and four-state check       part of the release run
+local clock gates                     600 copies of 24 gates, timed by their
+                                      clock-gating checks in ``func``, open in
+                                      ``shift`` (section 5.2)
 SRAM timing at ss and ff              estimate, from the typical view with 10%
                                       derates
-IR drop and power                     estimate, with 6 mW for each SRAM
+IR drop and power                     estimate, with 6 mW for each SRAM in the
+                                      drop analysis
 capture cycles in scan                not timed
 ===================================== ===============================================
 
