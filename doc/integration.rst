@@ -141,6 +141,17 @@ when a port is timed on one side only. The reset inputs are printed but not
 compared, because they are bounded by a maximum delay to their synchronizers
 that ignores clock latency.
 
+On the first release run's views the check passed at every corner, as given
+in the following table.
+
+============== ============= ================================================
+Corner         Arcs compared Worst difference
+============== ============= ================================================
+ss_100C_1v60   552           -0.008 ns, ``comp_data[31]`` clock to output, late
+tt_025C_1v80   552           -0.003 ns, ``mwr_data[33]`` clock to output, late
+ff_n40C_1v95   552           -0.001 ns, ``stat_flags[2]`` clock to output, early
+============== ============= ================================================
+
 The tolerance of 20 ps is about three times the largest difference measured,
 which comes from interpolating the 15 fF output load between the model's
 table points. It is below the 50 ps hold uncertainty of every clock. The
@@ -622,11 +633,11 @@ and what rests on estimates or is still open.
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off command                      slack, clocks, electrical (19 of 19), power,
-                                      IR drop, routing, placement, macros,
-                                      constraints and exceptions passed on these
-                                      views; the verdict is that of the release
-                                      run of ``make signoff`` with ``--release``
+sign-off command                      the first release run (4c95594) passed 29
+                                      checks and failed DRC on one met3 hole of
+                                      0.096 um2 (rule m3.7), which the finish
+                                      stage fills since b747165; the release run
+                                      of that commit gives the verdict
 clock report                          passed every target at ss_100C_1v60 in both
                                       modes, and the slew limit at every corner
                                       (section 5)
@@ -635,11 +646,13 @@ SRAM address and mask slew            passed at all three corners in both modes,
 floorplan check                       passed on the final layout, 45.59%, 317 of
                                       317 pins on their edges, 16 chains
                                       (sections 1, 3 and 8)
-Liberty model check                   part of ``make handoff`` in the release run
-                                      (section 2.2)
+Liberty model check                   passed at ss, tt and ff on the first
+                                      release run, 552 arcs each (section 2.2)
 LEF abstract                          pins, obstructions and straps checked by
                                       ``make handoff``, not yet read into a chip
-scan flush and four-state check       part of the release run
+scan flush and four-state check       passed on the first release run (16
+                                      chains, 18,562 flops; 10 control outputs
+                                      known from 342 ns)
 local clock gates                     600 copies of 24 gates, timed by their
                                       clock-gating checks in ``func``, open in
                                       ``shift`` (section 5.2)

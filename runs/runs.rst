@@ -460,3 +460,14 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 82,753
      - 45.59%
+   * - release 1.1, first release run (record release_1_1.rst)
+     - 4c95594, make signoff with --release in a clean clone
+     - final views; SIGNOFF FAIL with 29 checks passed and DRC failed on one
+       met3 hole (m3.7); every own check passed
+     - +0.460 (sign-off, worst clock in func)
+     - 0
+     - +0.115 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 82,753
+     - 45.59%
