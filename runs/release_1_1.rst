@@ -149,12 +149,27 @@ Liberty check       552 arcs at each corner, worst difference 8 ps at ss
                     (tolerance 20 ps)
 =================== ==========================================================
 
-The layout picture ``runs/route.png`` shows the first release run's final
-views. The second release run, on commit b747165, was started after the fix.
+The second release run, on commit b747165, which is release 1.1, ended in
+SIGNOFF PASS with 30 checks passed and nothing pending, and every own check
+of ``make signoff`` passed (``runs/excerpts/release_1_1_run2.txt``). Its finish
+stage filled the one met3 hole and found none left, and its final views
+equal the first run's in every other figure: 82,753 cells, 1,087,596 um2,
+setup +0.460 ns, hold +0.115 ns, 118.70 mW, the same clock report and the
+same results of the own checks given above.
+
+.. code-block:: text
+
+   finish: met3 hole of _021976_ at (2009.200 1292.605) filled
+   PASS  drc          3 of 3 items passed, 4256 s
+   SIGNOFF PASS lifou_smc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff: the sign-off command and every own check pass
+
+The layout picture ``runs/route.png`` shows the second release run's final
+views.
 
 The job's figures, before and after, are given in the following table.
 Release 1.0's come from its release run (``runs/signoff_7.rst``), recovery-2's
-from ``runs/area_recovery.rst`` and release 1.1's from the first release run.
+from ``runs/area_recovery.rst`` and release 1.1's from its release run.
 
 =========================== =================== =================== ===================
 Figure                      Release 1.0         Recovery-2          Release 1.1

@@ -471,3 +471,15 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 82,753
      - 45.59%
+   * - release 1.1, second release run, the release (record
+       release_1_1.rst)
+     - b747165, make signoff with --release in a clean clone
+     - final views; SIGNOFF PASS with 30 checks passed and nothing pending;
+       every own check passed
+     - +0.460 (sign-off, worst clock in func)
+     - 0
+     - +0.115 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 82,753
+     - 45.59%
