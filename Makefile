@@ -153,7 +153,7 @@ reroute: $(FLOW_DIR)/reroute.odb
 # also repairs hold, port skew and slew in the shift mode that routing does
 # not time.
 FINAL_FROM       = reroute
-FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/finish.tcl flow/find_holes.py flow/report.tcl
+FINAL_INPUTS     = $(FLOW_SCRIPTS) flow/finish.tcl flow/find_holes.py flow/stream_gds.py flow/report.tcl
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/route.odb $(FINAL_INPUTS) FORCE
 	@test -f $(FLOW_DIR)/route.misses || { echo "final: $(FLOW_DIR)/route.misses is missing"; exit 1; }

@@ -3,10 +3,11 @@
 #==============================================================================
 
 import argparse
-import os
 import sys
 
 import klayout.db as db
+
+from stream_gds import read_def
 
 # Minimum enclosed area (um2) of each routing layer, sky130 rules m1.7 to m4.7,
 # by GDS layer and datatype.
@@ -25,24 +26,9 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def read_def(arguments):
-    technology = db.Technology()
-    technology.load(arguments.lyt)
-    options = technology.load_layout_options
-    config = options.lefdef_config
-    config.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
-    config.read_lef_with_def = False
-    config.produce_net_names = True
-    config.net_property_name = NET_PROPERTY
-    options.lefdef_config = config
-    layout = db.Layout()
-    layout.read(arguments.def_file, options)
-    return layout
-
-
 def main():
     arguments = parse_arguments()
-    layout = read_def(arguments)
+    layout = read_def(arguments, NET_PROPERTY)
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"find_holes: {arguments.def_file} has no cell {arguments.top}")

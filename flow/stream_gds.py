@@ -26,7 +26,8 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def read_def(arguments):
+# With a net property name, each routing shape carries its net's name.
+def read_def(arguments, net_property=None):
     technology = db.Technology()
     technology.load(arguments.lyt)
     options = technology.load_layout_options
@@ -34,6 +35,9 @@ def read_def(arguments):
     # LEF paths would count from the DEF's folder, so they are made absolute.
     config.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
     config.read_lef_with_def = False
+    if net_property is not None:
+        config.produce_net_names = True
+        config.net_property_name = net_property
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(arguments.def_file, options)
