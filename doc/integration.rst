@@ -476,7 +476,7 @@ At power on, holding all three low together for 342 ns with the clocks
 running is enough. After ``core_rst_n`` no frame starts until the host
 commits a geometry (section 11). ``mem_rst_n`` must also reset the memory
 controller's stream logic. A port stays closed for a few cycles after its
-reset rises, about 126 ns after ``pix_rst_n`` and 118 ns after
+reset rises, about 128 ns after ``pix_rst_n`` and 118 ns after
 ``core_rst_n`` on the pixel port. The details are given in the
 specification, section 7.3, and the interface datasheet, section 8.
 
@@ -614,6 +614,9 @@ block only through packets on the same bus, sent in vertical blanking between
 a frame's last pair and the next ``pix_sof``. After every ``core_rst_n`` it
 must send the geometry and the stress table again, and it must not send a
 ``pix_sof`` within 8 ``pix_clk`` cycles after a pixel or core reset ends.
+After ``core_rst_n`` alone the first ``pix_sof`` must wait until the
+controller offers the stored map again, up to one map's read time after the
+reset.
 
 A frame's commit waits until the previous frame has drained. A full-size
 frame (1920 x 720) drains in 0.856 us, and the next map is refilled

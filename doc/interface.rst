@@ -111,27 +111,29 @@ A port is closed while the logic behind it is in reset, from the points given
 in section 8.1 until the reset's handshake has ended. The outputs then hold
 the values in the following table.
 
-=============================== =========================== =================
-Output                          Value while closed          Closed by
-=============================== =========================== =================
-``mrd_ready``                   0                           core, mem
-``mwr_valid``                   0, except a beat held from  core, mem
-                                before a core reset and the
-                                closing beat (section 8.3)
-``mwr_first``, ``mwr_last``,    0, except those two beats   core, mem
-``mwr_abort``
-``mwr_data``                    not defined                 core, mem
-``comp_valid``, ``comp_sof``    0                           core
-``comp_data``                   not defined                 core
-``stat_irq``, ``stat_flags``    0                           core
-``scan_out``                    not defined outside shift
-=============================== =========================== =================
+========================================== =========================== =========
+Output                                     Value while closed          Closed by
+========================================== =========================== =========
+``mrd_ready``                              0                           core, mem
+``mwr_valid``                              0, except a beat held from  core, mem
+                                           before a core reset and the
+                                           closing beat (section 8.3)
+``mwr_first``, ``mwr_last``, ``mwr_abort`` no defined value while      core, mem
+                                           ``mwr_valid`` is low
+``mwr_data``                               not defined                 core, mem
+``comp_valid``, ``comp_sof``               0                           core
+``comp_data``                              not defined                 core
+``stat_irq``, ``stat_flags``               0                           core
+``scan_out``                               not defined outside shift
+========================================== =========================== =========
 
 A pixel port closed by a core or pixel reset ignores every pair. A closed
-memory port ignores ``mrd_valid`` and ``mwr_ready``, and a closed compensation
-port ignores ``comp_ready``. ``mwr_data`` and ``comp_data`` have no defined
-value while their valid is low, in reset or not, so a four-state check covers
-only the control outputs.
+memory port ignores ``mrd_valid``, and ``mwr_ready`` except for the held beat
+and the closing beat (section 8.3). A closed compensation port ignores
+``comp_ready``. ``mwr_data``, ``mwr_first``, ``mwr_last``, ``mwr_abort`` and
+``comp_data`` have no defined value while their valid is low, in reset or not.
+The write flags are still known after reset, so a four-state check covers
+them with the control outputs and leaves out only the two data buses.
 
 3 Pixel input
 =============
@@ -198,9 +200,12 @@ Dropped pixels and the pixels that complete an early frame are blank.
 The pixel FIFO holds 8 pairs. A pixel pair or packet word that finds it full is
 dropped, and flag ``pixels_dropped`` is raised. The next entry carries the
 count of pixel pairs dropped ahead of it, saturating at ``2^21 - 1``, and a
-pending frame start when a ``pix_sof`` pair was among them. When a ``pix_sof``
-pair is dropped, the count restarts at one with it. Later pixels therefore
-keep their positions, and only the pairs that met a full FIFO are lost.
+pending frame start when a ``pix_sof`` pair was among them. Drops that no pair
+follows leave in an entry of their own. When a ``pix_sof`` pair is dropped,
+the count restarts at one with it. Later pixels therefore keep their
+positions, and only the pairs that met a full FIFO are lost. Of frame starts
+dropped with no entry between, only the last is carried, and the frames of
+the others are lost.
 
 A dropped packet word is not counted as a pair, so it never moves a pixel
 position. It sets a lost-word flag on the next entry instead, and the open
@@ -240,6 +245,10 @@ cases. A rejected packet changes no register.
 5. One of its words was lost to a full pixel FIFO (section 3.3).
 6. It arrives between a frame's first pair and its last.
 7. A ``pix_rst_n`` arrives before its last word.
+
+A packet of which no word reached the pixel FIFO raises only
+``pixels_dropped``. Whether a packet flushed by a pixel reset raises
+``packet_rejected`` is free.
 
 After a rejected header, packet words are skipped until the next pixel pair or
 frame start. In vertical blanking no pixel pair arrives, so one bad header
@@ -325,10 +334,11 @@ mask, the bound, ``out_shift`` and the stress table act from the commit on.
 
 A frame whose commit leaves the geometry invalid is skipped. Its pairs are
 discarded, no map is read or written, no compensation beat is sent, and
-``frame_skipped`` is raised. The first geometry committed after a reset is not
-a change, so the stored map is kept. A later commit that changes the geometry
-to a different value applies ``map_clear`` to its frame. A packet that writes
-the same geometry again is not a change.
+``frame_skipped`` is raised. A skipped frame never ends early. The first
+geometry committed after a reset is not a change, so the stored map is kept.
+A later commit that changes the geometry to a different value applies
+``map_clear`` to its frame. A packet that writes the same geometry again is
+not a change.
 
 5 Memory streams
 ================
@@ -504,7 +514,9 @@ also take at least ``12 S`` beats (1,440 for the panel) in the 1,667
 ``stat_flags`` holds eight sticky flags, and ``stat_irq`` is high while a flag
 that the mask enables is set. Both are registered. A flag is set by the events
 in the following table and cleared only by a committed status clear. If an
-event comes in the cycle of its flag's clear, the flag stays set.
+event comes in the cycle of its flag's clear, the flag stays set. Whether a
+status clear clears a flag raised by its own frame start (a packet that the
+frame start cuts, pairs dropped while it waits) is free.
 
 ===== ================== ======================================================
 Bit   Flag               Set when
@@ -538,12 +550,12 @@ clock period of the reset's domain and ``F`` that of the slowest far domain
 that the reset touches. A transfer in the window before a port closes is
 flushed with the FIFO behind it.
 
-=================== ========================= ===========================
+=================== ========================= ================================
 Ports               Close after the fall      Open after the rise
-=================== ========================= ===========================
-the reset's domain  2 R                       4 R + 3 F
+=================== ========================= ================================
+the reset's domain  2 R                       the later of 6 R and 4 R + 3 F
 far domains         2 R + 2 F                 4 R + 3 F
-=================== ========================= ===========================
+=================== ========================= ================================
 
 The internal reset is asserted once every far half has acknowledged, at most
 ``5 R + 3 F`` after the fall. The core's logic takes it one ``core_clk`` cycle
@@ -555,7 +567,7 @@ again within the times in the following table.
 Reset           R, F             Ports open after the rise       Time (ns)
 =============== ================ =============================== ===========
 ``core_rst_n``  core, pix        4 x 13.333 + 3 x 21.367         118
-``pix_rst_n``   pix, core        4 x 21.367 + 3 x 13.333         126
+``pix_rst_n``   pix, core        6 x 21.367                      129
 ``mem_rst_n``   mem, core        4 x 14.992 + 3 x 13.333         100
 =============== ================ =============================== ===========
 
@@ -600,8 +612,9 @@ write stream    open write map closed by one      no effect, the map closes     
 compensation    closed, an unfinished tile is     no effect                         tiles not yet fetched decode as
                 lost, next frame starts with                                        zero
                 ``comp_sof``
-status          cleared                           ``ended_early``,                  ``stream_abandoned``
-                                                  ``packet_rejected``
+status          cleared                           ``ended_early`` if a frame was    ``stream_abandoned`` if a frame
+                                                  incomplete, ``packet_rejected``   was in progress
+                                                  if a packet was open
 registers       reset, geometry invalid, frames   no effect                         no effect
                 skipped until one is committed
 pseudo-random   reloaded with their seeds         no effect                         no effect
@@ -615,7 +628,9 @@ also ``mwr_first`` when no beat of that write map has left. The acknowledge
 does not wait for this beat to be taken. No other beat is newly offered while
 the core is in reset. A beat already offered when the reset arrives stays
 offered until it is taken (section 5.2), and the closing beat follows it
-unless that beat carried ``mwr_last``.
+unless that beat carried ``mwr_last``. After ``core_rst_n`` alone the first
+``pix_sof`` must wait until the controller offers the stored map again, up to
+one map's read time after the reset.
 
 After ``mem_rst_n`` the frame in progress completes inside the block. Tiles
 fetched before the core sees the reset decode normally, every later tile
@@ -629,8 +644,8 @@ of its frame's commit is discarded and read again from its ``mrd_first``.
 
 A far half in reset acknowledges at once, so resets asserted together never
 wait on each other, and their order and overlap are free. Resets together act
-as the union of their effects. When ``core_rst_n`` and ``mem_rst_n`` overlap,
-no closing beat is sent.
+as the union of their effects. While ``core_rst_n`` is low, a closing beat
+that has not left when the memory port closes is not sent.
 
 When a pixel or memory reset overlaps ``core_rst_n``, the ports of that domain
 also wait for the core halves of its FIFOs, which acknowledge until the core's
@@ -665,7 +680,7 @@ packet during active pixels         rejected, no register changes
 packet in the drain window          staged, committed at the next ``pix_sof``
                                     together with the packets before it
 two packets on one register         the later one in stream order wins
-status clear against a flag event   the flag stays set (section 7)
+status clear against a flag event   section 7
 compensation stall against fetch    the fetch stops first and the pixel FIFO last,
                                     formula in section 6.3
 fill against fetch on an input      order free, never one row in one cycle: a tile

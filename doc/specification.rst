@@ -318,8 +318,9 @@ it there. The controller's stream logic is reset with ``mem_rst_n``. After a
 core or memory reset, read beats are discarded until one with ``mrd_first``.
 
 Once ``mwr_valid`` or ``comp_valid`` is high, the beat and its flags stay
-unchanged until it is taken, except under reset. ``mwr_data`` and ``comp_data``
-have no defined value while valid is low.
+unchanged until it is taken, except under reset. ``mwr_data``, ``mwr_first``,
+``mwr_last``, ``mwr_abort`` and ``comp_data`` have no defined value while valid
+is low.
 
 5.3 Compensation stream
 -----------------------
@@ -772,7 +773,7 @@ cycles of every clock that it touches.
 
 Every clock must run while a reset is asserted. A port stays closed for a few
 cycles after its reset input rises, until the handshake has ended: about
-126 ns after ``pix_rst_n`` and 118 ns after ``core_rst_n`` on the pixel port.
+128 ns after ``pix_rst_n`` and 118 ns after ``core_rst_n`` on the pixel port.
 Pairs in that window are dropped without a flag, so the video source must send
 no ``pix_sof`` within 8 ``pix_clk`` cycles of a reset's end.
 
