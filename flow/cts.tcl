@@ -309,9 +309,17 @@ proc split_taps {work} {
             dict set ::tap_loads ${tap}_$side {}
             lappend work ${tap}_$side
         }
+        # Sinks that stand on one point, such as gate copies moved to the
+        # same clear point by a macro, are halved by count instead.
+        set count 0
         foreach iterm $loads point $points {
-            set side [lindex $sides [expr {[lindex $point $axis] >= $middle}]]
-            dict lappend ::tap_loads ${tap}_$side $iterm
+            if {$width == 0 && $height == 0} {
+                set east [expr {2 * $count >= [llength $loads]}]
+            } else {
+                set east [expr {[lindex $point $axis] >= $middle}]
+            }
+            dict lappend ::tap_loads ${tap}_[lindex $sides $east] $iterm
+            incr count
         }
         dict unset ::tap_gate $tap
         dict unset ::tap_loads $tap
@@ -475,7 +483,14 @@ dict for {tap tap_buffer} $tap_buffers {
     while {[llength $items] > ($level == 0 ? 1 : $clock_tap_fanout)} {
         set next {}
         set index 0
-        foreach group [split_items $items $count_limit $span_limit] {
+
+        # Branches too far apart to share a buffer within the span are
+        # grouped by count alone, so that every level takes fewer cells.
+        set groups [split_items $items $count_limit $span_limit]
+        if {$level > 0 && [llength $groups] >= [llength $items]} {
+            set groups [split_items $items $count_limit 1e9]
+        }
+        foreach group $groups {
             set name [expr {$level == 0 ? "clock_leaf_${tap}_$index" : "clock_branch${level}_${tap}_$index"}]
             if {[string match *clkinv* $cell]} {
                 set buffer [add_inverter $cell [lmap item $group {lindex $item 0}] $name {*}[group_centre $group]]
