@@ -77,10 +77,12 @@ SYNTH_DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                   sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* \
                   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
-# Constraints that synthesis reads but does not use, and netlist queries that
-# it answers from the RTL (the scan chains do not exist yet). Any other SDC
-# warning stops the build, since a constraint failed or matched nothing.
-SYNTH_SDC_UNREAD := a limit on such an object is not read|follows the text: in the netlist it may find less
+# Constraints that synthesis reads but does not use, netlist queries that it
+# answers from the RTL (the scan chains do not exist yet), and the SRAM clock
+# pins' uncertainty, which it applies to every clock at those pins, where
+# only core_clk arrives. Any other SDC warning stops the build, since a
+# constraint failed or matched nothing.
+SYNTH_SDC_UNREAD := a limit on such an object is not read|follows the text: in the netlist it may find less|set_clock_uncertainty: on a pin it is read for every clock, where it is larger
 
 SYNTH_SETTINGS  = $(TOP) $(LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(SYNTH_DONT_USE) $(RTL_INCLUDES) $(RTL_DEFINES)
 SYNTH_INPUTS    = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
