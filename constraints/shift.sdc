@@ -31,10 +31,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM has only a typical view, so its own delays carry 10%.
+# The SRAM has a typical view only, so its arcs are scaled to the corners by
+# the kit flops' worst ratios to tt_025C_1v80 (scripts/corner_ratios.py):
+# clock to Q 2.245 at ss_100C_1v60 and 0.584 at ff_n40C_1v95, with the 5%
+# above on top, and setup 2.518 at ss. The timer holds one derate for every
+# corner of a session, so each bound stands at all corners.
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.55 -cell_delay $sram_cells
+set_timing_derate -late  2.36 -cell_delay $sram_cells
+set_timing_derate -late  2.52 -cell_check $sram_cells
+
+# The view's hold is -0.056 ns at every pin, and the flops' hold ratio at ff
+# (0.539) makes it -0.030 ns. Sign-off reads an early check derate under 1 as
+# relief, so the 0.026 ns goes on the hold uncertainty of the SRAM clock pins
+# instead, and their setup keeps the uncertainty of scan_clk.
+set sram_clock_pins [get_pins -hierarchical *.u_macro/clk*]
+set_clock_uncertainty -setup 1.200 $sram_clock_pins
+set_clock_uncertainty -hold  0.076 $sram_clock_pins
 
 # ============================================================================
 # Drivers, loads and slew limits
