@@ -298,9 +298,10 @@ module lifou_smc #(
     .data_out (pix_dropping_synced)
   );
 
+  // The pixel FIFO's depth holds a compensation stall (specification 8.3)
   smc_afifo #(
     .WIDTH (86),
-    .DEPTH (8)
+    .DEPTH (32)
   ) u_pix_fifo (
     .wr_clk         (pix_root),
     .wr_store_clk   (pix_root),
@@ -314,6 +315,7 @@ module lifou_smc #(
     .wr_own_request (pix_request),
     .wr_ack         (pix_fifo_wr_ack),
     .wr_hold        (pix_push_hold),
+    .wr_empty       (),
     .rd_clk         (core_root),
     .rd_rst_n       (front_rst_n),
     .rd_blocked     (core_blocked),
@@ -351,6 +353,7 @@ module lifou_smc #(
   wire        wr_pop_ready;
   wire        wr_pop_hold;
 
+  wire        wr_fifo_empty;
   wire        mem_down = rd_fifo_hold | wr_fifo_hold;
 
   smc_memport u_memport (
@@ -394,6 +397,7 @@ module lifou_smc #(
     .wr_own_request (mem_request),
     .wr_ack         (rd_fifo_wr_ack),
     .wr_hold        (rd_push_hold),
+    .wr_empty       (),
     .rd_clk         (core_root),
     .rd_rst_n       (inbank_rst_n),
     .rd_blocked     (core_blocked),
@@ -424,6 +428,7 @@ module lifou_smc #(
     .wr_own_request (core_request),
     .wr_ack         (wr_fifo_wr_ack),
     .wr_hold        (wr_fifo_hold),
+    .wr_empty       (wr_fifo_empty),
     .rd_clk         (mem_root),
     .rd_rst_n       (mem_internal_rst_n),
     .rd_blocked     (mem_blocked),
@@ -469,12 +474,14 @@ module lifou_smc #(
   ) u_front (
     .clk              (front_clk),
     .rst_n            (front_rst_n),
+    .test_enable      (scan_en),
     .pf_valid         (pf_valid),
     .pf_data          (pf_data),
     .pf_ready         (pf_ready),
     .pix_down         (pix_down),
     .pix_dropping     (pix_dropping_synced),
     .mem_down         (mem_down),
+    .write_fifo_empty (wr_fifo_empty),
     .cfg_table        (cfg_table),
     .cfg_bound        (cfg_bound),
     .cfg_out_shift    (cfg_out_shift),

@@ -19,6 +19,7 @@ module smc_afifo #(
   input  wire             wr_own_request,
   output wire             wr_ack,
   output wire             wr_hold,
+  output wire             wr_empty,
 
   // Read half
   input  wire             rd_clk,
@@ -58,9 +59,12 @@ module smc_afifo #(
   // ==========================================================================
 
   // Far reset handshake
-  // The handshake flops are also set by this domain's own reset request,
-  // which is known at once, so a half acknowledges as soon as its own
-  // domain asks for reset and power-up settles from unknown values.
+  // The acknowledge is also set by this domain's own reset request, which
+  // is known at once, so a half holds and acknowledges as soon as its own
+  // domain asks for reset. Its pointers are cleared only by the far
+  // request, once seen, or by the internal reset, which waits for every
+  // far half to acknowledge and hold. A pointer therefore never jumps
+  // while the far half still reads it.
   wire wr_far_synced;
   reg  wr_ack_q;
   wire wr_handshake_rst_n = wr_rst_n & ~wr_own_request;
@@ -70,7 +74,7 @@ module smc_afifo #(
     .RESET_VALUE (1'b1)
   ) u_wr_request_sync (
     .clk      (wr_clk),
-    .rst_n    (wr_handshake_rst_n),
+    .rst_n    (wr_rst_n),
     .data_in  (wr_far_request),
     .data_out (wr_far_synced)
   );
@@ -102,6 +106,7 @@ module smc_afifo #(
   );
 
   assign wr_ready = wr_ready_q & ~wr_far_reset & ~wr_blocked;
+  assign wr_empty = (wr_gray == rd_gray_synced);
   assign push     = wr_valid & wr_ready & wr_enable;
 
   wire [ADDR:0] wr_bin_next  = wr_bin + {{ADDR{1'b0}}, push};
@@ -114,10 +119,10 @@ module smc_afifo #(
       wr_bin     <= {(ADDR + 1){1'b0}};
       wr_gray    <= {(ADDR + 1){1'b0}};
       wr_ready_q <= 1'b0;
-    end else if (wr_far_reset) begin
+    end else if (wr_far_synced) begin
       wr_bin     <= {(ADDR + 1){1'b0}};
       wr_gray    <= {(ADDR + 1){1'b0}};
-      wr_ready_q <= ~wr_far_synced;
+      wr_ready_q <= 1'b0;
     end else begin
       wr_bin     <= wr_bin_next;
       wr_gray    <= wr_gray_next;
@@ -139,7 +144,7 @@ module smc_afifo #(
     .RESET_VALUE (1'b1)
   ) u_rd_request_sync (
     .clk      (rd_clk),
-    .rst_n    (rd_handshake_rst_n),
+    .rst_n    (rd_rst_n),
     .data_in  (rd_far_request),
     .data_out (rd_far_synced)
   );
@@ -180,7 +185,7 @@ module smc_afifo #(
     if (!rd_rst_n) begin
       rd_bin  <= {(ADDR + 1){1'b0}};
       rd_gray <= {(ADDR + 1){1'b0}};
-    end else if (rd_far_reset) begin
+    end else if (rd_far_synced) begin
       rd_bin  <= {(ADDR + 1){1'b0}};
       rd_gray <= {(ADDR + 1){1'b0}};
     end else begin

@@ -7,6 +7,7 @@ module smc_front #(
 ) (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               test_enable,
 
   // Pixel FIFO read half
   input  wire               pf_valid,
@@ -17,6 +18,7 @@ module smc_front #(
   input  wire               pix_down,
   input  wire               pix_dropping,
   input  wire               mem_down,
+  input  wire               write_fifo_empty,
 
   // Active configuration
   output wire [863:0]       cfg_table,
@@ -108,7 +110,8 @@ module smc_front #(
 
   reg         head_taken;
   reg  [20:0] gap_left;
-  reg         start_done;
+  reg         pending_done;
+  reg         sof_done;
 
   reg  [2:0]  packet_state;
 
@@ -124,7 +127,6 @@ module smc_front #(
 
   wire        frame_active = (frame_state == FRAME_ACTIVE);
   wire        packet_open  = (packet_state == PACKET_DATA) | (packet_state == PACKET_CHECK);
-  reg         applying;
 
   // Assembler room and pipeline state
   wire        out_accept     = |(out_lane & tile_pixel_ready);
@@ -140,18 +142,22 @@ module smc_front #(
   wire front_idle = ~frame_active & ~ending & pipeline_empty;
   wire drained    = front_idle & units_idle;
 
-  // Head actions, in order: blanks owed to the current frame, the frame
-  // start, blanks owed to the new frame, then the pair or word itself.
-  wire [20:0] gap          = head_taken ? gap_left : entry_drop;
-  wire        gap_zero     = (gap == 21'd0);
-  wire        start_wanted = (entry_pending | entry_sof) & ~start_done;
-  wire        head_go      = pf_valid & ~ending;
+  // Head actions, in order: a pending frame start (of a dropped pix_sof
+  // pair), blanks owed to the current frame, the entry's own frame start,
+  // then the pair or word itself. An entry may carry both starts, and each
+  // commits a frame of its own.
+  wire [20:0] gap            = head_taken ? gap_left : entry_drop;
+  wire        gap_zero       = (gap == 21'd0);
+  wire        pending_wanted = entry_pending & ~pending_done;
+  wire        sof_wanted     = entry_sof & ~sof_done;
+  wire        start_wanted   = pending_wanted | sof_wanted;
+  wire        head_go        = pf_valid & ~ending;
 
-  wire act_gap   = head_go & ~gap_zero & (~entry_pending | ~start_wanted);
+  wire act_gap   = head_go & ~gap_zero & ~pending_wanted;
   wire act_start = head_go & ~act_gap & start_wanted;
   wire act_item  = head_go & ~act_gap & ~start_wanted;
 
-  wire can_commit = act_start & ~frame_active & ~window & pipeline_empty & ~applying;
+  wire can_commit = act_start & ~frame_active & ~window & pipeline_empty;
   wire commit     = can_commit;
 
   // Pair emission into the assembler
@@ -164,10 +170,8 @@ module smc_front #(
   wire        emit_blank = ~emit_pair;
   wire        emit_last  = emit & (pair_count == frame_pairs - 21'd1);
 
-  // A pair waits for assembler room, and a check word for the end of the
-  // previous packet's writes to the staged set.
-  wire word_wait;
-  wire item_done = act_item & ~word_wait & (entry_cfg | entry_none | ~frame_active | assembly_room);
+  // A pair waits for assembler room
+  wire item_done = act_item & (entry_cfg | entry_none | ~frame_active | assembly_room);
 
   assign pf_ready = item_done;
 
@@ -175,15 +179,18 @@ module smc_front #(
   // Head bookkeeping
   // ==========================================================================
 
+  // A pixel reset empties the FIFO, so the head's state goes with it.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_taken <= 1'b0;
-      gap_left   <= 21'd0;
-      start_done <= 1'b0;
-    end else if (item_done) begin
-      head_taken <= 1'b0;
-      gap_left   <= 21'd0;
-      start_done <= 1'b0;
+      head_taken   <= 1'b0;
+      gap_left     <= 21'd0;
+      pending_done <= 1'b0;
+      sof_done     <= 1'b0;
+    end else if (item_done | pix_down) begin
+      head_taken   <= 1'b0;
+      gap_left     <= 21'd0;
+      pending_done <= 1'b0;
+      sof_done     <= 1'b0;
     end else if (act_gap) begin
       head_taken <= 1'b1;
       if (!frame_active) begin
@@ -196,7 +203,11 @@ module smc_front #(
     end else if (act_start) begin
       head_taken <= 1'b1;
       gap_left   <= gap;
-      start_done <= commit;
+      if (pending_wanted) begin
+        pending_done <= commit;
+      end else begin
+        sof_done <= commit;
+      end
     end
   end
 
@@ -234,6 +245,8 @@ module smc_front #(
       if (emit_last) begin
         frame_state <= (ending | begin_end_by_start | begin_end_by_reset) ? FRAME_IDLE : FRAME_DONE;
         ending      <= 1'b0;
+      end else if (pix_down & (frame_state == FRAME_DONE)) begin
+        frame_state <= FRAME_IDLE;
       end
     end
   end
@@ -392,10 +405,6 @@ module smc_front #(
   reg  [4:0]  packet_length;
   reg  [5:0]  packet_address;
   reg  [31:0] packet_sum;
-  reg  [5:0]  apply_base;
-  reg  [4:0]  apply_length;
-  reg  [4:0]  apply_index;
-  reg  [31:0] packet_words [0:15];
 
   wire        word_in  = act_item & entry_cfg;
   wire        pair_in  = act_item & ~entry_cfg & ~entry_none;
@@ -421,22 +430,12 @@ module smc_front #(
   wire reject_cut    = packet_open & (pair_in | act_gap | act_start | pix_down | lost_cut);
   wire rejected      = reject_header | reject_data | reject_check | reject_cut;
 
-  // The writes of a checked packet run one word a cycle while the next
-  // packet is received. Its data word k lands two cycles after the write
-  // of word k at the earliest, so one buffer serves both.
-  wire        apply_last    = applying & (apply_index + 5'd1 == apply_length);
-  wire        check_good    = word_in & ~entry_lost & (packet_state == PACKET_CHECK) &
-                              ~in_frame & (sum_with_word == 32'd0);
-  wire        apply_start   = check_good & (~applying | apply_last);
-  wire [5:0]  apply_address = apply_base + {1'b0, apply_index};
-
-  assign word_wait = check_good & applying & ~apply_last;
-
-  // Bits 15:13 of a table word are not used
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [31:0] apply_word    = packet_words[apply_index[3:0]];
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire        apply_write   = applying;
+  // A checked packet moves from the pending set to the staged set in the
+  // cycle of its check word, so the head never waits for it.
+  wire        check_good   = word_in & ~entry_lost & (packet_state == PACKET_CHECK) &
+                             ~in_frame & (sum_with_word == 32'd0);
+  wire        data_write   = word_in & ~entry_lost & (packet_state == PACKET_DATA);
+  wire [5:0]  data_address = packet_address + {1'b0, packet_count};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -472,9 +471,7 @@ module smc_front #(
           PACKET_CHECK: begin
             if (reject_cut) begin
               packet_state <= (pair_in | none_in | act_gap | act_start) ? PACKET_IDLE : PACKET_SKIP;
-            end else if (reject_check) begin
-              packet_state <= PACKET_IDLE;
-            end else if (apply_start) begin
+            end else if (reject_check | check_good) begin
               packet_state <= PACKET_IDLE;
             end
           end
@@ -490,29 +487,78 @@ module smc_front #(
     end
   end
 
-  // Staged-set writes
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      applying     <= 1'b0;
-      apply_base   <= 6'd0;
-      apply_length <= 5'd0;
-      apply_index  <= 5'd0;
-    end else if (apply_start) begin
-      applying     <= 1'b1;
-      apply_base   <= packet_address;
-      apply_length <= packet_length;
-      apply_index  <= 5'd0;
-    end else if (apply_last) begin
-      applying     <= 1'b0;
-    end else if (applying) begin
-      apply_index  <= apply_index + 5'd1;
+  // ==========================================================================
+  // Pending registers
+  // ==========================================================================
+
+  // Each data word is written to the pending copy of its register, which
+  // is clocked only then. The written flags say which registers the open
+  // packet holds.
+  reg [863:0] pending_table;
+  reg [4:0]   pending_bound;
+  reg [6:0]   pending_spans;
+  reg [9:0]   pending_lines;
+  reg [4:0]   pending_out_shift;
+  reg         pending_map_clear;
+  reg [7:0]   pending_mask;
+  reg [7:0]   pending_clear;
+  reg [53:0]  written;
+
+  wire       pending_clk;
+  wire [4:0] data_segment = data_address[5:1];
+
+  smc_icg u_gate_pending (
+    .clk         (clk),
+    .enable      (data_write),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  // Fixed slices, as for the span assembler's pairs
+  integer table_entry;
+  integer address;
+
+  // Bits 15:13 of a table word are not used
+  always @(posedge pending_clk) begin
+    for (table_entry = 0; table_entry < 24; table_entry = table_entry + 1) begin
+      if (data_segment == table_entry[4:0]) begin
+        if (data_address[0] == 1'b0) begin
+          pending_table[36 * table_entry +: 10]      <= entry_word[9:0];
+          pending_table[36 * table_entry + 10 +: 16] <= entry_word[31:16];
+        end else begin
+          pending_table[36 * table_entry + 26 +: 4]  <= entry_word[3:0];
+          pending_table[36 * table_entry + 30]       <= entry_word[4];
+          pending_table[36 * table_entry + 31 +: 4]  <= entry_word[11:8];
+          pending_table[36 * table_entry + 35]       <= entry_word[12];
+        end
+      end
     end
+    case (data_address)
+      6'h30: pending_bound <= (entry_word[4:0] > BOUND_MAX) ? BOUND_MAX : entry_word[4:0];
+      6'h31: begin
+        pending_spans <= entry_word[6:0];
+        pending_lines <= entry_word[25:16];
+      end
+      6'h32: pending_out_shift  <= (entry_word[4:0] > SHIFT_MAX) ? SHIFT_MAX : entry_word[4:0];
+      6'h33: pending_map_clear  <= entry_word[0];
+      6'h34: pending_mask       <= entry_word[7:0];
+      6'h35: pending_clear      <= entry_word[7:0];
+      default: begin
+      end
+    endcase
   end
 
-  // Packet buffer
-  always @(posedge clk) begin
-    if (word_in & ~entry_lost & (packet_state == PACKET_DATA)) begin
-      packet_words[packet_count[3:0]] <= entry_word;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 54'd0;
+    end else if (header_in | check_good) begin
+      written <= 54'd0;
+    end else if (data_write) begin
+      for (address = 0; address < 54; address = address + 1) begin
+        if (data_address == address[5:0]) begin
+          written[address] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -527,12 +573,19 @@ module smc_front #(
   reg [7:0]   staged_mask;
   reg [7:0]   staged_clear;
 
-  wire [4:0] segment = apply_address[5:1];
+  // The staged and active sets load only at a check word or a commit, so
+  // each has a clock gate. The gates also open during reset, since in
+  // simulation a reset low from the start has no falling edge.
+  wire staged_clk;
 
-  // Fixed slices, as for the span assembler's pairs
-  integer table_entry;
+  smc_icg u_gate_staged (
+    .clk         (clk),
+    .enable      (commit | check_good | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_table          <= TABLE_RESET;
       staged_bound          <= BOUND_MAX;
@@ -548,34 +601,35 @@ module smc_front #(
         staged_map_clear <= 1'b0;
       end
       staged_clear <= 8'd0;
-    end else if (apply_write) begin
+    end else if (check_good) begin
       for (table_entry = 0; table_entry < 24; table_entry = table_entry + 1) begin
-        if (segment == table_entry[4:0]) begin
-          if (apply_address[0] == 1'b0) begin
-            staged_table[36 * table_entry +: 10]      <= apply_word[9:0];
-            staged_table[36 * table_entry + 10 +: 16] <= apply_word[31:16];
-          end else begin
-            staged_table[36 * table_entry + 26 +: 4]  <= apply_word[3:0];
-            staged_table[36 * table_entry + 30]       <= apply_word[4];
-            staged_table[36 * table_entry + 31 +: 4]  <= apply_word[11:8];
-            staged_table[36 * table_entry + 35]       <= apply_word[12];
-          end
+        if (written[2 * table_entry]) begin
+          staged_table[36 * table_entry +: 26] <= pending_table[36 * table_entry +: 26];
+        end
+        if (written[2 * table_entry + 1]) begin
+          staged_table[36 * table_entry + 26 +: 10] <= pending_table[36 * table_entry + 26 +: 10];
         end
       end
-      case (apply_address)
-        6'h30: staged_bound <= (apply_word[4:0] > BOUND_MAX) ? BOUND_MAX : apply_word[4:0];
-        6'h31: begin
-          staged_spans          <= apply_word[6:0];
-          staged_lines          <= apply_word[25:16];
-          staged_geometry_valid <= 1'b1;
-        end
-        6'h32: staged_out_shift <= (apply_word[4:0] > SHIFT_MAX) ? SHIFT_MAX : apply_word[4:0];
-        6'h33: staged_map_clear <= apply_word[0];
-        6'h34: staged_mask      <= apply_word[7:0];
-        6'h35: staged_clear     <= apply_word[7:0];
-        default: begin
-        end
-      endcase
+      if (written[48]) begin
+        staged_bound <= pending_bound;
+      end
+      if (written[49]) begin
+        staged_spans          <= pending_spans;
+        staged_lines          <= pending_lines;
+        staged_geometry_valid <= 1'b1;
+      end
+      if (written[50]) begin
+        staged_out_shift <= pending_out_shift;
+      end
+      if (written[51]) begin
+        staged_map_clear <= pending_map_clear;
+      end
+      if (written[52]) begin
+        staged_mask <= pending_mask;
+      end
+      if (written[53]) begin
+        staged_clear <= pending_clear;
+      end
     end
   end
 
@@ -595,7 +649,16 @@ module smc_front #(
   wire geometry_change = active_geometry_valid &
                          ((staged_spans != active_spans) | (staged_lines != active_lines));
 
-  always @(posedge clk or negedge rst_n) begin
+  wire active_clk;
+
+  smc_icg u_gate_active (
+    .clk         (clk),
+    .enable      (commit | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  always @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_table          <= TABLE_RESET;
       active_bound          <= BOUND_MAX;
@@ -631,6 +694,18 @@ module smc_front #(
 
   reg [7:0] flags;
   reg       irq;
+  reg       write_tail;
+
+  // A frame's write map runs on after the drain until its last beat has
+  // left the write FIFO at the port. The flag takes the state before the
+  // memory reset, since the reset empties the FIFO.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_tail <= 1'b0;
+    end else begin
+      write_tail <= ~write_fifo_empty & ~mem_down;
+    end
+  end
 
   wire [7:0] events;
 
@@ -640,7 +715,7 @@ module smc_front #(
   assign events[F_CLAMPED]   = |tile_clamped;
   assign events[F_EARLY]     = begin_end_by_start | begin_end_by_reset;
   assign events[F_OVERLONG]  = overlong_event;
-  assign events[F_ABANDONED] = mem_down & window;
+  assign events[F_ABANDONED] = mem_down & (window | write_tail);
   assign events[F_SKIPPED]   = commit & ~staged_geometry_valid;
 
   wire [7:0] flags_next = (flags & ~(commit ? staged_clear : 8'd0)) | events;
@@ -663,7 +738,9 @@ module smc_front #(
   // Region clock request
   // ==========================================================================
 
-  assign clock_request = pf_valid | window | ending | packet_open | applying |
-                         comp_busy | ~pipeline_empty;
+  // The region also runs through each far reset, and until the write map
+  // has left the write FIFO, for the flags.
+  assign clock_request = pf_valid | window | ending | packet_open | comp_busy | ~pipeline_empty |
+                         pix_down | mem_down | write_tail | ~write_fifo_empty;
 
 endmodule

@@ -256,7 +256,9 @@ module smc_inbank #(
       next_end_known_next = 1'b0;
     end
 
-    fill_ignore_next = mem_down | (fill_ignore & ~frame_start);
+    // The fill waits out a frame abandoned by a memory reset, and takes
+    // the next map at once in every other case.
+    fill_ignore_next = (mem_down | fill_ignore) & (frame_start | (frame_running & ~finish));
   end
 
   always @(posedge clk or negedge rst_n) begin

@@ -77,6 +77,8 @@ module smc_memport (
   reg        write_started;
   reg        close_pending;
 
+  reg        last_held;
+
   wire write_taken = out_valid & mwr_ready & ~blocked;
   wire out_free    = ~out_valid | write_taken;
 
@@ -86,9 +88,13 @@ module smc_memport (
   wire owed_after    = (map_owed | map_taken) & ~(write_taken & out_last);
   wire started_after = (write_started | (write_taken & out_first)) & ~(write_taken & out_last);
   wire load_close    = close_pending & owed_after & out_free;
-  wire load_beat     = out_free & ~close_pending & wf_valid;
+  wire load_beat     = out_free & ~close_pending & ~last_held & wf_valid;
 
-  assign wf_ready  = out_free & ~close_pending;
+  // A map's last beat leaves the write FIFO only once it is taken, so the
+  // core sees the FIFO empty only when the map has ended at the port.
+  wire wf_last = wf_data[65];
+
+  assign wf_ready  = last_held ? write_taken : (out_free & ~close_pending & ~wf_last);
 
   assign mwr_valid = out_valid & ~blocked;
   assign mwr_data  = out_data;
@@ -117,6 +123,18 @@ module smc_memport (
       out_abort <= wf_data[64];
     end else if (write_taken) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_held <= 1'b0;
+    end else if (wf_hold) begin
+      last_held <= 1'b0;
+    end else if (load_beat) begin
+      last_held <= wf_last;
+    end else if (write_taken) begin
+      last_held <= 1'b0;
     end
   end
 
