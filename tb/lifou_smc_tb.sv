@@ -14,16 +14,29 @@ module lifou_smc_tb;
   localparam int LANES          = 4;
   localparam int STIMULUS_SIZE  = 65536;
   localparam int BEATS_SIZE     = 32768;
-  localparam int MAP_SIZE       = 4096;
+  localparam int MAP_SIZE       = 8192;
   localparam int TILES_SIZE     = 2048;
   localparam int PAIRS_SIZE     = 8192;
+
+  // Decoded maps are kept by version, and a check can hold up to four
+  // written maps and their bases at once.
+  localparam int SLOTS          = 8;
   localparam int ERRORS_SHOWN   = 20;
 
   // Least pairs taken after comp_ready falls, stated for four lanes
   localparam int STALL_PAIRS    = 36;
 
+  // Longest stall of comp_ready with pixels at the full rate, in whole
+  // core_clk cycles (36 pair times)
+  localparam int STALL_CYCLES   = 57;
+
   // Required capacity in M subpixels/s
   localparam real CAPACITY_GOAL = 281.0;
+
+  // Minimum reset lengths in ns
+  localparam real CORE_MIN      = 342.0;
+  localparam real PIX_MIN       = 342.0;
+  localparam real MEM_MIN       = 240.0;
 
   // Pair states of an own frame's written map
   localparam int PAIR_BLANK     = 0;
@@ -262,6 +275,67 @@ module lifou_smc_tb;
   endtask
 
   // ==========================================================================
+  // Late reset requests
+  // ==========================================================================
+
+  // While request_delay_ns is above zero, a build that binds
+  // lifou_smc_tb_late_request into the FIFOs makes every far synchronizer
+  // of a reset request take the request that much later than the pointers
+  // beside it. Without that module the value changes nothing.
+  real request_delay_ns = 0.0;
+
+  // Last rising edge and period of each clock, for placing a reset fall
+  real core_edge_at  = 0.0;
+  real pix_edge_at   = 0.0;
+  real mem_edge_at   = 0.0;
+  real core_edge_gap = 13.333;
+  real pix_edge_gap  = 21.367;
+  real mem_edge_gap  = 14.992;
+
+  always @(posedge core_clk) begin
+    core_edge_gap = $realtime - core_edge_at;
+    core_edge_at  = $realtime;
+  end
+
+  always @(posedge pix_clk) begin
+    pix_edge_gap = $realtime - pix_edge_at;
+    pix_edge_at  = $realtime;
+  end
+
+  always @(posedge mem_clk) begin
+    mem_edge_gap = $realtime - mem_edge_at;
+    mem_edge_at  = $realtime;
+  end
+
+  // Return 0.3 ns before an edge of the reset's own clock (0 core, 1 pix,
+  // 2 mem) that an edge of the far clock follows within low to high ns. A
+  // reset that falls then has its own half clear the pointers at that edge,
+  // and the far edge samples the new pointer before the late request.
+  task automatic align_reset(input int own, input int far, input real low, input real high);
+    for (int tries = 0; tries < 4000; tries++) begin
+      real own_next;
+      real far_next;
+      real far_gap;
+      case (own)
+        0:       @(posedge core_clk);
+        1:       @(posedge pix_clk);
+        default: @(posedge mem_clk);
+      endcase
+      #0.01;
+      own_next = own == 0 ? core_edge_at + core_edge_gap : own == 1 ? pix_edge_at + pix_edge_gap : mem_edge_at + mem_edge_gap;
+      far_next = far == 0 ? core_edge_at : far == 1 ? pix_edge_at : mem_edge_at;
+      far_gap  = far == 0 ? core_edge_gap : far == 1 ? pix_edge_gap : mem_edge_gap;
+      while (far_next <= own_next)
+        far_next += far_gap;
+      if (far_next - own_next >= low && far_next - own_next <= high) begin
+        #(own_next - $realtime - 0.3);
+        return;
+      end
+    end
+    fatal($sformatf("no edge of clock %0d followed by one of clock %0d within %0.2f to %0.2f ns", own, far, low, high));
+  endtask
+
+  // ==========================================================================
   // Case files
   // ==========================================================================
 
@@ -476,7 +550,7 @@ module lifou_smc_tb;
   int          map_length [0:2];
 
   int          version        = 0;
-  logic [31:0] decoded [0:3][0:TILES_SIZE*16-1];
+  logic [31:0] decoded [0:SLOTS-1][0:TILES_SIZE*16-1];
   logic [1:0]  tile_mode [0:TILES_SIZE-1];
   logic [4:0]  tile_drop [0:TILES_SIZE-1];
   longint      decoded_bits   = 0;
@@ -590,8 +664,8 @@ module lifou_smc_tb;
 
   // Compare a written map with the map it was based on, pixel by pixel
   task automatic classify(input int salt, input int written, input int base);
-    int written_slot = written % 4;
-    int base_slot    = base % 4;
+    int written_slot = written % SLOTS;
+    int base_slot    = base % SLOTS;
     full_pairs  = 0;
     blank_pairs = 0;
     bad_pairs   = 0;
@@ -643,6 +717,7 @@ module lifou_smc_tb;
   int  offer_version    = 0;
   int  started_version  = 0;
   int  read_beats_taken = 0;
+  int  offers_started   = 0;
 
   // A full-size map exceeds the own map arrays, so the drain run keeps
   // the offered and the written map in queues and leaves their content to
@@ -682,7 +757,7 @@ module lifou_smc_tb;
       maps[0][beat] = maps[1][beat];
     map_length[0] = map_length[1];
     version++;
-    problem = decode_map(0, version % 4);
+    problem = decode_map(0, version % SLOTS);
     if (problem != "") begin
       error({"written map: ", problem});
       return;
@@ -695,7 +770,7 @@ module lifou_smc_tb;
         break;
       end
     for (int tile = 0; tile < own_tiles; tile++) begin
-      problem = check_coding(version % 4, tile);
+      problem = check_coding(version % SLOTS, tile);
       if (problem != "") begin
         error({"written map: ", problem});
         break;
@@ -877,6 +952,7 @@ module lifou_smc_tb;
           read_active = 1'b1;
           read_credit--;
           read_beat = 0;
+          offers_started++;
           if (own_mode && !drain_mode) begin
             map_length[2] = map_length[0];
             for (int beat = 0; beat < map_length[0]; beat++)
@@ -944,7 +1020,7 @@ module lifou_smc_tb;
         if (frame_beat >= 0 && frame_beat < 4 * own_tiles)
           error($sformatf("comp_sof after %0d beats of a %0d-beat frame", frame_beat, 4 * own_tiles));
         frame_beat   = 0;
-        comp_slot    = started_version % 4;
+        comp_slot    = started_version % SLOTS;
         zero_started = 1'b0;
         zero_allowed = $realtime <= zero_until;
         comp_frames++;
@@ -1119,6 +1195,57 @@ module lifou_smc_tb;
     own_tiles = 3 * spans * lines;
     read_duty = 100;
     zero_map();
+  endtask
+
+  // The controller's stored map becomes a twelve-bit map of the geometry
+  task automatic load_twelve_bit_map();
+    string problem;
+    twelve_bit_map();
+    map_length[0] = drain_offer.size();
+    for (int beat = 0; beat < map_length[0]; beat++)
+      maps[0][beat] = drain_offer[beat];
+    drain_offer.delete();
+    problem = decode_map(0, version % SLOTS);
+    if (problem != "")
+      fatal({"the twelve-bit map: ", problem});
+  endtask
+
+  // A new geometry from a core reset. The first geometry committed after a
+  // reset is not a change, so the block reads the stored map as it stands,
+  // and the controller's map is replaced by one of the new geometry first.
+  // A memory reset with it restarts the controller's offer with that map.
+  task automatic restart_geometry(input int spans, input int lines, input bit twelve_bit);
+    own_setup(spans, lines);
+    if (twelve_bit)
+      load_twelve_bit_map();
+    fork
+      pulse_core_reset(CORE_MIN);
+      pulse_mem_reset(CORE_MIN);
+    join
+    #2000.0;
+    flush_results();
+  endtask
+
+  // A new geometry committed in blanking. Its frame decodes as zero, so the
+  // map in flight is expected as the zero map of the new geometry.
+  task automatic change_geometry(input int spans, input int lines);
+    own_setup(spans, lines);
+    offer_version   = 0;
+    started_version = 0;
+    frame_beat      = -1;
+  endtask
+
+  // Wait until count written maps are in, or none has come for quiet_ns
+  task automatic collect_results(input int count, input real quiet_ns);
+    int  seen  = results.size();
+    real since = $realtime;
+    while (results.size() < count && $realtime < since + quiet_ns) begin
+      @(posedge mem_clk);
+      if (results.size() != seen) begin
+        seen  = results.size();
+        since = $realtime;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1513,14 +1640,354 @@ module lifou_smc_tb;
   // The fetch runs ahead of the pixels only slowly after a frame start, so
   // the fewest pairs are taken there. Frame A, the first after the
   // configuration, meets a stall after 11 pairs that lasts into frame B,
-  // whose frame start is lost. The frames after B each meet a stall of 64
-  // pair times that starts after one of their first 24 pairs.
+  // whose frame start is lost. The frames after B each meet a stall that
+  // starts after one of their first 24 pairs and lasts until a pair is
+  // dropped.
   localparam int STALL_FIRST   = 11;
   localparam int STALL_OFFSETS = 24;
 
   // comp_ready falls this many pairs before the end of the frame that loses
   // a packet, well over the pairs that still find room
-  localparam int LOST_PAIRS    = 64;
+  localparam int LOST_PAIRS    = 128;
+
+  // ==========================================================================
+  // Packets back to back
+  // ==========================================================================
+
+  // Packets may follow each other at once, and a frame may follow a packet,
+  // with no word or pair lost. The last of eight short packets writes a new
+  // geometry, so the frame after them shows that it was taken.
+  task automatic packets_back_to_back();
+    logic [31:0] data [16];
+    logic [31:0] singles [8][2];
+
+    send_registers(own_spans, own_lines, 8'h00, 8'hFF);
+    drive_idle(16);
+    send_clean_frame(82);
+    expect_full_frame(82, "the frame before the packets back to back");
+    #2000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("status %h after a frame that committed a status clear", stat_flags));
+
+    singles = '{'{32'h30, 32'd22}, '{32'h32, 32'd0}, '{32'h33, 32'd0}, '{32'h34, 32'h02}, '{32'h35, 32'hFF},
+                '{32'h30, 32'd22}, '{32'h34, 32'h02}, '{32'h31, {6'h0, 10'd1, 9'h0, 7'd15}}};
+    for (int index = 0; index < 16; index++)
+      data[index] = table_word(index);
+    send_packet(0, 16, data);
+    for (int packet = 0; packet < 8; packet++) begin
+      data[0] = singles[packet][1];
+      send_packet(int'(singles[packet][0]), 1, data);
+    end
+    drive_idle(40);
+    #1000.0;
+    if (stat_flags[0] || stat_flags[1])
+      error($sformatf("a packet of 16 words and eight of one word back to back in blanking: status %h, %s", stat_flags,
+                      "every packet must be taken with no word dropped"));
+    change_geometry(16, 2);
+    send_clean_frame(83);
+    expect_full_frame(83, "the frame of the geometry written by the last of the packets back to back");
+
+    // A frame 3 cycles after a packet of 16 words
+    for (int index = 0; index < 16; index++)
+      data[index] = table_word(16 + index);
+    send_packet(16, 16, data);
+    drive_idle(3);
+    send_frame(84, 0, 0);
+    drive_idle(1);
+    expect_full_frame(84, "a frame 3 cycles after a packet of 16 words");
+
+    // A frame right after three packets of 5 words
+    drive_idle(64);
+    data[0] = 32'd22;
+    data[1] = {6'h0, 10'(own_lines - 1), 9'h0, 7'(own_spans - 1)};
+    data[2] = 32'd0;
+    data[3] = 32'd0;
+    data[4] = 32'h02;
+    for (int packet = 0; packet < 3; packet++)
+      send_packet('h30, 5, data);
+    send_frame(85, 0, 0);
+    drive_idle(1);
+    expect_full_frame(85, "a frame right after three packets of 5 words");
+    #2000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("frames right after packets: status %h, no pair or word may be dropped", stat_flags));
+  endtask
+
+  // ==========================================================================
+  // A frame start right behind a dropped frame start
+  // ==========================================================================
+
+  // Frame W, then at once frame X's start and some of its pairs, which wait
+  // for W's drain and fill the FIFO, a lone frame start D and frame E. D is
+  // dropped when it meets the full FIFO. When E's start is the next entry,
+  // that entry carries D's pending start and its own, and E must still be
+  // a frame of its own. The count of X's pairs is swept until that happens,
+  // and where D's fate turns from dropped to kept the two counts are tried
+  // again after one more idle cycle each time, because the drain time moves
+  // with the phase of the clocks.
+  localparam int KEPT    = 0;
+  localparam int LOST    = 1;
+  localparam int REACHED = 2;
+
+  int behind_salt = 200;
+
+  task automatic start_behind_dropped_start();
+    int extra   = 28;
+    int outcome = KEPT;
+    int last    = KEPT;
+    int retries = 0;
+    while (outcome != REACHED && extra < 64) begin
+      behind_trial(extra, 64 + retries, outcome);
+      if (outcome == KEPT && last == LOST && retries < 12) begin
+        retries++;
+        extra--;
+      end else begin
+        last = outcome;
+        extra++;
+      end
+    end
+    if (outcome != REACHED)
+      error("no trial dropped a frame start with the next frame start right behind it");
+  endtask
+
+  task automatic behind_trial(input int extra, input int idle, output int outcome);
+    int    frames_before;
+    int    count;
+    int    written [4];
+    int    base [4];
+    int    pairs = 8 * own_spans * own_lines;
+    int    salt  = behind_salt;
+    string what  = $sformatf("frame start behind a dropped one, %0d pairs of X", extra);
+
+    behind_salt += 4;
+    drive_idle(idle);
+    send_registers(own_spans, own_lines, 8'h00, 8'hFF);
+    drive_idle(64);
+    flush_results();
+    frames_before = comp_frames;
+    send_frame(salt, 0, 0);
+    for (int pair = 0; pair <= extra; pair++)
+      drive(1'b1, pair == 0, 1'b0, own_pair(salt + 1, 0, pair));
+    drive(1'b1, 1'b1, 1'b0, own_pair(salt + 2, 0, 0));
+    send_frame(salt + 3, 0, 0);
+    drive_idle(1);
+    collect_results(4, 8000.0);
+
+    // W, X, D if its start was kept, and E
+    outcome = LOST;
+    count   = results.size();
+    if (count < 3) begin
+      error($sformatf("%s: %0d written maps for four frame starts", what, count));
+      flush_results();
+      return;
+    end
+    for (int map = 0; map < count; map++) begin
+      written[map] = results.pop_front();
+      base[map]    = result_bases.pop_front();
+      if (written[map] < 0)
+        fatal({what, ": a write map was aborted"});
+    end
+    wait_comp_frames(frames_before + count, 20000.0, what);
+    if (comp_frames != frames_before + count)
+      error($sformatf("%s: %0d compensation frames for %0d written maps", what, comp_frames - frames_before, count));
+
+    classify(salt, written[0], base[0]);
+    if (full_pairs != pairs)
+      error($sformatf("%s: frame W kept %0d of %0d pairs", what, full_pairs, pairs));
+    classify(salt + 1, written[1], base[1]);
+    for (int pair = extra + 1; pair < pairs; pair++)
+      if (pair_state[pair] != PAIR_BLANK) begin
+        error($sformatf("%s: frame X pair %0d after its last pair added stress", what, pair));
+        break;
+      end
+
+    if (count == 4) begin
+      classify(salt + 2, written[2], base[2]);
+      for (int pair = 1; pair < pairs; pair++)
+        if (pair_state[pair] != PAIR_BLANK) begin
+          error($sformatf("%s: frame D pair %0d added stress, but E's frame start ends D after its first pair", what,
+                          pair));
+          break;
+        end
+      outcome = pair_state[0] == PAIR_FULL ? KEPT : REACHED;
+    end
+
+    // E keeps its pairs at their positions in a map of its own
+    classify(salt + 3, written[count - 1], base[count - 1]);
+    if (bad_pairs > 0 || full_pairs == 0)
+      error($sformatf("%s: frame E has %0d pairs in place and %0d out of place, it must be a frame of its own", what,
+                      full_pairs, bad_pairs));
+    if (count == 3 && pair_state[0] != PAIR_BLANK)
+      error($sformatf("%s: D's frame start was lost, but E's was not dropped", what));
+
+    #1000.0;
+    if (!stat_flags[4])
+      error($sformatf("%s: ended_early not raised (status %h)", what, stat_flags));
+    if (outcome == LOST)
+      $display("fifo_full: %s, D's start lost with E's", what);
+    else if (outcome == KEPT)
+      $display("fifo_full: %s, D kept", what);
+    else
+      $display("fifo_full: %s, D dropped and E's start right behind it", what);
+  endtask
+
+  // ==========================================================================
+  // Stall room: the longest stall that ends and loses no pair
+  // ==========================================================================
+
+  int    stall_room       = -1;
+  string stall_room_where = "";
+  int    stall_salt       = 300;
+
+  // One frame at the full pixel rate with a stall of comp_ready of the given
+  // cycles once each given count of the frame's pairs has arrived. lost
+  // gives the pairs lost from each stall's pair up to the next one's.
+  task automatic stall_frame(input int hblank, input int at [$], input int cycles [$], output int lost [$]);
+    int frame;
+    int written;
+    int base;
+    int salt = stall_salt;
+    int pairs;
+    int total = 0;
+
+    stall_salt++;
+    send_registers(own_spans, own_lines, 8'h00, 8'hFF);
+    drive_idle(64);
+    frame = pix_frame_number + 1;
+    fork
+      begin
+        send_frame(salt, hblank, 0);
+        drive_idle(1);
+      end
+      begin
+        for (int stall = 0; stall < at.size(); stall++) begin
+          while (!(pix_frame_number == frame && pix_frame_pairs >= at[stall]))
+            @(posedge core_clk);
+          set_comp_ready(1'b0);
+          repeat (cycles[stall] - 1)
+            @(negedge core_clk);
+          set_comp_ready(1'b1);
+        end
+      end
+    join
+    wait_result(written, base, 100000.0, "a stall frame");
+    if (written < 0)
+      fatal("a stall frame: the write map was aborted");
+    classify(salt, written, base);
+
+    pairs = 8 * own_spans * own_lines;
+    for (int pair = 0; pair < at[0]; pair++)
+      if (pair_state[pair] != PAIR_FULL) begin
+        error($sformatf("stall frame: pair %0d lost before comp_ready fell", pair));
+        break;
+      end
+    lost.delete();
+    for (int stall = 0; stall < at.size(); stall++) begin
+      int count = 0;
+      for (int pair = at[stall]; pair < (stall + 1 < at.size() ? at[stall + 1] : pairs); pair++)
+        count += pair_state[pair] != PAIR_FULL;
+      lost.push_back(count);
+      total += count;
+    end
+    #1000.0;
+    if (stat_flags[1] != (total > 0))
+      error($sformatf("stall frame: %0d pairs lost, but pixels_dropped is %0b", total, stat_flags[1]));
+  endtask
+
+  // Each phase near the frame start of 16-span lines is first tried at the
+  // least room found so far, and searched only below it.
+  task automatic stall_room_near_start();
+    int at [$];
+    int cycles [$];
+    int lost [$];
+
+    for (int offset = 1; offset <= STALL_OFFSETS; offset++) begin
+      int pass_at = 0;
+      int fail_at = -1;
+      int trial   = stall_room < 0 ? STALL_CYCLES : stall_room;
+      at = '{offset};
+      forever begin
+        cycles = '{trial};
+        stall_frame(0, at, cycles, lost);
+        if (lost[0] > 0) begin
+          fail_at = trial;
+          break;
+        end
+        pass_at = trial;
+        if (stall_room >= 0)
+          break;
+        trial *= 2;
+        if (trial > 16 * STALL_CYCLES)
+          fatal($sformatf("a stall of %0d cycles after pair %0d lost no pair", trial / 2, offset));
+      end
+      if (fail_at < 0)
+        continue;
+      while (fail_at - pass_at > 1) begin
+        cycles = '{(pass_at + fail_at) / 2};
+        stall_frame(0, at, cycles, lost);
+        if (lost[0] > 0)
+          fail_at = cycles[0];
+        else
+          pass_at = cycles[0];
+      end
+      $display("fifo_full: a stall from pair %0d of a frame of %0d spans holds %0d cycles, %0d lose pairs", offset,
+               own_spans, pass_at, fail_at);
+      stall_room       = pass_at;
+      stall_room_where = $sformatf("pair %0d of a frame of %0d-span lines", offset, own_spans);
+    end
+  endtask
+
+  // Stalls from pair 300 of each line of a frame of panel-width lines, with
+  // the panel's blanking. The blanking lets each line start afresh, so four
+  // lengths are tried in each frame.
+  localparam int DEEP_PAIR = 300;
+
+  task automatic stall_room_deep();
+    int at [$];
+    int cycles [$];
+    int lost [$];
+    int pass_at = 0;
+    int fail_at = stall_room;
+    int hblank  = PANEL_LINE_PAIRS - 8 * own_spans;
+
+    for (int line = 0; line < own_lines; line++)
+      at.push_back(8 * own_spans * line + DEEP_PAIR);
+
+    // The limit and the least room so far, twice each
+    cycles = '{STALL_CYCLES, stall_room, STALL_CYCLES, stall_room};
+    stall_frame(hblank, at, cycles, lost);
+    for (int line = 0; line < 4; line++)
+      $display("fifo_full: a stall from pair %0d of line %0d of %0d spans, %0d cycles, %0d pairs lost", DEEP_PAIR, line,
+               own_spans, cycles[line], lost[line]);
+    if (lost[0] > 0 || lost[2] > 0)
+      fail_at = STALL_CYCLES;
+    else if (lost[1] == 0 && lost[3] == 0)
+      return;
+    else
+      pass_at = STALL_CYCLES;
+
+    // Four lengths a frame between the longest that held and the shortest
+    // that lost
+    while (fail_at - pass_at > 1) begin
+      int step = (fail_at - pass_at + 4) / 5;
+      cycles.delete();
+      for (int trial = 1; trial <= 4; trial++)
+        cycles.push_back(pass_at + trial * step < fail_at ? pass_at + trial * step : fail_at - 1);
+      stall_frame(hblank, at, cycles, lost);
+      for (int line = 3; line >= 0; line--)
+        if (lost[line] > 0 && cycles[line] < fail_at)
+          fail_at = cycles[line];
+      for (int line = 0; line < 4; line++)
+        if (lost[line] == 0 && cycles[line] > pass_at && cycles[line] < fail_at)
+          pass_at = cycles[line];
+    end
+    $display("fifo_full: a stall from pair %0d of a line of %0d spans holds %0d cycles, %0d lose pairs", DEEP_PAIR,
+             own_spans, pass_at, fail_at);
+    if (pass_at < stall_room) begin
+      stall_room       = pass_at;
+      stall_room_where = $sformatf("pair %0d of a line of %0d spans", DEEP_PAIR, own_spans);
+    end
+  endtask
 
   task automatic run_fifo_full();
     int  written;
@@ -1591,19 +2058,26 @@ module lifou_smc_tb;
     if (!stat_flags[1] || !stat_irq)
       error($sformatf("pixels_dropped or stat_irq not set (status %h, irq %0b)", stat_flags, stat_irq));
 
-    // Stall phases near the frame start
+    // Stall phases near the frame start, each held until pixels_dropped
+    // shows a drop. The flag is cleared by the frame's own commit, which can
+    // come after the fall of comp_ready.
     for (int offset = 1; offset <= STALL_OFFSETS; offset++) begin
       string what = $sformatf("stall %0d", offset);
+      send_registers(own_spans, own_lines, 8'h02, 8'h02);
       drive_idle(64);
       frame         = pix_frame_number + 1;
       frames_before = comp_frames;
       fork
         send_frame(40 + offset, 0, 0);
         begin
+          bit cleared = 1'b0;
           while (!(pix_frame_number == frame && pix_frame_pairs >= offset))
             @(posedge core_clk);
           set_comp_ready(1'b0);
-          #(64.0 * pix_period);
+          while (!(cleared && stat_flags[1]) && source_busy) begin
+            cleared |= !stat_flags[1];
+            @(posedge core_clk);
+          end
           set_comp_ready(1'b1);
           pair_duty = 0.25;
         end
@@ -1622,8 +2096,8 @@ module lifou_smc_tb;
       wait_comp_frames(frames_before + 1, 20000.0, what);
     end
 
-    $display("FIGURE comp_stall_pairs %0d", stall_least);
-    $display("FIGURE comp_stall_cycles %0d", stall_cycles);
+    $display("fifo_full: %0d pairs taken before the first drop at the worst of %0d phases, in %0d cycles", stall_least,
+             stall_samples, stall_cycles);
     if (stall_least < STALL_PAIRS)
       error($sformatf("only %0d pairs were taken after comp_ready fell at the worst of %0d phases, at least %0d expected",
                       stall_least, stall_samples, STALL_PAIRS));
@@ -1665,6 +2139,181 @@ module lifou_smc_tb;
     expect_full_frame(81, "the frame after the lost packet");
     if (stat_irq || stat_flags[0])
       error($sformatf("the packet after a lost packet was not taken (status %h, irq %0b)", stat_flags, stat_irq));
+
+    packets_back_to_back();
+    restart_geometry(16, 2, 1'b0);
+    send_config(8'h00, 8'h00);
+    start_behind_dropped_start();
+
+    // Stall room near the frame start, then deep in panel-width lines
+    stall_room_near_start();
+    restart_geometry(PANEL_SPANS, 4, 1'b1);
+    send_config(8'h00, 8'h00);
+    drive_idle(1000);
+    stall_room_deep();
+    $display("FIGURE comp_stall_cycles %0d", stall_room);
+    $display("FIGURE comp_stall_ns %0.1f", stall_room * core_period);
+    $display("FIGURE comp_stall_pairs %0.1f", stall_room * core_period / pix_period);
+    if (stall_room < STALL_CYCLES)
+      error($sformatf("comp_ready low for %0d cycles lost pairs at %s, the stall limit is %0d whole cycles (36 pair times)",
+                      stall_room + 1, stall_room_where, STALL_CYCLES));
+  endtask
+
+  // ==========================================================================
+  // Read-ahead after resets
+  // ==========================================================================
+
+  // Frames of panel-width lines with twelve-bit maps, and a read stream that
+  // offers a beat in 86% of the cycles. That carries a line only from a ring
+  // filled in the blanking before the frame, so the ring must be filled
+  // after power-up, a core reset and a memory reset as between frames.
+  localparam int  REFILL_DUTY  = 86;
+  localparam real REFILL_NS    = 64000.0;
+  localparam real REOFFER_NS   = 200000.0;
+
+  task automatic refill_frame(input int salt, input string what);
+    drive_idle(int'(REFILL_NS / pix_period));
+    send_frame(salt, PANEL_LINE_PAIRS - 8 * own_spans, 0);
+    expect_full_frame(salt, what);
+    #1000.0;
+    if (stat_flags[1])
+      error($sformatf("%s: pixels_dropped after %0.0f us of blanking (status %h)", what, REFILL_NS / 1000.0,
+                      stat_flags));
+  endtask
+
+  task automatic refill_after_resets();
+    int  offers;
+    real deadline;
+
+    own_setup(PANEL_SPANS, 4);
+    load_twelve_bit_map();
+    read_duty = REFILL_DUTY;
+    release_resets(400.0, 400.0, 400.0);
+    send_config(8'h02, 8'hFF);
+    refill_frame(400, "the first frame after power-up");
+
+    // Core reset in blanking, then the configuration again. The controller
+    // offers the stored map again once the rest of the map it was offering
+    // has been taken and discarded.
+    $display("resets: read-ahead after core_rst_n");
+    offers = offers_started;
+    pulse_core_reset(CORE_MIN);
+    while ($realtime < last_rise + 8.0 * pix_period)
+      drive_idle(1);
+    send_config(8'h02, 8'hFF);
+    deadline = $realtime + REOFFER_NS;
+    while (offers_started == offers && $realtime < deadline)
+      drive_idle(1);
+    if (offers_started == offers)
+      error($sformatf("the map offered before a core reset was not taken within %0.0f us", REOFFER_NS / 1000.0));
+    flush_results();
+    refill_frame(401, "the first frame after a core reset");
+
+    // Memory reset in line 1 of a frame, which completes inside the block
+    $display("resets: read-ahead after mem_rst_n");
+    drive_idle(int'(REFILL_NS / pix_period));
+    fork
+      send_frame(402, PANEL_LINE_PAIRS - 8 * own_spans, 0);
+      begin
+        while (source_pairs < 8 * own_spans + 100)
+          @(posedge pix_clk);
+        pulse_mem_reset(MEM_MIN);
+      end
+    join
+    drive_idle(200);
+    #2000.0;
+    if (results.size() != 0)
+      error("a write map ended after the memory reset that abandoned its frame");
+    if (!stat_flags[6])
+      error($sformatf("stream_abandoned not raised by a memory reset in line 1 (status %h)", stat_flags));
+    flush_results();
+    send_registers(own_spans, own_lines, 8'h02, 8'hFF);
+    refill_frame(403, "the first frame after a memory reset");
+  endtask
+
+  // ==========================================================================
+  // Memory reset in the last beats of a write map
+  // ==========================================================================
+
+  // A frame is in progress until its mwr_last, so a memory reset that cuts
+  // the write map raises stream_abandoned however few beats are left. The
+  // reset falls 1 ns after the edge that takes beat N - left of N, or after
+  // the last beat has waited CUT_HOLD cycles for mwr_ready.
+  localparam int CUT_BEATS = 8;
+  localparam int CUT_HOLD  = 12;
+
+  task automatic cut_write_maps();
+    int length;
+    int kept;
+
+    restart_geometry(3, 2, 1'b1);
+    send_config(8'hFF, 8'hFF);
+    drive_idle(20);
+    send_clean_frame(410);
+    expect_full_frame(410, "the frame before the cut write maps");
+    kept   = last_written;
+    length = beats_of_bits(219 * longint'(own_tiles));
+    if (map_length[0] != length)
+      fatal($sformatf("the twelve-bit write map has %0d beats, %0d expected", map_length[0], length));
+
+    for (int left = 1; left <= CUT_BEATS; left++) begin
+      string what = $sformatf("memory reset with %0d of %0d write beats left", left, length);
+      send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+      drive_idle(20);
+      fork
+        send_frame(411 + left, 16, 0);
+        begin
+          do begin
+            @(posedge mem_clk);
+            #1.0;
+          end while (!(write_open && map_length[1] == length - left));
+          pulse_mem_reset(MEM_MIN);
+        end
+      join
+      drive_idle(40);
+      #2000.0;
+      if (results.size() != 0)
+        error({what, ": the write map ended"});
+      if (!stat_flags[6])
+        error($sformatf("%s: stream_abandoned not raised, but the frame's write map was cut (status %h)", what,
+                        stat_flags));
+      flush_results();
+    end
+
+    // The last beat held at the port by mwr_ready, with the FIFO behind it
+    // empty
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(20);
+    fork
+      send_frame(420, 16, 0);
+      begin
+        do begin
+          @(posedge mem_clk);
+          #1.0;
+        end while (!(write_open && map_length[1] == length - 2));
+        write_stall = 1'b1;
+        repeat (CUT_HOLD) @(posedge mem_clk);
+        #1.0;
+        pulse_mem_reset(MEM_MIN);
+        write_stall = 1'b0;
+      end
+    join
+    drive_idle(40);
+    #2000.0;
+    if (results.size() != 0)
+      error("memory reset with the last write beat held at the port: the write map ended");
+    if (!stat_flags[6])
+      error($sformatf("memory reset with the last write beat held at the port: stream_abandoned not raised (status %h)",
+                      stat_flags));
+    flush_results();
+
+    // The memory kept the map before the cut ones
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(20);
+    send_clean_frame(421);
+    expect_full_frame(421, "the frame after the cut write maps");
+    if (last_base != kept)
+      error("the frame after the cut write maps did not read the map kept before them");
   endtask
 
   // ==========================================================================
@@ -1691,9 +2340,10 @@ module lifou_smc_tb;
     int  kept;
     real fall_at;
 
-    own_setup(4, 2);
+    refill_after_resets();
+    cut_write_maps();
+    restart_geometry(4, 2, 1'b0);
     total_pairs = 8 * own_spans * own_lines;
-    release_resets(400.0, 400.0, 400.0);
 
     // F0, normal
     send_config(8'hFF, 8'h00);
@@ -1847,11 +2497,10 @@ module lifou_smc_tb;
   // Resets at their minimum length
   // ==========================================================================
 
-  localparam real CORE_MIN = 342.0;
-  localparam real PIX_MIN  = 342.0;
-  localparam real MEM_MIN  = 240.0;
-
   int  frame_salt = 20;
+
+  // Pixel resets swept over 36 to 56 ns after a frame start
+  localparam int START_RESETS = 17;
 
   task automatic clean_frame(input string what);
     send_config(8'hFF, 8'hFF);
@@ -1930,6 +2579,204 @@ module lifou_smc_tb;
       disturbed_frame(3, step);
     for (int step = 0; step < 2; step++)
       disturbed_frame(4, step);
+
+    for (int trial = 0; trial < START_RESETS; trial++)
+      reset_after_start(36.0 + 20.0 * trial / (START_RESETS - 1));
+    for (int pairs = 1; pairs <= 4; pairs++)
+      pairs_after_idle_reset(pairs);
+    late_request_resets();
+  endtask
+
+  // ==========================================================================
+  // Pixel reset just after a frame start
+  // ==========================================================================
+
+  // A pixel reset 36 to 56 ns after the edge that took a frame start flushes
+  // that start with the FIFO, or ends its frame early. Either way the two
+  // frames sent after the reset must each be processed whole, the first as
+  // early as the port allows.
+
+  task automatic reset_after_start(input real delay);
+    string what = $sformatf("a pixel reset %0.2f ns after a frame start", delay);
+    int    frames_before;
+    int    started;
+    int    written [3];
+    int    base [3];
+    int    salt = frame_salt;
+
+    frame_salt += 3;
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(24);
+    flush_results();
+    frames_before = comp_frames;
+    drive(1'b1, 1'b1, 1'b0, own_pair(salt, 0, 0));
+    fork
+      drive_idle(4);
+      begin
+        @(posedge pix_clk);
+        #(delay);
+        pulse_pix_reset(PIX_MIN);
+      end
+    join
+    while ($realtime < last_rise + 126.0 + 8.0 * pix_period)
+      drive_idle(1);
+    started = comp_frames - frames_before;
+
+    // Each frame follows once the one before has drained, since the pairs
+    // behind a frame start that waits for a drain can fill the FIFO.
+    if (started > 0)
+      collect_results(1, 10000.0);
+    send_frame(salt + 1, 4, 0);
+    drive_idle(64);
+    send_frame(salt + 2, 4, 0);
+    collect_results(started + 2, 10000.0);
+    if (results.size() != started + 2) begin
+      error($sformatf("%s: %0d written maps, %0d expected from %0d interrupted and 2 sent after the reset", what,
+                      results.size(), started + 2, started));
+      wait_comp_frames(comp_frames, 20000.0, what);
+      flush_results();
+      return;
+    end
+    for (int map = 0; map < started + 2; map++) begin
+      written[map] = results.pop_front();
+      base[map]    = result_bases.pop_front();
+      if (written[map] < 0)
+        fatal({what, ": a write map was aborted"});
+    end
+    if (started > 0) begin
+      classify(salt, written[0], base[0]);
+      for (int pair = 1; pair < 8 * own_spans * own_lines; pair++)
+        if (pair_state[pair] != PAIR_BLANK) begin
+          error($sformatf("%s: pair %0d of the interrupted frame added stress", what, pair));
+          break;
+        end
+    end
+    for (int frame = 1; frame <= 2; frame++) begin
+      classify(salt + frame, written[started + frame - 1], base[started + frame - 1]);
+      if (full_pairs != 8 * own_spans * own_lines)
+        error($sformatf("%s: frame %0d after the reset kept %0d of %0d pairs", what, frame, full_pairs,
+                        8 * own_spans * own_lines));
+    end
+    wait_comp_frames(frames_before + started + 2, 20000.0, what);
+    #1000.0;
+    if (stat_flags[0] || stat_flags[5])
+      error($sformatf("%s: status %h", what, stat_flags));
+  endtask
+
+  // ==========================================================================
+  // Pairs before a frame start after an idle pixel reset
+  // ==========================================================================
+
+  // After a complete frame, its drain and a committed status clear, a pixel
+  // reset in blanking and then pairs without pix_sof. Pairs before the first
+  // frame start after a pixel reset are discarded without a flag.
+  task automatic pairs_after_idle_reset(input int pairs);
+    string what = $sformatf("%0d pairs without pix_sof after an idle pixel reset", pairs);
+    send_config(8'hFF, 8'hFF);
+    drive_idle(24);
+    flush_results();
+    send_frame(frame_salt, 4, 0);
+    expect_full_frame(frame_salt, what);
+    frame_salt++;
+    #1000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("%s: status %h after a frame that committed a status clear", what, stat_flags));
+    pulse_pix_reset(PIX_MIN);
+    while ($realtime < last_rise + 126.0 + 8.0 * pix_period)
+      drive_idle(1);
+    for (int pair = 0; pair < pairs; pair++)
+      drive(1'b1, 1'b0, 1'b0, own_pair(frame_salt, 0, pair));
+    drive_idle(24);
+    #1000.0;
+    if (stat_flags != 8'h00)
+      error($sformatf("%s: status %h, such pairs are discarded without a flag", what, stat_flags));
+  endtask
+
+  // ==========================================================================
+  // Resets whose request reaches a far half late
+  // ==========================================================================
+
+  // A half must not clear its pointers while a far half still reads them.
+  // Each reset falls 0.3 ns before an edge of its own clock, with an edge of
+  // the far clock shortly after it and before the late request arrives, so
+  // that a far half would see the cleared pointer first. The core resets
+  // come after a frame, with the write FIFO's pointers away from zero, and
+  // the pixel resets in a frame whose pairs have all left the pixel FIFO.
+  localparam int LATE_RESETS = 10;
+
+  task automatic late_request_resets();
+    int salt;
+    int sent;
+    int beats_before;
+    int closing_before;
+    for (int trial = 0; trial < LATE_RESETS; trial++) begin
+      real delay = 1.0 + 4.0 * trial / (LATE_RESETS - 1);
+
+      // Core reset after a complete write map, far halves in mem_clk and
+      // pix_clk. The closing beat is the only write beat that may follow.
+      clean_frame($sformatf("the frame before a core reset with a request %0.2f ns late", delay));
+      request_delay_ns = delay;
+      align_reset(0, 2, 0.2, delay - 0.5);
+      beats_before   = write_beats;
+      closing_before = closing_beats;
+      pulse_core_reset(CORE_MIN);
+      while ($realtime < last_rise + 8.0 * pix_period)
+        drive_idle(1);
+      request_delay_ns = 0.0;
+      if (write_beats - beats_before != closing_beats - closing_before)
+        error($sformatf("a core reset with a request %0.2f ns late: %0d write beats besides the closing beat", delay,
+                        write_beats - beats_before - closing_beats + closing_before));
+      clean_frame($sformatf("the frame after a core reset with a request %0.2f ns late", delay));
+
+      // Pixel reset in a frame, far half in core_clk. The count of pairs
+      // before it varies, so that the pointers stand at several values.
+      salt  = frame_salt;
+      sent  = 9 + trial % 4;
+      frame_salt++;
+      send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+      drive_idle(4);
+      flush_results();
+      for (int pair = 0; pair < sent; pair++)
+        drive(1'b1, pair == 0, 1'b0, own_pair(salt, pair / (8 * own_spans), pair % (8 * own_spans)));
+      drive_idle(6);
+      request_delay_ns = delay;
+      align_reset(1, 0, 0.2, delay - 0.5);
+      pulse_pix_reset(PIX_MIN);
+      while ($realtime < last_rise + 8.0 * pix_period)
+        drive_idle(1);
+      request_delay_ns = 0.0;
+      begin
+        int written;
+        int base;
+        wait_result(written, base, 20000.0, "the frame ended by a pixel reset with a late request");
+        if (written < 0)
+          fatal("the frame ended by a pixel reset with a late request: the write map was aborted");
+        classify(salt, written, base);
+        for (int pair = 0; pair < sent; pair++)
+          if (pair_state[pair] != PAIR_FULL) begin
+            error($sformatf("a pixel reset with a request %0.2f ns late: pair %0d before it was lost", delay, pair));
+            break;
+          end
+        for (int pair = sent; pair < 8 * own_spans * own_lines; pair++)
+          if (pair_state[pair] != PAIR_BLANK) begin
+            error($sformatf("a pixel reset with a request %0.2f ns late: pair %0d after it is not blank, %s", delay,
+                            pair, "so an entry was taken twice"));
+            break;
+          end
+      end
+
+      // Memory reset in blanking, far halves in core_clk
+      if (trial % 2 == 0) begin
+        clean_frame($sformatf("the frame before a memory reset with a request %0.2f ns late", delay));
+        request_delay_ns = delay;
+        align_reset(2, 0, 0.2, delay - 0.5);
+        pulse_mem_reset(MEM_MIN);
+        while ($realtime < last_rise + 8.0 * pix_period)
+          drive_idle(1);
+        request_delay_ns = 0.0;
+      end
+    end
+    clean_frame("the frame after the resets with late requests");
   endtask
 
   // ==========================================================================
@@ -1945,6 +2792,8 @@ module lifou_smc_tb;
     drain_mode = $test$plusargs("drain_time");
     if (drain_mode)
       watchdog_ns = 60.0e6;
+    else if (test_name == "fifo_full" || test_name == "resets" || test_name == "reset_min")
+      watchdog_ns = 5.0e6;
     void'($value$plusargs("vblank_lines=%d", vblank_lines));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd2654435761);
     if (random_state == 0)
