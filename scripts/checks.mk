@@ -166,7 +166,34 @@ test-xcheck:
 	@grep '^xcheck: FAIL stat_flags unknown' $(CHECKS_DIR)/xcheck_lost_reset.log
 	@echo "test-xcheck: the check fails on the lost reset"
 
-test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck test-liberty-check test-fold-gate-copies
+#------------------------------------------------------------------------------
+# Late reset requests at the FIFOs
+#------------------------------------------------------------------------------
+# The bench's reset_min run with every FIFO half's reset request delayed
+# into its synchronizer, behind the pointers, through a bound module that
+# the sign-off bench may not hold. It runs on Verilator, since the bound
+# module sees no events in the project's simulator (tools/README.rst).
+LATE_DIR        ?= $(CHECKS_DIR)/late_request
+
+late-request:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(RTL_FILES)" || { echo "late-request: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@scripts/late_request/run.sh $(LATE_DIR)/build $(CHECKS_DIR)/late_request.log $(RTL_FILES)
+
+# The run must fail on a FIFO that clears its pointers at its own request.
+test-late-request:
+	@mkdir -p $(LATE_DIR)/early_clear/rtl
+	@test -n "$(RTL_FILES)" || { echo "test-late-request: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	cp $(RTL_FILES) $(LATE_DIR)/early_clear/rtl/
+	patch -s -d $(LATE_DIR)/early_clear -p0 < tests/cases/late_request/early_clear.patch
+	@if scripts/late_request/run.sh $(LATE_DIR)/early_clear/build $(CHECKS_DIR)/late_request_early_clear.log \
+	    $(addprefix $(LATE_DIR)/early_clear/rtl/,$(notdir $(RTL_FILES))); then \
+	    echo "test-late-request: the early pointer clear passed"; exit 1; fi
+	@grep -m 1 'BENCH ERROR' $(CHECKS_DIR)/late_request_early_clear.log
+	@echo "test-late-request: the run fails on the early pointer clear"
+
+test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck test-liberty-check test-fold-gate-copies \
+             test-late-request
 
 #------------------------------------------------------------------------------
 # Drain time of a full-size frame
@@ -301,6 +328,7 @@ signoff:
 	@$(call signoff_step,sram_slew,$(MAKE) sram-pin-slew SLEW_DB=$(FINAL_DB))
 	@$(call signoff_step,scan,$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST))
 	@$(call signoff_step,xcheck,$(MAKE) xcheck)
+	@$(call signoff_step,late_request,$(MAKE) late-request)
 	@$(call signoff_step,floorplan,$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final)
 	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@if test -s $(CHECKS_DIR)/signoff.failed; then \
@@ -308,4 +336,5 @@ signoff:
 	@echo "make signoff: the sign-off command and every own check pass"
 
 .PHONY: cell-growth placement-growth setup-paths clock-report test-clock-report sram-pin-slew test-sram-pin-slew scan-flush test-scan-flush xcheck test-xcheck test-checks \
+        late-request test-late-request \
         handoff test-liberty-check signoff
