@@ -575,6 +575,7 @@ proc crosses_macro {x y0 y1} {
     return 0
 }
 
+set gate_heads {}
 dict for {tap loads} $tap_loads {
     set driver [dict get $tap_gate $tap]
     lassign [tap_centre $tap] x y
@@ -619,6 +620,26 @@ dict for {tap loads} $tap_loads {
     }
     puts [format "cts: tap %-24s %5d sinks at (%4.0f %4.0f), %4.0f um from %s, %d trunk inverters, %d below" \
         $tap [llength $loads] $x $y $length [plain_name $driver] [expr {$count + 1}] $inversions]
+    dict lappend gate_heads $driver [list $tap [pin_name [$next findITerm A]]]
+}
+
+# A gate that feeds more trunks than clock_gate_heads drives the trunks of
+# its gate-copy taps through one buffer beside it. Without it, repair put a
+# buffer on the whole net, which made every tap of the gate the latest.
+dict for {driver heads} $gate_heads {
+    if {[llength $heads] <= $clock_gate_heads} continue
+    set copy_pins {}
+    foreach head $heads {
+        lassign $head tap pin
+        if {[string match *_gates* $tap]} {
+            lappend copy_pins $pin
+        }
+    }
+    if {[llength $copy_pins] < 2} continue
+    lassign [location $driver] x y
+    lappend structure [add_buffer $clock_gate_heads_cell $copy_pins clock_heads_[string map {. _} [plain_name $driver]] $x $y]
+    puts [format "cts: %s feeds %d trunks, %d of them through a buffer" \
+        [plain_name $driver] [llength $heads] [llength $copy_pins]]
 }
 
 detailed_placement

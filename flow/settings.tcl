@@ -33,12 +33,11 @@ set aspect_ratio           1.5
 set core_margin            10.0
 set placement_growth       1.16
 
-# The core is held at release 1.1's recovered outline while a netlist change
-# leaves the final utilization inside 46% +-1. The local clock gates took the
-# synthesized cells from 963,668 to 916,568 um2, which the formula above
-# would turn into a core 1.7% smaller, below the outline's range, and the
-# held core keeps 45.6% (specification, section 8.4).
-set core_outline           {3369.96 2246.72}
+# An outline given here holds the core while a netlist change leaves the
+# final utilization inside 46% +-1. The netlist with the 32-entry pixel FIFO
+# would reach about 47.2% in release 1.1's outline, so the core is sized by
+# the formula above (specification, section 8.4).
+set core_outline           {}
 
 # Taps: one every 2 x tap_distance of row, on alternate rows.
 set tap_distance           14.0
@@ -247,14 +246,20 @@ set clock_branch_fanout    20
 set clock_branch_span      400.0
 set clock_tap_fanout       5
 
-# Local gates below the lane gates. Each gets a copy for every cluster of
-# its flops, which it drives as a leaf buffer would. sdlclkp_4, the largest
-# gate of the kit, keeps sign-off's 150 ps clock edge at tt_025C_1v80 up to
-# about 0.046 pF, which is 8 flops within 60 um. The copies of a lane form
-# taps of their own, because a copy is slower than a clkbuf_16 leaf.
-set local_gate_pattern     {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.(u_dec\.|u_enc\.)?u_gate_[a-z0-9_]+\.u_cell}
+# Local gates below the lane gates and the front gate. Each gets a copy for
+# every cluster of its flops, which it drives as a leaf buffer would.
+# sdlclkp_4, the largest gate of the kit, keeps sign-off's 150 ps clock edge
+# at tt_025C_1v80 up to about 0.046 pF, which is 8 flops within 60 um. The
+# copies of a region form taps of their own, because a copy is slower than a
+# clkbuf_16 leaf.
+set local_gate_pattern     {^(g_lane\\?\[[0-9]+\\?\]\.u_lane\.(u_dec\.|u_enc\.)?|u_front\.)u_gate_[a-z0-9_]+\.u_cell}
 set local_gate_fanout      8
 set local_gate_span        60.0
+
+# A gate with more trunks than this drives the trunks of its copies'
+# taps through a buffer. The front gate feeds 15 trunks, a lane gate 6.
+set clock_gate_heads       6
+set clock_gate_heads_cell  sky130_fd_sc_hd__clkbuf_16
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
