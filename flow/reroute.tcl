@@ -83,10 +83,58 @@ foreach net [[block] getNets] {
 }
 
 #------------------------------------------------------------------------------
+# Antenna nets routed again
+#------------------------------------------------------------------------------
+# OpenROAD's release build, which sign-off runs, counts an SRAM input pin's
+# own met4 shape in the pin's met4 area, and the router's check leaves it
+# out. On the first build of the 32-entry pixel FIFO it found one net over
+# the met4 side-area ratio of 400 (642 for _010188_ into din0[22] of input
+# bank 3, reached through a met4 jog) where the router's check found none.
+# That check reads the routed DEF here, and the nets that it finds lose
+# their wires and are routed again with the moved trunks; _010188_ then
+# reached its pin with 2.5 um of met4 and passed.
+proc antenna_breaks {round} {
+    set def [stage_file reroute_antenna_$round def]
+    set script [stage_file reroute_antenna_$round tcl]
+    set report [stage_file reroute_antenna_$round rpt]
+    write_def $def
+    set file [open $script w]
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+        puts $file "read_lef $lef"
+    }
+    puts $file "read_def $def"
+    puts $file "check_antennas -report_file $report"
+    close $file
+    exec $::antenna_check_tool -no_init -no_splash -exit $script >& [stage_file reroute_antenna_$round log]
+    if {![file exists $report]} {
+        error "reroute: the antenna check wrote no report, see [stage_file reroute_antenna_$round log]"
+    }
+    set names {}
+    set net ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+            dict set names $net 1
+        }
+    }
+    close $file
+    file delete $def
+    set nets {}
+    foreach name [dict keys $names] {
+        lappend nets [[block] findNet $name]
+    }
+    puts "reroute: [llength $nets] nets over an antenna ratio in round $round: [dict keys $names]"
+    return $nets
+}
+set antenna_nets [antenna_breaks 1]
+
+#------------------------------------------------------------------------------
 # Move and route
 #------------------------------------------------------------------------------
-set nets {}
-if {[llength $moved] > 0} {
+set nets $antenna_nets
+if {[llength $moved] > 0 || [llength $antenna_nets] > 0} {
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -140,7 +188,7 @@ if {[llength $moved] > 0} {
 # With no net moved the router does not run here, and the ECO stage's
 # database is taken as it routed it.
 set router_violations 0
-if {[llength $moved] > 0} {
+if {[llength $nets] > 0} {
     set router_violations [detailed_route_num_drvs]
 }
 if {$router_violations > 0} {
@@ -148,6 +196,10 @@ if {$router_violations > 0} {
     error "reroute: $router_violations router violations, listed in [stage_file reroute_drc rpt]"
 }
 set antennas [check_antennas -report_file [stage_file reroute_antenna rpt]]
+if {[llength $antenna_nets] > 0 && [llength [antenna_breaks 2]] > 0} {
+    save_stage reroute_failed
+    error "reroute: nets routed again still break an antenna rule"
+}
 
 #------------------------------------------------------------------------------
 # Reports
@@ -167,7 +219,7 @@ if {$electrical > 0} {
 }
 
 save_stage reroute
-puts "reroute  [llength $moved] trunk inverters over $clock_slew_target ns moved, [llength $nets] nets routed again"
+puts "reroute  [llength $moved] trunk inverters over $clock_slew_target ns moved, [llength $antenna_nets] nets over an antenna ratio and [llength $nets] nets in all routed again"
 puts "reroute  router violations $router_violations, antenna violations $antennas"
 report_stage_area reroute
 report_stage_time reroute $stage_start

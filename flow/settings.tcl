@@ -249,12 +249,14 @@ set clock_tap_fanout       5
 # Local gates below the lane gates and the front gate. Each gets a copy for
 # every cluster of its flops, which it drives as a leaf buffer would.
 # sdlclkp_4, the largest gate of the kit, keeps sign-off's 150 ps clock edge
-# at tt_025C_1v80 up to about 0.046 pF, which is 8 flops within 60 um. The
+# at tt_025C_1v80 up to about 0.046 pF, which is 8 flops within 60 um. A copy
+# whose 8 flops spread over 40 x 52 um gave 156 ps at sign-off on the first
+# build of the 32-entry pixel FIFO, so clusters span at most 50 um. The
 # copies of a region form taps of their own, because a copy is slower than a
 # clkbuf_16 leaf.
 set local_gate_pattern     {^(g_lane\\?\[[0-9]+\\?\]\.u_lane\.(u_dec\.|u_enc\.)?|u_front\.)u_gate_[a-z0-9_]+\.u_cell}
 set local_gate_fanout      8
-set local_gate_span        60.0
+set local_gate_span        50.0
 
 # A gate with more trunks than this drives the trunks of its copies'
 # taps through a buffer. The front gate feeds 15 trunks, a lane gate 6.
@@ -353,6 +355,8 @@ set route_repair_rounds    3
 set tie_cell               sky130_fd_sc_hd__conb_1
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set antenna_margin         30
+# OpenROAD's release build, whose antenna check the reroute stage reads
+set antenna_check_tool     openroad
 
 #------------------------------------------------------------------------------
 # Finish
