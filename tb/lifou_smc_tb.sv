@@ -472,7 +472,9 @@ module lifou_smc_tb;
     end
   end
 
-  task automatic send_packet(input int address, input int count, input logic [31:0] data [16]);
+  // A nonzero sum_error is added to the check word, which rejects the packet.
+  task automatic send_packet(input int address, input int count, input logic [31:0] data [16],
+                             input logic [31:0] sum_error = 32'h0);
     logic [31:0] sum;
     logic [31:0] header;
     header = {8'hC5, 8'(count), 8'h00, 8'(address)};
@@ -482,7 +484,7 @@ module lifou_smc_tb;
       drive_word(data[index]);
       sum += data[index];
     end
-    drive_word(-sum);
+    drive_word(-sum + sum_error);
   endtask
 
   task automatic send_table();
@@ -1714,6 +1716,40 @@ module lifou_smc_tb;
   endtask
 
   // ==========================================================================
+  // Rejected packets
+  // ==========================================================================
+
+  // The data words of a rejected packet reach the pending copy of the
+  // registers, and no register may take them, also not at the check word of
+  // a later good packet that writes other words. The rejected packets write
+  // a steeper red table, another geometry, out_shift and map_clear, each of
+  // which would show in the next frame's compensation beats or written map.
+  task automatic rejected_packets(input int salt);
+    logic [31:0] data [16];
+
+    drive_idle(64);
+    for (int index = 0; index < 16; index++)
+      data[index] = index % 2 == 0 ? table_word(index) + 32'h0800_0000 : 32'h0000_0808;
+    send_packet(0, 16, data, 32'h1);
+    data[0] = {6'h0, 10'(own_lines), 9'h0, 7'(own_spans)};
+    data[1] = 32'd4;
+    data[2] = 32'd1;
+    send_packet('h31, 3, data, 32'h1);
+
+    // A good packet of the green table alone
+    for (int index = 0; index < 16; index++)
+      data[index] = table_word(16 + index);
+    send_packet(16, 16, data);
+    drive_idle(16);
+    #1000.0;
+    if (!stat_flags[0])
+      error($sformatf("two packets with a bad check word: packet_rejected not raised (status %h)", stat_flags));
+
+    send_clean_frame(salt);
+    expect_full_frame(salt, "the frame after two rejected packets and a good one, whose registers must be unchanged");
+  endtask
+
+  // ==========================================================================
   // A frame start right behind a dropped frame start
   // ==========================================================================
 
@@ -2141,6 +2177,7 @@ module lifou_smc_tb;
       error($sformatf("the packet after a lost packet was not taken (status %h, irq %0b)", stat_flags, stat_irq));
 
     packets_back_to_back();
+    rejected_packets(86);
     restart_geometry(16, 2, 1'b0);
     send_config(8'h00, 8'h00);
     start_behind_dropped_start();
@@ -2317,6 +2354,77 @@ module lifou_smc_tb;
   endtask
 
   // ==========================================================================
+  // Core reset on a held last write beat
+  // ==========================================================================
+
+  // The last beat of a write map waits at the port for mwr_ready across a
+  // core reset. It stays offered and is taken after the reset, with no
+  // closing beat behind it, since it carries mwr_last, so its map is kept.
+  // Once the controller offers that map, the next frame reads it and writes
+  // a whole map of its own, from mwr_first to mwr_last.
+  localparam real HELD_AFTER_NS = 1000.0;
+
+  task automatic held_last_beat_core_reset();
+    string what = "the map whose last beat was held across a core reset";
+    int    length = map_length[0];
+    int    written;
+    int    base;
+    int    closing_before;
+    int    offers;
+    real   deadline;
+
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(20);
+    fork
+      send_frame(422, 16, 0);
+      begin
+        do begin
+          @(posedge mem_clk);
+          #1.0;
+        end while (!(write_open && map_length[1] == length - 2));
+        write_stall = 1'b1;
+      end
+    join
+    deadline = $realtime + 5000.0;
+    while (!(mwr_valid && mwr_last)) begin
+      if ($realtime > deadline)
+        fatal("no last write beat offered while mwr_ready was low");
+      @(posedge mem_clk);
+    end
+    if (map_length[1] != length - 1)
+      fatal($sformatf("%0d of %0d write beats taken when the last one was held", map_length[1], length));
+
+    closing_before = closing_beats;
+    pulse_core_reset(CORE_MIN);
+    #(HELD_AFTER_NS);
+    if (!(mwr_valid && mwr_last))
+      error("the last write beat held across a core reset was withdrawn");
+    offers      = offers_started;
+    write_stall = 1'b0;
+    wait_result(written, base, 5000.0, what);
+    if (written < 0)
+      fatal({what, " was aborted"});
+    classify(422, written, base);
+    if (full_pairs != 8 * own_spans * own_lines)
+      error($sformatf("%s: %0d of %0d pairs added their stress", what, full_pairs, 8 * own_spans * own_lines));
+    if (closing_beats != closing_before)
+      error("a closing beat followed the held last beat, which carried mwr_last");
+
+    // Configuration again, and the frame once the stored map is offered
+    send_config(8'hFF, 8'hFF);
+    deadline = $realtime + REOFFER_NS;
+    while (offers_started == offers && $realtime < deadline)
+      drive_idle(1);
+    if (offers_started == offers)
+      error($sformatf("%s was not offered within %0.0f us", what, REOFFER_NS / 1000.0));
+    drive_idle(20);
+    send_clean_frame(423);
+    expect_full_frame(423, "the frame after a core reset on a held last write beat");
+    if (last_base != written)
+      error("the frame after a core reset on a held last write beat did not read the map of that beat");
+  endtask
+
+  // ==========================================================================
   // Each reset alone in mid-traffic
   // ==========================================================================
 
@@ -2342,6 +2450,7 @@ module lifou_smc_tb;
 
     refill_after_resets();
     cut_write_maps();
+    held_last_beat_core_reset();
     restart_geometry(4, 2, 1'b0);
     total_pairs = 8 * own_spans * own_lines;
 
