@@ -637,7 +637,7 @@ dict for {driver heads} $gate_heads {
     }
     if {[llength $copy_pins] < 2} continue
     lassign [location $driver] x y
-    lappend structure [add_buffer $clock_gate_heads_cell $copy_pins clock_heads_[string map {. _} [plain_name $driver]] $x $y]
+    lappend structure [add_buffer $clock_gate_heads_cell $copy_pins clock_heads_[regsub -all {[^A-Za-z0-9]+} [plain_name $driver] _] $x $y]
     puts [format "cts: %s feeds %d trunks, %d of them through a buffer" \
         [plain_name $driver] [llength $heads] [llength $copy_pins]]
 }
