@@ -44,7 +44,9 @@ $(MUTANT_DIR)/smc_packer_111_planted.v: $(MUTANT_PACKER) $(MUTANT_SCRIPTS)
 # Mutant 109, packet buffer write
 #------------------------------------------------------------------------------
 # No flagged slot may be read while a packet is applied. A counterexample,
-# an undecided result or a time-out fails.
+# an undecided result or a time-out fails. The packet buffer was replaced by
+# the pending registers after commit 3c1d7a4, so these two targets run at
+# that commit only and prove-mutant leaves them out.
 prove-mutant-109: $(MUTANT_DIR)/smc_front_109.v
 	@$(call mutant_run,m109,$<,smc_front,stray_read,pdr)
 
@@ -73,8 +75,8 @@ prove-mutant-111: $(MUTANT_DIR)/smc_packer_111.v $(MUTANT_DIR)/cone_111.log
 test-prove-mutant-111: $(MUTANT_DIR)/smc_packer_111_planted.v
 	$(call mutant_planted,planted111,$<,smc_packer,check_fails,induction)
 
-prove-mutant: prove-mutant-109 prove-mutant-111
-test-prove-mutant: test-prove-mutant-109 test-prove-mutant-111
+prove-mutant: prove-mutant-111
+test-prove-mutant: test-prove-mutant-111
 
 .PHONY: prove-mutant prove-mutant-109 prove-mutant-111
 .PHONY: test-prove-mutant test-prove-mutant-109 test-prove-mutant-111
