@@ -878,3 +878,99 @@ check or run covers.
 |       | enable shares are of all cycles,     |          | share of each group.                 |                                |
 |       | while the lanes run 40.4% of them.   |          |                                      |                                |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+
+13 Review of the function repairs
+=================================
+
+The function repairs change the bookkeeping of the front's head entry, the
+way a checked packet reaches the staged set, the reset handshake of the
+asynchronous FIFOs, the end of a write map at the memory port, the fill of
+the input ring after a reset and the depth of the pixel FIFO, from 8 to 32
+entries (specification, sections 3.3, 4.2, 6.2, 7.2, 7.3 and 8.3). A reviewer
+who had no part in the change was given the requirements, the specification
+and the changed plan, read the RTL change, ran only a lint of it, and built
+and simulated nothing. The reviewer found no fault in the reset handshake
+(each reset alone in every handshake cycle, overlapping resets, power-up from
+unknown values), the memory port's held beats across resets, packets back to
+back, the front head's two frame starts and its clear at a pixel reset, the
+clock gates in shift, capture and at power-up, or the cell count (72,216
+against the limit of 76,000).
+
+The reviewer first read the change with a clock gate on every entry of the
+pixel FIFO's store. On a trial build those gates gave 1,478 gate copies and a
+``pix_clk`` skew of 1.45 ns at clock tree synthesis, and gates on groups of 8
+entries still gave 573 copies and 0.52 ns, above the 0.5 ns limit. The store
+is therefore plain, with enabled flops on ``pix_clk``, which keeps the
+``pix_clk`` tree as it was, and the front's staged and active sets have local
+gates beside the pending set's (section 7.2). The findings are given in the
+following table.
+
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| No.   | Case and finding                     | Severity | Fix, or reason for none              | Covered by                     |
++=======+======================================+==========+======================================+================================+
+| 13.1  | The fifo_full run was tuned to the   | fault    | The fifo_full run reworked with      | ``+test=fifo_full``.           |
+|       | 8-entry pixel FIFO. Its stall        |          | stalls that end, at every phase near |                                |
+|       | measure expects a drop under a stall |          | a frame start and deep in a frame,   |                                |
+|       | that lasts, and its lost packet      |          | with its stall lengths and lost      |                                |
+|       | waits behind 64 lost pairs. With 32  |          | pairs taken from the new room.       |                                |
+|       | entries the room is about 61 to 72   |          |                                      |                                |
+|       | pairs, so the run would report that  |          |                                      |                                |
+|       | the stall dropped no pair.           |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 13.2  | The reason for the change, that a    | risk     | The fifo_full run reworked as in     | ``+test=fifo_full``,           |
+|       | stall of 57 cycles that ends loses   |          | 13.1, on a line of panel width deep  | ``+test=resets`` and the       |
+|       | no pair, was not tested. The         |          | in a frame, requiring every pair to  | figures that the sign-off      |
+|       | specification's section 8.3 and the  |          | keep its stress. Sections 7.3 and    | command records                |
+|       | interface datasheet's sections 3.3   |          | 8.3 and the interface datasheet's    | (runs/signoff.csv).            |
+|       | and 6.3 still gave 8 pairs, section  |          | sections 3.3 and 6.3 restated, and   |                                |
+|       | 7.3 still cleared the pointers at    |          | the stall figures recorded from the  |                                |
+|       | step 5, and the bench's bound on the |          | reworked run.                        |                                |
+|       | pixel-reset flush and the stall      |          |                                      |                                |
+|       | figures of runs/signoff.csv were     |          |                                      |                                |
+|       | those of the 8-entry FIFO.           |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 13.3  | ``stream_abandoned`` can be raised   | note     | Documented as free. Whether a memory | The interface datasheet,       |
+|       | for a map that completed. With       |          | reset within two ``core_clk`` cycles | sections 8.3 and 9.            |
+|       | ``mwr_last`` taken at a ``mem_clk``  |          | plus one ``mem_clk`` cycle after     |                                |
+|       | edge and ``mem_rst_n`` falling a few |          | ``mwr_last`` raises the flag is left |                                |
+|       | ns later, the read pointer and the   |          | free.                                |                                |
+|       | request cross through equal two-flop |          |                                      |                                |
+|       | synchronizers and can land at the    |          |                                      |                                |
+|       | same ``core_clk`` edge, so           |          |                                      |                                |
+|       | ``write_tail`` still shows the write |          |                                      |                                |
+|       | FIFO holding a beat. The window is   |          |                                      |                                |
+|       | about one ``core_clk`` period, two   |          |                                      |                                |
+|       | with metastability.                  |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 13.4  | Regions stay clocked for the whole   | note     | Not done. A request on the reset's   | None needed.                   |
+|       | of a held far reset, because the     |          | rise alone, through a flop that      |                                |
+|       | front requests its clock on          |          | marks it as seen, would save the     |                                |
+|       | ``pix_down`` or ``mem_down`` and the |          | cycles, but resets are rare and      |                                |
+|       | input bank on ``mem_down`` with no   |          | short against a frame, so the cost   |                                |
+|       | frame running, while each action     |          | in the workload power is nil.        |                                |
+|       | needs one or two clocked cycles. No  |          |                                      |                                |
+|       | target measures it.                  |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 13.5  | Without the per-entry gates the      | risk     | Taken by the power and die figures   | The workload power, the die    |
+|       | 32-entry store is clocked in every   |          | of the first routed build (runs/).   | goal and the floorplan check   |
+|       | ``pix_clk`` cycle, about 9.6 mW      |          |                                      | of ``make signoff``.           |
+|       | against 2.4 mW for the 8-entry       |          |                                      |                                |
+|       | store, while release 1.1's 53.55 mW  |          |                                      |                                |
+|       | of logic left 4.05 mW under the goal |          |                                      |                                |
+|       | of 57.6 mW. Only the staged and      |          |                                      |                                |
+|       | active gates and the removed packet  |          |                                      |                                |
+|       | buffer offset it. The die is 7.839   |          |                                      |                                |
+|       | mm2 at a growth of 1.16 and 7.898    |          |                                      |                                |
+|       | mm2 at 1.186, against the maximum of |          |                                      |                                |
+|       | 7.91 mm2.                            |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+| 13.6  | New control logic had no bench case: | note     | Bench cases added: the two starts in | ``+test=fifo_full``,           |
+|       | an entry with both a pending frame   |          | fifo_full, the pairs after a pixel   | ``+test=reset_min``,           |
+|       | start and its own ``pix_sof``, a     |          | reset in reset_min, a memory reset   | ``+test=resets`` and the       |
+|       | pixel reset after a complete frame   |          | and a core reset on a held last beat | mutant check.                  |
+|       | followed by pairs, ``mwr_ready`` low |          | and the fill after an abandoned      |                                |
+|       | on a held last beat followed by a    |          | frame in resets.                     |                                |
+|       | core or memory reset, and the fill   |          |                                      |                                |
+|       | reopening after an abandoned frame.  |          |                                      |                                |
++-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
+

@@ -363,18 +363,19 @@ The reroute stage after the ECO moves the load inverter of any clock trunk
 net whose load slew exceeds 0.45 ns towards its driver and routes that net
 again. On these views no trunk net was over, so the stage moved nothing.
 
-Below each lane's regional gate, the lane's registers that load once a tile
-sit behind six local clock gates of their own (specification, sections 7.2
-and 7.5), 4,344 flops over the four lanes. Each local gate is placed as one
-copy for each cluster of its registers, 600 copies of ``sdlclkp_4`` in all,
-which take the place of leaf buffers. Their flops count as behind the lane's
-regional gate and are part of the lane rows above. None of their pins is a
-port. Their enables come from registers inside the block, on ``core_clk``,
-and are timed by their clock-gating checks, and their test enables are
-leaves of the ``scan_en`` tree, so every local gate is open in ``shift``
-mode (section 8). A closed regional gate stops every local gate below it.
-For the chip they change only the block's clock power, which now also
-follows the tile rate within each lane.
+Below the regional gates, registers that load rarely sit behind local clock
+gates of their own (specification, sections 7.2 and 7.5): six in each lane
+for the registers that load once a tile (4,344 flops over the four lanes), and
+three in the front for the pending, staged and active configuration registers
+(2,627 flops). Each local gate is placed as one copy of ``sdlclkp_4`` for
+each cluster of its registers, which takes the place of a leaf buffer. Their
+flops count as behind their region's regional gate and are part of the region
+rows above. None of their pins is a port. Their enables come from registers
+inside the block, on ``core_clk``, and are timed by their clock-gating
+checks, and their test enables are leaves of the ``scan_en`` tree, so every
+local gate is open in ``shift`` mode (section 8). A closed regional gate stops every local gate below it.
+For the chip they change only the block's clock power, which also follows the
+tile rate within each lane.
 
 5.3 Compensation port
 ---------------------
@@ -505,9 +506,11 @@ from FIFO words to the reader    10.0 ns    a word of ``u_pix_fifo``, ``u_rd_fif
 In ``func`` mode ``scan_mode`` and ``scan_en`` are held at 0 by case
 analysis, and in ``shift`` mode both at 1. In ``shift`` mode the reset inputs
 reach no timed pin and carry no bound. Every mode derates cells and wires by
-0.95 early and 1.05 late, and the SRAMs by 0.90 and 1.10 because their view
-is typical only. The clock networks are held to a 0.5 ns slew and every
-other net to 1.5 ns, the default limit of the kit's slow corner. The layout
+0.95 early and 1.05 late. The SRAMs have a typical view only, so their arcs
+and pin checks are scaled by the worst ratios of the kit's flops between the
+corners (specification, section 6.2). The clock networks are held to a
+0.5 ns slew and every other net to 1.5 ns, the default limit of the kit's
+slow corner. The layout
 holds the SRAM's address and mask pins to 0.5 ns in place of the 0.04 ns of
 its view, which no cell of the kit can drive, and sign-off holds them to
 1.5 ns (specification, section 8.5).
@@ -535,7 +538,7 @@ Mode       ``scan_mode``  ``scan_en``  Behaviour
 
 The chip must hold ``scan_mode`` and ``scan_en`` at 0 in functional
 operation. ``scan_en`` reaches every scan flop, the regional gates and the
-600 local gate copies (section 5.2) through a buffer tree inside the block,
+local gate copies (section 5.2) through a buffer tree inside the block,
 so its pin drives one buffer. Each chain stays within one clock domain, the
 chains of a domain are balanced, and they are stitched by placement. No chain
 ends on a synchronizer's first stage. The layout holds 18,562 scan flops,
@@ -581,7 +584,10 @@ keep the following rules.
 After a core reset the block closes every open write map with one aborted
 beat, so the controller is never left waiting for an ``mwr_last``. A stored
 map keeps the panel's ageing across power cycles, so the first frame after a
-reset reads it unchanged.
+reset reads it unchanged. The block takes the next map as soon as the
+controller offers it, after any reset too, and holds it until the frame's
+commit. Only while a frame abandoned by ``mem_rst_n`` finishes inside the
+block does it take no map.
 
 10 Compensation block
 =====================
@@ -591,9 +597,10 @@ The compensation block receives the decoded stress on the east edge, in
 
 1. Its port flops hang off the ``core_clk`` spine and are balanced to 3.0 ns
    (section 5.3).
-2. It keeps ``comp_ready`` low for no longer than the stall limit of the
-   interface datasheet, section 6.3, and takes the average rate given there
-   over every line. A longer stall loses pixels, which then add no stress.
+2. It ends each stall of ``comp_ready`` within the limit of the interface
+   datasheet, section 6.3, and takes the average rate given there over every
+   line. A longer stall, or stalls closer together than the block needs to
+   work off their backlog, lose pixels, which then add no stress.
 3. It treats ``comp_sof`` as the start of a frame and drops an unfinished
    frame when one arrives, as it will after a core reset.
 4. It maps values to pixels in tile order, as the interface datasheet,
@@ -621,7 +628,10 @@ reset.
 A frame's commit waits until the previous frame has drained. A full-size
 frame (1920 x 720) drains in 0.856 us, and the next map is refilled
 15.472 us later, well inside the 668 us of vertical blanking
-(``runs/drain_time.rst``).
+(``runs/drain_time.rst``). After a reset the refill starts when the
+controller offers the map from its ``mrd_first``, so the first frame after a
+reset starts with a filled ring if its ``pix_sof`` comes at least the refill
+time after that offer.
 
 ``stat_irq`` is a level in ``core_clk``, so a receiver in another clock domain
 must synchronize it. The flags are cleared only by a status clear packet,
@@ -653,11 +663,12 @@ LEF abstract                          pins, obstructions and straps checked by
 scan flush and four-state check       passed on the release run (16
                                       chains, 18,562 flops; 10 control outputs
                                       known from 342 ns)
-local clock gates                     600 copies of 24 gates, timed by their
-                                      clock-gating checks in ``func``, open in
-                                      ``shift`` (section 5.2)
-SRAM timing at ss and ff              estimate, from the typical view with 10%
-                                      derates
+local clock gates                     27 gates, timed by their clock-gating
+                                      checks in ``func``, open in ``shift``
+                                      (section 5.2)
+SRAM timing at ss and ff              estimate, from the typical view scaled
+                                      by the kit flops' corner ratios
+                                      (specification, section 6.2)
 IR drop and power                     estimate, with 6 mW for each SRAM in the
                                       drop analysis
 capture cycles in scan                not timed

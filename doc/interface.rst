@@ -188,8 +188,9 @@ new frame's ``pix_sof`` pair waits until the early frame has drained (section
 
 Pairs after a complete frame and before the next ``pix_sof`` are dropped and
 raise ``overlong``. Pairs before the first ``pix_sof`` after a core or pixel
-reset, and pairs of a skipped frame (section 4.5), are discarded without a
-flag.
+reset are discarded without a flag, whether the reset came during a frame,
+after a complete one or in blanking. Pairs of a skipped frame (section 4.5)
+are also discarded without a flag.
 
 A blank pixel adds no stress, whatever the stress table gives for its code.
 Dropped pixels and the pixels that complete an early frame are blank.
@@ -197,15 +198,21 @@ Dropped pixels and the pixels that complete an early frame are blank.
 3.3 Full pixel FIFO
 -------------------
 
-The pixel FIFO holds 8 pairs. A pixel pair or packet word that finds it full is
-dropped, and flag ``pixels_dropped`` is raised. The next entry carries the
-count of pixel pairs dropped ahead of it, saturating at ``2^21 - 1``, and a
-pending frame start when a ``pix_sof`` pair was among them. Drops that no pair
-follows leave in an entry of their own. When a ``pix_sof`` pair is dropped,
-the count restarts at one with it. Later pixels therefore keep their
-positions, and only the pairs that met a full FIFO are lost. Of frame starts
-dropped with no entry between, only the last is carried, and the frames of
-the others are lost.
+The pixel FIFO holds 32 entries, each a pair or a packet word. A pixel pair or
+packet word that finds it full is dropped, and flag ``pixels_dropped`` is
+raised. The next entry carries the count of pixel pairs dropped ahead of it,
+saturating at ``2^21 - 1``, and a pending frame start when a ``pix_sof`` pair
+was among them. Drops that no pair follows leave in an entry of their own.
+When a ``pix_sof`` pair is dropped, the count restarts at one with it. Later
+pixels therefore keep their positions, and only the pairs that met a full FIFO
+are lost. Of frame starts dropped with no entry between, only the last is
+carried, and the frames of the others are lost.
+
+An entry that carries a pending frame start can be a ``pix_sof`` pair itself.
+Each start then begins a frame of its own: the pending start first, then the
+dropped pairs that the entry counts, as blank pairs, and then the entry's own
+start, which ends the pending frame early if it is not complete (section
+3.2).
 
 A dropped packet word is not counted as a pair, so it never moves a pixel
 position. It sets a lost-word flag on the next entry instead, and the open
@@ -255,7 +262,7 @@ frame start. In vertical blanking no pixel pair arrives, so one bad header
 loses every later packet up to the next frame start.
 
 Packets are accepted at every other time, so also while frames are skipped
-for want of a geometry and while the previous frame drains.
+for want of a geometry, while the previous frame drains and back to back.
 
 4.2 Registers
 -------------
@@ -320,9 +327,11 @@ one at the port, can still be waiting for ``mwr_ready``, and they leave ahead
 of the next map. The fetch and the compensation stream of a frame start after
 its commit, so a frame never mixes two configurations. Whether a packet joins a
 commit is decided by stream order alone. A packet whose last word comes
-before the frame's ``pix_sof`` pair is part of that commit, and the commit waits
-until the packet has been checked and staged. A ``pix_sof`` pair that comes
-before the previous frame has drained waits at the head of the pixel FIFO.
+before the frame's ``pix_sof`` pair is part of that commit. The block stages
+a checked packet in the cycle in which it takes the check word, so a commit
+never waits for a packet, and packets back to back or a ``pix_sof`` pair
+right after a check word lose nothing. A ``pix_sof`` pair that comes before
+the previous frame has drained waits at the head of the pixel FIFO.
 
 The status clear acts at the next commit, skipped or not. ``map_clear`` acts at
 the next commit of a frame that is not skipped, so a skipped frame leaves it
@@ -488,25 +497,21 @@ A low ``comp_ready`` stops the block in the following order.
 2. Each lane finishes the tiles already in its two map slots and then stops.
 3. The front fills each lane's stage register and pixel slot (two tiles) and
    its own span assembler (8 pairs), and then stops reading the pixel FIFO.
-4. The pixel FIFO (8 pairs) fills, and the next pair is dropped.
+4. The pixel FIFO (32 entries) fills, and the next pair is dropped.
 
 Decoded values never wait for room, because the fetch reserves four beats
 before it issues a tile. The read stream then stops when the input ring is
 full, and the write stream when no coded tile is left.
 
-The pairs that the block takes before the first drop depend on how far the
-fetch has run ahead of the pixels when ``comp_ready`` falls. The testbench
-sweeps the start of the stall over 25 phases at four lanes. The least room, 37
-pairs, is found shortly after a frame start, when the fetch has gained little
-on the pixels. At the full pixel rate 37 pairs are 790.6 ns, and the testbench
-prints the stall as 59 ``core_clk`` cycles, counted as the specification gives
-in section 8.3. A stall on a span boundary deep in a frame took 48 pairs on
-release 1.0, and that figure was not measured again. The specification
-therefore states that ``comp_ready`` may stay low for 36 pair times (770 ns at
-the full pixel rate) before a pair is dropped, and the bench holds the design
-to it. Blanking adds to this time. Over every line the compensation block must
-also take at least ``12 S`` beats (1,440 for the panel) in the 1,667
-``core_clk`` cycles of a line time, or the buffers fill and pixels are lost.
+With pixels at the full rate, ``comp_ready`` may stay low for 36 pair times
+(770 ns), which is 57 whole ``core_clk`` cycles, and rise again without the
+loss of a pair, at any point of a frame. The room is measured as the
+specification gives in section 8.3, and blanking adds to it. After a stall
+the block works off the pairs held in its buffers only at the margin of its
+rate over the panel's, so a stall that comes before that backlog has cleared
+has less room. Over every line the compensation block must also take at least
+``12 S`` beats (1,440 for the panel) in the 1,667 ``core_clk`` cycles of a
+line time, or the buffers fill and pixels are lost.
 
 7 Status
 ========
@@ -527,7 +532,8 @@ Bit   Flag               Set when
 3     tile_clamped       a tile's drop is held at the bound
 4     ended_early        a frame ends early (section 3.2)
 5     overlong           pairs after a complete frame are dropped
-6     stream_abandoned   a memory-domain reset abandons a frame's streams
+6     stream_abandoned   a memory-domain reset comes while a frame is in
+                         progress (section 8.3)
 7     frame_skipped      a frame is skipped for want of a geometry
 ===== ================== ======================================================
 
@@ -636,8 +642,13 @@ After ``mem_rst_n`` the frame in progress completes inside the block. Tiles
 fetched before the core sees the reset decode normally, every later tile
 decodes as zero, and no map error is raised. The switch tile depends on the
 crossing delay, so the testbench takes it from the output. A frame is in
-progress from its commit to its ``mwr_last``. A map that was being read ahead
-of its frame's commit is discarded and read again from its ``mrd_first``.
+progress from its commit until its ``mwr_last`` has left the port (the port
+keeps a map's last beat in the write FIFO until ``mwr_ready`` takes it). A
+memory reset while a frame is in progress raises ``stream_abandoned``.
+Whether a memory reset within two ``core_clk`` cycles plus one ``mem_clk``
+cycle after ``mwr_last`` has left raises it is free. A map that was being read
+ahead of its frame's commit is discarded and read again from its
+``mrd_first``.
 
 8.4 Resets together
 -------------------
@@ -672,10 +683,11 @@ Meeting                             Outcome
 =================================== =================================================
 packet against the frame start      stream order decides: a packet whose last word
                                     comes before the ``pix_sof`` pair joins that
-                                    commit, also when its check ends in the cycle
-                                    in which the ``pix_sof`` pair reaches the
-                                    front, and a ``pix_sof`` before its last word
-                                    rejects it (section 4.4)
+                                    commit, also when the ``pix_sof`` pair follows
+                                    its check word at once, and a ``pix_sof``
+                                    before its last word rejects it (section 4.4)
+packet against packet               back to back, each is staged in the cycle of
+                                    its check word, and none waits
 packet during active pixels         rejected, no register changes
 packet in the drain window          staged, committed at the next ``pix_sof``
                                     together with the packets before it
@@ -694,8 +706,17 @@ on an output bank                   reader reads only committed words, and the
                                     stalls while the ring holds 2,048 words
 write-back of frame N against the   never meet: the controller offers map N + 1
 read of frame N + 1                 only after map N's ``mwr_last`` (rule 1)
-next map against the commit         the fill may take map N + 1 before its commit,
-                                    and the words wait in the input ring
+next map against the commit         the fill takes map N + 1 as soon as the
+                                    controller offers it, also after any reset
+                                    once the map is offered from its
+                                    ``mrd_first``, and holds its words in the
+                                    input ring until the commit. Only a frame
+                                    abandoned by a memory reset closes the fill,
+                                    until that frame has finished
+memory reset against the end of a   ``stream_abandoned`` while the map's
+write map                           ``mwr_last`` has not left the port, free
+                                    within two ``core_clk`` cycles plus one
+                                    ``mem_clk`` cycle after it (section 8.3)
 pixel FIFO full                     the pair or word is dropped and counted
                                     (section 3.3)
 read FIFO full                      ``mrd_ready`` falls, nothing is lost
@@ -711,10 +732,10 @@ domain
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1, every functional clock root selects ``scan_clk``, every clock gate is
-forced on, the lanes' local gates among them, and every internal reset is
-held inactive. In capture (``scan_mode`` 1, ``scan_en`` 0) a lane's local gate
-passes the capture pulse only when the enable of its registers is high, so
-those registers load in capture exactly where an enabled register would
-(specification, section 7.2). The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. Each chain stays within one clock domain,
-and no chain ends on a synchronizer's first stage.
+forced on, the local gates of the lanes and the front among them, and every
+internal reset is held inactive. In capture (``scan_mode`` 1, ``scan_en`` 0)
+a local gate passes the capture pulse only when the enable of its registers
+is high, so those registers load in capture exactly where an enabled register
+would (specification, section 7.2). The 16 chains run from ``scan_in[i]`` to
+``scan_out[i]``. Each chain stays within one clock domain, and no chain ends
+on a synchronizer's first stage.

@@ -158,10 +158,10 @@ rejected, and flag ``packet_rejected`` is raised, when its header is malformed
 zero, a pixel pair or a frame start arrives before its last word, a packet
 word was lost to a full FIFO (section 4.2), or it arrives between a frame's
 first pixel and its last. Packets are accepted at any other time, also while
-frames are skipped and while the previous frame drains. A pair with both
-``pix_sof`` and ``pix_cfg`` is a frame start, and its ``pix_cfg`` is ignored.
-A rejected packet changes no register. After a rejected header, packet words
-are skipped until the next pixel pair or frame start.
+frames are skipped, while the previous frame drains and back to back. A pair
+with both ``pix_sof`` and ``pix_cfg`` is a frame start, and its ``pix_cfg`` is
+ignored. A rejected packet changes no register. After a rejected header,
+packet words are skipped until the next pixel pair or frame start.
 
 3.2 Registers
 -------------
@@ -191,12 +191,19 @@ Word         Content
 3.3 Staging and commit
 ----------------------
 
-A packet is buffered whole and checked, and its words are then written to the
-staged register set. The staged set is committed to the active set at the
-first frame start (``pix_sof``) after the previous frame has drained from every
-unit. A frame has drained when the front has counted its last pair and holds
-none of its pairs or tiles, and every other unit is done with it, as its
-status signal shows: ``fetch_busy``, every ``lane_busy[i]``, ``pack_busy``,
+The data words of a packet are written as they arrive to a pending copy of
+the registers (908 bits, behind a local clock gate, section 7.2), and each sets
+the written flag of its register word (54 flags, cleared at every header). At
+a good check word every register word whose flag is set moves from the pending
+copy to the staged register set, in the cycle of the check word. The head of
+the pixel FIFO therefore never waits for a packet, and a packet or a frame
+start can follow a check word in the next entry.
+
+The staged set is committed to the active set at the first frame start
+(``pix_sof``) after the previous frame has drained from every unit. A frame
+has drained when the front has counted its last pair and holds none of its
+pairs or tiles, and every other unit is done with it, as its status signal
+shows: ``fetch_busy``, every ``lane_busy[i]``, ``pack_busy``,
 ``writeback_busy`` and ``comp_busy`` are low (section 6.5). The condition must
 hold at two successive edges. The write FIFO and the memory port are not part
 of it, so the last beats of the write map can still be waiting for
@@ -227,22 +234,31 @@ pair. Pixel pairs are counted from there. Pair ``j`` of line ``l`` holds pixels
 ``2j`` and ``2j + 1``, and a line holds ``8 S`` pairs. A frame is complete
 when its ``8 S L`` pairs have been counted. Pairs after a complete frame
 and before the next frame start are dropped and flag ``overlong`` is raised.
-Pairs before the first frame start after a reset, and the pairs of a skipped
-frame, are dropped without a flag. A frame start before the frame is
-complete, or a pixel-domain reset, ends the frame early: the rest of the frame
-is completed with blank pixels, and flag ``ended_early`` is raised.
+Pairs before the first frame start after a core or pixel reset, whether the
+reset came during a frame, after a complete one or in blanking, and the pairs
+of a skipped frame, are dropped without a flag. A frame start before the
+frame is complete, or a pixel-domain reset, ends the frame early: the rest of
+the frame is completed with blank pixels, and flag ``ended_early`` is raised.
 
 4.2 Full pixel FIFO
 -------------------
 
-A pixel pair or packet word that finds the pixel FIFO full is dropped. Every
-FIFO entry carries the count of pixel pairs dropped ahead of it (saturating at
-``2^21 - 1``), a pending frame-start flag and a lost-word flag, so a full FIFO
-loses only the pairs that met it and later pixels keep their positions. When a
-pair with ``pix_sof`` is dropped, the count restarts at one and the next entry
-carries the frame start. A dropped packet word does not count as a pair. It sets
-the lost-word flag of the next entry, which rejects the open packet. A dropped
-pixel is blank. Flag ``pixels_dropped`` is raised for every drop.
+The pixel FIFO holds 32 entries of 86 bits, each a pixel pair or a packet
+word with its flags. A pixel pair or packet word that finds it full is
+dropped. Every entry carries the count of pixel pairs dropped ahead of it
+(saturating at ``2^21 - 1``), a pending frame-start flag and a lost-word flag,
+so a full FIFO loses only the pairs that met it and later pixels keep their
+positions. When a pair with ``pix_sof`` is dropped, the count restarts at one
+and the next entry carries the frame start. A dropped packet word does not
+count as a pair. It sets the lost-word flag of the next entry, which rejects
+the open packet. A dropped pixel is blank. Flag ``pixels_dropped`` is raised
+for every drop.
+
+An entry can carry both a pending frame start and a ``pix_sof`` of its own,
+and each starts a frame of its own. The front takes the pending start first,
+then the dropped pairs that the entry counts, as blank pairs, and then the
+entry's own frame start, which ends the pending frame early if it is not
+complete (section 4.1).
 
 4.3 Blank pixels
 ----------------
@@ -414,11 +430,42 @@ E4-E6  beats 1 to 3 in the port register, one a cycle
 Values 0 to 3 end at window bit 105 at the latest (offset 31, then
 ``7 + 32 + 3 x 12`` bits), so words 0 to 3 always hold them.
 
+The read stream fills the input ring, 2,048 words in the four input banks,
+one beat a cycle. The fill takes the next frame's map as soon as the
+controller offers it, also after any reset once the controller offers the map
+from its ``mrd_first``, and holds the words in the ring until the frame's
+commit. It stops while the ring is full or already holds the ends of the
+current and the next map. The fill is closed only while a frame abandoned by
+a memory-domain reset (section 7.3) runs on, and it reopens when that frame
+has finished.
+
 The SRAM has a timing view at the typical corner only (tt, 1.8 V, 25 C), so
 every timing figure of a path through it, the half-cycle read included, is an
-estimate at ss_100C_1v60 and ff_n40C_1v95. The constraints derate the SRAM's
-own delays by 10% (0.90 early, 1.10 late) in place of the 5% of the cells,
-and take the setup and hold at its pins from the typical view without derate.
+estimate at ss_100C_1v60 and ff_n40C_1v95. The constraints scale the SRAM's
+arcs and the checks at its pins by the worst ratio of the kit's flops
+(``dfxtp_1``, ``sdfxtp_1``, ``sedfxtp_1``, ``sdfrtp_1`` and ``sdfstp_1``) at
+a corner to their timing at tt_025C_1v80, read at the first and middle points
+of each table by ``scripts/corner_ratios.py``. The arcs also carry the 5% of
+the cells. The timer holds one derate for every corner, so each factor stands
+at all three, as the following table gives.
+
+========================= =============================================== ========
+SRAM timing               Worst flop ratio to tt_025C_1v80                Derate
+========================= =============================================== ========
+arcs, late                clock to Q, 2.245 at ss_100C_1v60, x 1.05       2.36
+arcs, early               clock to Q, 0.584 at ff_n40C_1v95, x 0.95       0.55
+pin checks, late (setup)  setup, 2.518 at ss_100C_1v60                    2.52
+pin checks, early (hold)  hold, 0.539 at ff_n40C_1v95                     0.53
+========================= =============================================== ========
+
+The SRAM's hold requirement is -0.056 ns at every pin, so the factor of 0.53
+makes it -0.030 ns. Sign-off takes an early check derate below one as a
+relief, so the constraints put the 0.026 ns on the hold uncertainty of the
+SRAM clock pins instead (0.076 ns), and those pins' setup uncertainty is the
+largest of any clock's in the mode. With these derates the half-cycle read
+keeps 0.714 ns of setup slack at ss_100C_1v60 on the final layout's own
+extraction (reroute stage of commit 8c6e755), from an input bank's
+``dout1`` to a lane's ``window_low``.
 
 6.3 Lane pass
 -------------
@@ -616,11 +663,12 @@ registers (section 6.3). The request of the lanes and the packer is the
 front's frame window (``frame_window``), which opens at a frame's commit and
 closes at the second successive edge at which the frame has drained (section
 3.3), so they stop in every blanking interval. The front also runs while the
-pixel FIFO holds an entry or a packet is open, the input banks while the read
-FIFO holds a beat, and the output banks while the write-back has beats to
-send. The synchronizers of each FIFO's core half run on the ungated root
-clock, so a waiting entry can wake its region. At least 92% of ``core_clk``
-flops sit behind a regional gate.
+pixel FIFO holds an entry or a packet is open, while a pixel or memory reset
+is held, and while the write FIFO holds a beat (section 7.3). The input banks
+run while the read FIFO holds a beat, and the output banks while the
+write-back has beats to send. The synchronizers of each FIFO's core half run
+on the ungated root clock, so a waiting entry can wake its region. At least
+92% of ``core_clk`` flops sit behind a regional gate.
 
 The gates take their clock from the mux, at about 0.5 ns, about 2.5 ns
 before the flops of the regions. Each gate's enable pin is therefore driven by a gate enable
@@ -646,18 +694,17 @@ Gate                     Enable register        Gate enable register
 Below each lane's regional gate, the lane's wide registers that load once a
 tile sit behind local gates of their own (``smc_icg``, as the regional gates).
 These registers have no reset, and each loads only in cycles in which its
-enable is high, which on the workload is 1 to 2% of the cycles (``runs/power_split.rst``).
-A local gate takes its clock from ``lane_clk`` and its enable from the
-term that enabled the registers before, so each register loads in exactly
-the cycles in which it loaded before. The enables come from lane registers,
-from the input bank's registers (``read_first``, ``read_second``) and, for
-``hand_over``, from the packer's ``coded_ready``, all on ``core_clk``. The
-gate's latch is transparent while ``lane_clk`` is low and holds while it is
-high, so the enable has a full cycle to the gate's clock-gating check and
-needs no register of its own. A local gate is forced open by ``scan_en`` as
-every other gate is, and in capture it passes the clock only when its enable
-is high, as its registers then load only with the enable high. The local gates of each
-lane are given in the following table.
+enable is high, which on the workload is 1 to 2% of the cycles
+(``runs/power_split.rst``). A local gate takes its clock from ``lane_clk`` and
+its enable from the term that loads its registers. The enables come from lane
+registers, from the input bank's registers (``read_first``, ``read_second``)
+and, for ``hand_over``, from the packer's ``coded_ready``, all on
+``core_clk``. The gate's latch is transparent while ``lane_clk`` is low and
+holds while it is high, so the enable has a full cycle to the gate's
+clock-gating check and needs no register of its own. A local gate is forced
+open by ``scan_en`` as every other gate is, and in capture it passes the clock
+only when its enable is high, as its registers then load only with the enable
+high. The local gates of each lane are given in the following table.
 
 ================================ ==================================== ============================== =====
 Gate                             Registers                            Enable                         Flops
@@ -671,10 +718,31 @@ Gate                             Registers                            Enable    
                                  ``slot_color``
 ================================ ==================================== ============================== =====
 
-The four lanes thus hold 4,344 flops behind local gates. A regional gate that
-closes stops ``lane_clk`` low, so every gated clock below it stays low
-whatever the local latches hold, and no local gate can pass an edge that its
-regional gate has not passed. Every flop behind a local gate counts as behind its regional gate.
+Below the front's regional gate, the three register sets of the
+configuration (section 3.3) sit behind local gates of the same kind, which
+take their clock from the front's gated clock. The sets load only at a data
+word, a check word or a commit, a few cycles in a frame. The pending set has
+no reset. The staged and active sets have one, and their gates are also open
+while the front's reset copy is asserted, so that they load their reset
+values at a clock edge even where the reset has no falling edge, as at the
+start of a simulation. The enables come from front registers on
+``core_clk``. The local gates of the front are given in the following table.
+
+============================ ============= ================================== =====
+Gate                         Registers     Enable                             Flops
+============================ ============= ================================== =====
+``u_front.u_gate_pending``   pending set   ``data_write``                     878
+``u_front.u_gate_staged``    staged set    ``commit | check_good | ~rst_n``   879
+``u_front.u_gate_active``    active set    ``commit | ~rst_n``                870
+============================ ============= ================================== =====
+
+Synthesis removes the start of segment 0 of each color from every set,
+because that start is taken as 0 (section 2.4), so the pending set keeps 878
+of its 908 bits. The four lanes thus hold 4,344 flops behind local gates, and
+the front 2,627. A regional gate that closes stops its region's clock low, so
+every gated clock below it stays low whatever the local latches hold, and no
+local gate can pass an edge that its regional gate has not passed. Every flop
+behind a local gate counts as behind its regional gate.
 
 7.3 Resets
 ----------
@@ -685,15 +753,21 @@ through a handshake, so that no logic in a running domain sees an asynchronous
 edge.
 
 1. The reset input is synchronized into its own domain as a request.
-2. From the request on, the domain's ports accept no transfer.
-3. The far half of each FIFO of the domain synchronizes the request, blocks its
-   own port and stops taking or giving entries, and returns an acknowledge.
+2. From the request on, the domain's ports accept no transfer, and the
+   domain's own half of each of its FIFOs holds at once: it stops taking or
+   giving entries and keeps its pointers.
+3. The far half of each FIFO of the domain synchronizes the request, holds its
+   own port, stops taking or giving entries, clears its pointers and returns
+   an acknowledge. It keeps its pointers cleared while it sees the request.
 4. Once every acknowledge is back, the domain's internal reset is asserted, at
-   a clock edge.
+   a clock edge, and clears the pointers of the domain's own halves.
 5. When the reset input rises, the request falls and the internal reset is
-   released. Each far half then clears its pointers and drops its acknowledge,
-   and the domain's ports accept transfers again once every acknowledge has
-   fallen.
+   released. Each far half then drops its acknowledge, and the domain's ports
+   accept transfers again once every acknowledge has fallen.
+
+A half's pointers are thus cleared only while the half that reads them holds,
+so every pointer that a running half reads moves by Gray steps, and the
+order of the request and pointer crossings does not depend on wire delays.
 
 The internal core reset reaches the core regions as registered copies on the
 ungated root clock, one for each placement region, so that no reset net spans
@@ -741,14 +815,22 @@ wait on each other. The effect of each reset alone is as follows.
    committed.
 ``pix_rst_n``
    Ends the frame in progress early (section 4.1) and rejects an open packet.
-   Both map streams of that frame close normally.
+   Both map streams of that frame close normally. The reset flushes the pixel
+   FIFO, and the front clears the state of the FIFO's head entry with it, so
+   the first entry after the reset is taken afresh.
 ``mem_rst_n``
    Abandons both streams of the frame in progress, which completes inside the
    block and writes no further beat. Every tile not yet fetched when the core
    sees the reset decodes as zero, without a map error, and flag
-   ``stream_abandoned`` is raised. The controller's stream logic is reset
-   together with the block's memory domain. Traffic resumes with the next frame, whose maps start
-   with ``mrd_first`` and ``mwr_first``.
+   ``stream_abandoned`` is raised. A frame is in progress from its commit
+   until its ``mwr_last`` has left the port. The memory port keeps a map's
+   last beat in the write FIFO until ``mwr_ready`` takes it, so the front
+   raises the flag when the core sees the reset while the frame window is
+   open or while the write FIFO held a beat in the cycle before. The
+   controller's stream logic is reset together with the block's memory
+   domain. Traffic resumes with the next frame, whose maps start with
+   ``mrd_first`` and ``mwr_first``, and the input ring's fill takes the next
+   map once the abandoned frame has finished (section 6.2).
 
 Each reset must be held low for at least 16 cycles of the slowest clock it
 touches: 342 ns for ``core_rst_n`` and ``pix_rst_n`` (16 x 21.367 ns) and
@@ -881,19 +963,22 @@ route stage of recovery-2 reaches them at 2.753 to 3.159 ns on global routes
 (skew 0.406 ns), and its final views at 2.728 to 3.064 ns (skew 0.337 ns,
 ``runs/area_recovery.rst``).
 
-A local gate of section 7.2 is copied once for each leaf cluster of its
-registers (at most 8 pins within 60 um), after the first timed placement.
-``sdlclkp_4``, the largest gate of the kit, keeps sign-off's clock edge of
-150 ps at tt_025C_1v80 up to about 0.046 pF, which sets the cluster.
-Each copy takes the gate's enable and test enable, stands at the centre of
-its cluster, and drives the cluster itself, in place of a leaf buffer. The
-copies of a lane form taps of their own, beside the lane's other taps, so the
-balance pads them as it pads any tap and the copies' delay, which differs
-from a ``clkbuf_16`` leaf's, is not seen as skew within a tap. A gate copy is
-a sink of its branch buffer, and the balance measures its tap at the flops
-behind the copies. Its enable is timed by its clock-gating check, and its
-test enable, a leaf of the ``scan_en`` tree, is held constant in both timed
-modes.
+Each local gate of section 7.2, in the lanes and in the front, is copied once
+for each leaf cluster of its registers (at most 8 pins within 50 um), after
+the first timed placement. ``sdlclkp_4``, the largest gate of the kit, keeps
+sign-off's clock edge of 150 ps at tt_025C_1v80 up to about 0.046 pF, which
+sets the cluster. Clusters of 60 um left one copy at 156 ps. Each copy takes the gate's enable and test enable, stands at
+the centre of its cluster, and drives the cluster itself, in place of a leaf
+buffer. The copies of each region form taps of their own, beside the region's
+other taps, of at most 40 copies. A gate that feeds more than six trunks (the
+front gate feeds 18) drives the trunks of its copy taps through one
+``clkbuf_16`` beside it, which keeps the gate's own load light without a
+buffer on all its trunks, so the balance pads them as it pads any tap and the copies' delay,
+which differs from a ``clkbuf_16`` leaf's, is not seen as skew within a tap. A
+gate copy is a sink of its branch buffer, and the balance measures its tap at
+the flops behind the copies. Its enable is timed by its clock-gating check,
+and its test enable, a leaf of the ``scan_en`` tree, is held constant in both
+timed modes.
 
 The ``core_clk`` trees aim at an earliest sink of 2.70 ns or later and a
 skew of 0.50 ns or less, so that the chip owner keeps 0.1 ns of the window
@@ -922,17 +1007,18 @@ of the compensation port also by the clock report, which holds them within
 --------------
 
 The planned size of about 38,000 cells was estimated before any synthesis,
-with a lane of about 6,100 cells (decoder 2,300, encoder 3,000, weighting 800).
-The first synthesis of the whole block at five lanes gave 86,000 cells, of
-which each lane held about 10,400 (decoder 5,100, encoder 3,200, weighting
-1,300). The decoder is the largest difference, because its 256-bit window,
-the aligner that extracts a tile's fields from any offset in it and its two
-map slots are wide registers and multiplexers of full width, which the
-estimate counted at a fraction of their size. Four lanes are the fewest that
-carry the panel's rate (section 8.1's table) and therefore come nearest the
-estimate, so ``LANES`` is 4, with 71,737 synthesized cells (commit 8686162).
-The function is neither padded nor cut to meet the estimate. The throughput of each resource at four lanes is given in the
-following table, against the panel's 280.8 M subpixels/s during active pixels.
+with a lane of about 6,100 cells (decoder 2,300, encoder 3,000, weighting
+800). The first synthesis of the whole block at five lanes gave 86,000 cells,
+of which each lane held about 10,400 (decoder 5,100, encoder 3,200, weighting
+1,300). The decoder is the largest difference, because its 256-bit window, the
+aligner that extracts a tile's fields from any offset in it and its two map
+slots are wide registers and multiplexers of full width, which the estimate
+counted at a fraction of their size. Four lanes are the fewest that carry the
+panel's rate (section 8.1's table) and therefore come nearest the estimate, so
+``LANES`` is 4, and synthesis then gives 72,216 cells. The function is neither
+padded nor cut to meet the estimate. The throughput of each resource at four
+lanes is given in the following table, against the panel's 280.8 M subpixels/s
+during active pixels.
 
 =============================================== ================= =======
 Resource                                        Capacity          Load
@@ -959,32 +1045,33 @@ either whole or blank, as the drop accounting of section 4.2 requires.
 -----------------------
 
 With pixels arriving at the full rate, ``comp_ready`` may stay low for 36
-pair times (770 ns, or 57 whole ``core_clk`` cycles) before a pixel pair is
-dropped. The stall first stops the fetch once the compensation queue (8 beats)
-holds two tiles. The lanes then finish the tiles in their map slots, and the
-pairs that arrive meanwhile fill the lanes' stage registers and pixel slots,
-the span buffers of the front and the pixel FIFO (8 pairs). The least room is
-found shortly after a frame start, when the fetch has gained little on the
-pixels, and a few pairs before a span boundary. The worst phase measured by
-the bench takes 37 pairs. A stall on a span boundary deep in a frame took 48
-pairs on release 1.0. That figure was not measured again, and no run of the
-present bench measures it, because the ``fifo_full`` run uses frames of 4
-spans by 6 lines and starts every measured stall within the first 24 pairs of a
-frame.
+pair times (770 ns), which is 57 whole ``core_clk`` cycles, and rise again
+without the loss of a pair, at any point of a frame.
 
-The ``fifo_full`` run sweeps the stall over 25 phases after a frame start. It
-prints the fewest pairs taken from the fall of ``comp_ready`` to the first
-dropped pair (``comp_stall_pairs``) and, for that phase, the time from the
-fall to the arrival of the first dropped pair in ``core_clk`` periods, rounded
-to the nearest (``comp_stall_cycles``). The fall comes up to one pair time
-before the first pair counted, so 37 pairs (790.6 ns, 59.3 cycles) print as 59
-to 61 cycles, depending on the phase of the clocks.
+A stall stops the fetch once the compensation queue (8 beats) holds two tiles.
+The lanes then finish the tiles in their map slots, and the pairs that arrive
+meanwhile fill the lanes' stage registers and pixel slots, the front's span
+assembler and the 32 entries of the pixel FIFO. When ``comp_ready`` rises, the
+fetch resumes only once the queue has room for a tile, and the lanes then gain
+on the pixels only by the 19.2 M subpixels/s by which their 300 M/s exceed the
+panel's 280.8 M/s, so a backlog of 36 pairs takes about 11 us, half a line
+time, to clear. A dropped pair still takes the lanes a pair time as a blank
+pair, so a drop does not relieve the buffers, and an overflow goes on losing
+pairs while the backlog lasts. The room is therefore the longest stall that
+ends and loses no pair. It is least shortly after a frame start, when the
+fetch has gained little on the pixels, and a stall that comes before the
+backlog of an earlier one has cleared has less.
 
-The stage register and the pixel slot of a lane (section 6.3) together hold
-two tiles, so the stage neither adds room nor takes any. With the stage
-register in place each phase took the same number of pairs as on release 1.0,
-and the worst again took 37 pairs, printed as 59 cycles as in release 1.0's
-seventh sign-off run (``runs/signoff_7.rst``).
+The ``fifo_full`` run starts a stall at each of the first 24 pairs of a frame
+of 16 spans by 1 line. At the first it searches for the longest stall after
+which every pair keeps its stress, and at each later pair it checks that
+length and searches lower only where it loses. It fails where the room is
+shorter than 57 cycles. The least room is 74 cycles (986.6 ns, 46.2 pair
+times), at pair 8, printed as ``comp_stall_cycles``, ``comp_stall_ns`` and
+``comp_stall_pairs``. Deep in a frame, at pair 300 of each line of a frame of
+120 spans by 4 lines with the panel's line blanking, stalls of 57 and 74
+cycles lose no pair. The room there is not searched, so it is known only to
+be at least 74 cycles.
 
 8.4 Outline
 -----------
@@ -992,7 +1079,7 @@ seventh sign-off run (``runs/signoff_7.rst``).
 The core is a 3:2 rectangle sized for 46% utilization by cells, taps and
 SRAMs once the design is routed. A tap of 0.46 um stands in every 28 um of
 row outside the SRAMs, so taps take 1.64% of the row area that the SRAMs
-leave (about 87,000 um2 for release 1.1), and the core area is
+leave (about 90,000 um2), and the core area is
 
 ::
 
@@ -1011,39 +1098,15 @@ floorplanned first with the last measured growth, and its outline is fixed
 with the growth that its own first routed build gives. The placement density
 follows the same figure (section 8.6).
 
-For release 1.0 the sixth sign-off run (``runs/signoff_6.rst``) measured
-``g`` = 1.41. The synthesized cells with their scan twins take 987,319 um2
-(1,392,120 um2 once grown), and with the SRAMs (2,276,308 um2) and 78,323
-taps this gives a core of 3,504.74 x 2,336.48 um, or 46.00% once the core is
-rounded to whole rows and sites. The margin is 10.12 um at the west and east
-edges and 10.88 um at the south and north edges, so the die is 3,524.98 x
-2,358.24 um. The final views of release 1.0 (seventh sign-off run,
-``runs/signoff_7.rst``), after the clock reroute of commit a045f5b, hold
-1,391,429 um2 of cells, a growth of 1.409, and fill 45.99% of the core.
-
-Release 1.1's netlist takes 963,678 um2 with its scan twins. Its first
-routed build, on release 1.0's outline, measured ``g`` = 1.156
-(``runs/area_recovery.rst``), and the core was sized with ``g`` = 1.16
-(1,117,855 um2 once grown) and 70,404 taps at 3,369.96 x 2,246.72 um. The
-margin is 10.12 um at the west and east edges and 10.88 um at the south and
-north edges, so the die is 3,390.20 x 2,268.48 um (7.691 mm2). The bands
-keep their heights and the banks their 60 um gaps, with the output row's
-150 um centre gap, so the middle band loses what the core loses in height
-(90 um), and the output row of four 683.1 um banks leaves 368 um of the
-core's width outside its gaps. The first build on
-this outline, recovery-2, measured ``g`` = 1.182 and fills 46.28% of the
-core, inside 46% +-1. Sized with 1.182, the core would grow by 1.4% in area.
-
-The local clock gates of section 7.2 took the synthesized cells with their
-scan twins from 963,668 to 916,568 um2, because the gated registers lost
-their enable. Sized by the formula with the growth of 1.16, the die would be
-3,361.68 x 2,249.44 um (7.562 mm2), and with the 1.186 that the first routed
-build of that netlist measured, about 7.58 mm2. Both change the outline by
-under 2%, and on the outline above that build's 1,086,710 um2 of cells, its
-taps and the SRAMs fill 45.6% of the core, inside 46% +-1. The outline is
-therefore held at 3,390.20 x 2,268.48 um, with its pins and supply feed
-points, and the floorplan takes the core size from ``core_outline`` in place
-of the formula.
+The netlist takes 1,021,672 um2 with its scan twins, and it is sized with
+``g`` = 1.16 (1,185,140 um2 once grown). With the SRAMs (2,276,308 um2) and
+72,120 taps this gives a core of 3,402.62 x 2,268.48 um, or 46.01% once the
+core is rounded to whole rows and sites. The margin is 10.12 um at the west
+and east edges and 10.88 um at the south and north edges, so the die is
+3,422.86 x 2,290.24 um (7.839 mm2). Its first routed build measured a growth
+of 1.213 (commit 8c6e755), which would give a die of about 7.96 mm2, over the
+specification's 7.91 mm2, while the final views at 1.16 fill 46.72% of the
+core, inside 46% +-1. The outline therefore stays sized at 1.16.
 
 8.5 Slew limits
 ---------------
