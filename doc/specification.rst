@@ -1066,12 +1066,12 @@ The ``fifo_full`` run starts a stall at each of the first 24 pairs of a frame
 of 16 spans by 1 line. At the first it searches for the longest stall after
 which every pair keeps its stress, and at each later pair it checks that
 length and searches lower only where it loses. It fails where the room is
-shorter than 57 cycles. The least room is 74 cycles (986.6 ns, 46.2 pair
-times), at pair 8, printed as ``comp_stall_cycles``, ``comp_stall_ns`` and
-``comp_stall_pairs``. Deep in a frame, at pair 300 of each line of a frame of
-120 spans by 4 lines with the panel's line blanking, stalls of 57 and 74
+shorter than 57 cycles. The least room is 75 cycles (1,000 ns, 46.8 pair
+times), at pair 8, on sign-off run 2 of the function repairs, printed as
+``comp_stall_cycles``, ``comp_stall_ns`` and ``comp_stall_pairs``. Deep in a frame, at pair 300 of each line of a frame of
+120 spans by 4 lines with the panel's line blanking, stalls of 57 and 75
 cycles lose no pair. The room there is not searched, so it is known only to
-be at least 74 cycles.
+be at least 75 cycles.
 
 8.4 Outline
 -----------

@@ -277,3 +277,50 @@ bank's written word differ in frame 5.
 
 Mutants 109 and 111 are therefore equivalent, and mutants 17 and 99 stay
 survivors for the reasons of section 3.
+
+5 Function repairs
+==================
+
+The mutant check of the second sign-off run of the function repairs (RTL of
+commit 4a09005, bench of dbd9d38) caught 28 of 30 mutants in the whole draw
+and 18 of 20 in control logic. The first run, on the bench of d766fa8, also
+left mutant 95, which the rejected-packet test of dbd9d38 now catches in
+``test=fifo_full``. The survivors are given in the following table.
+
+====== ================================== =================================
+Number Mutation                           Outcome
+====== ================================== =================================
+14     ``u_memport.wf_hold`` stuck at 0   survives; no legal input reaches
+       in ``last_held <= 1'b0``           it
+       (``smc_memport.v``)
+21     ``u_front.staged_lines`` never     survives; no port sees the reset
+       reset (``smc_front.v``)            value
+95     ``u_front.written[11]`` stuck at   caught by ``test=fifo_full``
+       1 (``smc_front.v``)
+101    ``words_committed != read_word``   survives, changes power alone (as
+       stuck at 1 in ``clock_request``    mutant 99 of section 3)
+       (``smc_outbank.v``)
+105    ``~header_busy`` stuck at 1 in     equivalent (as mutant 104 of
+       ``pipeline_idle``                  section 2)
+       (``smc_inbank.v``)
+====== ================================== =================================
+
+Mutant 14 keeps the held last beat's flag through a core reset. It shows
+only if a new write beat waits in the write FIFO when the held beat is
+taken, which the mutant then pops unsent. After a core reset the FIFO is
+empty, and a new write map needs a committed frame, which the interface
+datasheet (section 8.3) lets start only once the controller offers the map
+again, and the controller offers it only after it has taken ``mwr_last``,
+the held beat itself (section 5.3). A ``map_clear`` frame started at once
+after the reset, against that rule, made the mutant send a beat outside any
+map, so the case was kept out of the bench. The new test
+``held_last_beat_core_reset`` holds the beat across a core reset and checks
+that it leaves alone and that the next map is whole.
+
+Mutant 21 leaves ``staged_lines`` unreset. It is written only with
+``staged_spans`` and the geometry's valid flag, by a good packet to register
+0x31, and until then every commit skips its frame. The skipped commit copies
+it into ``frame_pairs``, ``tiles_q`` and ``active_lines``, which are read
+only in an active frame, at a frame start of a valid geometry and under the
+active geometry's valid flag, and each of these follows a commit that
+reloads them from the written value.

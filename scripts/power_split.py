@@ -63,9 +63,9 @@ ENABLES = {
     "u_rd_fifo.store": "push & wr_bin == row",
     "u_pix_fifo.store": "push & wr_bin == row",
     "u_wr_fifo.store": "push & wr_bin == row",
-    "u_front.staged_table": "apply_write & ~commit & segment",
-    "u_front.active_table": "commit",
-    "u_front.packet_words": "word_in & ~entry_lost & DATA",
+    "u_front.staged_table": "commit | check_good (gate), written (DE)",
+    "u_front.active_table": "commit (gate)",
+    "u_front.pending_table": "data_write (gate)",
     "u_front.dispatch_pixels": "span_move",
     "u_front.assembly_pairs": "move_held | emit & pair",
     "u_front.out_codes": "bypass | out_load",
@@ -207,7 +207,7 @@ def tree_kind(name, cell):
                 "trunk": "trunks", "pad": "pads", "trim": "trims",
                 "balance": "balance buffers", "root": "root"}.get(match.group(1), "other")
     if "dlclkp" in cell:
-        return "local gates" if ".u_lane." in name else "regional gates"
+        return "local gates" if (".u_lane." in name or name.startswith("u_front.u_gate_")) else "regional gates"
     if "mux2" in cell:
         return "clock muxes"
     if name.startswith("antload"):
