@@ -483,3 +483,60 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 82,753
      - 45.59%
+   * - function repairs, trials a to c (record function_repairs.rst)
+     - working tree of 4a09005
+     - clock tree on release 1.1's outline: per-entry pixel FIFO gates
+       (2,054 copies, ``pix_clk`` skew 1.454), gates per 8 entries (1,263
+       copies, skew 0.521), plain store with front gates (957 copies)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 87,318 (trial b, clock tree)
+     - 47.12% (trial b)
+   * - function repairs, build 1 (record function_repairs.rst)
+     - working tree of cb536e0
+     - clock tree on the resized outline; the distribution looped until
+       memory ran out
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 46.00% expected
+   * - function repairs, build 2 (record function_repairs.rst)
+     - cb536e0
+     - route stage; ``core_clk`` 2.882 to 3.483 ns, skew 0.601
+     - +0.157 / +6.422 / +1.597
+     - 0
+     - +0.053
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 85,892
+     - 46.57%
+   * - function repairs, build 3, sign-off run 1 (record
+       function_repairs.rst)
+     - 1f0853c, make signoff with --record
+     - final views; SIGNOFF FAIL with 24 checks passed: antenna (1 net),
+       clocks (156 ps edge), power, IR and parasitics (buffer names)
+     - +0.357 (sign-off, func)
+     - 0
+     - +0.120 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna (router's check)
+     - 87,260
+     - 46.69%
+   * - function repairs, build 4, sign-off run 2 (record
+       function_repairs.rst)
+     - 8c6e755 (layout), b09f3d1 (run), make signoff with --record
+     - final views; SIGNOFF PASS with 29 checks passed; every own check
+       passed but the clock report (latest core_clk sink 3.427 ns)
+     - +0.429 (sign-off, func)
+     - 0
+     - +0.120 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 87,277
+     - 46.72%
