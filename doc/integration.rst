@@ -33,32 +33,34 @@ from the final views and the floorplan check.
 ========= ====================== ===================== ==========================================================
 Row       y, bottom to top (um)  x, banks 0 to 3 (um)  Gaps between banks, x (um)
 ========= ====================== ===================== ==========================================================
-input     1,778.46 to 2,195.00   238.28 to 3,151.46    921.4 to 981.6, 1,664.7 to 1,725.0, 2,408.1 to 2,468.4
-output    74.16 to 490.70        193.20 to 3,196.54    876.3 to 936.6, 1,619.7 to 1,770.1, 2,453.2 to 2,513.4
+input     1,799.16 to 2,215.70   254.84 to 3,168.02    937.9 to 998.2, 1,681.3 to 1,741.6, 2,424.7 to 2,484.9
+output    74.16 to 490.70        209.76 to 3,213.10    892.9 to 953.1, 1,636.2 to 1,786.6, 2,469.7 to 2,530.0
 ========= ====================== ===================== ==========================================================
 
-The figures in these notes come from the final views of release 1.1, commit
-b747165, built from synthesis by its release run. The RTL was
-last changed at commit 0df1061, which added the local clock gates of
+The figures in these notes come from the final views of the sign-off run of
+the function repairs (commit 8c6e755 for the layout, b09f3d1 for the run).
+Release 1.1 (b747165) is still the release, and its figures are given in
+``runs/release_1_1.rst``. The RTL was last changed at commit 4a09005, which
+made the function repairs and added the front's local clock gates of
 section 5.2. The main figures are given in the following table.
 
 ======================== ============================= ============================================
-Figure                   Plan                          Release 1.1, final views
+Figure                   Plan                          Final views
 ======================== ============================= ============================================
-synthesized cells        at most 76,000                69,140 (sign-off's count)
-cells                                                  82,753, without fill, decap, taps and SRAMs
-cell area                                              1,087,596 um2, the same cells
-die                      7.57 to 7.91 mm2              3,390.20 x 2,268.48 um (7.691 mm2)
-core                     3:2                           3,369.96 x 2,246.72 um
-utilization              46% +-1, cells, taps and      45.59%
+synthesized cells        at most 76,000                72,449 (sign-off's count)
+cells                                                  87,277, without fill, decap, taps and SRAMs
+cell area                                              1,239,426 um2, the same cells
+die                      7.57 to 7.91 mm2              3,422.86 x 2,290.24 um (7.839 mm2)
+core                     3:2                           3,402.62 x 2,268.48 um
+utilization              46% +-1, cells, taps and      46.72%
                          SRAMs
-setup WNS, ss_100C_1v60  not negative                  +0.222 / +6.092 / +0.398 ns
+setup WNS, ss_100C_1v60  not negative                  +0.138 / +5.776 / +1.235 ns
                                                        (core, pix, mem)
-hold WNS, ff_n40C_1v95   not negative                  +0.130 / +0.177 / +0.152 ns
+hold WNS, ff_n40C_1v95   not negative                  +0.125 / +0.147 / +0.162 ns
                                                        (core, pix, mem)
-setup and hold, shift    not negative                  +14.002 ns at ss, +0.119 ns at ff
-power, tt_025C_1v80      from the workload activity    118.70 mW (sign-off), of which
-                                                       53.55 mW logic
+setup and hold, shift    not negative                  +13.327 ns at ss, +0.130 ns at ff
+power, tt_025C_1v80      from the workload activity    124.35 mW (sign-off), of which
+                                                       59.25 mW logic
 ======================== ============================= ============================================
 
 The cell count and the cell area are those of the final views, which add
@@ -68,20 +70,22 @@ does not time ``shift`` mode, so the ``shift`` figures are those of the ECO
 stage, which precedes it. The utilization is that of the floorplan check on
 the final layout.
 
-The die is 3,390.20 x 2,268.48 um, against 3,524.98 x 2,358.24 um in release
-1.0, so it is 134.78 um narrower and 89.76 um lower. The core sits 10.12 um
+The die is 3,422.86 x 2,290.24 um, against 3,390.20 x 2,268.48 um in release
+1.1, so it is 32.66 um wider and 21.76 um higher. The core sits 10.12 um
 inside the west and east edges of the die and 10.88 um inside the south and
 north edges, which is the 10 um margin rounded up to whole sites and rows.
 The core size is derived in the specification, section 8.4.
 
 The sign-off command on these views, with extracted parasitics and 5% OCV,
-gives a setup slack of +0.460 ns (``func``, ss_100C_1v60) and a hold slack of
-+0.115 ns (``shift``, ff_n40C_1v95), and its electrical check passes 19 of 19.
-The synthesized cell count, these slacks, the IR drop and the power come from
-the sign-off command. Release 1.1 is signed off by one run of ``make signoff``
-with ``--release`` in a clean clone of commit b747165, which rebuilt the
-block from synthesis and ran the sign-off command, which ended in SIGNOFF
-PASS, and the checks of section 12, which all passed.
+gives a setup slack of +0.429 ns (``func``, ss_100C_1v60) and a hold slack of
++0.120 ns (ff_n40C_1v95, in both modes), and its electrical check passes 19 of
+19. The synthesized cell count, these slacks, the IR drop and the power come
+from the sign-off command. The run was ``make signoff`` with ``--record``,
+whose sign-off command ended in SIGNOFF PASS with 29 checks passed. Of the
+checks of section 12 the clock report failed, because the latest ``core_clk``
+sink, in the front region, arrives 0.027 ns after the insertion window
+(section 5.2), and every other check passed. ``make signoff`` therefore
+failed, and these views are not signed off.
 
 2 Hand-off views
 ================
@@ -117,7 +121,7 @@ lines, because a driving cell would be counted into every arc. The SDC views
 keep the block's driving cells, which name no library.
 
 The LEF gives the 317 signal pins, one obstruction over the die on each of
-li1, met1, met2, met3 and met4, and the 81 ``VPWR`` and 81 ``VGND`` met5
+li1, met1, met2, met3 and met4, and the 82 ``VPWR`` and 82 ``VGND`` met5
 straps as supply pins. met5 carries no obstruction, so the chip grid can
 connect to the strap ends.
 
@@ -141,18 +145,18 @@ when a port is timed on one side only. The reset inputs are printed but not
 compared, because they are bounded by a maximum delay to their synchronizers
 that ignores clock latency.
 
-On the release run's views the check passed at every corner, as given
-in the following table.
+On these views the check passed at every corner, as given in the following
+table.
 
 ============== ============= ================================================
 Corner         Arcs compared Worst difference
 ============== ============= ================================================
-ss_100C_1v60   552           -0.008 ns, ``comp_data[31]`` clock to output, late
-tt_025C_1v80   552           -0.003 ns, ``mwr_data[33]`` clock to output, late
-ff_n40C_1v95   552           -0.001 ns, ``stat_flags[2]`` clock to output, early
+ss_100C_1v60   552           -0.009 ns, ``stat_flags[6]`` clock to output, late
+tt_025C_1v80   552           -0.004 ns, ``stat_flags[6]`` clock to output, late
+ff_n40C_1v95   552           -0.002 ns, ``stat_flags[6]`` clock to output, late
 ============== ============= ================================================
 
-The tolerance of 20 ps is about three times the largest difference measured,
+The tolerance of 20 ps is about twice the largest difference measured,
 which comes from interpolating the 15 fF output load between the model's
 table points. It is below the 50 ps hold uncertainty of every clock. The
 check runs at all three corners in ``make handoff``, which ``make signoff``
@@ -193,21 +197,21 @@ them.
 ======= ====== ===== ======================================== =======================
 Edge    Layer  Pins  Group                                    Position (um)
 ======= ====== ===== ======================================== =======================
-west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,021.70 to 1,344.02
-north   met2   68    memory read                              x 1,113.43 to 1,592.75
-north   met2   1     ``mem_clk``                              x 1,627.71
-north   met2   1     ``mem_rst_n``                            x 1,628.63
-north   met2   69    memory write                             x 1,796.99 to 1,859.55
-east    met3   67    compensation                             y 1,210.74 to 1,489.54
-east    met3   9     status                                   y 1,633.70 to 1,644.58
-south   met2   16    ``scan_in``                              x 678.27 to 1,423.47
-south   met2   4     ``scan_mode``, ``scan_clk``,             x 1,492.47 to 1,626.79
+west    met3   65    pixel input, ``pix_clk``, ``pix_rst_n``  y 1,089.70 to 1,429.70
+north   met2   68    memory read                              x 1,133.67 to 1,608.39
+north   met2   1     ``mem_clk``                              x 1,643.35
+north   met2   1     ``mem_rst_n``                            x 1,689.35
+north   met2   69    memory write                             x 1,814.47 to 1,877.03
+east    met3   67    compensation                             y 1,259.70 to 1,405.22
+east    met3   9     status                                   y 1,650.02 to 1,660.90
+south   met2   16    ``scan_in``                              x 684.71 to 1,437.27
+south   met2   4     ``scan_clk``, ``scan_mode``,             x 1,506.27 to 1,642.43
                      ``core_rst_n``, ``scan_en``
-south   met2   1     ``core_clk``                             x 1,695.33
-south   met2   16    ``scan_out``                             x 1,967.19 to 1,984.67
+south   met2   1     ``core_clk``                             x 1,711.89
+south   met2   16    ``scan_out``                             x 1,985.59 to 2,003.99
 ======= ====== ===== ======================================== =======================
 
-``core_clk`` lies 0.23 um east of the middle of the die (x = 1,695.10 um),
+``core_clk`` lies 0.46 um east of the middle of the die (x = 1,711.43 um),
 south of the middle gaps of both bank rows. Its pin is fixed and measures
 0.28 x 1.00 um. The other pins on met2 measure 0.14 x 0.485 um and those on
 met3 0.80 x 0.30 um. ``mem_clk`` and ``mem_rst_n`` sit between the read and
@@ -229,17 +233,17 @@ Pitches are between straps of one net.
 ==================== =========== ========== ==========================================
 Layer                Pitch (um)  Width (um) Use
 ==================== =========== ========== ==========================================
-met5                 27.6        1.6        81 ``VPWR`` and 81 ``VGND`` straps, supply
+met5                 27.6        1.6        82 ``VPWR`` and 82 ``VGND`` straps, supply
                                             pins of the LEF
 met4                 55.2        1.6        vertical straps, inside the block
 met1                 one row     0.48       cell rails
 ==================== =========== ========== ==========================================
 
 Each met5 strap runs the full width of the die, the supply straps from
-y = 24.68 um to y = 2,232.68 um and each ground strap 13.8 um above a supply
+y = 24.68 um to y = 2,260.28 um and each ground strap 13.8 um above a supply
 strap. The chip grid must feed both ends of every strap, at x = 0.800 um and
-x = 3,389.400 um, the centres of the strap's pin shapes at the west and east
-edges. This makes 162 feed points on ``VPWR`` and 162 on ``VGND``. These
+x = 3,422.060 um, the centres of the strap's pin shapes at the west and east
+edges. This makes 164 feed points on ``VPWR`` and 164 on ``VGND``. These
 points are the sources of the block's IR analysis.
 
 The static drop inside the block must stay within 3% of the supply on each
@@ -252,19 +256,18 @@ logic power is the total less the SRAM share. The figures are given in the
 following table.
 
 =============================== ============== ================================================
-Figure                          Limit          Release 1.1, final views
+Figure                          Limit          Final views
 =============================== ============== ================================================
-static drop, ``VPWR``           3%             7.04 mV (0.39%), estimate, at
-                                               ``clock_trunk_mem_write_north_1``
-static drop, ``VGND``           3%             7.25 mV (0.40%), estimate, at the SRAM
-                                               ``u_inbank.g_bank[1]``
-power at tt_025C_1v80                          118.70 mW
-SRAMs, of that power                           65.15 mW, estimate
-logic, of that power                           53.55 mW
+static drop, ``VPWR``           3%             7.35 mV (0.41%), estimate, at
+                                               ``clock_trunk_free_east_east_2``
+static drop, ``VGND``           3%             7.34 mV (0.41%), estimate, at
+                                               ``clock_trunk_free_west_north_south_2``
+power at tt_025C_1v80                          124.35 mW
+SRAMs, of that power                           65.10 mW, estimate
+logic, of that power                           59.25 mW
 =============================== ============== ================================================
 
-These figures come from the sign-off command on the final views. Release 1.0
-took 129.18 mW on the same workload, with an SRAM estimate of 65.14 mW.
+These figures come from the sign-off command on the final views.
 
 The chip's own drop up to the strap ends adds to the block's, so the chip
 must keep that drop within its own share of the budget. Signals route on met1
@@ -320,44 +323,43 @@ derates.
 Region      Content                Sinks   ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
                                            min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
 =========== ====================== ======= ========================== ========================== ==========================
-lane 0      ``g_lane[0].u_lane``   2,752   2.756 / 2.993 / 3.101,     1.506 / 1.649 / 1.700,     1.007 / 1.108 / 1.141,
-                                           2.618 to 3.256             1.431 to 1.786             0.957 to 1.198
-lane 1      ``g_lane[1].u_lane``   2,752   2.788 / 2.998 / 3.130,     1.503 / 1.637 / 1.719,     0.993 / 1.090 / 1.146,
-                                           2.648 to 3.286             1.428 to 1.805             0.943 to 1.204
-lane 2      ``g_lane[2].u_lane``   2,752   2.762 / 2.981 / 3.140,     1.506 / 1.643 / 1.750,     1.008 / 1.104 / 1.172,
-                                           2.624 to 3.297             1.431 to 1.837             0.958 to 1.230
-lane 3      ``g_lane[3].u_lane``   2,752   2.783 / 3.017 / 3.187,     1.513 / 1.667 / 1.782,     1.009 / 1.121 / 1.206,
-                                           2.644 to 3.347             1.438 to 1.871             0.959 to 1.266
-inbank      ``u_inbank``, core     226     2.820 / 2.998 / 3.037,     1.539 / 1.648 / 1.669,     1.022 / 1.104 / 1.118,
-            half of ``u_rd_fifo``          2.679 to 3.188             1.462 to 1.753             0.971 to 1.174
-outbank     ``u_outbank``, core    746     2.781 / 2.957 / 3.012,     1.512 / 1.620 / 1.654,     1.004 / 1.078 / 1.098,
-            half of ``u_wr_fifo``          2.641 to 3.163             1.436 to 1.737             0.954 to 1.153
-packer      ``u_packer``           1,014   2.867 / 2.926 / 2.968,     1.562 / 1.600 / 1.623,     1.039 / 1.067 / 1.081,
-                                           2.724 to 3.116             1.484 to 1.704             0.987 to 1.135
-front       ``u_front``,           4,106   2.843 / 2.975 / 3.122,     1.577 / 1.657 / 1.748,     1.070 / 1.120 / 1.179,
-            ``u_comp``, core half          2.701 to 3.278             1.498 to 1.836             1.016 to 1.238
+lane 0      ``g_lane[0].u_lane``   2,752   2.998 / 3.188 / 3.308,     1.647 / 1.763 / 1.843,     1.095 / 1.180 / 1.234,
+                                           2.848 to 3.473             1.565 to 1.935             1.040 to 1.295
+lane 1      ``g_lane[1].u_lane``   2,752   3.018 / 3.192 / 3.335,     1.627 / 1.739 / 1.821,     1.077 / 1.160 / 1.212,
+                                           2.867 to 3.502             1.546 to 1.912             1.023 to 1.272
+lane 2      ``g_lane[2].u_lane``   2,752   3.001 / 3.182 / 3.356,     1.633 / 1.748 / 1.849,     1.092 / 1.172 / 1.234,
+                                           2.851 to 3.524             1.551 to 1.942             1.037 to 1.295
+lane 3      ``g_lane[3].u_lane``   2,752   3.048 / 3.150 / 3.265,     1.665 / 1.740 / 1.787,     1.116 / 1.170 / 1.204,
+                                           2.895 to 3.429             1.582 to 1.877             1.060 to 1.264
+inbank      ``u_inbank``, core     226     2.996 / 3.053 / 3.259,     1.637 / 1.679 / 1.786,     1.092 / 1.126 / 1.186,
+            half of ``u_rd_fifo``          2.846 to 3.422             1.555 to 1.875             1.038 to 1.245
+outbank     ``u_outbank``, core    746     2.838 / 3.108 / 3.269,     1.558 / 1.704 / 1.788,     1.032 / 1.135 / 1.193,
+            half of ``u_wr_fifo``          2.696 to 3.432             1.480 to 1.877             0.981 to 1.253
+packer      ``u_packer``           1,014   3.138 / 3.175 / 3.222,     1.713 / 1.733 / 1.760,     1.146 / 1.158 / 1.174,
+                                           2.981 to 3.383             1.628 to 1.848             1.089 to 1.233
+front       ``u_front``,           4,567   2.983 / 3.148 / 3.427,     1.638 / 1.742 / 1.900,     1.098 / 1.172 / 1.271,
+            ``u_comp``, core half          2.834 to 3.598             1.556 to 1.995             1.043 to 1.335
             of ``u_pix_fifo``
-root        synchronizers and      37      2.783 / 2.906 / 3.062,     1.543 / 1.613 / 1.710,     1.036 / 1.086 / 1.156,
-            gate enables on the            2.644 to 3.215             1.466 to 1.795             0.985 to 1.214
+root        synchronizers and      37      3.026 / 3.068 / 3.153,     1.675 / 1.701 / 1.749,     1.119 / 1.140 / 1.177,
+            gate enables on the            2.875 to 3.310             1.591 to 1.837             1.063 to 1.236
             ungated clock
-all         every ``core_clk``     17,137  2.756 / 2.986 / 3.187,     1.503 / 1.647 / 1.782,     0.993 / 1.105 / 1.206,
-            sink                           2.618 to 3.347             1.428 to 1.871             0.943 to 1.266
+all         every ``core_clk``     17,598  2.838 / 3.165 / 3.427,     1.558 / 1.743 / 1.900,     1.032 / 1.168 / 1.271,
+            sink                           2.696 to 3.598             1.480 to 1.995             0.981 to 1.335
 =========== ====================== ======= ========================== ========================== ==========================
 
-At ss_100C_1v60 every region lies within the insertion window. The earliest
-sink (``g_lane[0].u_lane.u_dec.window_high[118]``) arrives at 2.756 ns,
-0.156 ns above the window, and the latest
-(``g_lane[3].u_lane.u_enc.assembly[177]``) at 3.187 ns. The skew over the
-block is 0.431 ns against the limit of 0.6 ns. It is 0.279 ns at
-tt_025C_1v80 and 0.213 ns at ff_n40C_1v95. The 17,137 sinks are 17,121 flops
-and the 16 SRAM clock pins. At least 92% of the ``core_clk`` flops must sit
-behind a regional gate, and 99.45% of the 17,121 do, so the block's clock
-power changes with the frame.
+At ss_100C_1v60 every region except the front lies within the insertion
+window. The earliest sink (``u_wr_fifo.store[2][33]``) arrives at 2.838 ns,
+0.238 ns above the window, and the latest (``u_front.staged_table[745]``) at
+3.427 ns, 0.027 ns after it, so the clock report fails on the front region and
+on the block's insertion. The skew over the block is 0.589 ns against the
+limit of 0.6 ns. It is 0.342 ns at tt_025C_1v80 and 0.239 ns at
+ff_n40C_1v95. The 17,598 sinks are 17,582 flops and the 16 SRAM clock pins.
+At least 92% of the ``core_clk`` flops must sit behind a regional gate, and
+99.41% of the 17,582 do, so the block's clock power changes with the frame.
 
-The worst slew on the clock tree in the clock report is 0.396 ns at
-ss_100C_1v60, at ``clock_leaf_outbank_north_2458018/A``, and 0.246 ns at
-tt_025C_1v80 and 0.180 ns at ff_n40C_1v95, both at
-``clock_trunk_inram_east_east_2/A``. At the flops' clock pins the sign-off
+The worst slew on the clock tree in the clock report is 0.413 ns at
+ss_100C_1v60, 0.277 ns at tt_025C_1v80 and 0.199 ns at ff_n40C_1v95, each at
+``clock_trunk_lane0_south_1/A``. At the flops' clock pins the sign-off
 command reads at most 143 ps at tt_025C_1v80, against its limit of 150 ps.
 The reroute stage after the ECO moves the load inverter of any clock trunk
 net whose load slew exceeds 0.45 ns towards its driver and routes that net
@@ -395,13 +397,13 @@ following table.
 ============== ======================== ====================== =================
 Corner         Nominal min / mean / max  Against 3.0 ns         With derates
 ============== ======================== ====================== =================
-ss_100C_1v60   2.807 / 2.948 / 2.958    -0.193 to -0.042 ns    2.667 to 3.106
-tt_025C_1v80   1.557 / 1.651 / 1.657    -1.443 to -1.343 ns    1.480 to 1.740
-ff_n40C_1v95   1.047 / 1.117 / 1.121    -1.953 to -1.879 ns    0.994 to 1.178
+ss_100C_1v60   3.033 / 3.138 / 3.147    +0.033 to +0.147 ns    2.881 to 3.304
+tt_025C_1v80   1.675 / 1.756 / 1.762    -1.325 to -1.238 ns    1.591 to 1.850
+ff_n40C_1v95   1.119 / 1.185 / 1.189    -1.881 to -1.811 ns    1.063 to 1.249
 ============== ======================== ====================== =================
 
 The balance is judged at ss_100C_1v60, where the block's side lies from
-0.193 ns to 0.042 ns early, within the 0.4 ns goal.
+0.033 ns to 0.147 ns late, within the 0.4 ns goal.
 
 5.4 pix_clk and mem_clk
 -----------------------
@@ -411,18 +413,18 @@ Their arrival at every flop of the domain is given in the following table.
 =========== ============== =========================== ============
 Clock       Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-pix_clk     ss_100C_1v60   1.496 / 1.609 / 1.698 ns    0.202 ns
-pix_clk     tt_025C_1v80   0.821 / 0.887 / 0.932 ns    0.111 ns
-pix_clk     ff_n40C_1v95   0.558 / 0.602 / 0.628 ns    0.070 ns
-mem_clk     ss_100C_1v60   2.182 / 2.392 / 2.548 ns    0.366 ns
-mem_clk     tt_025C_1v80   1.196 / 1.310 / 1.381 ns    0.185 ns
-mem_clk     ff_n40C_1v95   0.799 / 0.878 / 0.926 ns    0.127 ns
+pix_clk     ss_100C_1v60   2.016 / 2.197 / 2.404 ns    0.388 ns
+pix_clk     tt_025C_1v80   1.107 / 1.207 / 1.322 ns    0.215 ns
+pix_clk     ff_n40C_1v95   0.749 / 0.818 / 0.898 ns    0.149 ns
+mem_clk     ss_100C_1v60   2.399 / 2.583 / 2.793 ns    0.394 ns
+mem_clk     tt_025C_1v80   1.306 / 1.411 / 1.528 ns    0.222 ns
+mem_clk     ff_n40C_1v95   0.875 / 0.947 / 1.025 ns    0.151 ns
 =========== ============== =========================== ============
 
-With derates ``pix_clk`` arrives at most at 1.782 ns and ``mem_clk`` at
-2.676 ns at ss_100C_1v60, both within 3.5 ns. The ``mem_clk`` skew is
-0.134 ns under its limit. The port budgets of the interface datasheet,
-section 2.1, count from the mean arrival of each clock.
+With derates ``pix_clk`` arrives at most at 2.524 ns and ``mem_clk`` at
+2.933 ns at ss_100C_1v60, both within 3.5 ns. The ``pix_clk`` and ``mem_clk``
+skews are 0.112 ns and 0.106 ns under their limit. The port budgets of the
+interface datasheet, section 2.1, count from the mean arrival of each clock.
 
 5.5 Test clock
 --------------
@@ -435,12 +437,12 @@ following table, in ns.
 =========== ============== =========================== ============
 Domain      Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-core        ss_100C_1v60   4.654 / 4.884 / 5.086       0.431
-pix         ss_100C_1v60   4.999 / 5.112 / 5.201       0.202
-mem         ss_100C_1v60   4.785 / 4.995 / 5.151       0.366
-core        ff_n40C_1v95   1.653 / 1.766 / 1.866       0.213
-pix         ff_n40C_1v95   1.806 / 1.851 / 1.877       0.070
-mem         ff_n40C_1v95   1.699 / 1.779 / 1.826       0.127
+core        ss_100C_1v60   4.864 / 5.191 / 5.453       0.589
+pix         ss_100C_1v60   4.946 / 5.127 / 5.334       0.388
+mem         ss_100C_1v60   4.953 / 5.137 / 5.347       0.394
+core        ff_n40C_1v95   1.735 / 1.870 / 1.973       0.239
+pix         ff_n40C_1v95   1.783 / 1.852 / 1.932       0.149
+mem         ff_n40C_1v95   1.765 / 1.837 / 1.915       0.151
 =========== ============== =========================== ============
 
 6 Resets
@@ -517,9 +519,10 @@ its view, which no cell of the kit can drive, and sign-off holds them to
 
 ``make signoff`` reads the slew of the address and mask pins of every SRAM
 on the final views at each corner in both modes and fails where one exceeds
-0.5 ns. On these views the worst is 0.367 ns at ss_100C_1v60, 0.216 ns at
-tt_025C_1v80 and 0.150 ns at ff_n40C_1v95, each at
-``u_inbank.g_bank[2].u_sram.u_macro/addr0[4]``.
+0.5 ns. On these views the worst is 0.347 ns at ss_100C_1v60, at
+``u_outbank.g_bank[2].u_sram.u_macro/addr0[5]``, and 0.200 ns at
+tt_025C_1v80 and 0.144 ns at ff_n40C_1v95, both at
+``u_inbank.g_bank[1].u_sram.u_macro/addr0[0]``.
 
 8 Scan
 ======
@@ -541,18 +544,19 @@ operation. ``scan_en`` reaches every scan flop, the regional gates and the
 local gate copies (section 5.2) through a buffer tree inside the block,
 so its pin drives one buffer. Each chain stays within one clock domain, the
 chains of a domain are balanced, and they are stitched by placement. No chain
-ends on a synchronizer's first stage. The layout holds 18,562 scan flops,
+ends on a synchronizer's first stage. The layout holds 21,096 scan flops,
 split between the domains as given in the following table.
 
 ======== ======================== ======== ================
 Domain   Chains                   Flops    Flops per chain
 ======== ======================== ======== ================
-pix      0                        801      801
-mem      4                        640      640
-core     1 to 3 and 5 to 15       17,121   1,222 or 1,223
+pix      0 and 10                 2,873    1,436 or 1,437
+mem      4                        641      641
+core     1 to 3, 5 to 9 and       17,582   1,352 or 1,353
+         11 to 15
 ======== ======================== ======== ================
 
-A full load therefore takes 1,223 ``scan_clk`` cycles (48.92 us at 40.0 ns).
+A full load therefore takes 1,437 ``scan_clk`` cycles (57.48 us at 40.0 ns).
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a timed mode of
 the block, so neither the block's constraints nor its sign-off cover capture
 cycles.
@@ -640,29 +644,36 @@ which acts at the next frame start.
 12 Verification status
 ======================
 
-The following table gives what was run on the final views of release 1.1
-and what rests on estimates or is still open.
+The following table gives what was run on these final views and what rests
+on estimates or is still open.
 
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off command                      SIGNOFF PASS with 30 checks passed and
-                                      nothing pending, release run of b747165
-clock report                          passed every target at ss_100C_1v60 in both
-                                      modes, and the slew limit at every corner
+sign-off command                      SIGNOFF PASS with 29 checks passed, run
+                                      with ``--record``, which writes the
+                                      figures without comparing them
+clock report                          failed at ss_100C_1v60 in ``func``, where
+                                      ``core_clk`` reaches 3.427 ns in the front
+                                      region against the window's 3.4 ns, and
+                                      passed every other target in both modes
+                                      and the slew limit at every corner
                                       (section 5)
 SRAM address and mask slew            passed at all three corners in both modes,
-                                      worst 0.367 ns (section 7)
-floorplan check                       passed on the final layout, 45.59%, 317 of
+                                      worst 0.347 ns (section 7)
+floorplan check                       passed on the final layout, 46.72%, 317 of
                                       317 pins on their edges, 16 chains
                                       (sections 1, 3 and 8)
-Liberty model check                   passed at ss, tt and ff on the release
-                                      run, 552 arcs each (section 2.2)
+Liberty model check                   passed at ss, tt and ff, 552 arcs each
+                                      (section 2.2)
 LEF abstract                          pins, obstructions and straps checked by
                                       ``make handoff``, not yet read into a chip
-scan flush and four-state check       passed on the release run (16
-                                      chains, 18,562 flops; 10 control outputs
-                                      known from 342 ns)
+scan flush and four-state check       passed, 16 chains of 21,096 flops in
+                                      all, and 10 control outputs known from
+                                      342 ns in the RTL and the netlist
+late reset requests                   passed, the reset run of the testbench
+                                      with every FIFO half's reset request
+                                      delayed behind its pointers, on the RTL
 local clock gates                     27 gates, timed by their clock-gating
                                       checks in ``func``, open in ``shift``
                                       (section 5.2)
