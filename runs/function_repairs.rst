@@ -77,7 +77,16 @@ build 3   1f0853c   copy taps' trunks of a gate with   route stage 2.863 to 3.30
 build 4   8c6e755   clusters of 50 um, antenna nets    route stage 2.860 to 3.362 ns, skew 0.501 ns,
                     routed again, buffer names         setup +0.017 ns, +0.138 ns after the ECO;
                                                        sign-off run 2 below
+build 5   (working) the front's 15 copy trunks through route stage 2.800 to 3.285 ns, skew 0.485 ns;
+                    three buffers of at most 6         the ECO left setup at -0.061 ns on 3
+                    trunks in place of one             endpoints, and the reroute stage stopped on
+                                                       net _009039_, still over an antenna ratio
+                                                       after it was routed again; not carried on
 ========= ========= ================================== ============================================
+
+A trial that sized up the heads behind the buffer (``clkbuf_8`` and
+``clkinv_8``) made the latest tap 0.105 ns later at the clock tree (3.304
+against 3.199 ns), from the buffer's larger load, and was stopped there.
 
 4 Sign-off runs
 ===============
@@ -126,11 +135,12 @@ The latest sink is a flop of the front's staged registers. The front's
 gate-copy taps are the latest taps of the tree, at the end of trunks of
 about 2.3 mm from the front gate, behind the buffer that drives their
 trunks, and the balance pads every other tap towards them, so on the final
-extraction the latest sink passes the window by 0.027 ns. A fix needs the
-front's copy taps earlier, for example a trunk of their own from the root
-beside the front gate's, or the front's staged and active registers back on
-enabled flops, and a new layout; it was not built. The miss stands in
-``tb/pending``.
+extraction the latest sink passes the window by 0.027 ns. On the path to it
+the front gate takes 0.525 ns, the buffer 0.449 ns, the trunk's head
+0.464 ns and the gate copy 0.504 ns at ss. Build 5 split the buffer in
+three and brought the route stage's latest sink 0.077 ns earlier, but its
+ECO and reroute stages failed, so no layout that meets the window was
+signed off. The miss stands in ``tb/pending``.
 
 The half-cycle read, from an input bank's ``dout1`` to a lane's
 ``window_low``, keeps 0.714 ns of setup slack at ss_100C_1v60 on the reroute

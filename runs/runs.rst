@@ -540,3 +540,14 @@ stage did not produce the figure.
      - 0 router, 0 antenna
      - 87,277
      - 46.72%
+   * - function repairs, build 5 (record function_repairs.rst)
+     - working tree of a8581d6, three buffers for the front's copy trunks
+     - ECO; the reroute stage stopped on net _009039_, still over an antenna
+       ratio; route stage ``core_clk`` 2.800 to 3.285 ns, skew 0.485
+     - -0.061 / +4.339 / +0.138 (ECO)
+     - -0.077
+     - +0.126 (ECO)
+     - 0 (global)
+     - 0 router, 1 antenna (release build's check)
+     - 89,592
+     - 46.57%
