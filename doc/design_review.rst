@@ -951,15 +951,15 @@ following table.
 |       | needs one or two clocked cycles. No  |          |                                      |                                |
 |       | target measures it.                  |          |                                      |                                |
 +-------+--------------------------------------+----------+--------------------------------------+--------------------------------+
-| 13.5  | Without the per-entry gates the      | risk     | Taken by the power and die figures   | The workload power, the die    |
-|       | 32-entry store is clocked in every   |          | of the first routed build (runs/).   | goal and the floorplan check   |
-|       | ``pix_clk`` cycle, about 9.6 mW      |          |                                      | of ``make signoff``.           |
-|       | against 2.4 mW for the 8-entry       |          |                                      |                                |
-|       | store, while release 1.1's 53.55 mW  |          |                                      |                                |
-|       | of logic left 4.05 mW under the goal |          |                                      |                                |
-|       | of 57.6 mW. Only the staged and      |          |                                      |                                |
-|       | active gates and the removed packet  |          |                                      |                                |
-|       | buffer offset it. The die is 7.839   |          |                                      |                                |
+| 13.5  | Without the per-entry gates the      | risk     | Measured on sign-off run 2: the      | The workload power, the die    |
+|       | 32-entry store is clocked in every   |          | store takes 9.16 mW and the logic    | goal and the floorplan check   |
+|       | ``pix_clk`` cycle, about 9.6 mW      |          | 59.25 mW, 1.65 mW over the goal,     | of ``make signoff``. Open: the |
+|       | against 2.4 mW for the 8-entry       |          | which stays open. The die is 7.839   | power goal.                    |
+|       | store, while release 1.1's 53.55 mW  |          | mm2 at 46.72%; the measured growth   |                                |
+|       | of logic left 4.05 mW under the goal |          | of 1.213 would give about 7.96 mm2,  |                                |
+|       | of 57.6 mW. Only the staged and      |          | so the outline stays sized at 1.16   |                                |
+|       | active gates and the removed packet  |          | (runs/power_split_repairs.rst,       |                                |
+|       | buffer offset it. The die is 7.839   |          | specification, section 8.4).         |                                |
 |       | mm2 at a growth of 1.16 and 7.898    |          |                                      |                                |
 |       | mm2 at 1.186, against the maximum of |          |                                      |                                |
 |       | 7.91 mm2.                            |          |                                      |                                |
