@@ -2279,6 +2279,14 @@ module lifou_smc_tb;
   localparam int CUT_BEATS = 8;
   localparam int CUT_HOLD  = 12;
 
+  // Waits until the open write map has had the given count of beats taken
+  task automatic wait_map_beats(input int taken);
+    do begin
+      @(posedge mem_clk);
+      #1.0;
+    end while (!(write_open && map_length[1] == taken));
+  endtask
+
   task automatic cut_write_maps();
     int length;
     int kept;
@@ -2300,10 +2308,7 @@ module lifou_smc_tb;
       fork
         send_frame(411 + left, 16, 0);
         begin
-          do begin
-            @(posedge mem_clk);
-            #1.0;
-          end while (!(write_open && map_length[1] == length - left));
+          wait_map_beats(length - left);
           pulse_mem_reset(MEM_MIN);
         end
       join
@@ -2324,10 +2329,7 @@ module lifou_smc_tb;
     fork
       send_frame(420, 16, 0);
       begin
-        do begin
-          @(posedge mem_clk);
-          #1.0;
-        end while (!(write_open && map_length[1] == length - 2));
+        wait_map_beats(length - 2);
         write_stall = 1'b1;
         repeat (CUT_HOLD) @(posedge mem_clk);
         #1.0;
@@ -2378,10 +2380,7 @@ module lifou_smc_tb;
     fork
       send_frame(422, 16, 0);
       begin
-        do begin
-          @(posedge mem_clk);
-          #1.0;
-        end while (!(write_open && map_length[1] == length - 2));
+        wait_map_beats(length - 2);
         write_stall = 1'b1;
       end
     join
