@@ -259,7 +259,8 @@ set local_gate_fanout      8
 set local_gate_span        50.0
 
 # A gate with more trunks than this drives the trunks of its copies'
-# taps through a buffer. The front gate feeds 15 trunks, a lane gate 6.
+# taps through a buffer. On the layout of 8c6e755 the front gate feeds 18
+# trunks and each lane gate 7 or 8, so all five have the buffer.
 set clock_gate_heads       6
 set clock_gate_heads_cell  sky130_fd_sc_hd__clkbuf_16
 
