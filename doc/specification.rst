@@ -909,11 +909,13 @@ taps are split once the enable registers and the reset controller stand at
 the root. Below each tap inverter the sinks are gathered into leaves of
 ``clkbuf_16`` (at most 20 pins within 120 um) under branches of ``clkinv_16``
 (at most 20 leaves within 400 um), and the tap drives at most five branches.
-A trunk runs from a small head cell beside its gate through ``clkinv_16``
-stages about 1100 um apart, across to the nearest gap of the output bank row,
-up, and across to the centre of its tap. The head is an inverter (``clkinv_4``) where the count
-of inversions down to the sinks would otherwise be odd, and a ``clkbuf_4``
-elsewhere. Trunk, tap and branch nets are routed on met3 and met4 with double
+A trunk runs from a small head inverter (``clkinv_4``) beside its gate
+through ``clkinv_16`` stages about 1100 um apart, across to the nearest gap
+of the output bank row, up, and across to the centre of its tap. Its count of
+stages makes the count of inversions down to the sinks even: where it would
+be odd, one stage is left out if the others then stay within a third over
+1100 um, and one is added otherwise, since a buffer head (``clkbuf_4``) takes
+about twice the delay of the inverter. Trunk, tap and branch nets are routed on met3 and met4 with double
 spacing. ``pix_clk`` and ``mem_clk`` have taps of the same kind from their
 muxes; their trunks run straight from the mux, except where that line would
 cross a macro, and then climb through the nearest bank gap as well.
@@ -971,9 +973,10 @@ sets the cluster. Clusters of 60 um left one copy at 156 ps. Each copy takes the
 the centre of its cluster, and drives the cluster itself, in place of a leaf
 buffer. The copies of each region form taps of their own, beside the region's
 other taps, of at most 40 copies. A gate that feeds more than six trunks (the
-front gate feeds 18) drives the trunks of its copy taps through one
-``clkbuf_16`` beside it, which keeps the gate's own load light without a
-buffer on all its trunks, so the balance pads them as it pads any tap and the copies' delay,
+front gate feeds 18, each lane gate 7 or 8) drives the trunks of its copy
+taps through one inverter (``clkinv_16``) beside it, which counts among
+their inversions and keeps the gate's own load light without a buffer on
+all its trunks, so the balance pads them as it pads any tap and the copies' delay,
 which differs from a ``clkbuf_16`` leaf's, is not seen as skew within a tap. A
 gate copy is a sink of its branch buffer, and the balance measures its tap at
 the flops behind the copies. Its enable is timed by its clock-gating check,

@@ -530,17 +530,21 @@ proc trunk_points {from to climb_x inversions} {
         lassign [lindex $corners [expr {$i + 1}]] bx by
         set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
     }
-    # A clock must reach its sinks with an even count of inversions, those
-    # of the trunk (its count of inverters) and those below the tap. Where
-    # that sum is odd, a small inverter stands at the trunk's head, so a
-    # stage is left out where that evens the sum and the others stay within
-    # a third over the step. With clock_trunk_head_cell set, every trunk has
-    # a head, a buffer where the sum is even, and the rule is reversed.
+    # A clock must reach its sinks with an even count of inversions: the
+    # trunk's head inverter, its other inverters (the tap among them) and
+    # those below the tap. Where the trunk's count would make the sum odd, a
+    # stage is left out if the others then stay within a third over the
+    # step, and one is added otherwise, since a buffer head (clkbuf_4,
+    # about 0.41 ns at ss_100C_1v60) takes about twice the inverter's delay
+    # and more than the added stage.
     set span [expr {max(0.0, $length - $::clock_gate_reach)}]
     set count [expr {max(2, int(ceil($span / $::clock_trunk_step)) + 1)}]
-    set want [expr {$::clock_trunk_head_cell eq "" ? 0 : 1}]
-    if {($count + $inversions) % 2 != $want && $count > 2 && $span / ($count - 2) <= 1.33 * $::clock_trunk_step} {
-        incr count -1
+    if {($count + $inversions) % 2 == 0} {
+        if {$count > 2 && $span / ($count - 2) <= 1.33 * $::clock_trunk_step} {
+            incr count -1
+        } else {
+            incr count
+        }
     }
     set spacing [expr {$span / ($count - 1)}]
     set points {}
@@ -575,9 +579,35 @@ proc crosses_macro {x y0 y1} {
     return 0
 }
 
+# A gate that feeds more trunks than clock_gate_heads drives the trunks of
+# its gate-copy taps through one inverter beside it, which counts among
+# their inversions. Without it, repair puts a buffer on the whole net, which
+# makes every tap of the gate the latest. It is an inverter, since a
+# clkbuf_16 takes about 0.40 ns there at ss_100C_1v60, twice a stage of
+# inverters.
+set trunk_count {}
+dict for {tap driver} $tap_gate {
+    dict incr trunk_count $driver
+}
+set behind_heads {}
+dict for {driver count} $trunk_count {
+    if {$count <= $clock_gate_heads} continue
+    set copy_taps {}
+    dict for {tap found} $tap_gate {
+        if {$found eq $driver && [string match *_gates* $tap]} {
+            lappend copy_taps $tap
+        }
+    }
+    if {[llength $copy_taps] < 2} continue
+    foreach tap $copy_taps {
+        dict set behind_heads $tap 1
+    }
+}
+
 set gate_heads {}
 dict for {tap loads} $tap_loads {
     set driver [dict get $tap_gate $tap]
+    set behind [dict exists $behind_heads $tap]
     lassign [tap_centre $tap] x y
     # The side clocks' trunks run straight from their muxes on the die's
     # edges, the core_clk trunks through the nearest climbing gap.
@@ -597,7 +627,7 @@ dict for {tap loads} $tap_loads {
             set climb_x $mux_x
         }
     }
-    set inversions [dict get $tap_inversions $tap]
+    set inversions [expr {[dict get $tap_inversions $tap] + $behind}]
     lassign [trunk_points [location $driver] [list $x $y] $climb_x $inversions] length points
     set next [dict get $tap_buffers $tap]
     set count 0
@@ -608,37 +638,32 @@ dict for {tap loads} $tap_loads {
         lappend structure $next
     }
 
-    # A small head cell keeps the gate's or mux's load light where it feeds
-    # several trunks.
-    set head_pins [list [pin_name [$next findITerm A]]]
-    if {($count + 1 + $inversions) % 2} {
-        set next [add_inverter $clock_trunk_head_inverter $head_pins clock_trunk_${tap}_head {*}[location $next]]
-        lappend structure $next
-    } elseif {$clock_trunk_head_cell ne ""} {
-        set next [add_buffer $clock_trunk_head_cell $head_pins clock_trunk_${tap}_head {*}[location $next]]
-        lappend structure $next
+    # A small head inverter keeps the gate's or mux's load light where it
+    # feeds several trunks.
+    if {($count + 1 + $inversions) % 2 == 0} {
+        error "cts: trunk $tap has an odd count of inversions"
     }
+    set next [add_inverter $clock_trunk_head_inverter [list [pin_name [$next findITerm A]]] \
+        clock_trunk_${tap}_head {*}[location $next]]
+    lappend structure $next
     puts [format "cts: tap %-24s %5d sinks at (%4.0f %4.0f), %4.0f um from %s, %d trunk inverters, %d below" \
         $tap [llength $loads] $x $y $length [plain_name $driver] [expr {$count + 1}] $inversions]
     dict lappend gate_heads $driver [list $tap [pin_name [$next findITerm A]]]
 }
 
-# A gate that feeds more trunks than clock_gate_heads drives the trunks of
-# its gate-copy taps through one buffer beside it. Without it, repair put a
-# buffer on the whole net, which made every tap of the gate the latest.
+# The inverter of the copy taps' trunks stands beside their gate.
 dict for {driver heads} $gate_heads {
-    if {[llength $heads] <= $clock_gate_heads} continue
     set copy_pins {}
     foreach head $heads {
         lassign $head tap pin
-        if {[string match *_gates* $tap]} {
+        if {[dict exists $behind_heads $tap]} {
             lappend copy_pins $pin
         }
     }
-    if {[llength $copy_pins] < 2} continue
+    if {[llength $copy_pins] == 0} continue
     lassign [location $driver] x y
-    lappend structure [add_buffer $clock_gate_heads_cell $copy_pins clock_heads_[regsub -all {[^A-Za-z0-9]+} [plain_name $driver] _] $x $y]
-    puts [format "cts: %s feeds %d trunks, %d of them through a buffer" \
+    lappend structure [add_inverter $clock_gate_heads_cell $copy_pins clock_heads_[regsub -all {[^A-Za-z0-9]+} [plain_name $driver] _] $x $y]
+    puts [format "cts: %s feeds %d trunks, %d of them through an inverter" \
         [plain_name $driver] [llength $heads] [llength $copy_pins]]
 }
 

@@ -208,7 +208,6 @@ set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_gate_root_cell   {}
 set clock_trunk_inverter   sky130_fd_sc_hd__clkinv_16
 set clock_trunk_step       1100.0
-set clock_trunk_head_cell  sky130_fd_sc_hd__clkbuf_4
 set clock_trunk_head_inverter sky130_fd_sc_hd__clkinv_4
 set clock_gate_reach       20.0
 set clock_root_registers   {u_core_reset.*}
@@ -259,10 +258,12 @@ set local_gate_fanout      8
 set local_gate_span        50.0
 
 # A gate with more trunks than this drives the trunks of its copies'
-# taps through a buffer. On the layout of 8c6e755 the front gate feeds 18
-# trunks and each lane gate 7 or 8, so all five have the buffer.
+# taps through an inverter. The front gate feeds 18 trunks and each lane
+# gate 7 or 8, so all five have it. The front's inverter drives 15 heads,
+# for which a clkinv_16 is faster than a clkinv_8 despite its larger input
+# on the gate (runs/clock_window.rst).
 set clock_gate_heads       6
-set clock_gate_heads_cell  sky130_fd_sc_hd__clkbuf_16
+set clock_gate_heads_cell  sky130_fd_sc_hd__clkinv_16
 
 # Each tap: name, gate, and the sinks of that gate that it takes (a
 # pattern after ! is taken out). The front gate clocks both ends of the
