@@ -111,12 +111,20 @@ proc antenna_breaks {round} {
     }
     set names {}
     set net ""
+    set pin ""
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> name]} {
             set net $name
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin [string map {\\[ [ \\] ]} $name]
         } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+            if {$pin eq ""} {
+                error "reroute: a violation of net $net in $report names no pin"
+            }
             dict set names $net 1
+            dict set ::antenna_pins $net $pin 1
         }
     }
     close $file
@@ -195,11 +203,83 @@ if {$router_violations > 0} {
     save_stage reroute_failed
     error "reroute: $router_violations router violations, listed in [stage_file reroute_drc rpt]"
 }
-set antennas [check_antennas -report_file [stage_file reroute_antenna rpt]]
-if {[llength $antenna_nets] > 0 && [llength [antenna_breaks 2]] > 0} {
-    save_stage reroute_failed
-    error "reroute: nets routed again still break an antenna rule"
+#------------------------------------------------------------------------------
+# Diodes
+#------------------------------------------------------------------------------
+# A net that still breaks a rule after it was routed again gets a diode
+# beside each pin where it breaks it, outside the macro halo, and is routed
+# once more. On the layout of the inverter fan-out _010188_ reached din0[22]
+# of input bank 3 through met4 again (a side-area ratio of 660.80 against
+# 400), and a diode's area raises the ratio that the rule allows.
+proc add_diodes {nets} {
+    find_macro_boxes $::tap_halo
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set diodes {}
+    foreach net $nets {
+        foreach pin [dict keys [dict get $::antenna_pins [$net getName]]] {
+            set slash [string last / $pin]
+            set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "reroute: no instance for the antenna pin $pin"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "reroute: the antenna pin $pin has no shape"
+            }
+            lassign [clear_point [microns $x] [microns $y]] x y
+            set diode [odb::dbInst_create [block] $master reroute_diode_[llength $diodes]]
+            $diode setLocation [dbu $x] [dbu $y]
+            $diode setPlacementStatus PLACED
+            foreach diode_iterm [$diode getITerms] {
+                if {[$diode_iterm isInputSignal]} {
+                    $diode_iterm connect $net
+                }
+            }
+            lappend diodes $diode
+            puts [format "reroute: diode %s on %s beside %s at %.1f %.1f" \
+                [$diode getName] [$net getName] $pin $x $y]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc [stage_file reroute_drc rpt] -verbose 1 \
+        -first_nets [lmap net $nets {$net getName}]
+    return $diodes
 }
+
+set diodes {}
+if {[llength $antenna_nets] > 0} {
+    set still [antenna_breaks 2]
+    if {[llength $still] > 0} {
+        set diodes [add_diodes $still]
+        set router_violations [detailed_route_num_drvs]
+        if {$router_violations > 0} {
+            save_stage reroute_failed
+            error "reroute: $router_violations router violations after the diodes, listed in [stage_file reroute_drc rpt]"
+        }
+        if {[llength [antenna_breaks 3]] > 0} {
+            save_stage reroute_failed
+            error "reroute: nets routed again with diodes still break an antenna rule"
+        }
+    }
+}
+set antennas [check_antennas -report_file [stage_file reroute_antenna rpt]]
 
 #------------------------------------------------------------------------------
 # Reports
@@ -220,6 +300,7 @@ if {$electrical > 0} {
 
 save_stage reroute
 puts "reroute  [llength $moved] trunk inverters over $clock_slew_target ns moved, [llength $antenna_nets] nets over an antenna ratio and [llength $nets] nets in all routed again"
+puts "reroute  [llength $diodes] diodes added at antenna pins"
 puts "reroute  router violations $router_violations, antenna violations $antennas"
 report_stage_area reroute
 report_stage_time reroute $stage_start
