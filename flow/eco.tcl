@@ -163,6 +163,10 @@ proc route_changes {round} {
         $inst setPlacementStatus PLACED
     }
     set touched {}
+    foreach net $::changed_nets {
+        dict set touched $net 1
+    }
+    set ::changed_nets {}
     foreach inst [[block] getInsts] {
         if {[dict exists $::masters $inst] && [dict get $::masters $inst] eq [[$inst getMaster] getName]} continue
         foreach iterm [$inst getITerms] {
@@ -333,6 +337,71 @@ foreach name $trim_taps {
     puts "eco: trim: [plain_name $added] added ahead of $name"
 }
 
+#------------------------------------------------------------------------------
+# Gate copies near the clock edge limit
+#------------------------------------------------------------------------------
+# A local gate copy whose flops see a slow clock edge at ss_100C_1v60 on this
+# extraction gets a second copy beside it, which takes the half of its flops
+# that lies farther from it. On the layout of the inverter fan-out the
+# copy g_lane[1].u_lane.u_dec.u_gate_slot_0.u_cell_3 read 0.260 ns here and
+# 153 ps at tt_025C_1v80 in sign-off, over its clock edge limit of 150 ps.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+find_macro_boxes $tap_halo
+set_scene slow
+set changed_nets {}
+set split_copies 0
+foreach inst [[block] getInsts] {
+    if {![regexp $local_gate_pattern [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set items {}
+    set worst 0.0
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lappend items [concat [list $iterm] [cell_centre [$iterm getInst]]]
+    }
+    if {$worst <= $copy_slew_split || [llength $items] < 2} continue
+    regexp {^(.*\.u_cell)(_[0-9]+)?$} [$inst getName] -> gate_name
+    set index 1
+    while {[[block] findInst ${gate_name}_$index] ne "NULL"} {
+        incr index
+    }
+    lassign [cell_centre $inst] x y
+    set far [lsort -real -index 0 [lmap item $items {
+        list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] $item
+    }]]
+    set moved [lmap entry [lrange $far [expr {[llength $far] / 2}] end] {lindex $entry 1}]
+    set copy [odb::dbInst_create [block] [$inst getMaster] ${gate_name}_$index]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] "[$gated_net getName]_split$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $moved {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [clear_point {*}[group_centre $moved]] copy_x copy_y
+    set master [$copy getMaster]
+    $copy setLocation [dbu [expr {$copy_x - [microns [$master getWidth]] / 2}]] \
+        [dbu [expr {$copy_y - [microns [$master getHeight]] / 2}]]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    lappend changed_nets $gated_net
+    incr split_copies
+    puts [format "eco: %s at %.3f ns gives %d of its flops to %s" [$inst getName] $worst \
+        [llength $moved] [$copy getName]]
+}
+puts "eco: $split_copies gate copies split"
+
 # Buffers that repair puts into the gaps between banks share the gaps with
 # the clock trunks, and the router then took their nets up to 2.5 mm round a
 # bank. Hard blockages over the gaps keep the ECO's new cells out of them.
@@ -415,8 +484,15 @@ proc repair_scan_feeds {round} {
     return $added
 }
 
+# Slews are counted against the data limit less the repair margin, since
+# sign-off's extraction reads more than this one: a net that a round's
+# antenna repair changed after repair_design ended at 1.514 ns there
+# against the limit of 1.5 ns.
 proc electrical_misses {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_max_transition [expr {$::data_slew_limit * (1.0 - $::eco_slew_margin / 100.0)}] [current_design]
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_max_transition $::data_slew_limit [current_design]
+    return $misses
 }
 
 # With scan_mode free, repair_design buffers its net as well, and scan_en

@@ -371,6 +371,13 @@ set fill_cells {
 # ECO
 #------------------------------------------------------------------------------
 set eco_slew_margin        15
+set data_slew_limit        1.5
+
+# A gate copy whose flops' clock edge is over this at ss_100C_1v60 on the
+# ECO's extraction is split. Sign-off's clock edge limit of 150 ps at
+# tt_025C_1v80 came to 0.25 to 0.26 ns there on the layout of the inverter
+# fan-out, and no copy under 0.257 ns was over it.
+set copy_slew_split        0.25
 
 # Calls of the detailed router on the ECO's changes before the stage gives up,
 # and rounds of repair and routing.
