@@ -551,3 +551,44 @@ stage did not produce the figure.
      - 0 router, 1 antenna (release build's check)
      - 89,592
      - 46.57%
+   * - core_clk window, build 6, sign-off run 3 (record clock_window.rst)
+     - f7148de and fea5870 (layout), 0464cf0 (run), make signoff with
+       --record
+     - final views; SIGNOFF FAIL with 27 checks passed, electrical (1.514 ns
+       on one data pin) and clocks (153 ps behind one gate copy at tt)
+       failed; every own check passed, clock report core_clk 2.763 to 3.280
+       ns, skew 0.517 ns
+     - +0.232 / +5.738 / +0.485 (reroute's extraction); +0.540 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna; sign-off DRC 3 of 3
+     - 87,025
+     - 46.75%
+   * - core_clk window, build 7 (record clock_window.rst)
+     - c08aaa9, ECO, reroute and final stages run on build 6's routed
+       database
+     - final views; the sign-off command's parasitics, electrical and clocks
+       checks alone passed (clock edge 134.53 ps at tt); clock report
+       core_clk 2.763 to 3.280 ns, skew 0.517 ns
+     - +0.238 / +5.705 / +0.493 (reroute's extraction)
+     - 0
+     - +0.126 (reroute's extraction)
+     - 0 (global)
+     - 0 router, 0 antenna
+     - 87,110
+     - 46.76%
+   * - release 1.2, release run (record clock_window.rst)
+     - 308135b, from synthesis in a clean clone (the first run, at
+       c08aaa9, failed only the record check)
+     - final views, ``make signoff`` with the sign-off command run with
+       ``--release``: SIGNOFF PASS, 30 checks; every own check passed;
+       clock report core_clk 2.763 to 3.280 ns, skew 0.517 ns
+     - +0.238 / +5.705 / +0.493 (reroute's extraction); +0.547
+       (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0 (global)
+     - 0 router, 0 antenna; sign-off DRC 3 of 3
+     - 87,110
+     - 46.76%
