@@ -37,30 +37,28 @@ input     1,799.16 to 2,215.70   254.84 to 3,168.02    937.9 to 998.2, 1,681.3 t
 output    74.16 to 490.70        209.76 to 3,213.10    892.9 to 953.1, 1,636.2 to 1,786.6, 2,469.7 to 2,530.0
 ========= ====================== ===================== ==========================================================
 
-The figures in these notes come from the final views of the sign-off run of
-the function repairs (commit 8c6e755 for the layout, b09f3d1 for the run).
-Release 1.1 (b747165) is still the release, and its figures are given in
-``runs/release_1_1.rst``. The RTL was last changed at commit 4a09005, which
-made the function repairs and added the front's local clock gates of
+The figures in these notes come from the final views of release 1.2's
+release run (commit 308135b). The RTL was last changed at commit 4a09005,
+which made the function repairs and added the front's local clock gates of
 section 5.2. The main figures are given in the following table.
 
 ======================== ============================= ============================================
 Figure                   Plan                          Final views
 ======================== ============================= ============================================
 synthesized cells        at most 76,000                72,449 (sign-off's count)
-cells                                                  87,277, without fill, decap, taps and SRAMs
-cell area                                              1,239,426 um2, the same cells
+cells                                                  87,110, without fill, decap, taps and SRAMs
+cell area                                              1,242,563 um2, the same cells
 die                      7.57 to 7.91 mm2              3,422.86 x 2,290.24 um (7.839 mm2)
 core                     3:2                           3,402.62 x 2,268.48 um
-utilization              46% +-1, cells, taps and      46.72%
+utilization              46% +-1, cells, taps and      46.76%
                          SRAMs
-setup WNS, ss_100C_1v60  not negative                  +0.138 / +5.776 / +1.235 ns
+setup WNS, ss_100C_1v60  not negative                  +0.238 / +5.705 / +0.493 ns
                                                        (core, pix, mem)
-hold WNS, ff_n40C_1v95   not negative                  +0.125 / +0.147 / +0.162 ns
+hold WNS, ff_n40C_1v95   not negative                  +0.126 / +0.141 / +0.160 ns
                                                        (core, pix, mem)
-setup and hold, shift    not negative                  +13.327 ns at ss, +0.130 ns at ff
-power, tt_025C_1v80      from the workload activity    124.35 mW (sign-off), of which
-                                                       59.25 mW logic
+setup and hold, shift    not negative                  +14.166 ns at ss, +0.136 ns at ff
+power, tt_025C_1v80      from the workload activity    124.16 mW (sign-off), of which
+                                                       59.06 mW logic
 ======================== ============================= ============================================
 
 The cell count and the cell area are those of the final views, which add
@@ -77,15 +75,13 @@ north edges, which is the 10 um margin rounded up to whole sites and rows.
 The core size is derived in the specification, section 8.4.
 
 The sign-off command on these views, with extracted parasitics and 5% OCV,
-gives a setup slack of +0.429 ns (``func``, ss_100C_1v60) and a hold slack of
-+0.120 ns (ff_n40C_1v95, in both modes), and its electrical check passes 19 of
-19. The synthesized cell count, these slacks, the IR drop and the power come
-from the sign-off command. The run was ``make signoff`` with ``--record``,
-whose sign-off command ended in SIGNOFF PASS with 29 checks passed. Of the
-checks of section 12 the clock report failed, because the latest ``core_clk``
-sink, in the front region, arrives 0.027 ns after the insertion window
-(section 5.2), and every other check passed. ``make signoff`` therefore
-failed, and these views are not signed off.
+gives a setup slack of +0.547 ns (``func``, ss_100C_1v60) and a hold
+slack of +0.123 ns (ff_n40C_1v95), and its electrical check passes 19 of 19.
+The synthesized cell count, these slacks, the IR drop and the power come
+from the sign-off command. The run was ``make signoff`` with ``--release`` in
+a clean clone, built from synthesis, whose sign-off command ended in SIGNOFF
+PASS with 30 checks passed and nothing pending, and every check of
+section 12 passed.
 
 2 Hand-off views
 ================
@@ -151,9 +147,9 @@ table.
 ============== ============= ================================================
 Corner         Arcs compared Worst difference
 ============== ============= ================================================
-ss_100C_1v60   552           -0.009 ns, ``stat_flags[6]`` clock to output, late
-tt_025C_1v80   552           -0.004 ns, ``stat_flags[6]`` clock to output, late
-ff_n40C_1v95   552           -0.002 ns, ``stat_flags[6]`` clock to output, late
+ss_100C_1v60   552           -0.010 ns, ``stat_flags[1]`` clock to output, late
+tt_025C_1v80   552           -0.004 ns, ``stat_flags[1]`` clock to output, late
+ff_n40C_1v95   552           -0.002 ns, ``stat_flags[1]`` clock to output, late
 ============== ============= ================================================
 
 The tolerance of 20 ps is about twice the largest difference measured,
@@ -258,13 +254,13 @@ following table.
 =============================== ============== ================================================
 Figure                          Limit          Final views
 =============================== ============== ================================================
-static drop, ``VPWR``           3%             7.35 mV (0.41%), estimate, at
-                                               ``clock_trunk_free_east_east_2``
-static drop, ``VGND``           3%             7.34 mV (0.41%), estimate, at
+static drop, ``VPWR``           3%             7.31 mV (0.41%), estimate, at
+                                               ``clock_trunk_front_gates_north_east_north_east_head``
+static drop, ``VGND``           3%             7.29 mV (0.40%), estimate, at
                                                ``clock_trunk_free_west_north_south_2``
-power at tt_025C_1v80                          124.35 mW
+power at tt_025C_1v80                          124.16 mW
 SRAMs, of that power                           65.10 mW, estimate
-logic, of that power                           59.25 mW
+logic, of that power                           59.06 mW
 =============================== ============== ================================================
 
 These figures come from the sign-off command on the final views.
@@ -323,54 +319,56 @@ derates.
 Region      Content                Sinks   ss_100C_1v60 (ns)          tt_025C_1v80 (ns)          ff_n40C_1v95 (ns)
                                            min / mean / max, derated  min / mean / max, derated  min / mean / max, derated
 =========== ====================== ======= ========================== ========================== ==========================
-lane 0      ``g_lane[0].u_lane``   2,752   2.998 / 3.188 / 3.308,     1.647 / 1.763 / 1.843,     1.095 / 1.180 / 1.234,
-                                           2.848 to 3.473             1.565 to 1.935             1.040 to 1.295
-lane 1      ``g_lane[1].u_lane``   2,752   3.018 / 3.192 / 3.335,     1.627 / 1.739 / 1.821,     1.077 / 1.160 / 1.212,
-                                           2.867 to 3.502             1.546 to 1.912             1.023 to 1.272
-lane 2      ``g_lane[2].u_lane``   2,752   3.001 / 3.182 / 3.356,     1.633 / 1.748 / 1.849,     1.092 / 1.172 / 1.234,
-                                           2.851 to 3.524             1.551 to 1.942             1.037 to 1.295
-lane 3      ``g_lane[3].u_lane``   2,752   3.048 / 3.150 / 3.265,     1.665 / 1.740 / 1.787,     1.116 / 1.170 / 1.204,
-                                           2.895 to 3.429             1.582 to 1.877             1.060 to 1.264
-inbank      ``u_inbank``, core     226     2.996 / 3.053 / 3.259,     1.637 / 1.679 / 1.786,     1.092 / 1.126 / 1.186,
-            half of ``u_rd_fifo``          2.846 to 3.422             1.555 to 1.875             1.038 to 1.245
-outbank     ``u_outbank``, core    746     2.838 / 3.108 / 3.269,     1.558 / 1.704 / 1.788,     1.032 / 1.135 / 1.193,
-            half of ``u_wr_fifo``          2.696 to 3.432             1.480 to 1.877             0.981 to 1.253
-packer      ``u_packer``           1,014   3.138 / 3.175 / 3.222,     1.713 / 1.733 / 1.760,     1.146 / 1.158 / 1.174,
-                                           2.981 to 3.383             1.628 to 1.848             1.089 to 1.233
-front       ``u_front``,           4,567   2.983 / 3.148 / 3.427,     1.638 / 1.742 / 1.900,     1.098 / 1.172 / 1.271,
-            ``u_comp``, core half          2.834 to 3.598             1.556 to 1.995             1.043 to 1.335
+lane 0      ``g_lane[0].u_lane``   2,752   2.830 / 3.019 / 3.173,     1.539 / 1.659 / 1.732,     1.028 / 1.113 / 1.157,
+                                           2.689 to 3.332             1.462 to 1.819             0.977 to 1.214
+lane 1      ``g_lane[1].u_lane``   2,752   2.879 / 2.977 / 3.123,     1.576 / 1.626 / 1.695,     1.051 / 1.087 / 1.130,
+                                           2.735 to 3.280             1.498 to 1.780             0.999 to 1.186
+lane 2      ``g_lane[2].u_lane``   2,752   2.804 / 2.974 / 3.175,     1.544 / 1.637 / 1.747,     1.035 / 1.099 / 1.170,
+                                           2.664 to 3.334             1.467 to 1.834             0.983 to 1.228
+lane 3      ``g_lane[3].u_lane``   2,752   2.841 / 2.969 / 3.164,     1.547 / 1.635 / 1.739,     1.031 / 1.099 / 1.162,
+                                           2.699 to 3.322             1.470 to 1.826             0.979 to 1.220
+inbank      ``u_inbank``, core     226     2.869 / 3.038 / 3.085,     1.581 / 1.674 / 1.726,     1.062 / 1.121 / 1.156,
+            half of ``u_rd_fifo``          2.726 to 3.239             1.502 to 1.813             1.009 to 1.214
+outbank     ``u_outbank``, core    746     2.763 / 3.035 / 3.194,     1.523 / 1.669 / 1.752,     1.014 / 1.114 / 1.170,
+            half of ``u_wr_fifo``          2.625 to 3.354             1.447 to 1.839             0.963 to 1.228
+packer      ``u_packer``           1,014   2.849 / 2.886 / 2.933,     1.560 / 1.580 / 1.606,     1.045 / 1.056 / 1.072,
+                                           2.707 to 3.079             1.482 to 1.686             0.993 to 1.126
+front       ``u_front``,           4,567   2.842 / 3.065 / 3.280,     1.563 / 1.696 / 1.837,     1.047 / 1.140 / 1.234,
+            ``u_comp``, core half          2.700 to 3.443             1.485 to 1.929             0.994 to 1.295
             of ``u_pix_fifo``
-root        synchronizers and      37      3.026 / 3.068 / 3.153,     1.675 / 1.701 / 1.749,     1.119 / 1.140 / 1.177,
-            gate enables on the            2.875 to 3.310             1.591 to 1.837             1.063 to 1.236
+root        synchronizers and      37      2.862 / 2.904 / 3.085,     1.585 / 1.614 / 1.726,     1.061 / 1.082 / 1.156,
+            gate enables on the            2.719 to 3.239             1.506 to 1.813             1.008 to 1.214
             ungated clock
-all         every ``core_clk``     17,598  2.838 / 3.165 / 3.427,     1.558 / 1.743 / 1.900,     1.032 / 1.168 / 1.271,
-            sink                           2.696 to 3.598             1.480 to 1.995             0.981 to 1.335
+all         every ``core_clk``     17,598  2.763 / 3.003 / 3.280,     1.523 / 1.652 / 1.837,     1.014 / 1.108 / 1.234,
+            sink                           2.625 to 3.443             1.447 to 1.929             0.963 to 1.295
 =========== ====================== ======= ========================== ========================== ==========================
 
-At ss_100C_1v60 every region except the front lies within the insertion
-window. The earliest sink (``u_wr_fifo.store[2][33]``) arrives at 2.838 ns,
-0.238 ns above the window, and the latest (``u_front.staged_table[745]``) at
-3.427 ns, 0.027 ns after it, so the clock report fails on the front region and
-on the block's insertion. The skew over the block is 0.589 ns against the
-limit of 0.6 ns. It is 0.342 ns at tt_025C_1v80 and 0.239 ns at
+At ss_100C_1v60 every region lies within the insertion window. The
+earliest sink (``u_wr_fifo.store[2][33]``) arrives at 2.763 ns, 0.163 ns
+above the window, and the latest (``u_front.staged_table[312]``) at 3.280
+ns, 0.120 ns before its end. The skew over the block is 0.517 ns against the
+limit of 0.6 ns. It is 0.314 ns at tt_025C_1v80 and 0.220 ns at
 ff_n40C_1v95. The 17,598 sinks are 17,582 flops and the 16 SRAM clock pins.
 At least 92% of the ``core_clk`` flops must sit behind a regional gate, and
 99.41% of the 17,582 do, so the block's clock power changes with the frame.
 
-The worst slew on the clock tree in the clock report is 0.413 ns at
-ss_100C_1v60, 0.277 ns at tt_025C_1v80 and 0.199 ns at ff_n40C_1v95, each at
-``clock_trunk_lane0_south_1/A``. At the flops' clock pins the sign-off
-command reads at most 143 ps at tt_025C_1v80, against its limit of 150 ps.
-The reroute stage after the ECO moves the load inverter of any clock trunk
-net whose load slew exceeds 0.45 ns towards its driver and routes that net
-again. On these views no trunk net was over, so the stage moved nothing.
+The worst slew on the clock tree in the clock report is 0.448 ns at
+ss_100C_1v60, 0.300 ns at tt_025C_1v80 and 0.217 ns at ff_n40C_1v95, each at
+``clock_trunk_front_gates_north_west_south_east_1/A``. At the flops' clock
+pins the sign-off command reads at most 135 ps at tt_025C_1v80,
+against its limit of 150 ps. The reroute stage after the ECO moves the load
+inverter of any clock trunk net whose load slew exceeds 0.45 ns towards its
+driver and routes that net again. On these views no trunk net was over, so
+the stage moved nothing.
 
 Below the regional gates, registers that load rarely sit behind local clock
 gates of their own (specification, sections 7.2 and 7.5): six in each lane
 for the registers that load once a tile (4,344 flops over the four lanes), and
 three in the front for the pending, staged and active configuration registers
 (2,627 flops). Each local gate is placed as one copy of ``sdlclkp_4`` for
-each cluster of its registers, which takes the place of a leaf buffer. Their
+each cluster of its registers, which takes the place of a leaf buffer, and
+the ECO stage splits a copy whose flops see a slow clock edge (two on these
+views). Their
 flops count as behind their region's regional gate and are part of the region
 rows above. None of their pins is a port. Their enables come from registers
 inside the block, on ``core_clk``, and are timed by their clock-gating
@@ -397,13 +395,13 @@ following table.
 ============== ======================== ====================== =================
 Corner         Nominal min / mean / max  Against 3.0 ns         With derates
 ============== ======================== ====================== =================
-ss_100C_1v60   3.033 / 3.138 / 3.147    +0.033 to +0.147 ns    2.881 to 3.304
-tt_025C_1v80   1.675 / 1.756 / 1.762    -1.325 to -1.238 ns    1.591 to 1.850
-ff_n40C_1v95   1.119 / 1.185 / 1.189    -1.881 to -1.811 ns    1.063 to 1.249
+ss_100C_1v60   2.862 / 3.048 / 3.057    -0.138 to +0.057 ns    2.719 to 3.210
+tt_025C_1v80   1.585 / 1.695 / 1.701    -1.415 to -1.299 ns    1.506 to 1.786
+ff_n40C_1v95   1.061 / 1.142 / 1.146    -1.939 to -1.854 ns    1.008 to 1.203
 ============== ======================== ====================== =================
 
 The balance is judged at ss_100C_1v60, where the block's side lies from
-0.033 ns to 0.147 ns late, within the 0.4 ns goal.
+0.138 ns early to 0.057 ns late, within the 0.4 ns goal.
 
 5.4 pix_clk and mem_clk
 -----------------------
@@ -413,17 +411,17 @@ Their arrival at every flop of the domain is given in the following table.
 =========== ============== =========================== ============
 Clock       Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-pix_clk     ss_100C_1v60   2.016 / 2.197 / 2.404 ns    0.388 ns
-pix_clk     tt_025C_1v80   1.107 / 1.207 / 1.322 ns    0.215 ns
-pix_clk     ff_n40C_1v95   0.749 / 0.818 / 0.898 ns    0.149 ns
-mem_clk     ss_100C_1v60   2.399 / 2.583 / 2.793 ns    0.394 ns
-mem_clk     tt_025C_1v80   1.306 / 1.411 / 1.528 ns    0.222 ns
-mem_clk     ff_n40C_1v95   0.875 / 0.947 / 1.025 ns    0.151 ns
+pix_clk     ss_100C_1v60   2.023 / 2.199 / 2.400 ns    0.377 ns
+pix_clk     tt_025C_1v80   1.111 / 1.208 / 1.322 ns    0.211 ns
+pix_clk     ff_n40C_1v95   0.751 / 0.818 / 0.898 ns    0.147 ns
+mem_clk     ss_100C_1v60   2.325 / 2.512 / 2.748 ns    0.422 ns
+mem_clk     tt_025C_1v80   1.269 / 1.374 / 1.494 ns    0.225 ns
+mem_clk     ff_n40C_1v95   0.850 / 0.920 / 0.995 ns    0.145 ns
 =========== ============== =========================== ============
 
-With derates ``pix_clk`` arrives at most at 2.524 ns and ``mem_clk`` at
-2.933 ns at ss_100C_1v60, both within 3.5 ns. The ``pix_clk`` and ``mem_clk``
-skews are 0.112 ns and 0.106 ns under their limit. The port budgets of the
+With derates ``pix_clk`` arrives at most at 2.520 ns and ``mem_clk`` at
+2.885 ns at ss_100C_1v60, both within 3.5 ns. The ``pix_clk`` and ``mem_clk``
+skews are 0.123 ns and 0.078 ns under their limit. The port budgets of the
 interface datasheet, section 2.1, count from the mean arrival of each clock.
 
 5.5 Test clock
@@ -437,12 +435,12 @@ following table, in ns.
 =========== ============== =========================== ============
 Domain      Corner         Nominal min / mean / max    Skew
 =========== ============== =========================== ============
-core        ss_100C_1v60   4.864 / 5.191 / 5.453       0.589
-pix         ss_100C_1v60   4.946 / 5.127 / 5.334       0.388
-mem         ss_100C_1v60   4.953 / 5.137 / 5.347       0.394
-core        ff_n40C_1v95   1.735 / 1.870 / 1.973       0.239
-pix         ff_n40C_1v95   1.783 / 1.852 / 1.932       0.149
-mem         ff_n40C_1v95   1.765 / 1.837 / 1.915       0.151
+core        ss_100C_1v60   4.562 / 4.802 / 5.079       0.517
+pix         ss_100C_1v60   4.803 / 4.979 / 5.180       0.377
+mem         ss_100C_1v60   4.751 / 4.938 / 5.174       0.422
+core        ff_n40C_1v95   1.639 / 1.733 / 1.858       0.220
+pix         ff_n40C_1v95   1.712 / 1.780 / 1.859       0.147
+mem         ff_n40C_1v95   1.677 / 1.747 / 1.822       0.145
 =========== ============== =========================== ============
 
 6 Resets
@@ -519,9 +517,9 @@ its view, which no cell of the kit can drive, and sign-off holds them to
 
 ``make signoff`` reads the slew of the address and mask pins of every SRAM
 on the final views at each corner in both modes and fails where one exceeds
-0.5 ns. On these views the worst is 0.347 ns at ss_100C_1v60, at
-``u_outbank.g_bank[2].u_sram.u_macro/addr0[5]``, and 0.200 ns at
-tt_025C_1v80 and 0.144 ns at ff_n40C_1v95, both at
+0.5 ns. On these views the worst is 0.337 ns at ss_100C_1v60 and 0.196 ns
+at tt_025C_1v80, both at ``u_outbank.g_bank[2].u_sram.u_macro/addr0[5]``,
+and 0.142 ns at ff_n40C_1v95, at
 ``u_inbank.g_bank[1].u_sram.u_macro/addr0[0]``.
 
 8 Scan
@@ -650,18 +648,15 @@ on estimates or is still open.
 ===================================== ===============================================
 Item                                  State
 ===================================== ===============================================
-sign-off command                      SIGNOFF PASS with 29 checks passed, run
-                                      with ``--record``, which writes the
-                                      figures without comparing them
-clock report                          failed at ss_100C_1v60 in ``func``, where
-                                      ``core_clk`` reaches 3.427 ns in the front
-                                      region against the window's 3.4 ns, and
-                                      passed every other target in both modes
-                                      and the slew limit at every corner
+sign-off command                      SIGNOFF PASS with 30 checks passed,
+                                      run with ``--release``, nothing pending
+clock report                          passed every target at ss_100C_1v60 in
+                                      both modes and the slew limit at every
+                                      corner, ``core_clk`` 2.763 to 3.280 ns
                                       (section 5)
 SRAM address and mask slew            passed at all three corners in both modes,
-                                      worst 0.347 ns (section 7)
-floorplan check                       passed on the final layout, 46.72%, 317 of
+                                      worst 0.337 ns (section 7)
+floorplan check                       passed on the final layout, 46.76%, 317 of
                                       317 pins on their edges, 16 chains
                                       (sections 1, 3 and 8)
 Liberty model check                   passed at ss, tt and ff, 552 arcs each

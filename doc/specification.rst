@@ -463,9 +463,9 @@ makes it -0.030 ns. Sign-off takes an early check derate below one as a
 relief, so the constraints put the 0.026 ns on the hold uncertainty of the
 SRAM clock pins instead (0.076 ns), and those pins' setup uncertainty is the
 largest of any clock's in the mode. With these derates the half-cycle read
-keeps 0.714 ns of setup slack at ss_100C_1v60 on the final layout's own
-extraction (reroute stage of commit 8c6e755), from an input bank's
-``dout1`` to a lane's ``window_low``.
+keeps 1.545 ns of setup slack at ss_100C_1v60 on the final layout's own
+extraction (reroute stage of release 1.2), from an input
+bank's ``dout1`` to a lane's ``window_high``.
 
 6.3 Lane pass
 -------------
@@ -960,10 +960,10 @@ earlier, but with edges up to 206 ps. With the balance counted from a single
 stage delay of 0.26 ns, the ``core_clk`` sinks of commit 0d98cd3 lay at 2.798
 to 3.413 ns on its route stage, a skew of 0.616 ns (``runs/clock_tree_4.rst``).
 With the counting above, the trial build of ``runs/clock_tree_5.rst`` reaches
-them at 2.774 to 3.222 ns, a skew of 0.447 ns. On release 1.1's outline the
-route stage of recovery-2 reaches them at 2.753 to 3.159 ns on global routes
-(skew 0.406 ns), and its final views at 2.728 to 3.064 ns (skew 0.337 ns,
-``runs/area_recovery.rst``).
+them at 2.774 to 3.222 ns, a skew of 0.447 ns. The route stage of release
+1.2 reaches them at 2.781 to 3.267 ns on global routes (skew 0.486 ns), and
+its final views at 2.763 to 3.280 ns (skew 0.517 ns,
+``runs/clock_window.rst``).
 
 Each local gate of section 7.2, in the lanes and in the front, is copied once
 for each leaf cluster of its registers (at most 8 pins within 50 um), after
@@ -971,7 +971,9 @@ the first timed placement. ``sdlclkp_4``, the largest gate of the kit, keeps
 sign-off's clock edge of 150 ps at tt_025C_1v80 up to about 0.046 pF, which
 sets the cluster. Clusters of 60 um left one copy at 156 ps. Each copy takes the gate's enable and test enable, stands at
 the centre of its cluster, and drives the cluster itself, in place of a leaf
-buffer. The copies of each region form taps of their own, beside the region's
+buffer. The routes of a cluster still move its edge by about 10 ps, so the
+ECO stage gives a copy whose flops see over 0.25 ns at ss_100C_1v60 on its
+own extraction a second copy for the farther half of them. The copies of each region form taps of their own, beside the region's
 other taps, of at most 40 copies. A gate that feeds more than six trunks (the
 front gate feeds 18, each lane gate 7 or 8) drives the trunks of its copy
 taps through one inverter (``clkinv_16``) beside it, which counts among
@@ -1070,7 +1072,7 @@ of 16 spans by 1 line. At the first it searches for the longest stall after
 which every pair keeps its stress, and at each later pair it checks that
 length and searches lower only where it loses. It fails where the room is
 shorter than 57 cycles. The least room is 75 cycles (1,000 ns, 46.8 pair
-times), at pair 8, on sign-off run 2 of the function repairs, printed as
+times), at pair 8, in the release run of release 1.2, printed as
 ``comp_stall_cycles``, ``comp_stall_ns`` and ``comp_stall_pairs``. Deep in a frame, at pair 300 of each line of a frame of
 120 spans by 4 lines with the panel's line blanking, stalls of 57 and 75
 cycles lose no pair. The room there is not searched, so it is known only to
@@ -1106,10 +1108,11 @@ The netlist takes 1,021,672 um2 with its scan twins, and it is sized with
 72,120 taps this gives a core of 3,402.62 x 2,268.48 um, or 46.01% once the
 core is rounded to whole rows and sites. The margin is 10.12 um at the west
 and east edges and 10.88 um at the south and north edges, so the die is
-3,422.86 x 2,290.24 um (7.839 mm2). Its first routed build measured a growth
-of 1.213 (commit 8c6e755), which would give a die of about 7.96 mm2, over the
-specification's 7.91 mm2, while the final views at 1.16 fill 46.72% of the
-core, inside 46% +-1. The outline therefore stays sized at 1.16.
+3,422.86 x 2,290.24 um (7.839 mm2). Its routed builds measure a growth of
+1.21 to 1.22 (1.216 on the final views of release 1.2), which would give a
+die of about 7.96 mm2, over the specification's 7.91 mm2, while the final
+views at 1.16 fill 46.76% of the core, inside 46% +-1. The outline therefore
+stays sized at 1.16.
 
 8.5 Slew limits
 ---------------
