@@ -136,6 +136,7 @@ module lifou_smc_tb;
   bit          own_mode     = 1'b0;
   bit          comp_random  = 1'b0;
   bit          mem_random   = 1'b0;
+  bit          read_stall   = 1'b0;
   bit          write_stall  = 1'b0;
   int          read_duty    = 100;
   bit          stretch      = 1'b0;
@@ -964,7 +965,7 @@ module lifou_smc_tb;
         end
         if (!read_starts_map() && !read_active && read_available())
           read_active = 1'b1;
-        if (read_active && (mem_random ? random_below(100) < 70 : random_below(100) < read_duty)) begin
+        if (read_active && !read_stall && (mem_random ? random_below(100) < 70 : random_below(100) < read_duty)) begin
           entry = read_entry(read_beat);
           mrd_valid <= 1'b1;
           mrd_first <= entry[65];
@@ -2200,16 +2201,70 @@ module lifou_smc_tb;
   // Read-ahead after resets
   // ==========================================================================
 
-  // Frames of panel-width lines with twelve-bit maps, and a read stream that
-  // offers a beat in 86% of the cycles. That carries a line only from a ring
-  // filled in the blanking before the frame, so the ring must be filled
-  // after power-up, a core reset and a memory reset as between frames.
+  // Frames of panel-width lines with twelve-bit maps, on a read stream that
+  // stalls now and then or offers a beat in 86% of the cycles. Either carries
+  // a line only from a ring filled in the blanking before the frame, so the
+  // ring must be filled after power-up, a core reset and a memory reset as
+  // between frames.
   localparam int  REFILL_DUTY  = 86;
   localparam real REFILL_NS    = 64000.0;
   localparam real REOFFER_NS   = 200000.0;
 
-  task automatic refill_frame(input int salt, input string what);
+  // Stalls of both streams from power-up: 100 to 300 cycles, starting
+  // every 2,000 to 2,300 mem_clk cycles
+  localparam int  STALL_SHORT  = 100;
+  localparam int  STALL_LONG   = 300;
+  localparam int  STALL_EVERY  = 2000;
+  localparam int  STALL_SPREAD = 300;
+
+  // Core resets in mid-frame, and the blanking before each cut frame
+  localparam int  CORE_TRIALS  = 4;
+  localparam real CUT_BLANK_NS = 20000.0;
+
+  bit  stalls_on         = 1'b0;
+  real read_stall_at     = 0.0;
+  int  read_stall_length = 0;
+
+  // The flags move on the falling edge, away from the controller's edge.
+  task automatic stall_stream(input bit write, input int phase);
+    int length;
+    int gap;
+    length = STALL_SHORT + random_below(STALL_LONG - STALL_SHORT + 1);
+    gap    = phase;
+    while (stalls_on) begin
+      if (!write) begin
+        read_stall_at     = $realtime + gap * mem_period;
+        read_stall_length = length;
+      end
+      for (int cycle = 0; cycle < gap && stalls_on; cycle++)
+        @(negedge mem_clk);
+      if (!stalls_on)
+        break;
+      if (write)
+        write_stall = 1'b1;
+      else
+        read_stall = 1'b1;
+      for (int cycle = 0; cycle < length && stalls_on; cycle++)
+        @(negedge mem_clk);
+      if (write)
+        write_stall = 1'b0;
+      else
+        read_stall = 1'b0;
+      gap    = STALL_EVERY + random_below(STALL_SPREAD + 1) - length;
+      length = STALL_SHORT + random_below(STALL_LONG - STALL_SHORT + 1);
+    end
+  endtask
+
+  // A stall_pairs of zero or more stretches the blanking until the next
+  // read stall is due that many pair times after the frame start.
+  task automatic refill_frame(input int salt, input string what, input int stall_pairs = -1);
     drive_idle(int'(REFILL_NS / pix_period));
+    if (stall_pairs >= 0) begin
+      while (read_stall || read_stall_at - $realtime < stall_pairs * pix_period
+             || read_stall_at - $realtime > (stall_pairs + 2) * pix_period)
+        drive_idle(1);
+      $display("resets: read stall of %0d cycles due at pair %0d of %s", read_stall_length, stall_pairs, what);
+    end
     send_frame(salt, PANEL_LINE_PAIRS - 8 * own_spans, 0);
     expect_full_frame(salt, what);
     #1000.0;
@@ -2218,16 +2273,96 @@ module lifou_smc_tb;
                       stat_flags));
   endtask
 
+  // Both streams stall from power-up on. The first frame meets a read stall
+  // in its first line, where only a ring filled in the blanking carries it.
+  task automatic stalls_after_power_up();
+    int phase;
+
+    own_setup(PANEL_SPANS, 4);
+    load_twelve_bit_map();
+    stalls_on = 1'b1;
+    phase     = random_below(STALL_EVERY);
+    fork
+      stall_stream(1'b0, phase);
+      stall_stream(1'b1, phase + STALL_EVERY / 2);
+    join_none
+    release_resets(400.0, 400.0, 400.0);
+    send_config(8'h02, 8'hFF);
+    refill_frame(400, "the first frame after power-up", 100 + random_below(400));
+
+    // A status clear before each later frame, so that each is judged alone
+    send_registers(own_spans, own_lines, 8'h02, 8'hFF);
+    refill_frame(404, "the second frame after power-up");
+    send_registers(own_spans, own_lines, 8'h02, 8'hFF);
+    refill_frame(405, "the third frame after power-up");
+    stalls_on   = 1'b0;
+    read_stall  = 1'b0;
+    write_stall = 1'b0;
+  endtask
+
+  // A core reset at a random pair and clock phase of a frame, while every
+  // stream moves. The frame after it starts 64 us after the controller
+  // offers the stored map again.
+  task automatic core_reset_trial(input int trial);
+    string what = $sformatf("the first frame after core reset %0d in mid-frame", trial + 1);
+    int    salt = 430 + 2 * trial;
+    int    at;
+    int    kept;
+    int    offers;
+    int    closing_before;
+    int    written;
+    int    base;
+    real   phase;
+    real   deadline;
+
+    at    = 100 + random_below(8 * own_spans * own_lines - 300);
+    phase = random_below(1000) * pix_period / 1000.0;
+    kept  = last_written;
+    $display("resets: core_rst_n at pair %0d of a frame, trial %0d", at, trial + 1);
+    drive_idle(int'(CUT_BLANK_NS / pix_period));
+    closing_before = closing_beats;
+    offers         = offers_started;
+    fork
+      send_frame(salt, PANEL_LINE_PAIRS - 8 * own_spans, 0);
+    join_none
+    wait (source_busy);
+    while (source_pairs < at)
+      @(posedge pix_clk);
+    #(phase);
+    pulse_core_reset(CORE_MIN);
+    source_stop = 1'b1;
+    wait (!source_busy);
+    source_stop = 1'b0;
+    wait_result(written, base, 20000.0, $sformatf("the frame cut by core reset %0d", trial + 1));
+    if (written >= 0 || closing_beats != closing_before + 1)
+      error($sformatf("core reset %0d in mid-frame: the write map was not closed by one aborted beat", trial + 1));
+
+    // Configuration again, and the frame once the stored map is offered
+    while ($realtime < last_rise + 8.0 * pix_period)
+      drive_idle(1);
+    send_config(8'h02, 8'hFF);
+    deadline = $realtime + REOFFER_NS;
+    while (offers_started == offers && $realtime < deadline)
+      drive_idle(1);
+    if (offers_started == offers)
+      error($sformatf("core reset %0d in mid-frame: the stored map was not offered within %0.0f us", trial + 1,
+                      REOFFER_NS / 1000.0));
+    flush_results();
+    refill_frame(salt + 1, what);
+    if (last_base != kept)
+      error($sformatf("%s did not read the map kept before the reset", what));
+  endtask
+
   task automatic refill_after_resets();
     int  offers;
     real deadline;
 
-    own_setup(PANEL_SPANS, 4);
-    load_twelve_bit_map();
+    stalls_after_power_up();
+
+    $display("resets: read-ahead after core_rst_n in mid-frame");
     read_duty = REFILL_DUTY;
-    release_resets(400.0, 400.0, 400.0);
-    send_config(8'h02, 8'hFF);
-    refill_frame(400, "the first frame after power-up");
+    for (int trial = 0; trial < CORE_TRIALS; trial++)
+      core_reset_trial(trial);
 
     // Core reset in blanking, then the configuration again. The controller
     // offers the stored map again once the rest of the map it was offering
@@ -2690,6 +2825,7 @@ module lifou_smc_tb;
 
     for (int trial = 0; trial < START_RESETS; trial++)
       reset_after_start(36.0 + 20.0 * trial / (START_RESETS - 1));
+    resets_at_commit();
     for (int pairs = 1; pairs <= 4; pairs++)
       pairs_after_idle_reset(pairs);
     late_request_resets();
@@ -2768,6 +2904,146 @@ module lifou_smc_tb;
     wait_comp_frames(frames_before + started + 2, 20000.0, what);
     #1000.0;
     if (stat_flags[0] || stat_flags[5])
+      error($sformatf("%s: status %h", what, stat_flags));
+  endtask
+
+  // ==========================================================================
+  // Pixel reset at the commit of a waiting frame start
+  // ==========================================================================
+
+  // Frame A, then at once frame B's start and the given count of pairs
+  // behind it, which wait at the head of the pixel FIFO for A's drain. A
+  // pixel reset of the least length falls within the pix_clk period after
+  // the last of them, at a random part of it. The count is swept so that
+  // the reset crosses the cycle in which B commits. B is then flushed, or
+  // committed and ended early, and frame C after the reset must be whole.
+  // A reset between B's commit and the take of its first pair, a window
+  // of about one core_clk cycle, is the hardest case. The drain time moves
+  // by a cycle or so with the phase of the clocks, so where B first
+  // commits, that count and the ones on either side are tried again at
+  // COMMIT_PHASES parts of the period each.
+  localparam int COMMIT_FIRST  = 14;
+  localparam int COMMIT_LAST   = 60;
+  localparam int COMMIT_PHASES = 8;
+
+  int commit_flushed = 0;
+  int commit_ended   = 0;
+  int commit_whole   = 0;
+  int commit_empty   = 0;
+
+  task automatic resets_at_commit();
+    bit committed;
+    bit retried = 1'b0;
+    change_geometry(2, 1);
+    for (int behind = COMMIT_FIRST; behind <= COMMIT_LAST; behind++) begin
+      reset_at_commit(behind, random_below(1000) / 1000.0, committed);
+      if (committed && !retried) begin
+        retried = 1'b1;
+        for (int phase = 0; phase < 3 * COMMIT_PHASES; phase++)
+          reset_at_commit(behind - 1 + phase / COMMIT_PHASES,
+                          (phase % COMMIT_PHASES + random_below(1000) / 1000.0) / COMMIT_PHASES, committed);
+      end
+    end
+    $display("reset_min: resets behind a waiting frame start: %0d flushed it, %0d ended its frame early %s, %0d %s",
+             commit_flushed, commit_ended, $sformatf("(%0d before its first pair)", commit_empty), commit_whole,
+             "came after its last pair");
+    if (commit_flushed == 0 || commit_ended == 0)
+      error($sformatf("resets %0d to %0d pairs behind a waiting frame start: %0d flushed it, %0d ended its frame early",
+                      COMMIT_FIRST, COMMIT_LAST, commit_flushed, commit_ended));
+    change_geometry(1, 2);
+  endtask
+
+  task automatic reset_at_commit(input int behind, input real phase, output bit committed);
+    string what = $sformatf("a pixel reset %0d pairs behind a waiting frame start", behind);
+    int    pairs = 8 * own_spans * own_lines;
+    int    salt  = frame_salt;
+    int    frames_before;
+    int    count;
+    int    kept  = 0;
+    real   deadline;
+    bit    ended;
+    int    written [3];
+    int    base [3];
+
+    frame_salt += 3;
+    send_registers(own_spans, own_lines, 8'hFF, 8'hFF);
+    drive_idle(24);
+    flush_results();
+    frames_before = comp_frames;
+
+    // A, then B's start and the pairs behind it
+    send_frame(salt, 0, 0);
+    for (int pair = 0; pair <= behind; pair++)
+      drive(1'b1, pair == 0, 1'b0, own_pair(salt + 1, pair / pairs, pair % pairs));
+    fork
+      drive_idle(4);
+      begin
+        #(phase * pix_period);
+        pulse_pix_reset(PIX_MIN);
+      end
+    join
+    while ($realtime < last_rise + 126.0 + 8.0 * pix_period)
+      drive_idle(1);
+
+    // A committed B has started at the compensation port by now, and has
+    // raised ended_early if the reset cut it.
+    committed = comp_frames - frames_before >= 2 || stat_flags[4];
+    ended     = stat_flags[4];
+    count     = committed ? 3 : 2;
+    send_frame(salt + 2, 4, 0);
+    deadline = $realtime + 10000.0;
+    while (comp_frames < frames_before + count || frame_beat < 4 * own_tiles || results.size() < count) begin
+      if ($realtime > deadline) begin
+        error($sformatf("%s: %0d compensation frames and %0d written maps, %0d expected from A, %sC", what,
+                        comp_frames - frames_before, results.size(), count, committed ? "B and " : ""));
+        flush_results();
+        return;
+      end
+      @(posedge mem_clk);
+    end
+    for (int map = 0; map < count; map++) begin
+      written[map] = results.pop_front();
+      base[map]    = result_bases.pop_front();
+      if (written[map] < 0)
+        fatal({what, ": a write map was aborted"});
+    end
+
+    // A whole, B ended after the pairs that it took, C whole
+    classify(salt, written[0], base[0]);
+    if (full_pairs != pairs)
+      error($sformatf("%s: frame A kept %0d of %0d pairs", what, full_pairs, pairs));
+    if (committed) begin
+      classify(salt + 1, written[1], base[1]);
+      kept = 0;
+      while (kept < pairs && pair_state[kept] == PAIR_FULL)
+        kept++;
+      for (int pair = kept; pair < pairs; pair++)
+        if (pair_state[pair] != PAIR_BLANK) begin
+          error($sformatf("%s: frame B pair %0d added stress after the blank pair %0d", what, pair, kept));
+          break;
+        end
+      if (kept < pairs && !ended)
+        error($sformatf("%s: frame B kept %0d of %0d pairs, but ended_early is low", what, kept, pairs));
+      if (kept == 0)
+        commit_empty++;
+      if (kept < pairs)
+        commit_ended++;
+      else
+        commit_whole++;
+    end else begin
+      commit_flushed++;
+    end
+    classify(salt + 2, written[count - 1], base[count - 1]);
+    if (full_pairs != pairs)
+      error($sformatf("%s: frame C after the reset kept %0d of %0d pairs (%0d blank, %0d bad), B %s", what, full_pairs,
+                      pairs, blank_pairs, bad_pairs, committed ? $sformatf("committed with %0d pairs", kept) : "flushed"));
+
+    // Nothing more for B
+    #500.0;
+    if (results.size() != 0 || comp_frames != frames_before + count)
+      error($sformatf("%s: %0d compensation frames and %0d written maps, %0d expected", what, comp_frames - frames_before,
+                      count + results.size(), count));
+    if (stat_flags[0] || stat_flags[2])
       error($sformatf("%s: status %h", what, stat_flags));
   endtask
 
