@@ -196,6 +196,42 @@ test-checks: test-clock-report test-sram-pin-slew test-scan-flush test-xcheck te
              test-late-request
 
 #------------------------------------------------------------------------------
+# Tests of the reset mends
+#------------------------------------------------------------------------------
+# Each patch in tests/cases/mends puts back one RTL line as it stood before a
+# mend. The bench run that tests the mend must pass on the RTL and fail on
+# the patched copy with an error of that test.
+MENDS_DIR       ?= $(CHECKS_DIR)/mends
+
+# $(call mend_test,PATCH,PLUSARGS,ERROR PATTERN)
+define mend_test
+	@rm -rf $(MENDS_DIR)/$(1) && mkdir -p $(MENDS_DIR)/$(1)/rtl
+	cp $(RTL_FILES) $(MENDS_DIR)/$(1)/rtl/
+	patch -s -d $(MENDS_DIR)/$(1) -p0 < tests/cases/mends/$(1).patch
+	@$(call sim_cells,lifou_smc_tb) $(SIM_MODELS) $(RTL_FILES) tb/lifou_smc_tb.sv $(2) \
+	    > $(MENDS_DIR)/$(1)/rtl.log 2>&1; status=$$?; \
+	if test $$status -ne 0 || grep -q 'BENCH FAIL' $(MENDS_DIR)/$(1)/rtl.log || \
+	    ! grep -qx 'BENCH PASS' $(MENDS_DIR)/$(1)/rtl.log; then \
+	    grep -m 3 'BENCH ERROR\|BENCH FAIL' $(MENDS_DIR)/$(1)/rtl.log; \
+	    echo "test-mends: $(2) failed on the RTL, log in $(MENDS_DIR)/$(1)/rtl.log"; exit 1; fi
+	@$(call sim_cells,lifou_smc_tb) $(SIM_MODELS) $(addprefix $(MENDS_DIR)/$(1)/rtl/,$(notdir $(RTL_FILES))) \
+	    tb/lifou_smc_tb.sv $(2) > $(MENDS_DIR)/$(1)/patched.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(MENDS_DIR)/$(1)/patched.log; then \
+	    echo "test-mends: $(2) passed with $(1).patch"; exit 1; fi
+	@grep -m 2 'BENCH ERROR.*\($(3)\)' $(MENDS_DIR)/$(1)/patched.log || \
+	    { echo "test-mends: $(2) failed with $(1).patch, but not in its test"; exit 1; }
+	@echo "test-mends: $(2) fails with $(1).patch"
+endef
+
+test-mends:
+	@mkdir -p $(MENDS_DIR)
+	@test -n "$(RTL_FILES)" || { echo "test-mends: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call mend_test,fill_rule,+test=resets,after power-up\|after core reset [0-9] in mid-frame)
+	$(call mend_test,head_clear,+test=reset_min,behind a waiting frame start)
+
+.PHONY: test-mends
+
+#------------------------------------------------------------------------------
 # Drain time of a full-size frame
 #------------------------------------------------------------------------------
 # One 1920 x 720 frame with the panel's blanking and twelve-bit maps, run
