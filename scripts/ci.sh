@@ -43,6 +43,9 @@ step documents    bash -c 'for f in README.rst doc/*.rst runs/*.rst tools/README
 # Function: lock, design, bench, coverage and mutants
 step function     signoff_step build/ci/function signoff/lifou_smc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
+# Tests of the reset mends, each failing on the RTL before its mend
+step mends        make test-mends
+
 # Layout through global placement, then the floorplan and scan check
 step flow         make ci-flow
 
