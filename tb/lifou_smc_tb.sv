@@ -2210,6 +2210,15 @@ module lifou_smc_tb;
   localparam real REFILL_NS    = 64000.0;
   localparam real REOFFER_NS   = 200000.0;
 
+  // Waits for the controller's next offer after the given count
+  task automatic wait_offer(input int offers, input string what);
+    real deadline = $realtime + REOFFER_NS;
+    while (offers_started == offers && $realtime < deadline)
+      drive_idle(1);
+    if (offers_started == offers)
+      error($sformatf("%s within %0.0f us", what, REOFFER_NS / 1000.0));
+  endtask
+
   // Stalls of both streams from power-up: 100 to 300 cycles, starting
   // every 2,000 to 2,300 mem_clk cycles
   localparam int  STALL_SHORT  = 100;
@@ -2313,7 +2322,6 @@ module lifou_smc_tb;
     int    written;
     int    base;
     real   phase;
-    real   deadline;
 
     at    = 100 + random_below(8 * own_spans * own_lines - 300);
     phase = random_below(1000) * pix_period / 1000.0;
@@ -2341,12 +2349,7 @@ module lifou_smc_tb;
     while ($realtime < last_rise + 8.0 * pix_period)
       drive_idle(1);
     send_config(8'h02, 8'hFF);
-    deadline = $realtime + REOFFER_NS;
-    while (offers_started == offers && $realtime < deadline)
-      drive_idle(1);
-    if (offers_started == offers)
-      error($sformatf("core reset %0d in mid-frame: the stored map was not offered within %0.0f us", trial + 1,
-                      REOFFER_NS / 1000.0));
+    wait_offer(offers, $sformatf("core reset %0d in mid-frame: the stored map was not offered", trial + 1));
     flush_results();
     refill_frame(salt + 1, what);
     if (last_base != kept)
@@ -2355,7 +2358,6 @@ module lifou_smc_tb;
 
   task automatic refill_after_resets();
     int  offers;
-    real deadline;
 
     stalls_after_power_up();
 
@@ -2373,11 +2375,7 @@ module lifou_smc_tb;
     while ($realtime < last_rise + 8.0 * pix_period)
       drive_idle(1);
     send_config(8'h02, 8'hFF);
-    deadline = $realtime + REOFFER_NS;
-    while (offers_started == offers && $realtime < deadline)
-      drive_idle(1);
-    if (offers_started == offers)
-      error($sformatf("the map offered before a core reset was not taken within %0.0f us", REOFFER_NS / 1000.0));
+    wait_offer(offers, "the map offered before a core reset was not taken");
     flush_results();
     refill_frame(401, "the first frame after a core reset");
 
@@ -2546,11 +2544,7 @@ module lifou_smc_tb;
 
     // Configuration again, and the frame once the stored map is offered
     send_config(8'hFF, 8'hFF);
-    deadline = $realtime + REOFFER_NS;
-    while (offers_started == offers && $realtime < deadline)
-      drive_idle(1);
-    if (offers_started == offers)
-      error($sformatf("%s was not offered within %0.0f us", what, REOFFER_NS / 1000.0));
+    wait_offer(offers, {what, " was not offered"});
     drive_idle(20);
     send_clean_frame(423);
     expect_full_frame(423, "the frame after a core reset on a held last write beat");
